@@ -1,0 +1,85 @@
+import copy
+import json
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import wde_model  # noqa: E402
+
+CASES = sorted((ROOT / "tests" / "cases").glob("*.json"))
+
+
+def model_result(case):
+    return json.loads(json.dumps(wde_model.run_case(case)))
+
+
+def test_cases_present():
+    assert len(CASES) >= 6
+
+
+@pytest.mark.parametrize("path", CASES, ids=[p.stem for p in CASES])
+def test_case_matches_hand_worked_values(path):
+    case = wde_model.load_case(path)
+    assert case.expected, f"{path.name} has no expected values"
+    assert wde_model.mismatches(case.expected, model_result(case)) == []
+
+
+def test_changed_word_is_reported():
+    case = wde_model.load_case(ROOT / "tests" / "cases" / "frame_40_unaligned.json")
+    expected = copy.deepcopy(case.expected)
+    expected["frames"]["2"][0]["words"][4] = "0x0f0e0d0c0b0a0907"
+    found = wde_model.mismatches(expected, model_result(case))
+    assert found == ["expected.frames.2[0].words[4]: expected 0x0f0e0d0c0b0a0907, model gives 0x0f0e0d0c0b0a0908"]
+
+
+def test_status_codes_follow_package():
+    assert wde_model.STATUS_CODES["OK"] == 0
+    assert set(wde_model.STATUS_CODES) == {"OK", "CONTEXT_INVALID", "OFFSET_MISMATCH", "LENGTH_ERROR", "BAD_KIND",
+                                          "SGL_SHORT", "HOST_ERROR", "OPEN_REJECTED", "LINK_RESET"}
+    assert len(set(wde_model.STATUS_CODES.values())) == len(wde_model.STATUS_CODES)
+
+
+def test_descriptor_reserved_bits_ignored():
+    descriptor = wde_model.Descriptor(kind=1, context=0xA5, tptt=0xBEEF, offset=0x01020304, length=0x00FFFFFF)
+    reserved = (0x3F << 10) | (0xFFFFFFFF << 96)
+    assert wde_model.Descriptor.from_bits(descriptor.to_bits() | reserved) == descriptor
+
+
+def test_context_words_round_trip():
+    context = wde_model.Context(destination=0x5000C50012345678, initiator_tag=0xFFFF, port=7, valid=True,
+                                first_burst=True, first_sge=511, sge_count=512, hashed_destination=0xFFFFFF,
+                                expected_length=0xFFFFFFFF, next_offset=0x12345678)
+    assert wde_model.Context.from_words(context.to_words()) == context
+    assert context.to_words()[1] == 0xFFFFFF803FFFFFFF
+
+
+def test_link_reset_between_grants_is_refused(tmp_path):
+    case = json.loads((ROOT / "tests" / "cases" / "link_events.json").read_text())
+    case["sequence"][1]["after_frames"] = 3
+    path = tmp_path / "boundary.json"
+    path.write_text(json.dumps(case))
+    with pytest.raises(wde_model.CaseError):
+        wde_model.run_case(wde_model.load_case(path))
+
+
+def test_command_line_prints_frames(capsys):
+    assert wde_model.main([str(ROOT / "tests" / "cases" / "frame_40_unaligned.json")]) == 0
+    lines = capsys.readouterr().out.splitlines()
+    assert "port 2 frame offset 0 length 40 fill 0 words 8" in lines
+    assert "    7 0x2726252423222120 keep 11 eof" in lines
+
+
+def test_rejected_reopen_with_later_grants_is_refused(tmp_path):
+    case = json.loads((ROOT / "tests" / "cases" / "link_events.json").read_text())
+    sequence = case["sequence"]
+    second_close = sequence.index({"event": "link_close", "port": 6, "after_frames": 4})
+    sequence.insert(second_close, {"descriptor": {"context": 42, "tptt": "0x4202", "offset": 2048, "length": 16}})
+    case["contexts"]["42"]["expected_length"] = 2064
+    path = tmp_path / "reopen.json"
+    path.write_text(json.dumps(case))
+    with pytest.raises(wde_model.CaseError, match="rejected reopen"):
+        wde_model.run_case(wde_model.load_case(path))
