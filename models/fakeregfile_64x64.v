@@ -1,0 +1,38 @@
+module fakeregfile_64x64 (
+  rdata_out,
+  rclk,
+  wclk,
+  wen_in,
+  ren_in,
+  raddr_in,
+  waddr_in,
+  wdata_in,
+  wmask_in
+);
+
+  output reg [63:0] rdata_out;
+  input rclk;
+  input wclk;
+  input wen_in;
+  input ren_in;
+  input [5:0] raddr_in;
+  input [5:0] waddr_in;
+  input [63:0] wdata_in;
+  input [63:0] wmask_in;
+
+  reg [63:0] memory [0:63];
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // the output holds its word until the next read
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,296 @@
+module wde_frame_build
+  import wde_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            test_mode,
+  input  logic [1:0]      buffer_phase,
+  input  logic [23:0]     source_hash,
+
+  input  logic            hold,
+  input  logic            clear,
+
+  input  logic            issue_valid,
+  input  logic [2:0]      issue_slot,
+  input  logic            issue_entry,
+  input  logic            issue_last,
+
+  input  logic            header_load,
+  input  logic            length_load,
+  input  logic            header_entry,
+  input  logic [15:0]     header_tag,
+  input  logic [15:0]     header_transfer_tag,
+  input  logic [23:0]     header_hashed_destination,
+  input  logic [31:0]     header_offset,
+  input  logic [10:0]     header_length,
+
+  output logic            slot_done,
+  output logic            frame_done,
+  output logic [2:0]      frames_taken,
+
+  output logic            buffer_read_enable,
+  output logic [7:0]      buffer_read_address,
+  input  logic [255:0]    buffer_read_data,
+
+  output logic            write_clock,
+  output logic            fifo_write_enable,
+  output logic [5:0]      fifo_write_address,
+  output logic [63:0]     fifo_write_data,
+  output logic [6:0]      write_pointer_gray,
+  input  logic [6:0]      read_pointer_gray,
+
+  output logic [2:0]      frame_pointer_gray,
+  input  logic [2:0]      frame_read_pointer_gray,
+  output logic [3:0][8:0] frame_records
+);
+
+  localparam logic [1:0] REQUEST_PHASE = buffer_read_phase(PORT) - 2'd1;
+
+  function automatic logic [6:0] gray7(input logic [6:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [2:0] gray3(input logic [2:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  logic        gated_clk;
+  logic        clock_enable;
+
+  logic [1:0][15:0] entry_tag;
+  logic [1:0][15:0] entry_transfer_tag;
+  logic [1:0][23:0] entry_hashed_destination;
+  logic [1:0][31:0] entry_offset;
+  logic [1:0][10:0] entry_last_length;
+
+  logic        busy;
+  logic [2:0]  slot;
+  logic        entry;
+  logic [1:0]  fill_bytes;
+  logic [1:0]  header_count;
+  logic [4:0]  read_index;
+  logic [7:0]  words_to_read;
+  logic [2:0]  lanes_in_flight;
+  logic        read_capture;
+  logic [255:0] read_data;
+  logic [2:0]  lanes_left;
+  logic [1:0]  lane;
+  logic [6:0]  write_pointer;
+  logic [2:0]  frame_pointer;
+
+  logic [6:0]  read_pointer_sync;
+  logic [2:0]  frame_read_sync;
+  logic [6:0]  read_view;
+  logic [6:0]  read_binary;
+  logic [2:0]  taken_binary;
+  logic [6:0]  words_used;
+  logic        space;
+
+  logic [10:0] frame_length;
+  logic [7:0]  payload_words;
+  logic [8:0]  frame_record;
+
+  logic        header_pending;
+  logic        lane_ready;
+  logic        load_word;
+  logic        last_word;
+  logic        read_request;
+  logic [2:0]  read_lanes;
+  logic [63:0] header_word;
+  logic [63:0] lane_word;
+  logic [15:0] tag;
+  logic [15:0] transfer_tag;
+  logic [23:0] hashed_destination;
+  logic [31:0] offset;
+
+  // clock gate
+  assign clock_enable = reset || clear || issue_valid || header_load || length_load || busy
+                        || buffer_read_enable || read_capture || slot_done || frame_done;
+
+  wde_clock_gate gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(test_mode),
+    .gated_clk(gated_clk)
+  );
+
+  assign write_clock = gated_clk;
+
+  // link-side pointers
+  wde_sync #(.WIDTH(10)) pointer_sync (
+    .clk(clk),
+    .data_in({frame_read_pointer_gray, read_pointer_gray}),
+    .data_out({frame_read_sync, read_pointer_sync})
+  );
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      read_binary[i] = ^(read_pointer_sync >> i);
+    end
+    for (int i = 0; i < 3; i++) begin
+      taken_binary[i] = ^(frame_read_sync >> i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_view <= read_binary;
+    frames_taken <= taken_binary;
+  end
+
+  // fifo space
+  assign words_used = write_pointer - read_view;
+  assign space = !words_used[6];
+
+  // frame record
+  assign frame_length = issue_last ? entry_last_length[issue_entry] : 11'd1024;
+  assign payload_words = 8'((frame_length + 11'd7) >> 3);
+  assign frame_record = {(frame_length[2:0] == 3'd0) || (frame_length[2:0] > 3'd4), payload_words + 8'd3};
+
+  // header words
+  assign tag = entry_tag[entry];
+  assign transfer_tag = entry_transfer_tag[entry];
+  assign hashed_destination = entry_hashed_destination[entry];
+  assign offset = entry_offset[entry];
+
+  always_comb begin
+    case (header_count)
+      2'd0: header_word = {source_hash[7:0], source_hash[15:8], source_hash[23:16], 8'h00,
+                           hashed_destination[7:0], hashed_destination[15:8], hashed_destination[23:16], 8'h01};
+      2'd1: header_word = {32'h0, 6'h0, fill_bytes, 24'h0};
+      default: header_word = {offset[7:0], offset[15:8], offset[23:16], offset[31:24],
+                              transfer_tag[7:0], transfer_tag[15:8], tag[7:0], tag[15:8]};
+    endcase
+  end
+
+  assign lane_word = read_data[64 * lane +: 64];
+
+  // word and read scheduling
+  assign header_pending = busy && (header_count != 2'd3);
+  assign lane_ready = busy && (header_count == 2'd3) && (lanes_left != 3'd0);
+  assign load_word = (header_pending || lane_ready) && space;
+  assign last_word = (lanes_left == 3'd1) && (words_to_read == 8'd0) && !buffer_read_enable && !read_capture;
+  assign read_lanes = (words_to_read > 8'd4) ? 3'd4 : words_to_read[2:0];
+
+  // a read lands two edges after its request, so the lanes still waiting must fit in the fifo by then
+  assign read_request = busy && (buffer_phase == REQUEST_PHASE) && (words_to_read != 8'd0)
+                        && !buffer_read_enable && !read_capture
+                        && ((lanes_left == 3'd0) || ((lanes_left != 3'd4) && (words_used < 7'd62)));
+
+  // header table
+  always_ff @(posedge gated_clk) begin
+    if (header_load) begin
+      entry_tag[header_entry] <= header_tag;
+      entry_transfer_tag[header_entry] <= header_transfer_tag;
+      entry_hashed_destination[header_entry] <= header_hashed_destination;
+      entry_offset[header_entry] <= header_offset;
+    end
+    if (length_load) begin
+      entry_last_length[header_entry] <= header_length;
+    end
+    if (load_word && (header_count == 2'd2)) begin
+      entry_offset[entry] <= entry_offset[entry] + 32'd1024;
+    end
+  end
+
+  // frame state
+  always_ff @(posedge gated_clk) begin
+    if (reset || hold) begin
+      busy <= 1'b0;
+      header_count <= 2'd0;
+      words_to_read <= 8'd0;
+      lanes_left <= 3'd0;
+      buffer_read_enable <= 1'b0;
+      read_capture <= 1'b0;
+      slot_done <= 1'b0;
+      frame_done <= 1'b0;
+    end else begin
+      slot_done <= 1'b0;
+      frame_done <= 1'b0;
+      read_capture <= buffer_read_enable;
+      buffer_read_enable <= read_request;
+
+      if (issue_valid) begin
+        busy <= 1'b1;
+        header_count <= 2'd0;
+        words_to_read <= payload_words;
+        read_index <= 5'd0;
+      end else begin
+        if (load_word && header_pending) begin
+          header_count <= header_count + 2'd1;
+        end
+        if (load_word && lane_ready && last_word) begin
+          busy <= 1'b0;
+          frame_done <= 1'b1;
+        end
+      end
+
+      if (read_request) begin
+        read_index <= read_index + 5'd1;
+        words_to_read <= words_to_read - 8'(read_lanes);
+      end
+
+      if (read_capture) begin
+        lanes_left <= lanes_in_flight;
+        slot_done <= (words_to_read == 8'd0);
+      end else if (load_word && lane_ready) begin
+        lanes_left <= lanes_left - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue_valid) begin
+      slot <= issue_slot;
+      entry <= issue_entry;
+      fill_bytes <= 2'd0 - frame_length[1:0];
+    end
+    if (read_request) begin
+      buffer_read_address <= {slot, read_index};
+      lanes_in_flight <= read_lanes;
+    end
+    if (read_capture) begin
+      read_data <= buffer_read_data;
+      lane <= 2'd0;
+    end else if (load_word && lane_ready) begin
+      lane <= lane + 2'd1;
+    end
+  end
+
+  // pointers are cleared by the flush handshake, never by the core reset, so that a
+  // link half still reading never sees them jump
+  always_ff @(posedge gated_clk) begin
+    if (clear) begin
+      write_pointer <= 7'd0;
+      write_pointer_gray <= 7'd0;
+      frame_pointer <= 3'd0;
+      frame_pointer_gray <= 3'd0;
+    end else begin
+      if (load_word) begin
+        write_pointer <= write_pointer + 7'd1;
+        write_pointer_gray <= gray7(write_pointer + 7'd1);
+      end
+      if (issue_valid) begin
+        frame_pointer <= frame_pointer + 3'd1;
+        frame_pointer_gray <= gray3(frame_pointer + 3'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue_valid) begin
+      frame_records[frame_pointer[1:0]] <= frame_record;
+    end
+  end
+
+  // the fifo is written straight from the word select, with no register before its pins
+  assign fifo_write_enable = load_word;
+  assign fifo_write_address = write_pointer[5:0];
+  assign fifo_write_data = header_pending ? header_word : lane_word;
+
+  // a read lands only when the previous lanes have gone or go at that edge
+  assert property (@(posedge clk) disable iff ((reset || hold) !== 1'b0)
+    !read_capture || (lanes_left == 3'd0) || ((lanes_left == 3'd1) && load_word));
+
+endmodule

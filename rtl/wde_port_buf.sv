@@ -1,0 +1,31 @@
+module wde_port_buf #(
+  parameter int PORT = 0
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         write_valid,
+  input  logic [2:0]   write_port,
+  input  logic [7:0]   write_address,
+  input  logic [255:0] write_data,
+  input  logic         read_enable,
+  input  logic [7:0]   read_address,
+  output logic [255:0] read_data
+);
+
+  logic write_hit;
+
+  assign write_hit = write_valid && (write_port == 3'(PORT));
+
+  // the builder reads only in its own buffer phase and the writer avoids it
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_hit && read_enable));
+
+  wde_sram_256x256 memory (
+    .clk(clk),
+    .enable(write_hit || read_enable),
+    .write_enable(write_hit),
+    .address(write_hit ? write_address : read_address),
+    .write_data(write_data),
+    .read_data(read_data)
+  );
+
+endmodule

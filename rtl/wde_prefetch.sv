@@ -1,0 +1,269 @@
+module wde_prefetch
+  import wde_pkg::*;
+#(
+  parameter int NUM_TAGS = 32
+) (
+  input  logic            clk,
+  input  logic            reset,
+
+  input  logic            plan_frame_start,
+  input  logic            plan_read_valid,
+  input  logic [2:0]      plan_read_port,
+  input  logic [63:0]     plan_read_address,
+  input  logic [10:0]     plan_read_length,
+  input  logic [9:0]      plan_read_position,
+  input  logic            plan_read_last,
+  input  logic            plan_frame_valid,
+  input  frame_t          plan_frame,
+
+  output logic [7:0]      slot_available,
+  output logic            tag_available,
+  output logic [7:0]      burst_space,
+  output logic [7:0]      address_free,
+
+  output logic            frame_valid,
+  output frame_t          frame,
+  input  logic [7:0]      slot_release,
+  input  logic            buffered_valid,
+
+  output logic [7:0]      burst_head_valid,
+  output logic [7:0][4:0] burst_head_rotate,
+  output logic [7:0][4:0] burst_head_host_lane,
+  output logic [7:0][4:0] burst_head_end_lane,
+  output logic [7:0][9:0] burst_head_position,
+  output logic [7:0]      burst_head_last,
+  output logic [7:0][2:0] burst_head_slot,
+  input  logic [7:0]      burst_pop,
+
+  output logic            axi_arvalid,
+  input  logic            axi_arready,
+  output logic [2:0]      axi_arid,
+  output logic [63:0]     axi_araddr,
+  output logic [7:0]      axi_arlen,
+  output logic [2:0]      axi_arsize,
+  output logic [2:0]      axi_arprot,
+  output logic [1:0]      axi_arburst,
+  output logic [3:0]      axi_arcache
+);
+
+  localparam int BURST_DEPTH = 8;
+  localparam int TAG_BITS = $clog2(NUM_TAGS + 1);
+
+  typedef struct packed {
+    logic [4:0] rotate;
+    logic [4:0] host_lane;
+    logic [4:0] end_lane;
+    logic [9:0] position;
+    logic       last;
+    logic [2:0] slot;
+  } burst_t;
+
+  logic [TAG_BITS-1:0] tags_used;
+  logic [7:0][3:0] slots_used;
+  logic [7:0][2:0] slot_next;
+  logic            frame_allocated;
+
+  logic [10:0]     read_end;
+  burst_t          incoming;
+  logic [7:0][BURST_DEPTH-1:0] burst_filled;
+  logic [7:0][BURST_DEPTH-1:0] burst_kept;
+  logic [7:0][BURST_DEPTH-1:0] burst_write;
+  logic [7:0]      burst_push;
+  burst_t [7:0][BURST_DEPTH-1:0] burst_entry;
+
+  logic [7:0]      address_valid;
+  logic [7:0][63:0] address_pending;
+  logic [7:0][5:0] length_pending;
+  logic [2:0]      issue_last;
+  logic [2:0]      issue_port;
+  logic            issue_found;
+
+  // tags: one per frame from planning until its last word is buffered
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tags_used <= '0;
+    end else begin
+      tags_used <= tags_used + TAG_BITS'(plan_frame_start) - TAG_BITS'(buffered_valid);
+    end
+  end
+
+  assign tag_available = tags_used < TAG_BITS'(NUM_TAGS);
+
+  // slots: ring order per port
+  assign frame_allocated = plan_frame_valid & (plan_frame.length != 11'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slots_used <= '0;
+      slot_next <= '0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        if (frame_allocated & (plan_frame.port == 3'(port))) begin
+          slot_next[port] <= slot_next[port] + 3'd1;
+          slots_used[port] <= slots_used[port] + 4'd1 - 4'(slot_release[port]);
+        end else begin
+          slots_used[port] <= slots_used[port] - 4'(slot_release[port]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      slot_available[port] = ~slots_used[port][3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_valid <= 1'b0;
+    end else begin
+      frame_valid <= plan_frame_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_frame_valid) begin
+      frame <= plan_frame;
+      frame.slot <= slot_next[plan_frame.port];
+    end
+  end
+
+  // burst queues, head always in entry 0
+  assign read_end = {6'd0, plan_read_address[4:0]} + plan_read_length - 11'd1;
+  assign incoming.rotate = plan_read_position[4:0] - plan_read_address[4:0];
+  assign incoming.host_lane = plan_read_address[4:0];
+  assign incoming.end_lane = read_end[4:0];
+  assign incoming.position = plan_read_position;
+  assign incoming.last = plan_read_last;
+  assign incoming.slot = slot_next[plan_read_port];
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      burst_push[port] = plan_read_valid & (plan_read_port == 3'(port));
+      for (int entry = 0; entry < BURST_DEPTH; entry++) begin
+        if (entry == BURST_DEPTH - 1) begin
+          burst_kept[port][entry] = burst_filled[port][entry] & ~burst_pop[port];
+        end else begin
+          burst_kept[port][entry] = burst_pop[port] ? burst_filled[port][entry+1] : burst_filled[port][entry];
+        end
+      end
+      for (int entry = 0; entry < BURST_DEPTH; entry++) begin
+        if (entry == 0) begin
+          burst_write[port][entry] = burst_push[port] & ~burst_kept[port][entry];
+        end else begin
+          burst_write[port][entry] = burst_push[port] & ~burst_kept[port][entry] & burst_kept[port][entry-1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      burst_filled <= '0;
+    end else begin
+      burst_filled <= burst_kept | burst_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 8; port++) begin
+      for (int entry = 0; entry < BURST_DEPTH; entry++) begin
+        if (burst_write[port][entry]) begin
+          burst_entry[port][entry] <= incoming;
+        end else if (burst_pop[port] & (entry != BURST_DEPTH - 1)) begin
+          burst_entry[port][entry] <= burst_entry[port][(entry+1) % BURST_DEPTH];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      burst_head_valid[port] = burst_filled[port][0];
+      burst_head_rotate[port] = burst_entry[port][0].rotate;
+      burst_head_host_lane[port] = burst_entry[port][0].host_lane;
+      burst_head_end_lane[port] = burst_entry[port][0].end_lane;
+      burst_head_position[port] = burst_entry[port][0].position;
+      burst_head_last[port] = burst_entry[port][0].last;
+      burst_head_slot[port] = burst_entry[port][0].slot;
+      burst_space[port] = ~burst_filled[port][BURST_DEPTH-1];
+      address_free[port] = ~address_valid[port];
+    end
+  end
+
+  // one address per port waits for the AR channel
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      address_valid <= '0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        if (plan_read_valid & (plan_read_port == 3'(port))) begin
+          address_valid[port] <= 1'b1;
+        end else if (~axi_arvalid & issue_found & (issue_port == 3'(port))) begin
+          address_valid[port] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_read_valid) begin
+      address_pending[plan_read_port] <= plan_read_address;
+      length_pending[plan_read_port] <= read_end[10:5];
+    end
+  end
+
+  // round robin over ports, starting after the last one issued
+  always_comb begin
+    issue_found = 1'b0;
+    issue_port = issue_last;
+    for (int step = 1; step <= 8; step++) begin
+      if (~issue_found & address_valid[3'(int'(issue_last) + step)]) begin
+        issue_found = 1'b1;
+        issue_port = 3'(int'(issue_last) + step);
+      end
+    end
+  end
+
+  // The output register reloads only while empty, so axi_arready reaches nothing but the valid
+  // flag. This caps the channel at one address every two cycles, far above the planned rate.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      axi_arvalid <= 1'b0;
+      issue_last <= 3'd7;
+    end else if (axi_arvalid) begin
+      axi_arvalid <= ~axi_arready;
+    end else begin
+      axi_arvalid <= issue_found;
+      if (issue_found) begin
+        issue_last <= issue_port;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~axi_arvalid) begin
+      axi_arid <= issue_port;
+      axi_araddr <= address_pending[issue_port];
+      axi_arlen <= {2'b00, length_pending[issue_port]};
+    end
+  end
+
+  assign axi_arsize = 3'd5;
+  assign axi_arburst = 2'b01;
+  assign axi_arcache = 4'b0010;
+  assign axi_arprot = 3'b000;
+
+  always_ff @(posedge clk) begin
+    if (~reset) begin
+      if (plan_read_valid) begin
+        assert (~burst_filled[plan_read_port][BURST_DEPTH-1] & ~address_valid[plan_read_port]);
+      end
+      if (frame_allocated) begin
+        assert (~slots_used[plan_frame.port][3]);
+      end
+    end
+  end
+
+endmodule

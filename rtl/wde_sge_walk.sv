@@ -1,0 +1,532 @@
+module wde_sge_walk
+  import wde_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset,
+
+  input  logic             grant_valid,
+  input  grant_notice_t    grant_notice,
+  input  logic [7:0]       grant_context,
+  input  logic [15:0]      grant_transfer_tag,
+  input  logic [15:0]      grant_initiator_tag,
+  input  logic [23:0]      grant_hashed_destination,
+  input  logic [31:0]      grant_offset,
+  input  logic [23:0]      grant_length,
+  input  logic [8:0]       grant_first_sge,
+  input  logic [9:0]       grant_sge_count,
+  output logic [7:0]       grant_space,
+
+  output logic [7:0]       queue_head_valid,
+  output logic [7:0][63:0] queue_head_destination,
+  input  logic [7:0]       grant_retire,
+
+  input  logic             context_window_written,
+  input  logic             window_sge_valid,
+  output logic             window_sge_ready,
+  input  logic             window_sge_write,
+  input  logic [8:0]       window_sge_index,
+  input  logic [127:0]     window_sge_write_data,
+  output logic             window_sge_done,
+  output logic [127:0]     window_sge_read_data,
+
+  input  logic [7:0]       slot_available,
+  input  logic             tag_available,
+  input  logic [7:0]       burst_space,
+  input  logic [7:0]       address_free,
+
+  output logic             plan_frame_start,
+  output logic             plan_read_valid,
+  output logic [2:0]       plan_read_port,
+  output logic [63:0]      plan_read_address,
+  output logic [10:0]      plan_read_length,
+  output logic [9:0]       plan_read_position,
+  output logic             plan_read_last,
+  output logic             plan_frame_valid,
+  output frame_t           plan_frame
+);
+
+  typedef struct packed {
+    logic [63:0] destination;
+    logic [23:0] hashed_destination;
+    logic [15:0] initiator_tag;
+    logic [15:0] transfer_tag;
+    logic [7:0]  context_index;
+    logic [31:0] offset;
+    logic [23:0] length;
+    logic [8:0]  first_sge;
+    logic [9:0]  sge_count;
+  } grant_t;
+
+  typedef enum logic [1:0] {
+    PHASE_GRANT,
+    PHASE_FRAME,
+    PHASE_READ
+  } phase_t;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    DISPATCH,
+    GRANT_CHECK,
+    SEEK_ISSUE,
+    SEEK_WAIT,
+    SEEK_TEST,
+    FRAME_BEGIN,
+    SIZE,
+    ADVANCE,
+    EMIT,
+    SETTLE,
+    EMPTY
+  } engine_t;
+
+  // grant queues
+  grant_t [7:0][1:0] grant_entry;
+  logic [7:0]       grant_head;
+  logic [7:0][1:0]  grant_count;
+  logic [7:0][1:0]  grant_planned;
+  logic [7:0]       grant_waiting;
+  logic [7:0]       grant_push;
+  logic             engine_position;
+  grant_t           incoming;
+
+  // walk position and progress of each port
+  phase_t [7:0]     phase;
+  logic [7:0]       position_valid;
+  logic [7:0][7:0]  position_context;
+  logic [7:0][31:0] position_offset;
+  logic [7:0][8:0]  sge_index;
+  logic [7:0][9:0]  sge_left;
+  logic [7:0][63:0] sge_address;
+  logic [7:0][31:0] sge_remaining;
+  logic [7:0][23:0] grant_remaining;
+  logic [7:0][10:0] frame_remaining;
+  logic [7:0][10:0] frame_position;
+
+  // engine
+  engine_t          state;
+  logic [2:0]       engine_port;
+  logic             engine_entry;
+  logic [2:0]       pick_last;
+  logic [2:0]       pick_port;
+  logic             pick_found;
+  logic [7:0]       eligible;
+  logic [31:0]      seek_target;
+  logic             seek_for_read;
+  logic             exhausted;
+  logic [10:0]      read_size;
+  logic             read_frame_end;
+  logic             read_sge_end;
+  logic             read_grant_end;
+
+  logic [23:0]      current_hashed;
+  logic [15:0]      current_initiator_tag;
+  logic [15:0]      current_transfer_tag;
+  logic [7:0]       current_context;
+  logic [31:0]      current_grant_offset;
+  logic [23:0]      current_grant_length;
+  logic [8:0]       current_first_sge;
+  logic [9:0]       current_sge_count;
+  logic [31:0]      current_offset;
+  logic [8:0]       current_index;
+  logic [9:0]       current_left;
+  logic [63:0]      current_address;
+  logic [31:0]      current_remaining;
+  logic [23:0]      current_grant_remaining;
+  logic [10:0]      current_frame_remaining;
+  logic [10:0]      current_frame_position;
+  logic             resume;
+
+  logic [10:0]      limit_sge;
+  logic [10:0]      limit_page;
+  logic             frame_first;
+  logic             sge_first;
+  logic [10:0]      size;
+  logic [12:0]      page_sum;
+  logic [31:0]      sge_length;
+  logic             sge_found;
+  logic             emit_go;
+  logic             emit_last;
+  logic             grant_finished;
+
+  // SGE store
+  logic             engine_read;
+  logic             window_access;
+  logic             ram_enable_bank0;
+  logic             ram_enable_bank1;
+  logic             ram_write;
+  logic [7:0]       ram_address;
+  logic [3:0][63:0] ram_read_data;
+  logic             capture_pending;
+  logic             capture_bank;
+  logic             window_read_pending;
+  logic             window_write_pending;
+  logic [127:0]     sge_data;
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      grant_push[port] = grant_valid & (grant_notice.port == 3'(port));
+    end
+  end
+
+  assign incoming.destination = grant_notice.destination;
+  assign incoming.hashed_destination = grant_hashed_destination;
+  assign incoming.initiator_tag = grant_initiator_tag;
+  assign incoming.transfer_tag = grant_transfer_tag;
+  assign incoming.context_index = grant_context;
+  assign incoming.offset = grant_offset;
+  assign incoming.length = grant_length;
+  assign incoming.first_sge = grant_first_sge;
+  assign incoming.sge_count = grant_sge_count;
+
+  // the oldest grant is always in entry 0; grant_head counts retirements for the ring index
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_head <= '0;
+      grant_count <= '0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        grant_head[port] <= grant_head[port] ^ grant_retire[port];
+        grant_count[port] <= grant_count[port] + 2'(grant_push[port]) - 2'(grant_retire[port]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 8; port++) begin
+      if (grant_push[port] & (grant_count[port] == 2'd0 | (grant_retire[port] & grant_count[port] == 2'd1))) begin
+        grant_entry[port][0] <= incoming;
+      end else if (grant_retire[port]) begin
+        grant_entry[port][0] <= grant_entry[port][1];
+      end
+      if (grant_push[port] & (grant_count[port] == 2'd1) & ~grant_retire[port]) begin
+        grant_entry[port][1] <= incoming;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      grant_space[port] = ~grant_count[port][1];
+      grant_waiting[port] = grant_planned[port] != grant_count[port];
+      queue_head_valid[port] = grant_count[port] != 2'd0;
+      queue_head_destination[port] = grant_entry[port][0].destination;
+    end
+  end
+
+  // round robin over ports that can make progress
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      if (phase[port] == PHASE_READ) begin
+        eligible[port] = grant_waiting[port] & burst_space[port];
+      end else begin
+        eligible[port] = grant_waiting[port] & slot_available[port] & tag_available;
+      end
+    end
+    pick_found = 1'b0;
+    pick_port = pick_last;
+    for (int step = 1; step <= 8; step++) begin
+      if (~pick_found & eligible[3'(int'(pick_last) + step)]) begin
+        pick_found = 1'b1;
+        pick_port = 3'(int'(pick_last) + step);
+      end
+    end
+  end
+
+  // entries move down when the head retires, the ring index does not
+  assign engine_position = engine_entry ^ grant_head[engine_port];
+  assign current_hashed = grant_entry[engine_port][engine_position].hashed_destination;
+  assign current_initiator_tag = grant_entry[engine_port][engine_position].initiator_tag;
+  assign current_transfer_tag = grant_entry[engine_port][engine_position].transfer_tag;
+  assign current_context = grant_entry[engine_port][engine_position].context_index;
+  assign current_grant_offset = grant_entry[engine_port][engine_position].offset;
+  assign current_grant_length = grant_entry[engine_port][engine_position].length;
+  assign current_first_sge = grant_entry[engine_port][engine_position].first_sge;
+  assign current_sge_count = grant_entry[engine_port][engine_position].sge_count;
+  assign current_offset = position_offset[engine_port];
+  assign current_index = sge_index[engine_port];
+  assign current_left = sge_left[engine_port];
+  assign current_address = sge_address[engine_port];
+  assign current_remaining = sge_remaining[engine_port];
+  assign current_grant_remaining = grant_remaining[engine_port];
+  assign current_frame_remaining = frame_remaining[engine_port];
+  assign current_frame_position = frame_position[engine_port];
+
+  assign resume = position_valid[engine_port] & (position_context[engine_port] == current_context) & (current_offset == current_grant_offset);
+
+  // read size: frame, SGE and 4 KB page limits; 2047 stands for "no limit"
+  assign limit_sge = (current_remaining[31:11] != 21'd0) ? 11'h7ff : current_remaining[10:0];
+  assign limit_page = (current_address[11:10] == 2'b11) ? 11'd1024 - {1'b0, current_address[9:0]} : 11'h7ff;
+  assign frame_first = (current_frame_remaining <= limit_sge) & (current_frame_remaining <= limit_page);
+  assign sge_first = (limit_sge <= current_frame_remaining) & (limit_sge <= limit_page);
+  assign size = frame_first ? current_frame_remaining : ((limit_sge <= limit_page) ? limit_sge : limit_page);
+  assign page_sum = {1'b0, current_address[11:0]} + {2'b00, read_size};
+
+  assign sge_length = sge_data[95:64];
+  assign sge_found = sge_length > seek_target;
+
+  assign engine_read = (state == SEEK_ISSUE) & (current_left != 10'd0);
+  assign emit_go = (state == EMIT) & address_free[engine_port];
+  assign emit_last = read_frame_end | exhausted;
+  assign grant_finished = read_grant_end | exhausted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      pick_last <= 3'd7;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (pick_found & ~plan_frame_valid & ~plan_read_valid & ~plan_frame_start) begin
+            state <= DISPATCH;
+            pick_last <= pick_port;
+          end
+        end
+        DISPATCH: begin
+          case (phase[engine_port])
+            PHASE_GRANT: state <= GRANT_CHECK;
+            PHASE_FRAME: state <= FRAME_BEGIN;
+            default: state <= SIZE;
+          endcase
+        end
+        GRANT_CHECK: begin
+          state <= (resume & (current_remaining != 32'd0)) ? FRAME_BEGIN : SEEK_ISSUE;
+        end
+        SEEK_ISSUE: begin
+          if (current_left != 10'd0) begin
+            state <= SEEK_WAIT;
+          end else begin
+            state <= seek_for_read ? EMIT : EMPTY;
+          end
+        end
+        SEEK_WAIT: begin
+          state <= SEEK_TEST;
+        end
+        SEEK_TEST: begin
+          if (~sge_found) begin
+            state <= SEEK_ISSUE;
+          end else begin
+            state <= seek_for_read ? EMIT : FRAME_BEGIN;
+          end
+        end
+        FRAME_BEGIN: begin
+          state <= SIZE;
+        end
+        SIZE: begin
+          state <= burst_space[engine_port] ? ADVANCE : IDLE;
+        end
+        ADVANCE: begin
+          state <= (read_sge_end & ~read_grant_end) ? SEEK_ISSUE : EMIT;
+        end
+        EMIT: begin
+          if (emit_go) begin
+            state <= emit_last ? IDLE : SETTLE;
+          end
+        end
+        SETTLE: begin
+          state <= SIZE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      engine_port <= pick_port;
+      engine_entry <= grant_head[pick_port] ^ grant_planned[pick_port][0];
+    end
+    if (state == GRANT_CHECK) begin
+      seek_target <= resume ? 32'd0 : current_grant_offset;
+      seek_for_read <= 1'b0;
+    end
+    if ((state == SEEK_TEST) & ~sge_found) begin
+      seek_target <= seek_target - sge_length;
+    end
+    if (state == SIZE) begin
+      read_size <= size;
+      read_frame_end <= frame_first;
+      read_sge_end <= sge_first;
+      read_grant_end <= frame_first & (current_grant_remaining == {13'd0, current_frame_remaining});
+    end
+    if (state == ADVANCE) begin
+      seek_target <= 32'd0;
+      seek_for_read <= 1'b1;
+      exhausted <= 1'b0;
+    end
+    if ((state == SEEK_ISSUE) & (current_left == 10'd0)) begin
+      exhausted <= 1'b1;
+    end
+  end
+
+  // grant progress and walk position, updated in place for the engine's port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_planned <= '0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        if ((engine_port == 3'(port)) & ((state == EMPTY) | (emit_go & emit_last & grant_finished))) begin
+          grant_planned[port] <= grant_planned[port] + 2'd1 - 2'(grant_retire[port]);
+        end else begin
+          grant_planned[port] <= grant_planned[port] - 2'(grant_retire[port]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= {8{PHASE_GRANT}};
+      position_valid <= '0;
+    end else begin
+      if (state == FRAME_BEGIN) begin
+        phase[engine_port] <= PHASE_READ;
+      end
+      if (state == EMPTY) begin
+        phase[engine_port] <= PHASE_GRANT;
+      end
+      if (emit_go & emit_last) begin
+        phase[engine_port] <= grant_finished ? PHASE_GRANT : PHASE_FRAME;
+      end
+      if (state == GRANT_CHECK) begin
+        position_valid[engine_port] <= 1'b1;
+      end
+      if (context_window_written | (window_access & window_sge_write)) begin
+        position_valid <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      GRANT_CHECK: begin
+        grant_remaining[engine_port] <= current_grant_length;
+        if (~resume) begin
+          position_context[engine_port] <= current_context;
+          position_offset[engine_port] <= current_grant_offset;
+          sge_index[engine_port] <= current_first_sge;
+          sge_left[engine_port] <= current_sge_count;
+          sge_remaining[engine_port] <= 32'd0;
+        end
+      end
+      SEEK_TEST: begin
+        if (sge_found) begin
+          sge_address[engine_port] <= sge_data[63:0] + {32'd0, seek_target};
+          sge_remaining[engine_port] <= sge_length - seek_target;
+        end else begin
+          sge_index[engine_port] <= current_index + 9'd1;
+          sge_left[engine_port] <= current_left - 10'd1;
+        end
+      end
+      FRAME_BEGIN: begin
+        frame_remaining[engine_port] <= (current_grant_remaining[23:10] != 14'd0) ? 11'd1024 : {1'b0, current_grant_remaining[9:0]};
+        frame_position[engine_port] <= 11'd0;
+      end
+      ADVANCE: begin
+        sge_address[engine_port] <= {current_address[63:12] + {51'd0, page_sum[12]}, page_sum[11:0]};
+        sge_remaining[engine_port] <= current_remaining - {21'd0, read_size};
+        position_offset[engine_port] <= current_offset + {21'd0, read_size};
+        grant_remaining[engine_port] <= current_grant_remaining - {13'd0, read_size};
+        frame_remaining[engine_port] <= current_frame_remaining - read_size;
+        frame_position[engine_port] <= current_frame_position + read_size;
+        if (read_sge_end) begin
+          sge_index[engine_port] <= current_index + 9'd1;
+          sge_left[engine_port] <= current_left - 10'd1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // planner outputs
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      plan_frame_start <= 1'b0;
+      plan_read_valid <= 1'b0;
+      plan_frame_valid <= 1'b0;
+    end else begin
+      plan_frame_start <= state == FRAME_BEGIN;
+      plan_read_valid <= emit_go;
+      plan_frame_valid <= (state == EMPTY) | (emit_go & emit_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      plan_read_port <= pick_port;
+    end
+    if (state == ADVANCE) begin
+      plan_read_address <= current_address;
+      plan_read_length <= read_size;
+      plan_read_position <= current_frame_position[9:0];
+    end
+    if (state == EMIT) begin
+      plan_read_last <= emit_last;
+    end
+    if ((state == EMIT) | (state == EMPTY)) begin
+      plan_frame.port <= engine_port;
+      plan_frame.slot <= 3'd0;
+      plan_frame.grant_entry <= engine_entry;
+      plan_frame.tag <= current_initiator_tag;
+      plan_frame.transfer_tag <= current_transfer_tag;
+      plan_frame.hashed_destination <= current_hashed;
+      plan_frame.context_index <= current_context;
+    end
+    if (state == EMIT) begin
+      plan_frame.last_of_grant <= grant_finished;
+      plan_frame.status <= exhausted ? STATUS_SGL_SHORT : STATUS_OK;
+      plan_frame.length <= current_frame_position;
+      plan_frame.offset <= current_offset - {21'd0, current_frame_position};
+    end
+    if (state == EMPTY) begin
+      plan_frame.last_of_grant <= 1'b1;
+      plan_frame.status <= STATUS_SGL_SHORT;
+      plan_frame.length <= 11'd0;
+      plan_frame.offset <= current_grant_offset;
+    end
+  end
+
+  // SGE store: two banks, entry i in bank i[0] at row i[8:1]
+  assign window_sge_ready = window_sge_valid & (state != SEEK_ISSUE);
+  assign window_access = window_sge_ready;
+  assign ram_write = window_access & window_sge_write;
+  assign ram_address = window_access ? window_sge_index[8:1] : current_index[8:1];
+  assign ram_enable_bank0 = window_access ? ~window_sge_index[0] : engine_read & ~current_index[0];
+  assign ram_enable_bank1 = window_access ? window_sge_index[0] : engine_read & current_index[0];
+
+  for (genvar ram = 0; ram < 4; ram++) begin : store
+    wde_sram_256x64 sge_ram (
+      .clk(clk),
+      .enable(ram / 2 == 0 ? ram_enable_bank0 : ram_enable_bank1),
+      .write_enable(ram_write),
+      .address(ram_address),
+      .write_data(window_sge_write_data[64*(ram%2) +: 64]),
+      .read_data(ram_read_data[ram])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      capture_pending <= 1'b0;
+      window_read_pending <= 1'b0;
+      window_write_pending <= 1'b0;
+      window_sge_done <= 1'b0;
+    end else begin
+      capture_pending <= engine_read | (window_access & ~window_sge_write);
+      window_read_pending <= window_access & ~window_sge_write;
+      window_write_pending <= ram_write;
+      window_sge_done <= window_read_pending | window_write_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_bank <= window_access ? window_sge_index[0] : current_index[0];
+    if (capture_pending) begin
+      sge_data <= capture_bank ? {ram_read_data[3], ram_read_data[2]} : {ram_read_data[1], ram_read_data[0]};
+    end
+  end
+
+  assign window_sge_read_data = sge_data;
+
+endmodule
