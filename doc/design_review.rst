@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work began, against the requirements
+alone, by reviewers who had no part in it. They worked concrete cases through
+the plan and reported only faults that they could show. A second review later
+added five cases (S1 to S5). The specification carries the fix of each
+finding, and R12 gives the reason why it has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With macro clock pins 30 ps after the registers that feed them, each
+       of about 3,200 live macro inputs needs 88 ps of hold, which takes
+       most of the hold budget before any other path.
+     - serious
+     - Macro clock pins are driven from the register tree to arrive 30 to
+       40 ps early. The macro pins count in the skew and insertion limits.
+     - clock tree run record with skew and insertion per domain, macro pins
+       included, and the hold record
+   * - R2
+     - ``port_open_req`` is on link_clk, and its synchronizer alone takes
+       more than seven core cycles, so six cycles cannot be seen at the pin.
+     - serious
+     - The latency is counted to the link edge that first samples the core
+       flag, found by counting back from the pin and sweeping the
+       descriptor across a link period.
+     - ``test=latency``
+   * - R3
+     - A core reset with reads outstanding on ID 2 lets the old beats answer
+       the first new read on ID 2.
+     - serious
+     - ``core_rst_n`` is the AXI ARESETn and the descriptor interface's
+       reset, and the host bridge drops its reads with it.
+     - ``test=core_reset``
+   * - R4
+     - A synchronized HRESETn keeps the slave in reset for the first address
+       phase after release, and that transfer is lost.
+     - serious
+     - ``ahb_hresetn`` is synchronous to fab_clk and used directly.
+     - ``test=ahb_reset``
+   * - R5
+     - After a core reset the scheduler takes a live connection as closed
+       and opens a second one on it.
+     - serious
+     - After a core reset every port is flushed. The link half closes its
+       connection, and the port opens nothing until the flush is complete.
+     - ``test=core_reset``
+   * - R6
+     - With ``axi_arready`` registered, a read taken in one cycle is
+       presented again in the next, and ``port_tx_ready`` duplicates words.
+     - serious
+     - The two ready inputs reach their output-register enables through
+       one gate level. Every other input lands in its first register.
+     - ``test=random_sgl``, and port budget timing at sign-off
+   * - R7
+     - One tag a read covers only 1.40 us with 4 KB SGEs at page offset
+       0x200, where every fourth frame is split.
+     - serious
+     - One tag and one slot a frame, shared by its reads, with the round
+       trip counted from AR to the last beat.
+     - ``test=round_trip``, ``test=random_sgl``
+   * - R8
+     - A fixed 1.7 us run gives 14.8 GB/s at 24 tags, so the tag count and
+       the run disagree.
+     - moderate
+     - The run's round trip follows the built ``NUM_TAGS``.
+     - ``test=round_trip``
+   * - R9
+     - A 40-byte frame from an address ending in 0x04 completes two words on
+       its last beat and could issue before the second is written.
+     - moderate
+     - The frame is reported buffered after its last write, and a beat that
+       completes two words holds ``axi_rready`` low for a cycle.
+     - ``test=random_sgl``
+   * - R10
+     - Copies B and C loaded in the same cycle need more than 512 wires in
+       a row channel of 546 tracks.
+     - moderate
+     - The copies form a chain, one cycle apart.
+     - global route congestion map of the first placement
+   * - R11
+     - After an AHB reset, a window response still in the core is taken for
+       the next access.
+     - moderate
+     - Each request carries a sequence bit, and a transfer after the reset
+       waits until the core is idle and its last response has been
+       dropped.
+     - ``test=ahb_reset``
+   * - R12
+     - A cell ceiling of 100,000 allows 150,000 cells, and no limit bounds
+       clock latency or skew.
+     - moderate
+     - None. The ceiling is twice the estimate, because synthesis settings
+       alone move the count by half. Skew and insertion are measured per
+       domain with the macro pins by the project's own clock script, since
+       the sign-off figures leave the macro pins out.
+     - clock tree run record at each routed run
+   * - S1
+     - An AHB reset during a window write to a locked context clears the
+       staged index and data, and the core later writes zeros into context
+       0.
+     - serious
+     - The staging registers have no reset, and the core captures the
+       request's index, command and data when it accepts it.
+     - ``test=ahb_reset``, with the window write waiting on a locked
+       context
+   * - S2
+     - A blocked port fills its slots and stops the single walker, so the
+       other seven ports run dry. A port that transmits normally also
+       limits the walker to one port's rate.
+     - serious
+     - Grants wait in per-port queues of two after the context check, and
+       the walker takes one frame at a time, round robin over the ports
+       that have a free slot and tag. A third descriptor for a port with two
+       queued grants still holds the check stage until one retires.
+     - ``test=errors``, with OPEN rejected on port 0, and ``test=workload``,
+       with a 64 KB grant on port 0
+   * - S3
+     - A core reset withdraws an OPEN that the link layer already sent, and
+       the late accept is taken for the next target.
+     - serious
+     - An OPEN request is never withdrawn. The flush after the reset waits
+       for its answer and closes an accepted connection before the port can
+       open again.
+     - ``test=core_reset``, with an accept that comes after the reset
+   * - S4
+     - A link reset alone clears the link half while the link layer still
+       holds a connection and an open frame.
+     - serious
+     - ``link_rst_n`` is also the reset of the link layer behind ``port_*``,
+       as the integration notes require, and every port is flushed after
+       it before it opens.
+     - ``test=link_reset``, in mid-frame
+   * - S5
+     - Budgets counted from an ideal clock charge the block's 350 ps
+       insertion to every port. A pass-through output keeps 48 ps, and
+       input hold takes most of the hold budget.
+     - serious
+     - The budgets count from the mean arrival at the block's registers, the
+       adapter clocks the neighbours at that arrival, and port registers
+       stay within 30 ps of it. About 140 um2 of hold area is set aside for
+       inputs.
+     - port budget timing at every corner, clock tree run record, hold
+       record

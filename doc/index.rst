@@ -1,0 +1,10 @@
+Figbird-WDE
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,1214 @@
+Figbird-WDE specification
+=========================
+
+Figbird-WDE is the SSP initiator write-data engine of a 24G SAS host bus
+adapter. The adapter carries two engines, and each serves eight phys. The
+engine takes XFER_RDY and first-burst descriptors from the receive transport
+block, reads the command's I/O context, walks its scatter-gather list (SGL),
+reads the payload from host memory over a 256-bit AXI4 read master, realigns
+it into a per-port buffer and sends SSP DATA frames on eight 64-bit transmit
+streams, one for each phy. It also carries the host bridge's 288-bit
+completion bus to the receive DMA engine through two register stages.
+
+The block is closed flat in ASAP7 as one sign-off level, ``figbird_wde``,
+which is also the top module. It runs at 1.0625 GHz and holds about 50,000
+placed cells and 23 SRAM macros. Ports, formats and registers are specified in
+the Figbird-WDE interface document, and the connection to the rest of the
+adapter in the Figbird-WDE integration notes.
+
+
+Operation
+---------
+
+A grant moves through the block in these steps:
+
+#. The descriptor intake takes at most one descriptor a cycle from
+   ``desc_*`` into a two-entry skid buffer.
+#. The context pipeline reads the 192-bit context, checks the descriptor
+   against it, writes the new next offset back and places the grant in the
+   port's grant queue. A failed check changes nothing in the context and
+   posts a done entry with its status.
+#. The walker plans one frame at a time, taking the ports round robin among
+   those with a queued grant, a free buffer slot and a free tag. It maps the
+   frame onto the SGL and splits it into host reads of at most 1,024 bytes
+   that cross no 4 KB host boundary, SGE boundary or frame boundary.
+#. The prefetcher gives the frame one tag and one slot of its port buffer
+   and issues its reads on AXI ID equal to the port number.
+#. The alignment and merge path rotates each read beat into buffer
+   alignment, merges it with the port's residue word and writes whole
+   256-bit words into the port buffer. It reports the frame buffered after
+   its last word is written, and the tag is then free.
+#. The scheduler opens a connection for the port, counts its RRDY credits
+   and issues a frame when the payload is buffered, the connection is open
+   and the port has credit.
+#. The frame builder writes the three header words and the payload into the
+   port's two-clock FIFO, and the link half sends them on ``port_tx_*`` in
+   link_clk.
+#. When the link half has taken the grant's last frame out of the FIFO, the
+   scheduler posts the grant's done entry, which software reads from the
+   DONE register.
+
+Host read latency stays out of the issue loop, because a frame issues only
+when all of its payload is in the buffer.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 18 48 16
+
+   * - Unit
+     - Module
+     - Function
+     - Memories
+   * - Descriptor intake
+     - ``wde_desc_intake``
+     - Skid buffer on ``desc_*`` and decode
+     -
+   * - Context pipeline
+     - ``wde_ctx_pipe``
+     - Arbitration of write-backs, window accesses and descriptors for the
+       context RAM, context check, write-back, per-context lock
+     - 3 x 256x64
+   * - Walker
+     - ``wde_sge_walk``
+     - Per-port grant queues, frame and read planning over the SGL
+     - 4 x 256x64
+   * - Prefetcher and read-tag tracker
+     - ``wde_prefetch``
+     - Tags, slots, per-port burst queues, AR channel
+     -
+   * - Alignment and merge path
+     - ``wde_align``
+     - R channel, rotation, residue merge, buffer writes, buffered report
+     -
+   * - Port buffers
+     - ``wde_port_buf`` x 8
+     - One 8 KB buffer a port, eight 1 KB slots
+     - 8 x 256x256
+   * - Frame builders
+     - ``wde_frame_build`` x 8
+     - Header and payload into the port FIFO, own clock gate
+     - 8 x 64x64 two-clock
+   * - Link halves
+     - ``wde_port_link`` x 8
+     - The link_clk side of each port, with the FIFO read, ``port_tx_*``,
+       OPEN, close and RRDY
+     -
+   * - Connection scheduler
+     - ``wde_sched``
+     - Connection state, credits, frame queues, eight-way issue, done entries
+     -
+   * - Register slave
+     - ``wde_ahb_regs``
+     - 32-bit AHB-Lite slave on fab_clk, register map, windows, done queue
+     -
+   * - Pass-through
+     - ``wde_pass_stage`` x 2
+     - One 288-bit register stage each, without reset
+     -
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``wde_sram_256x64``, ``wde_sram_256x256``, ``wde_fifo_ram_64x64``,
+``wde_clock_gate`` and ``wde_sync``. The write-data chain uses three copies of
+``wde_write_copy``.
+
+
+Pipelines
+---------
+
+Cycles are counted in core_clk. Edge 0 is the core_clk edge at which a
+transfer is taken, and cycle *n* is the period that ends at edge *n*.
+
+Context pipeline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Action
+   * - 0
+     - ``desc_valid`` and ``desc_ready`` are high at edge 0, and the descriptor
+       is registered in the intake.
+   * - 1
+     - The arbiter chooses among a write-back, a window access and a
+       descriptor, in that order of priority. The winner's context index is
+       on the three RAMs' address pins at edge 1.
+   * - 2
+     - Address stage. The three 64-bit words come out of the RAMs, a
+       write-back for the same context in this cycle is forwarded into
+       word 2, and the words are registered at edge 2.
+   * - 3
+     - Check stage. The checks run. At edge 3 a passing descriptor is
+       written to the port's grant queue as a grant, ``grant_valid``
+       reaches the scheduler, and the port's core-side OPEN request flag is
+       set when the fast path applies (see Connections). A failing
+       descriptor loads the error register for the done queue instead.
+   * - 4
+     - The write-back of a passing descriptor has the arbiter and writes
+       word 2 (next offset) at edge 4.
+
+A descriptor or a window read enters the pipeline only when the address
+stage is empty and the check stage will not hold, so a descriptor can enter
+every second cycle. The write-back of one descriptor then falls in the
+address stage of the next, where it is forwarded, and each descriptor sees
+the next offset of the one before. While the check stage holds, no read
+enters, so no write-back can be missed.
+
+A window write is written into the RAMs when it wins the arbiter, and a
+window read passes through the address and check stages. A context is locked
+while a descriptor for it is in the address or check stage, and a window
+access to a locked context waits. While a window access waits, no descriptor
+enters the pipeline, so no descriptor passes an earlier window access and a
+stream of descriptors cannot lock it out.
+
+The check stage holds its descriptor while the port's grant queue is full,
+or while a failing descriptor finds the error register still occupied. The
+intake then fills, and ``desc_ready`` falls.
+
+A descriptor for a port whose link half is in reset, or has not finished its
+flush after a link reset, passes the other checks first and then fails with
+LINK_RESET. Like every failed check it changes nothing in the context.
+
+Walker and prefetcher
+~~~~~~~~~~~~~~~~~~~~~
+
+The walker keeps ``GRANTS_PER_PORT`` = 2 grants for each port and has one
+planning engine. The engine takes the ports round robin among those that can
+make progress. A port about to start a frame needs a queued grant with frames
+left to plan, a free slot and a free tag, and a port in the middle of a frame
+needs room for a read. The engine stays with a port until the frame's last
+read is planned or the port's burst queue is full. A port that is blocked or
+slow therefore holds only its own grant queue and slots, and the other ports
+keep their turns.
+
+A read takes four cycles to plan, and a frame of one read about six. At full
+rate the eight ports together need a 1 KB frame every 58 core cycles, so the
+engine is far ahead. Finding the first SGE of a grant walks the SGL from its
+first entry, three cycles an entry, unless the grant continues the port's
+previous grant of the same context at the offset where that one ended, in
+which case the walk resumes where it stopped.
+
+The SGE store has two banks, with entry *i* in bank *i*\ [0] at row
+*i*\ [8:1]. A frame takes its tag when it is planned and frees it when it is
+reported buffered. It takes the next slot of its port in ring order.
+
+Each planned read enters its port's burst queue and the port's address
+register. The AR output register takes the next waiting address, round robin
+over the ports, and reloads only when it is empty, so ``axi_arready`` drives
+nothing but the valid flag. This limits the AR channel to one address every
+two cycles, far above the rate that 1 KB reads need.
+
+Alignment and merge path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Action
+   * - 0
+     - The beat is taken into the R skid buffer (two beats).
+   * - 1
+     - The beat is decoded against the head read of its port (by RID) and
+       rotated by whole 8-byte lanes.
+   * - 2
+     - The rest of the rotation by (buffer offset minus host offset) mod 32
+       bytes, the merge with the port's residue word, and the phase check.
+       A whole word is loaded into the merge register.
+
+In a frame's last word the bytes past the end of the frame are 0, which gives
+the fill bytes. When a beat completes two words, the second is written in the
+next cycle and the stage holds for that cycle. The stage also holds for one
+cycle when its write would reach the buffer in the port's read phase. A hold
+stops the skid buffer, which lowers the registered ``axi_rready`` once both of
+its entries are full.
+
+``wde_align`` reports the frame buffered three cycles after the
+``merge_valid`` of its last word, the partial one included, when that word
+has passed the pins of every buffer on the chain. The prefetcher then frees
+the frame's tag. Every frame but one of length 0 gets exactly one such
+report, in slot order for each port, and a slot is never released before its
+frame has been reported, so a late report cannot name the slot's next
+frame.
+
+Write-data chain and port buffer access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge register loads copy A, which loads copy B, which loads copy C, one
+cycle apart, with the write address and enables beside the data. A copy
+drives the write pins of its own buffers in the cycle that it holds the
+word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Channel
+     - Ports
+     - Cycles after ``merge_valid``
+   * - A
+     - A
+     - 0, 1
+     - 1
+   * - B
+     - B
+     - 2 to 5
+     - 2
+   * - C
+     - C
+     - 6, 7
+     - 3
+
+Each port buffer is a single-port macro with no write mask. A free-running
+two-bit counter, ``buffer_phase``, reset to 0 by the core reset, gives every
+port one read cycle in four. The builder of port *p* reads only when
+``buffer_phase`` equals *p* mod 4, so it reads one 256-bit word every four
+cycles, which is one 64-bit word a cycle into the FIFO. A write for port *p*
+never reaches the buffer pins in a read cycle of *p*, so the read always
+wins, and an assertion in ``wde_port_buf`` checks it.
+
+Buffer byte *b* of slot *s* is in word 32\ *s* + *b* / 32, at bits
+8(*b* mod 32)+7:8(*b* mod 32).
+
+Issue and frame building
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame issues when all of these hold for its port:
+
+* it is the oldest frame of the head grant, and all its payload is
+  buffered,
+* the link half is running (no flush in progress) and the connection is
+  open to the head grant's destination,
+* the port has a credit,
+* the frame builder is free, and fewer than four frames are in the FIFO.
+
+The credit check, the eight-way round-robin choice and the credit decrement
+take one cycle, and at most one frame issues a cycle. The issue is registered
+and reaches the builder in the next cycle. The builder writes the three
+header words and then the payload words into the FIFO at one word a cycle,
+3.5 times the link rate, and stalls only when the FIFO is full. At issue it
+also writes the frame's word count and last-word keep into a four-entry
+register FIFO, so the link half can end one frame and start the next in
+consecutive link cycles. The builder is busy until the frame's last word is
+in the FIFO, and its clock gate is enabled only while it has work.
+
+The link half starts a frame when its record is visible, at least four of its
+words are in the FIFO (every frame has at least four), the connection is open
+and it has a credit of its own count. Four words are enough because the
+builder writes a word every core cycle from the first payload word while the
+FIFO has room, and the link half takes one every 3.54 core cycles, so word
+*j* after the start has been written long before it is needed, even after
+the wait of up to four cycles for the first payload word behind the header.
+A builder stalled on a full FIFO leaves about 60 words for the link half,
+far more than the three link cycles that it needs to resume.
+
+The FIFO's read data, which the macro holds until the next read, and one
+hold register stand ahead of the output register. ``port_tx_ready`` reaches
+the output register's load enable through one OR gate with the registered
+idle flag, and the rest of the logic learns whether a word moved from
+registered copies one link cycle later. If the FIFO runs dry inside a frame,
+which happens only after a core reset has stopped the builder, the link half
+ends the frame with an abort word and drops the rest of it.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macros
+     - Organisation
+     - Clock
+   * - Contexts, 256 x 192 bits
+     - 3 x ``fakeram_256x64``
+     - Word *w* of context *i* is RAM *w*, row *i*
+     - core_clk
+   * - SGE store, 512 x 128 bits
+     - 4 x ``fakeram_256x64``
+     - Entry *i* is in bank *i*\ [0], row *i*\ [8:1]. Bank *b* is RAM
+       2\ *b* (bits 63:0) and RAM 2\ *b*\ +1 (bits 127:64)
+     - core_clk
+   * - Port buffers, 8 KB each
+     - 8 x ``fakeram7_256x256``
+     - Slot *s* of port *p* is rows 32\ *s* to 32\ *s*\ +31 of buffer *p*
+     - core_clk
+   * - Port FIFOs, 64 words each
+     - 8 x ``fakeregfile_64x64``
+     - One 64-bit frame word a row
+     - write core_clk, read link_clk
+
+The FIFO macro must hold its read data while its read enable is low, because
+the link half relies on it. The project's own model of ``fakeregfile_64x64``
+does so, and every simulation of the netlist uses that model.
+
+The macros total 29,132 um2. Their pins stand on one vertical edge on M4, and
+they obstruct M1 to M4. SRAM contents are never reset. The macros have a
+single typical timing view, so they carry a 10% derate, and every figure that
+rests on them is an estimate.
+
+
+Queues and tables
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Size
+     - When full
+   * - Intake skid buffer
+     - 2 descriptors
+     - ``desc_ready`` low
+   * - Context locks
+     - the contexts in the address and check stages
+     - a window access waits, and descriptors wait behind it
+   * - Grant queues
+     - 2 a port
+     - the check stage holds, and later descriptors wait
+   * - Check error register
+     - 1 entry
+     - the check stage holds a failing descriptor
+   * - Read tags
+     - ``NUM_TAGS``, 24 to 32, one a frame
+     - the walker plans no frame
+   * - Buffer slots
+     - 8 a port, 1 KB each
+     - the walker passes the port over
+   * - Burst queues
+     - 8 reads a port, and one address register a port
+     - the walker passes the port over
+   * - R skid buffer
+     - 2 beats
+     - ``axi_rready`` low
+   * - Frame queues (slot rings)
+     - 8 a port
+     - cannot overflow, as a frame holds a slot
+   * - Port FIFOs
+     - 64 words a port
+     - the frame builder stalls
+   * - Frame register FIFOs
+     - 4 frames a port
+     - no frame issues for the port
+   * - Credit counts
+     - 8 bits a port, at most 127 credits ahead of the frames sent
+     - further ``port_rrdy`` pulses are ignored
+   * - Done queue
+     - 16 entries, the last one kept for a completion
+     - completions and check failures wait
+   * - AHB staging registers
+     - command and 192 data bits
+     - ``ahb_hreadyout`` low
+
+
+Connections
+-----------
+
+The link half owns the connection, and the scheduler keeps a copy of its
+state (closed, opening, open, closing). A port opens a connection to the
+destination of the grant at the head of its grant queue when it has no
+connection, provided that grant has no failure yet and has frames. When the
+port is connected to another destination, it first closes that connection,
+after every frame of the earlier grant has left the FIFO, and then opens. A
+connection stays open while the head grant is for the same destination. The
+scheduler requests the close when no frame is in the FIFO or the builder,
+and the head grant is absent, has failed or is for another destination. The
+walker's report of its head grant is used only from the third cycle after
+the queue changes, so that it is current.
+
+In the fast path, a grant for a port with an empty grant queue, no
+connection, no open or close in progress, an empty FIFO and an idle builder
+sets the port's core-side OPEN request flag at edge 3. The link half samples
+the flag through a two-register synchronizer, and ``port_open_req`` rises two
+link_clk edges after the edge whose first stage captured the flag.
+
+Credits are counted from the ``port_rrdy`` pulses of the open connection and
+start at zero at each open. The link half counts them in an 8-bit counter and
+sends the count to the core in Gray code. While the port is closed the
+scheduler takes the received count plus the frames issued and not yet taken
+as its used count, and it adds one for each frame issued, so a frame issues
+only when the two counts differ. After a close by the link layer the
+scheduler's credit therefore starts at minus the frames still in the FIFO
+and never runs ahead of the link layer's. The link half also starts a frame
+only with unused credit of its own.
+
+An accept and a ``port_closed`` in the same link cycle are taken as a
+connection that closed at once. A ``port_closed`` during a frame does not cut
+the frame, which is sent to its end. The link half starts no frame in the
+cycle after it has registered a ``port_closed``, but a start decided in the
+cycle of the pulse shows its first word one or two link cycles after it. The
+link layer takes that frame in full and discards it, because
+``port_tx_ready`` does not depend on the connection. Holding it low would
+leave the port waiting, since the link half opens again only when its output
+register is empty.
+
+A grant stays at the head of its port until its last frame has left the
+FIFO. When the link layer closes a connection on its own, frames already in
+the FIFO stay there, and the port opens again to their destination with its
+credits at zero, so each goes out on a credit of the next connection. If that
+OPEN is rejected, the link half drops every frame in the FIFO whose record it
+can see. Only the head grant can have unfinished frames there, because a
+grant retires only after its last frame has been taken, and it ends
+OPEN_REJECTED. The port opens nothing until those frames are gone.
+
+A grant that opens the port by the fast path does so before any of its
+frames is known, so the port opens and then closes even when every frame of
+the grant is discarded.
+
+
+Errors and completion
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Status
+     - Outcome
+   * - CONTEXT_INVALID, BAD_KIND, OFFSET_MISMATCH, LENGTH_ERROR
+     - Found at the check stage. The context is unchanged, no frame is
+       planned, and the done entry is posted at once.
+   * - LINK_RESET at the check stage
+     - The port's link half is in reset or has not finished its flush. The
+       other checks pass first. The context is unchanged, and the done
+       entry is posted at once.
+   * - SGL_SHORT
+     - The first frame that the SGL does not fully cover is the short frame.
+       Its reads for the bytes that the SGL covers are issued, no frame
+       after it is planned, and it is discarded. A frame that starts exactly
+       at the end of the SGL is the short frame. The frames before it are
+       sent.
+   * - HOST_ERROR
+     - A beat with ``axi_rresp`` other than OKAY marks its frame. That frame
+       and the rest of the grant are discarded once buffered.
+   * - OPEN_REJECTED
+     - Every frame of the grant is discarded as it becomes buffered, and the
+       next grant opens anew.
+   * - LINK_RESET after the check
+     - The link reset came while the grant was queued. Frames not yet sent
+       are discarded, and reads in flight are drained and dropped. Reads of
+       frames not yet planned may or may not be issued.
+
+HOST_ERROR and OPEN_REJECTED do not stop the walker, so every read of the
+grant is still issued and its data dropped. A discarded frame is not sent,
+but its reads complete and its slot and tag are freed in the usual order. A
+grant whose SGL does not reach its offset has no frame to read, so it takes
+no tag or slot and ends SGL_SHORT through a single frame of length 0 that is
+never sent. Every grant that passed the check keeps its advanced next offset,
+whatever its status.
+
+A grant's status is OPEN_REJECTED or LINK_RESET, whichever came first, if
+either ended it. Otherwise it is the failure of its first discarded frame in
+frame order (HOST_ERROR or SGL_SHORT), and otherwise OK. An OPEN reject
+marks the head grant only when the rejected destination is its own, and a
+link reset marks every unfinished grant of the port, while a grant that has
+already finished keeps its status.
+
+A grant that passes the check is retired after its done entry has been taken
+by the done queue. When several ports have a finished grant, the lowest port
+is posted first, and each port has at most one finished grant waiting. The
+grants of a port therefore complete in order. A descriptor that fails the
+check is posted at once and may pass earlier grants of its port, and the
+order across ports is free.
+
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Logic
+   * - core_clk
+     - port ``core_clk``, adapter core PLL
+     - 941 ps
+     - 28.3 ps / 8 ps
+     - everything not listed below
+   * - fab_clk
+     - port ``fab_clk``, core_clk divided by two outside, edges aligned
+     - 1,882 ps
+     - 56.5 ps / 8 ps
+     - AHB-Lite protocol logic, staging registers, request handshake
+   * - link_clk
+     - port ``link_clk``, SAS PHY reference, asynchronous
+     - 3,333 ps
+     - 100 ps / 8 ps
+     - link halves and their reset synchronizer
+   * - scan_clk
+     - ports ``core_clk``, ``fab_clk`` and ``link_clk`` together
+     - 10 ns
+     - 300 ps / 8 ps
+     - every register, in shift mode only
+
+In the ``func`` mode ``scan_en`` and ``test_mode`` are 0 by case analysis and
+the three functional clocks exist. In the ``shift`` mode both are 1 and
+scan_clk, defined on all three clock ports, is the only clock, so shifting
+exercises all three trees.
+
+Paths between core_clk and fab_clk are ordinary synchronous paths. The
+register slave hands a request to the core as a level with a sequence bit,
+together with the register offset, the write flag and the staging
+registers. The core takes it when neither its busy flag nor its acknowledge
+is set, and answers with an acknowledge level that echoes the sequence bit
+and a 192-bit response, held until the request falls. There is no
+synchronizer and no timing exception on these paths, and the widest of them,
+the 192-bit response and the copy of the staging registers, has one core
+period in the worst alignment of the two clocks. Every path between link_clk and the
+other two clocks is a crossing, and every crossing goes through ``wde_sync``,
+two registers without reset in the receiving clock.
+
+.. list-table:: Crossings of each port
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Signals
+     - Direction
+     - Scheme
+   * - Frame words
+     - core to link
+     - Two-clock FIFO macro, 64 words. The write pointer crosses as a 7-bit
+       Gray code, the read pointer back as another.
+   * - Frame word counts and keeps
+     - core to link
+     - Four-entry register FIFO, each entry written at issue, before the
+       3-bit Gray frame pointer that covers it crosses. The frame read
+       pointer crosses back as a Gray code.
+   * - Flush, OPEN and close requests
+     - core to link
+     - Levels, held until the link half answers.
+   * - OPEN destination
+     - core to link
+     - 64 bits held stable by the core while the OPEN request is up. The
+       link half copies it when it starts the OPEN, after the request has
+       crossed, so it needs no synchronizer.
+   * - Flush acknowledge, connected, OPEN acknowledge and OPEN rejected
+     - link to core
+     - Levels. The rejected level is set a cycle before the acknowledge
+       rises, and both stay until the core drops its OPEN request.
+   * - RRDY credits
+     - link to core
+     - The count of credits taken crosses as an 8-bit Gray code.
+   * - Link reset
+     - link to core
+     - ``link_rst_n`` is synchronized in link_clk, and that level crosses to
+       the core.
+
+The flush and OPEN exchanges are four-phase handshakes, so each level
+changes only after the other side has seen the one before. Every multi-bit
+value crosses as a Gray code or is held stable for the whole time that its
+qualifying level takes to cross. The bits of one synchronizer can resolve a
+cycle apart, so the core takes each report only in the state that expects
+it. A credit that reaches the core before the accept of its connection is
+still counted for that connection, because the link half counts credits only
+inside a connection.
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+941 ps with ``set_false_path -hold``. Clock groups are not used, and there is
+no path between fab_clk and link_clk. The constraints contain no multicycle
+or false path inside one clock.
+
+
+Resets
+------
+
+Every register has a synchronous reset or none, since the ASAP7 scan flops
+have no asynchronous reset. The pass-through stages, the staging registers,
+the synchronizers and the SRAMs are not reset. The FIFO pointers are cleared
+by the flush handshake and never by a reset, so a link half that is still
+reading never sees them jump.
+
+Flush
+~~~~~
+
+Each port comes out of every reset through a flush, which the scheduler
+starts once its own reset has ended:
+
+#. The scheduler waits until the acknowledge of any earlier flush has
+   dropped, and then raises the flush request.
+#. The link half starts no OPEN and no frame. It ends a frame in progress
+   with an abort word, waits for the answer to an OPEN already requested,
+   and, once its output register is empty, closes an open or just-accepted
+   connection with ``port_close_req`` and waits for ``port_closed``.
+#. Once the connection is idle and the output register is empty, the link
+   half clears its read pointers, its RRDY count and its OPEN status, and
+   raises the flush acknowledge.
+#. The scheduler clears the builder's write pointers, waits one more cycle
+   so that the cleared pointers reach the link half no later than the
+   falling request, and drops the request. The link half drops the
+   acknowledge, and the port runs.
+
+The scheduler opens no connection on a port before its flush is complete.
+After a link reset the link half takes no OPEN or close until this flush,
+and the scheduler drops every request that it raised before it saw the reset
+ahead of raising the flush request, so a stale OPEN never reaches a freshly
+reset link half. A reset of either side during a flush restarts it, and the
+port runs only after a flush in which both sides took part from the start.
+
+Each domain alone
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Behaviour when asserted alone
+   * - ``core_rst_n``
+     - Synchronized by two core_clk registers. It clears all core state:
+       locks, grant queues, tags, slots, burst queues, the R skid buffer,
+       credits, connection copies, the done queue and the frame builders.
+       ``desc_ready``, ``axi_arvalid`` and ``axi_rready`` are low from the
+       first edge at which the synchronized reset is seen until the first
+       edge after it is released. It is also the AXI ARESETn and the reset of
+       the descriptor interface, so the host bridge drops its outstanding
+       reads with it. A descriptor taken at the edge at which the reset is
+       seen is dropped. A window request in flight is carried out again
+       after the reset from the staging registers, which the core reset
+       does not touch. The link halves are not reset. While the core is in
+       reset they start no connection, may finish frames that are whole in
+       their FIFO, and end a frame whose words stop arriving with an abort
+       word. After the reset every port is flushed. Context and SGE RAM
+       contents are kept.
+   * - ``ahb_hresetn``
+     - The AHB-Lite HRESETn, asserted and released on fab_clk edges and
+       used directly. It resets only the slave's protocol state. The
+       staging registers have no reset, and the core captures a request's
+       index, command and data when it accepts it, so a reset never changes
+       a request already handed to the core. A request not yet taken by the
+       core is dropped. The response is taken only with the matching
+       sequence bit, which the reset clears. After the reset the data phase
+       of every OKAY transfer is extended, with ``ahb_hreadyout`` low, until
+       the core has no request in progress and its last response has been
+       dropped, so a late response is never taken for the next access.
+       SOURCE_HASH and the core traffic are not affected.
+   * - ``link_rst_n``
+     - Synchronized by two link_clk registers, and resets all eight link
+       halves. It is also the reset of the link layer behind ``port_*``,
+       which drops its connections, OPENs and frames with it. The core sees
+       it through a further synchronizer, takes every connection as closed
+       with its credit at zero, ends each queued grant with LINK_RESET and
+       discards the frames not yet sent, whose reads in flight complete and
+       are dropped. A grant whose last frame was issued but not yet taken
+       also ends with LINK_RESET. STATUS shows the ports in reset from then
+       until their flush is complete, and a grant checked in that time ends
+       with LINK_RESET. When the link reset ends, every port is flushed.
+
+No port takes a transfer while the logic behind it is in reset. The first
+cycle after a reset ends is an ordinary cycle, and a transfer offered in it
+is accepted as at any other time.
+
+
+Scan and clock gates
+--------------------
+
+The block has full scan, with 16 chains balanced within one register and
+stitched by location after global placement. A chain that passes from one
+clock tree to another does so once, through a lockup latch (``DLLx1``), and
+no chain ends on the first stage of a synchronizer. The scan ports stand in
+the RTL with ``scan_out`` tied low and are listed as inserted.
+
+Each frame builder has its own clock gate (``ICGx1``), enabled while the
+builder has work and during reset and flush. The gated clock also drives the
+write clock of the port's FIFO macro. ``test_mode`` drives the gate's test
+enable, so in the ``shift`` mode every gated register is clocked.
+
+
+Throughput and tag sizing
+-------------------------
+
+Full rate is eight streams of 64 bits at 300 MHz, or 19.2 GB/s. A 1,024-byte
+frame is 131 words, its 3 header words and 128 payload words, so the payload
+rate is 19.2 x 128 / 131 = 18.76 GB/s. A 256-bit beat on every core cycle
+carries 32 B x 1.0625 GHz = 34 GB/s, and the payload needs 55.2% of the
+cycles. An unaligned 1,024-byte read takes 33 beats instead of 32, which
+brings the share of cycles with a beat near 57%.
+
+The host round trip is counted from the AR handshake to the last beat. A tag
+is held from the frame's planning until it is reported buffered, which is the
+round trip plus a few cycles, so the tags hold ``NUM_TAGS`` KB in flight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_TAGS``
+     - Data in flight
+     - Round trip covered at 18.76 GB/s
+   * - 32
+     - 32 KB
+     - 1.746 us
+   * - 24
+     - 24 KB
+     - 1.31 us
+
+Each port needs 2.4 GB/s on its link, so about four frames of a port are in
+flight at a 1.7 us round trip. Eight slots hold those four, the frame in
+transmission and three more that are buffered or planned. Frames that split
+into several reads need no more tags, only room in the burst queue.
+
+The full-rate round-trip run uses a round trip of 1.3 us + 50 ns x
+(``NUM_TAGS`` - 24), that is 1.7 us at 32 tags and 1.3 us at 24, with
+1 KB-aligned buffers and SGEs of 4 KB or more.
+
+Trial synthesis and tag count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell count of 50,000 is an estimate. ``NUM_TAGS`` is chosen within 24 to
+32 after the first synthesis, as the count that comes nearest 50,000 placed
+cells, and that synthesis gives the figure entered here together with the
+chosen count.
+
+
+Floorplan
+---------
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The core area is the standard-cell area plus the 29,132 um2 of macros, divided
+by the starting utilization of 52%, and the outline is 3:2, wider than tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Basis
+     - Cell area
+     - Core area
+     - Core at 3:2
+   * - Plan estimate with scan
+     - 9,500 um2
+     - 74,300 um2
+     - 334 x 223 um
+   * - First synthesis, 13,446 um2, with about 1,720 um2 for the scan flops
+     - 15,170 um2
+     - 85,190 um2
+     - 357.5 x 238.3 um
+
+The layout uses the second. The die is 357.048 x 238.950 um, on the cell
+grid, and the core is inset by 1.08 um on every side, 354.888 x 236.790 um.
+Layout growth from taps, the clock tree and repair comes on top of the cell
+area. Coordinates below are in the core, from its south-west corner.
+
+Data enters in the west and leaves in the east, and the pass-through crosses
+from north to south in the middle third.
+
+Port buffer bank
+~~~~~~~~~~~~~~~~
+
+The east part of the core holds the eight port buffers in two rows of four,
+in back-to-back pairs. Columns 1 and 3 are placed R0, with their pins west,
+and columns 2 and 4 are placed MY, with their pins east. The pins face three
+channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Position
+     - Faces
+     - Ports
+     - Contents
+   * - A
+     - west of column 1
+     - column 1
+     - 0, 1
+     - frame builders, FIFOs and link halves of ports 0 and 1, copy A
+   * - B
+     - between columns 2 and 3
+     - columns 2 and 3
+     - 2 to 5
+     - frame builders, FIFOs and link halves of ports 2 to 5, copy B
+   * - C
+     - at the east edge
+     - column 4
+     - 6, 7
+     - frame builders, FIFOs and link halves of ports 6 and 7, copy C
+
+The north row holds ports 0, 2, 4 and 6 from west to east, and the south row
+ports 1, 3, 5 and 7. Each FIFO stands in its channel beside its buffer, with
+its pins towards the buffer. Each channel is 20 um wide, and a 15 um row
+channel separates the rows. The strips along the north and south edges take
+the rest of the height. The sizes follow:
+
+* bank width: 4 x 33.25 + 3 x 20 = 193 um,
+* strips: (236.79 - 2 x 84 - 15) / 2 = 26.9 um each,
+* west region: 354.89 - 193 = 161.9 um.
+
+The row channel carries one 256-bit write bus and its 12 address, port and
+valid wires on M4 and M6. It has 15 / 0.048 = 312 M4 tracks and
+15 / 0.064 = 234 M6 tracks, 546 in all, so the 268 wires take about half.
+Two copies loaded in parallel would have needed more than 512 of the 546.
+
+West region
+~~~~~~~~~~~
+
+The four SGE RAMs stand along the north edge of the west region and the
+three context RAMs near its south edge, each in pairs whose pins face a
+shared 20 um channel. The AXI registers stand on the west edge between the
+two rows of RAMs, and the tag tracker and alignment path at the east side of
+the region, next to channel A. The context pipeline and walker lie between
+the RAM rows, near the descriptor and AHB pins in the south-west.
+
+Pass-through
+~~~~~~~~~~~~
+
+Stage 1 is placed in the north strip and stage 2 in the south strip, both
+inside the middle third (x from 118 to 237 um), each in a region of its own
+that must hold its 288 registers. The 288 wires between them run on M5 and M7
+over the bank, across the write data, which runs east on M4 and M6. Stage 1
+to stage 2 is a core_clk path of about 210 um, and each end has 398 ps (see
+Edge budgets).
+
+Pins
+~~~~
+
+Pins are placed on M4 on the west and east edges and on M5 on the north and
+south edges, both at a pitch of 48 nm. Edge lengths are those of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Length
+     - Tracks
+     - Pins
+     - Band
+   * - West
+     - 239.0 um
+     - 4,978
+     - 353 AXI
+     - between the two rows of west RAMs
+   * - East
+     - 239.0 um
+     - 4,978
+     - 1,128 port, ``link_clk``, ``link_rst_n``
+     - eight bands of 141, one a port, and the link clock and reset at
+       the row channel
+   * - North
+     - 357.0 um
+     - 7,438
+     - 288 ``pt_in``, 34 test
+     - ``pt_in`` in the middle third (2,479 tracks), ``scan_in``,
+       ``scan_en`` and ``test_mode`` in the west third east of the SGE
+       RAMs, ``scan_out`` in the east third
+   * - South
+     - 357.0 um
+     - 7,438
+     - 288 ``pt_out``, 130 descriptor, 98 AHB, ``core_clk``, ``fab_clk``,
+       ``core_rst_n``
+     - ``pt_out`` in the middle third, the other 231 in the west third
+       (2,479 tracks), with the two clocks at its east end
+
+Each pass-through bit has its ``pt_in`` and ``pt_out`` pins at the same x,
+in bit order from west to east, at a pitch of 8 tracks (0.384 um), so the
+288 pins span 110 um of the 119 um third.
+
+The busiest edge is the east, with 1,130 pins on 4,978 tracks. The north
+half of the edge serves the north row and the south half the south row, so
+from north to south the bands serve ports 0, 2, 4, 6, 1, 3, 5 and 7. Each
+band is about 28 um, and its 141 pins fit at every other track in 13.5 um.
+
+Edge budgets
+~~~~~~~~~~~~
+
+What is left for the block is the period less the setup uncertainty and the
+outside delay, for example 941 - 28.3 - 515 = 398 ps at each end of the
+pass-through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input / output delay
+     - Left for the block, in / out
+   * - AXI4 read master
+     - core_clk
+     - 470 / 425 ps
+     - 443 / 488 ps
+   * - Descriptors
+     - core_clk
+     - 375 / 375 ps
+     - 538 / 538 ps
+   * - Pass-through
+     - core_clk
+     - 515 / 515 ps
+     - 398 / 398 ps
+   * - AHB-Lite
+     - fab_clk
+     - 940 / 850 ps
+     - 886 / 976 ps
+   * - Port streams
+     - link_clk
+     - 1,330 / 1,330 ps
+     - 1,903 / 1,903 ps
+
+Every output comes straight from a register. Every input is taken by its
+interface's first register, except ``axi_arready`` and ``port_tx_ready``,
+which reach the load enables of their channel's output registers through one
+gate level next to the pins.
+
+The budgets count from the mean clock arrival at the block's registers of
+that clock, which is how sign-off applies them. Counted from an ideal clock,
+the block's own insertion would be charged to every port. At 350 ps of
+insertion a pass-through output would keep 398 - 350 = 48 ps for clock to
+output, buffer and wire, against about 130 ps that these need at SS (a
+clock-to-output near 70 ps and an output buffer and 20 um of wire near
+60 ps, estimates from the library tables). Every input would need about the
+insertion of added hold delay, which would spend most of the hold budget on
+the 785 functional inputs alone. The chip therefore clocks the neighbouring
+registers at this block's mean arrival, as the integration notes require.
+
+What remains is the spread of the edge registers about the mean. An edge
+register *d* ps after the mean leaves 398 - *d* ps on a pass-through output,
+and an input needs about *d* + 8 ps plus the flop's hold of minimum delay
+from pin to register at FF. An input buffer and the short wire give about
+12 ps of that, and each further 12 ps costs one ``HB1xp67`` (0.058 um2). The
+allowance is therefore set to 30 ps either side of the mean for every
+register on a port path, in each domain, which is also the band that
+sign-off holds port registers to on ASAP7. At +30 ps a pass-through output
+keeps 368 ps for its 130 ps, and each input needs about three delay cells,
+near 0.17 um2, or about 140 um2 for the 785 inputs. That share of the hold
+budget (10% of the cell area, about 1,500 um2 at the first synthesis with
+scan) is reserved for inputs. The macro inputs get the rest, together with the core-to-fab and
+shift paths.
+
+
+Power plan
+----------
+
+The standard cells are fed by rails on M1 and M2 and narrow straps on M5 and
+M6, and the main mesh is on M8 and M9, which carry no signal. The block's
+supplies enter on its M9 straps. Each macro's M4 supply pins are joined by a
+macro grid on M5 and M6.
+
+.. list-table:: Macro power for the drop analysis
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Each
+     - Total
+   * - ``fakeram7_256x256``
+     - 8
+     - 5.0 mW
+     - 40 mW
+   * - ``fakeram_256x64``
+     - 7
+     - 2.0 mW
+     - 14 mW
+   * - ``fakeregfile_64x64``
+     - 8
+     - 1.0 mW
+     - 8 mW
+   * - All
+     - 23
+     -
+     - 62 mW
+
+The logic is estimated near 100 mW at TT, so the block draws about 162 mW,
+or 230 mA at 0.7 V, of which the bank's 40 mW of buffer power is 57 mA on
+45,700 um2. The static drop on each rail is held to 2% of the supply, 14 mV,
+at the workload's power. This is the block's share, measured from its M9
+pins, and the adapter's grid above them has its own. The 40 mW of the bank
+is the densest load, so the mesh is not thinned over the bank.
+
+
+Clock plan
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Root
+     - Sinks
+     - Targets
+   * - core_clk
+     - centre of the bank's west edge (x 162, y 118)
+     - every core register, the SRAM clocks, and the FIFO write clocks
+       through the builders' clock gates
+     - insertion at most 350 ps, skew at most 80 ps, macro pins included
+   * - fab_clk
+     - delayed at its root
+     - AHB slave
+     - insertion within 20 ps of the core tree's
+   * - link_clk
+     - east edge
+     - the link halves in the bank's channels and the FIFO read clocks
+     - insertion at most 350 ps, skew at most 80 ps
+
+The SRAM and FIFO clock pins are taken off the macro tree and driven from the
+register tree, so that they arrive 30 to 40 ps before the registers that feed
+them. Every macro input has 50 ps of hold at every corner. A macro clocked
+35 ps early needs 50 + 8 - 35 = 23 ps of data delay, where a macro clocked
+30 ps late would need 88 ps, about three extra buffers on each of the roughly
+3,200 live macro inputs. The register-to-macro paths have hundreds of
+picoseconds of setup to give. The macro pins count in the 80 ps skew and the
+350 ps insertion, so the registers of a domain keep within about 40 ps of each
+other.
+
+Registers on port paths keep within 30 ps of their domain's mean arrival
+(see Edge budgets). Paths between core_clk and fab_clk are timed across two
+trees, so their hold repair is reported as its own domain pair.
+
+
+Timing is flat
+--------------
+
+The block is implemented flat, as a single level with no hardened partition,
+so the sign-off timing on the routed layout already covers every path of the
+block. No separate flat timing run across a hierarchy is needed.
+
+
+Verification
+------------
+
+The specification and the Python reference model (``model/wde_model.py``)
+come before the RTL. The self-checking SystemVerilog testbench is written
+from the interface document by someone other than the RTL's author and checks
+every frame and done entry against the model. Its runs are selected with
+``+test=NAME`` and together stay under 15 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content and pass condition
+   * - ``test=workload``
+     - Back-to-back 1,024-byte frames on all eight ports, one long grant a
+       port, the link model ready and returning RRDY at once. Among them one
+       64 KB grant on port 0 between short grants on the other ports. Prints
+       ``FIGURE tx_gbytes_per_s``, which must be at least 19.2, and gives
+       the activity for power.
+   * - ``test=latency``
+     - One descriptor to an idle port, stepped one core cycle at a time
+       across a link period. Prints only ``FIGURE open_latency_cycles``,
+       the smallest count, which must be at most 6.
+   * - ``test=random_sgl``
+     - Random SGLs, unaligned buffers and page-crossing SGEs, short frames
+       from addresses such as 0x...04, reordering across AXI IDs and random
+       stalls on ``axi_arready``, ``axi_rvalid`` and ``port_tx_ready``.
+   * - ``test=registers``
+     - The register map, word-only access, window reads and writes of
+       contexts and SGEs, DONE pops, and the context hazards: a window write
+       to a locked context, a window access in the same cycle as a
+       descriptor for that context, and back-to-back descriptors for one
+       context with gaps of 0 to 3 cycles, with and without a full grant
+       queue.
+   * - ``test=core_reset``
+     - ``core_rst_n`` in mid-traffic with reads outstanding on every ID,
+       open connections and an OPEN outstanding whose accept comes late,
+       the host model reset by the same signal, then traffic to the same
+       and another target and a descriptor in the first cycle after.
+   * - ``test=ahb_reset``
+     - ``ahb_hresetn`` during a window write to a locked context and during
+       a window read, then a write and a read in the first cycle after.
+   * - ``test=link_reset``
+     - ``link_rst_n`` in mid-frame with the link model reset by the same
+       signal, then new grants on the port and transfers in the first cycle
+       after.
+   * - ``test=errors``
+     - Every status, including a port whose target keeps rejecting OPEN
+       while the other seven keep their full rate.
+   * - ``test=first_burst``
+     - First-burst descriptors, enabled and disabled, at offset 0 and not.
+   * - ``test=round_trip``
+     - Full rate at the built ``NUM_TAGS`` with the round trip of the
+       Throughput section.
+
+Two Murphi models, run by ``make model`` outside CI, check ownership, data,
+order and deadlock at the smallest sizes at which requests collide. Their
+last runs found no error and proved every liveness property, the port model
+over 8.0 million states in 51 s and the pipeline model over 3.7 million
+states in 41 s. Each counterexample that they gave on the way is a case in
+the runs above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Model
+     - Size
+     - Left out
+   * - Port connection
+     - One port with its core half, link half and link layer, two
+       destinations, three grants of up to two frames, two credits, two
+       frames in the FIFO, one core reset, one link reset and one close by
+       the link layer
+     - Frame data and timing. The flush is reduced to a level and an idle
+       event, and the crossings to bounded queues.
+   * - Context pipeline
+     - Two contexts on two ports, next offsets modulo 4, grant queues of
+       two, four descriptors, two window accesses and one AHB reset, one
+       rule per core cycle
+     - The SGE window, the done queue and the link reset. Every check but
+       the offset is a free choice.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+   :widths: 8 64 28
+
+   * - Case
+     - Failing sequence before the rule that fixed it
+     - Run
+   * - P1
+     - Core and link reset overlap, and the link half reports idle twice.
+     - ``test=core_reset``, both orders
+   * - P2
+     - A link reset leaves an OPEN in the crossing, and the reset link half
+       takes it for the next grant.
+     - ``test=link_reset``, swept across the crossing
+   * - P3
+     - ``port_close_req`` rises as the link layer closes on its own.
+     - ``test=errors``
+   * - P4
+     - A frame is offered after the link layer has decided to close.
+     - ``test=errors``
+   * - P5
+     - A frame held over a close goes out before the new connection's
+       first RRDY.
+     - ``test=errors``
+   * - P6
+     - A reopen is rejected with frames held in the FIFO, and the port
+       hangs.
+     - ``test=errors``
+   * - C1
+     - A descriptor passes a window access that waits for the lock.
+     - ``test=registers``
+   * - C2
+     - A write-back lands between a descriptor's read and its check and is
+       missed.
+     - ``test=registers``
+   * - C3
+     - One lock bit is released by the first of two descriptors for a
+       context.
+     - ``test=registers``
+   * - C4
+     - An AHB reset clears the sequence bit, and the next access takes the
+       old response.
+     - ``test=ahb_reset``
+   * - C5
+     - An AHB reset clears the staging registers of a waiting window
+       write.
+     - ``test=ahb_reset``
+
+The models leave out the eight-way issue and the shared walker, frames in
+progress at a close by the link layer, SGE window writes during a grant
+(whose order is free), and more than one reset of each kind in a run.
+
+The project's own scripts cover the rest: a shift simulation through every
+scan chain, a four-state simulation in which no control output is unknown
+after reset, the clock skew and insertion of each domain with the macro pins
+included, and the hold-repair area of each domain pair with the TT hold
+result. Each of these scripts must be seen to fail once on a bad input
+before its result is trusted. The sign-off command runs the testbench on the
+RTL and the netlists, coverage, mutants, equivalence, crossings, timing in
+both modes and the layout checks.
