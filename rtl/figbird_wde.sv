@@ -445,6 +445,7 @@ module figbird_wde
   wde_sched scheduler (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .grant_valid(grant_valid),
     .grant_notice(grant_notice),
     .queue_head_valid(queue_head_valid),
@@ -645,6 +646,7 @@ module figbird_wde
     wde_port_link link (
       .clk(link_clk),
       .reset(link_reset),
+      .test_mode(test_mode),
       .flush_request(flush_request[p]),
       .open_request(open_request[p]),
       .close_request(close_request[p]),

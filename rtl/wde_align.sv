@@ -96,6 +96,14 @@ module wde_align
   logic           write_now;
   logic           act;
   logic           frame_done;
+  logic           stall;
+  logic           next_valid;
+  logic [2:0]     next_port;
+  logic           next_complete;
+  logic           next_spill;
+  logic           next_final;
+  logic           next_second;
+  logic [1:0]     next_phase;
 
   logic [REPORT_DELAY-1:0] report_valid;
   logic [REPORT_DELAY-1:0][2:0] report_port;
@@ -154,7 +162,8 @@ module wde_align
   assign low_lane = first ? burst_head_host_lane[beat_port] : 5'd0;
   assign high_lane = beat_last ? burst_head_end_lane[beat_port] : 5'd31;
   assign fill = {1'b0, start_lane} + {1'b0, high_lane} - {1'b0, low_lane} + 6'd1;
-  assign word = first ? position[9:5] : word_index[beat_port];
+  // the merge stage may still hold this port's previous beat, whose word count lands there
+  assign word = first ? position[9:5] : ((stage_valid & (stage_port == beat_port)) ? stage_word + {4'd0, stage_complete} : word_index[beat_port]);
   assign beat_error = beat_response != 2'b00;
 
   // first half of the byte rotate, by whole 8-byte lanes
@@ -173,12 +182,6 @@ module wde_align
     end else if (take) begin
       first_beat[beat_port] <= beat_last;
       frame_error[beat_port] <= ~(beat_last & burst_head_last[beat_port]) & (frame_error[beat_port] | beat_error);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      word_index[beat_port] <= word + {4'd0, fill[5]};
     end
   end
 
@@ -229,27 +232,47 @@ module wde_align
     end
   end
 
-  // A write lands on the buffer pins buffer_write_latency cycles after merge_valid and must
-  // miss the frame builder's read phase, so the stage waits a cycle when it would collide.
+  // a write lands on the buffer pins buffer_write_latency cycles after merge_valid and must
+  // miss the frame builder's read phase, so the stage waits a cycle when it would collide
   assign write_phase = buffer_phase + 2'd1 + 2'(buffer_write_latency(int'(stage_port)));
   assign phase_ok = write_phase != buffer_read_phase(int'(stage_port));
   assign needs_write = stage_second | stage_complete | stage_final;
   assign write_now = stage_valid & needs_write & phase_ok;
   assign act = stage_valid & ~stage_second & (~needs_write | phase_ok);
-  assign hold = stage_valid & ((needs_write & ~phase_ok) | (stage_final & stage_spill & ~stage_second));
+  assign stall = stage_valid & ((needs_write & ~phase_ok) | (stage_final & stage_spill & ~stage_second));
   assign frame_done = write_now & stage_final & (stage_second | ~stage_spill);
+
+  // the stall reaches the skid buffer, the burst queues and every stage enable, so it is
+  // registered, worked out one cycle ahead from what the stage will hold next
+  assign next_valid = hold ? stage_valid : beat_valid;
+  assign next_port = hold ? stage_port : beat_port;
+  assign next_complete = hold ? stage_complete : fill[5];
+  assign next_spill = hold ? stage_spill : fill[5] & (fill[4:0] != 5'd0);
+  assign next_final = hold ? stage_final : beat_last & burst_head_last[beat_port];
+  assign next_second = write_now ? stage_final & stage_spill & ~stage_second : stage_second;
+  assign next_phase = buffer_phase + 2'd2 + 2'(buffer_write_latency(int'(next_port)));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= next_valid & (((next_second | next_complete | next_final) & (next_phase == buffer_read_phase(int'(next_port))))
+                            | (next_final & next_spill & ~next_second));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_second <= 1'b0;
-    end else if (write_now) begin
-      stage_second <= stage_final & stage_spill & ~stage_second;
+    end else begin
+      stage_second <= next_second;
     end
   end
 
   always_ff @(posedge clk) begin
     if (act) begin
       residue[stage_port] <= stage_spill ? fine : merged;
+      word_index[stage_port] <= stage_word + {4'd0, stage_complete};
     end
   end
 
@@ -292,6 +315,9 @@ module wde_align
   always_ff @(posedge clk) begin
     if (~reset & beat_valid) begin
       assert (burst_head_valid[beat_port]);
+    end
+    if (~reset) begin
+      assert (hold == stall);
     end
   end
 

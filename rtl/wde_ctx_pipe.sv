@@ -89,11 +89,11 @@ module wde_ctx_pipe
   assign locked = (address_valid & ~address_window & (address_context == window_context_index))
                 | (check_valid & ~check_window & (check_context == window_context_index));
 
-  // A read may start only when its data can move into the check stage at the next edge.
+  // a read may start only when its data can move into the check stage at the next edge
   assign pipe_free = ~address_valid & ~check_may_stall;
 
-  // write-back first, then a window access, then a descriptor; a waiting window access holds
-  // descriptors back so that it cannot be locked out by a stream for its context
+  // write-back first, then a window access, then a descriptor, and a waiting window access
+  // holds descriptors back so that a stream for its context cannot lock it out
   assign take_window = ~write_back_valid & window_context_valid & ~locked & (window_context_write | pipe_free);
   assign take_descriptor = ~write_back_valid & ~window_context_valid & descriptor_valid & pipe_free;
   assign window_context_ready = take_window;
@@ -151,8 +151,8 @@ module wde_ctx_pipe
     end
   end
 
-  // The write-back of the previous descriptor lands in the same cycle as this read's data,
-  // after the read, so its next offset is taken over here.
+  // the write-back of the previous descriptor lands after this read, in the cycle its data
+  // arrives, so its next offset is taken over here
   assign forward = write_back_valid & (write_back_context == address_context);
 
   always_ff @(posedge clk) begin

@@ -58,12 +58,14 @@ module wde_frame_build
 
   logic        gated_clk;
   logic        clock_enable;
+  logic        data_clk;
+  logic [GRANTS_PER_PORT-1:0] header_clk;
 
-  logic [1:0][15:0] entry_tag;
-  logic [1:0][15:0] entry_transfer_tag;
-  logic [1:0][23:0] entry_hashed_destination;
-  logic [1:0][31:0] entry_offset;
-  logic [1:0][10:0] entry_last_length;
+  logic [15:0] entry_tag [GRANTS_PER_PORT];
+  logic [15:0] entry_transfer_tag [GRANTS_PER_PORT];
+  logic [23:0] entry_hashed_destination [GRANTS_PER_PORT];
+  logic [GRANTS_PER_PORT-1:0][31:0] entry_offset;
+  logic [GRANTS_PER_PORT-1:0][10:0] entry_last_length;
 
   logic        busy;
   logic [2:0]  slot;
@@ -118,6 +120,41 @@ module wde_frame_build
 
   assign write_clock = gated_clk;
 
+  // the read word and each header entry load on one condition, so a gate replaces their hold
+  wde_clock_gate data_gate (
+    .clk(clk),
+    .enable(read_capture),
+    .test_enable(test_mode),
+    .gated_clk(data_clk)
+  );
+
+  for (genvar e = 0; e < GRANTS_PER_PORT; e++) begin : header_entry_gate
+    logic [15:0] tag_stored;
+    logic [15:0] transfer_tag_stored;
+    logic [23:0] hashed_destination_stored;
+
+    wde_clock_gate gate (
+      .clk(clk),
+      .enable(header_load && (header_entry == 1'(e))),
+      .test_enable(test_mode),
+      .gated_clk(header_clk[e])
+    );
+
+    always_ff @(posedge header_clk[e]) begin
+      tag_stored <= header_tag;
+      transfer_tag_stored <= header_transfer_tag;
+      hashed_destination_stored <= header_hashed_destination;
+    end
+
+    assign entry_tag[e] = tag_stored;
+    assign entry_transfer_tag[e] = transfer_tag_stored;
+    assign entry_hashed_destination[e] = hashed_destination_stored;
+  end
+
+  always_ff @(posedge data_clk) begin
+    read_data <= buffer_read_data;
+  end
+
   // link-side pointers
   wde_sync #(.WIDTH(10)) pointer_sync (
     .clk(clk),
@@ -144,7 +181,7 @@ module wde_frame_build
   assign space = !words_used[6];
 
   // frame record
-  assign frame_length = issue_last ? entry_last_length[issue_entry] : 11'd1024;
+  assign frame_length = issue_last ? entry_last_length[issue_entry] : 11'(FRAME_PAYLOAD_MAX);
   assign payload_words = 8'((frame_length + 11'd7) >> 3);
   assign frame_record = {(frame_length[2:0] == 3'd0) || (frame_length[2:0] > 3'd4), payload_words + 8'd3};
 
@@ -181,16 +218,13 @@ module wde_frame_build
   // header table
   always_ff @(posedge gated_clk) begin
     if (header_load) begin
-      entry_tag[header_entry] <= header_tag;
-      entry_transfer_tag[header_entry] <= header_transfer_tag;
-      entry_hashed_destination[header_entry] <= header_hashed_destination;
       entry_offset[header_entry] <= header_offset;
     end
     if (length_load) begin
       entry_last_length[header_entry] <= header_length;
     end
     if (load_word && (header_count == 2'd2)) begin
-      entry_offset[entry] <= entry_offset[entry] + 32'd1024;
+      entry_offset[entry] <= entry_offset[entry] + 32'(FRAME_PAYLOAD_MAX);
     end
   end
 
@@ -251,7 +285,6 @@ module wde_frame_build
       lanes_in_flight <= read_lanes;
     end
     if (read_capture) begin
-      read_data <= buffer_read_data;
       lane <= 2'd0;
     end else if (load_word && lane_ready) begin
       lane <= lane + 2'd1;

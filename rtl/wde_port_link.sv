@@ -1,6 +1,7 @@
 module wde_port_link (
   input  logic            clk,
   input  logic            reset,
+  input  logic            test_mode,
 
   input  logic            flush_request,
   input  logic            open_request,
@@ -287,16 +288,24 @@ module wde_port_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_word) begin
-      hold_data <= fifo_read_data;
-      hold_sof <= read_sof;
-      hold_eof <= read_eof;
-      hold_keep_high <= read_keep_high;
-      read_sof <= start_send;
-      read_eof <= !start_send && word_last;
-      read_keep_high <= start_send ? record[8] : keep_high;
-    end
+  // every read moves the fifo output into the hold register, so both load behind one gate
+  logic read_clk;
+
+  wde_clock_gate read_gate (
+    .clk(clk),
+    .enable(read_word),
+    .test_enable(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    hold_data <= fifo_read_data;
+    hold_sof <= read_sof;
+    hold_eof <= read_eof;
+    hold_keep_high <= read_keep_high;
+    read_sof <= start_send;
+    read_eof <= !start_send && word_last;
+    read_keep_high <= start_send ? record[8] : keep_high;
   end
 
   // port_tx_ready reaches the output register enable through one gate
@@ -399,10 +408,17 @@ module wde_port_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((connection_state == CONNECTION_IDLE) && (connection_next == CONNECTION_OPENING)) begin
-      open_addr <= open_destination;
-    end
+  logic address_clk;
+
+  wde_clock_gate address_gate (
+    .clk(clk),
+    .enable((connection_state == CONNECTION_IDLE) && (connection_next == CONNECTION_OPENING)),
+    .test_enable(test_mode),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    open_addr <= open_destination;
   end
 
   // the result is stable a cycle before the acknowledge rises

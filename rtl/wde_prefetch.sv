@@ -65,6 +65,10 @@ module wde_prefetch
 
   logic [10:0]     read_end;
   burst_t          incoming;
+  logic            staged_valid;
+  logic [2:0]      staged_port;
+  burst_t          staged_entry;
+  logic [5:0]      staged_length;
   logic [7:0][BURST_DEPTH-1:0] burst_filled;
   logic [7:0][BURST_DEPTH-1:0] burst_kept;
   logic [7:0][BURST_DEPTH-1:0] burst_write;
@@ -138,9 +142,26 @@ module wde_prefetch
   assign incoming.last = plan_read_last;
   assign incoming.slot = slot_next[plan_read_port];
 
+  // a planned read is decoded here and enters its port's queue at the next edge
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= plan_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_read_valid) begin
+      staged_port <= plan_read_port;
+      staged_entry <= incoming;
+      staged_length <= read_end[10:5];
+    end
+  end
+
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      burst_push[port] = plan_read_valid & (plan_read_port == 3'(port));
+      burst_push[port] = staged_valid & (staged_port == 3'(port));
       for (int entry = 0; entry < BURST_DEPTH; entry++) begin
         if (entry == BURST_DEPTH - 1) begin
           burst_kept[port][entry] = burst_filled[port][entry] & ~burst_pop[port];
@@ -170,7 +191,7 @@ module wde_prefetch
     for (int port = 0; port < 8; port++) begin
       for (int entry = 0; entry < BURST_DEPTH; entry++) begin
         if (burst_write[port][entry]) begin
-          burst_entry[port][entry] <= incoming;
+          burst_entry[port][entry] <= staged_entry;
         end else if (burst_pop[port] & (entry != BURST_DEPTH - 1)) begin
           burst_entry[port][entry] <= burst_entry[port][(entry+1) % BURST_DEPTH];
         end
@@ -187,8 +208,8 @@ module wde_prefetch
       burst_head_position[port] = burst_entry[port][0].position;
       burst_head_last[port] = burst_entry[port][0].last;
       burst_head_slot[port] = burst_entry[port][0].slot;
-      burst_space[port] = ~burst_filled[port][BURST_DEPTH-1];
-      address_free[port] = ~address_valid[port];
+      burst_space[port] = ~burst_filled[port][BURST_DEPTH-1] & ~(burst_push[port] & burst_filled[port][BURST_DEPTH-2]);
+      address_free[port] = ~address_valid[port] & ~burst_push[port];
     end
   end
 
@@ -198,7 +219,7 @@ module wde_prefetch
       address_valid <= '0;
     end else begin
       for (int port = 0; port < 8; port++) begin
-        if (plan_read_valid & (plan_read_port == 3'(port))) begin
+        if (burst_push[port]) begin
           address_valid[port] <= 1'b1;
         end else if (~axi_arvalid & issue_found & (issue_port == 3'(port))) begin
           address_valid[port] <= 1'b0;
@@ -210,7 +231,9 @@ module wde_prefetch
   always_ff @(posedge clk) begin
     if (plan_read_valid) begin
       address_pending[plan_read_port] <= plan_read_address;
-      length_pending[plan_read_port] <= read_end[10:5];
+    end
+    if (staged_valid) begin
+      length_pending[staged_port] <= staged_length;
     end
   end
 
@@ -226,8 +249,8 @@ module wde_prefetch
     end
   end
 
-  // The output register reloads only while empty, so axi_arready reaches nothing but the valid
-  // flag. This caps the channel at one address every two cycles, far above the planned rate.
+  // the output register reloads only while empty, so axi_arready reaches nothing but the valid
+  // flag, which caps the channel at one address every two cycles, far above the planned rate
   always_ff @(posedge clk) begin
     if (reset) begin
       axi_arvalid <= 1'b0;
@@ -257,8 +280,8 @@ module wde_prefetch
 
   always_ff @(posedge clk) begin
     if (~reset) begin
-      if (plan_read_valid) begin
-        assert (~burst_filled[plan_read_port][BURST_DEPTH-1] & ~address_valid[plan_read_port]);
+      if (staged_valid) begin
+        assert (~burst_filled[staged_port][BURST_DEPTH-1] & ~address_valid[staged_port]);
       end
       if (frame_allocated) begin
         assert (~slots_used[plan_frame.port][3]);

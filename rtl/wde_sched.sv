@@ -3,6 +3,7 @@ module wde_sched
 (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        test_mode,
 
   input  logic                        grant_valid,
   input  grant_notice_t               grant_notice,
@@ -93,18 +94,18 @@ module wde_sched
     logic [1:0]  grant_count;
     logic        head_entry;
     logic [1:0]  head_settle;
-    logic [1:0]  entry_loaded;
-    logic [1:0]  entry_empty;
-    logic [1:0][3:0]  entry_status;
-    logic [1:0][3:0]  entry_frame_status;
-    logic [1:0][7:0]  entry_context;
-    logic [1:0][15:0] entry_transfer_tag;
-    logic [7:0]  slot_planned;
-    logic [7:0]  slot_buffered;
-    logic [7:0]  slot_error;
-    logic [7:0]  slot_flagged;
-    logic [7:0]  slot_last;
-    logic [7:0]  slot_entry;
+    logic [GRANTS_PER_PORT-1:0]       entry_loaded;
+    logic [GRANTS_PER_PORT-1:0]       entry_empty;
+    logic [GRANTS_PER_PORT-1:0][3:0]  entry_status;
+    logic [GRANTS_PER_PORT-1:0][3:0]  entry_frame_status;
+    logic [GRANTS_PER_PORT-1:0][7:0]  entry_context;
+    logic [GRANTS_PER_PORT-1:0][15:0] entry_transfer_tag;
+    logic [SLOTS_PER_PORT-1:0]  slot_planned;
+    logic [SLOTS_PER_PORT-1:0]  slot_buffered;
+    logic [SLOTS_PER_PORT-1:0]  slot_error;
+    logic [SLOTS_PER_PORT-1:0]  slot_flagged;
+    logic [SLOTS_PER_PORT-1:0]  slot_last;
+    logic [SLOTS_PER_PORT-1:0]  slot_entry;
     logic [2:0]  current_slot;
     logic        current_entry;
     logic        builder_busy;
@@ -115,6 +116,7 @@ module wde_sched
     logic        done_flag;
     logic        dropping_frames;
     logic [7:0]  credit_held;
+    logic [1:0]  closed_count;
     logic        connection_failed;
 
     logic [11:0] status_sync;
@@ -219,8 +221,8 @@ module wde_sched
 
     // connection decisions
     assign open_allowed = (link_state == LINK_RUN) && (connection_state == CONNECTION_CLOSED)
-                          && !ack_view && !connected_view;
-    assign fast_open = open_allowed && my_grant && !head_valid && fifo_idle && !builder_busy;
+                          && (closed_count == 2'd3) && !ack_view && !connected_view;
+    assign fast_open = open_allowed && !dropping_frames && my_grant && !head_valid && fifo_idle && !builder_busy;
     assign normal_open = open_allowed && !dropping_frames && (!fifo_idle || (head_active && head_fresh));
     assign close_now = fifo_idle && !builder_busy && head_fresh && !done_flag && !keep_open;
 
@@ -334,19 +336,36 @@ module wde_sched
     end
 
     // frames still in the fifo go back to their own destination after a lost connection
-    always_ff @(posedge clk) begin
-      if (connection_state == CONNECTION_CLOSED) begin
-        if (fast_open) begin
-          open_destination[p] <= grant_notice.destination;
-        end else if (normal_open && fifo_idle) begin
-          open_destination[p] <= queue_head_destination[p];
-        end
-      end
+    logic        destination_clk;
+    logic [63:0] destination;
+
+    wde_clock_gate destination_gate (
+      .clk(clk),
+      .enable((connection_state == CONNECTION_CLOSED) && (fast_open || (normal_open && fifo_idle))),
+      .test_enable(test_mode),
+      .gated_clk(destination_clk)
+    );
+
+    always_ff @(posedge destination_clk) begin
+      destination <= fast_open ? grant_notice.destination : queue_head_destination[p];
     end
 
+    assign open_destination[p] = destination;
+
     // credit restarts while no connection is open, less the frames that wait in the fifo
-    // for the next connection, so the count never runs ahead of the link layer
-    assign credit_held = credit_received + 8'(frames_in_fifo);
+    // for the next connection, so the count never runs ahead of the link layer. An OPEN
+    // goes out only after three closed cycles, when the counts seen here have settled.
+    always_ff @(posedge clk) begin
+      credit_held <= credit_received + 8'(frames_in_fifo);
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset || (connection_state != CONNECTION_CLOSED)) begin
+        closed_count <= 2'd0;
+      end else if (closed_count != 2'd3) begin
+        closed_count <= closed_count + 2'd1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -367,8 +386,8 @@ module wde_sched
         grant_count <= 2'd0;
         head_entry <= 1'b0;
         head_settle <= 2'd0;
-        entry_loaded <= 2'b00;
-        entry_empty <= 2'b00;
+        entry_loaded <= '0;
+        entry_empty <= '0;
         grant_retire[p] <= 1'b0;
       end else begin
         grant_retire[p] <= done_take[p];
@@ -424,7 +443,7 @@ module wde_sched
         entry_status[head_entry] <= STATUS_OPEN_REJECTED;
       end
       if (link_reset_seen) begin
-        for (int e = 0; e < 2; e++) begin
+        for (int e = 0; e < GRANTS_PER_PORT; e++) begin
           if (((grant_count == 2'd2) || (head_valid && (e == 32'(head_entry))))
               && !(done_flag && (e == 32'(head_entry)))
               && (entry_status[e] != STATUS_OPEN_REJECTED) && (entry_status[e] != STATUS_LINK_RESET)) begin
@@ -448,7 +467,7 @@ module wde_sched
     // slots
     always_ff @(posedge clk) begin
       if (reset) begin
-        slot_planned <= 8'h00;
+        slot_planned <= '0;
       end else begin
         if (issue_grant[p] || discard) begin
           slot_planned[current_slot] <= 1'b0;

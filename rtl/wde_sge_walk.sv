@@ -66,12 +66,14 @@ module wde_sge_walk
   typedef enum logic [3:0] {
     IDLE,
     DISPATCH,
+    GRANT_LOAD,
     GRANT_CHECK,
     SEEK_ISSUE,
     SEEK_WAIT,
     SEEK_TEST,
     FRAME_BEGIN,
     SIZE,
+    PICK,
     ADVANCE,
     EMIT,
     SETTLE,
@@ -89,17 +91,22 @@ module wde_sge_walk
   grant_t           incoming;
 
   // walk position and progress of each port
+  typedef struct packed {
+    logic [7:0]  context_index;
+    logic [31:0] offset;
+    logic [8:0]  index;
+    logic [9:0]  left;
+    logic [63:0] address;
+    logic [31:0] remaining;
+    logic [23:0] grant_remaining;
+    logic [10:0] frame_remaining;
+    logic [10:0] frame_position;
+  } walk_t;
+
   phase_t [7:0]     phase;
   logic [7:0]       position_valid;
-  logic [7:0][7:0]  position_context;
-  logic [7:0][31:0] position_offset;
-  logic [7:0][8:0]  sge_index;
-  logic [7:0][9:0]  sge_left;
-  logic [7:0][63:0] sge_address;
-  logic [7:0][31:0] sge_remaining;
-  logic [7:0][23:0] grant_remaining;
-  logic [7:0][10:0] frame_remaining;
-  logic [7:0][10:0] frame_position;
+  walk_t [7:0]      walk;
+  walk_t            work;
 
   // engine
   engine_t          state;
@@ -113,6 +120,10 @@ module wde_sge_walk
   logic             seek_for_read;
   logic             exhausted;
   logic [10:0]      read_size;
+  logic [10:0]      held_frame_limit;
+  logic [10:0]      held_sge_limit;
+  logic [10:0]      held_page_limit;
+  logic             held_last_frame;
   logic             read_frame_end;
   logic             read_sge_end;
   logic             read_grant_end;
@@ -125,15 +136,8 @@ module wde_sge_walk
   logic [23:0]      current_grant_length;
   logic [8:0]       current_first_sge;
   logic [9:0]       current_sge_count;
-  logic [31:0]      current_offset;
-  logic [8:0]       current_index;
-  logic [9:0]       current_left;
-  logic [63:0]      current_address;
-  logic [31:0]      current_remaining;
-  logic [23:0]      current_grant_remaining;
-  logic [10:0]      current_frame_remaining;
-  logic [10:0]      current_frame_position;
   logic             resume;
+  logic             returning;
 
   logic [10:0]      limit_sge;
   logic [10:0]      limit_page;
@@ -177,7 +181,7 @@ module wde_sge_walk
   assign incoming.first_sge = grant_first_sge;
   assign incoming.sge_count = grant_sge_count;
 
-  // the oldest grant is always in entry 0; grant_head counts retirements for the ring index
+  // oldest grant in entry 0, ring index kept by grant_head
   always_ff @(posedge clk) begin
     if (reset) begin
       grant_head <= '0;
@@ -241,32 +245,23 @@ module wde_sge_walk
   assign current_grant_length = grant_entry[engine_port][engine_position].length;
   assign current_first_sge = grant_entry[engine_port][engine_position].first_sge;
   assign current_sge_count = grant_entry[engine_port][engine_position].sge_count;
-  assign current_offset = position_offset[engine_port];
-  assign current_index = sge_index[engine_port];
-  assign current_left = sge_left[engine_port];
-  assign current_address = sge_address[engine_port];
-  assign current_remaining = sge_remaining[engine_port];
-  assign current_grant_remaining = grant_remaining[engine_port];
-  assign current_frame_remaining = frame_remaining[engine_port];
-  assign current_frame_position = frame_position[engine_port];
 
-  assign resume = position_valid[engine_port] & (position_context[engine_port] == current_context) & (current_offset == current_grant_offset);
-
-  // read size: frame, SGE and 4 KB page limits; 2047 stands for "no limit"
-  assign limit_sge = (current_remaining[31:11] != 21'd0) ? 11'h7ff : current_remaining[10:0];
-  assign limit_page = (current_address[11:10] == 2'b11) ? 11'd1024 - {1'b0, current_address[9:0]} : 11'h7ff;
-  assign frame_first = (current_frame_remaining <= limit_sge) & (current_frame_remaining <= limit_page);
-  assign sge_first = (limit_sge <= current_frame_remaining) & (limit_sge <= limit_page);
-  assign size = frame_first ? current_frame_remaining : ((limit_sge <= limit_page) ? limit_sge : limit_page);
-  assign page_sum = {1'b0, current_address[11:0]} + {2'b00, read_size};
+  // read size limits of frame, SGE and 4 KB page, 2047 meaning none
+  assign limit_sge = (work.remaining[31:11] != 21'd0) ? 11'h7ff : work.remaining[10:0];
+  assign limit_page = (work.address[11:10] == 2'b11) ? 11'd1024 - {1'b0, work.address[9:0]} : 11'h7ff;
+  assign frame_first = (held_frame_limit <= held_sge_limit) & (held_frame_limit <= held_page_limit);
+  assign sge_first = (held_sge_limit <= held_frame_limit) & (held_sge_limit <= held_page_limit);
+  assign size = frame_first ? held_frame_limit : ((held_sge_limit <= held_page_limit) ? held_sge_limit : held_page_limit);
+  assign page_sum = {1'b0, work.address[11:0]} + {2'b00, read_size};
 
   assign sge_length = sge_data[95:64];
   assign sge_found = sge_length > seek_target;
 
-  assign engine_read = (state == SEEK_ISSUE) & (current_left != 10'd0);
+  assign engine_read = (state == SEEK_ISSUE) & (work.left != 10'd0);
   assign emit_go = (state == EMIT) & address_free[engine_port];
   assign emit_last = read_frame_end | exhausted;
   assign grant_finished = read_grant_end | exhausted;
+  assign returning = ((state == SIZE) & ~burst_space[engine_port]) | (emit_go & emit_last) | (state == EMPTY);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -282,16 +277,19 @@ module wde_sge_walk
         end
         DISPATCH: begin
           case (phase[engine_port])
-            PHASE_GRANT: state <= GRANT_CHECK;
+            PHASE_GRANT: state <= GRANT_LOAD;
             PHASE_FRAME: state <= FRAME_BEGIN;
             default: state <= SIZE;
           endcase
         end
+        GRANT_LOAD: begin
+          state <= GRANT_CHECK;
+        end
         GRANT_CHECK: begin
-          state <= (resume & (current_remaining != 32'd0)) ? FRAME_BEGIN : SEEK_ISSUE;
+          state <= (resume & (work.remaining != 32'd0)) ? FRAME_BEGIN : SEEK_ISSUE;
         end
         SEEK_ISSUE: begin
-          if (current_left != 10'd0) begin
+          if (work.left != 10'd0) begin
             state <= SEEK_WAIT;
           end else begin
             state <= seek_for_read ? EMIT : EMPTY;
@@ -311,7 +309,10 @@ module wde_sge_walk
           state <= SIZE;
         end
         SIZE: begin
-          state <= burst_space[engine_port] ? ADVANCE : IDLE;
+          state <= burst_space[engine_port] ? PICK : IDLE;
+        end
+        PICK: begin
+          state <= ADVANCE;
         end
         ADVANCE: begin
           state <= (read_sge_end & ~read_grant_end) ? SEEK_ISSUE : EMIT;
@@ -336,6 +337,9 @@ module wde_sge_walk
       engine_port <= pick_port;
       engine_entry <= grant_head[pick_port] ^ grant_planned[pick_port][0];
     end
+    if (state == GRANT_LOAD) begin
+      resume <= position_valid[engine_port] & (work.context_index == current_context) & (work.offset == current_grant_offset);
+    end
     if (state == GRANT_CHECK) begin
       seek_target <= resume ? 32'd0 : current_grant_offset;
       seek_for_read <= 1'b0;
@@ -344,22 +348,28 @@ module wde_sge_walk
       seek_target <= seek_target - sge_length;
     end
     if (state == SIZE) begin
+      held_frame_limit <= work.frame_remaining;
+      held_sge_limit <= limit_sge;
+      held_page_limit <= limit_page;
+      held_last_frame <= work.grant_remaining == {13'd0, work.frame_remaining};
+    end
+    if (state == PICK) begin
       read_size <= size;
       read_frame_end <= frame_first;
       read_sge_end <= sge_first;
-      read_grant_end <= frame_first & (current_grant_remaining == {13'd0, current_frame_remaining});
+      read_grant_end <= frame_first & held_last_frame;
     end
     if (state == ADVANCE) begin
       seek_target <= 32'd0;
       seek_for_read <= 1'b1;
       exhausted <= 1'b0;
     end
-    if ((state == SEEK_ISSUE) & (current_left == 10'd0)) begin
+    if ((state == SEEK_ISSUE) & (work.left == 10'd0)) begin
       exhausted <= 1'b1;
     end
   end
 
-  // grant progress and walk position, updated in place for the engine's port
+  // planned grants and port phases
   always_ff @(posedge clk) begin
     if (reset) begin
       grant_planned <= '0;
@@ -397,46 +407,56 @@ module wde_sge_walk
     end
   end
 
+  // the engine works on its own copy of the port's walk and puts it back when it leaves
   always_ff @(posedge clk) begin
     case (state)
+      DISPATCH: begin
+        work <= walk[engine_port];
+      end
       GRANT_CHECK: begin
-        grant_remaining[engine_port] <= current_grant_length;
+        work.grant_remaining <= current_grant_length;
         if (~resume) begin
-          position_context[engine_port] <= current_context;
-          position_offset[engine_port] <= current_grant_offset;
-          sge_index[engine_port] <= current_first_sge;
-          sge_left[engine_port] <= current_sge_count;
-          sge_remaining[engine_port] <= 32'd0;
+          work.context_index <= current_context;
+          work.offset <= current_grant_offset;
+          work.index <= current_first_sge;
+          work.left <= current_sge_count;
+          work.remaining <= 32'd0;
         end
       end
       SEEK_TEST: begin
         if (sge_found) begin
-          sge_address[engine_port] <= sge_data[63:0] + {32'd0, seek_target};
-          sge_remaining[engine_port] <= sge_length - seek_target;
+          work.address <= sge_data[63:0] + {32'd0, seek_target};
+          work.remaining <= sge_length - seek_target;
         end else begin
-          sge_index[engine_port] <= current_index + 9'd1;
-          sge_left[engine_port] <= current_left - 10'd1;
+          work.index <= work.index + 9'd1;
+          work.left <= work.left - 10'd1;
         end
       end
       FRAME_BEGIN: begin
-        frame_remaining[engine_port] <= (current_grant_remaining[23:10] != 14'd0) ? 11'd1024 : {1'b0, current_grant_remaining[9:0]};
-        frame_position[engine_port] <= 11'd0;
+        work.frame_remaining <= (work.grant_remaining[23:10] != 14'd0) ? 11'd1024 : {1'b0, work.grant_remaining[9:0]};
+        work.frame_position <= 11'd0;
       end
       ADVANCE: begin
-        sge_address[engine_port] <= {current_address[63:12] + {51'd0, page_sum[12]}, page_sum[11:0]};
-        sge_remaining[engine_port] <= current_remaining - {21'd0, read_size};
-        position_offset[engine_port] <= current_offset + {21'd0, read_size};
-        grant_remaining[engine_port] <= current_grant_remaining - {13'd0, read_size};
-        frame_remaining[engine_port] <= current_frame_remaining - read_size;
-        frame_position[engine_port] <= current_frame_position + read_size;
+        work.address <= {work.address[63:12] + {51'd0, page_sum[12]}, page_sum[11:0]};
+        work.remaining <= work.remaining - {21'd0, read_size};
+        work.offset <= work.offset + {21'd0, read_size};
+        work.grant_remaining <= work.grant_remaining - {13'd0, read_size};
+        work.frame_remaining <= work.frame_remaining - read_size;
+        work.frame_position <= work.frame_position + read_size;
         if (read_sge_end) begin
-          sge_index[engine_port] <= current_index + 9'd1;
-          sge_left[engine_port] <= current_left - 10'd1;
+          work.index <= work.index + 9'd1;
+          work.left <= work.left - 10'd1;
         end
       end
       default: begin
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (returning) begin
+      walk[engine_port] <= work;
+    end
   end
 
   // planner outputs
@@ -457,9 +477,9 @@ module wde_sge_walk
       plan_read_port <= pick_port;
     end
     if (state == ADVANCE) begin
-      plan_read_address <= current_address;
+      plan_read_address <= work.address;
       plan_read_length <= read_size;
-      plan_read_position <= current_frame_position[9:0];
+      plan_read_position <= work.frame_position[9:0];
     end
     if (state == EMIT) begin
       plan_read_last <= emit_last;
@@ -476,8 +496,8 @@ module wde_sge_walk
     if (state == EMIT) begin
       plan_frame.last_of_grant <= grant_finished;
       plan_frame.status <= exhausted ? STATUS_SGL_SHORT : STATUS_OK;
-      plan_frame.length <= current_frame_position;
-      plan_frame.offset <= current_offset - {21'd0, current_frame_position};
+      plan_frame.length <= work.frame_position;
+      plan_frame.offset <= work.offset - {21'd0, work.frame_position};
     end
     if (state == EMPTY) begin
       plan_frame.last_of_grant <= 1'b1;
@@ -487,13 +507,13 @@ module wde_sge_walk
     end
   end
 
-  // SGE store: two banks, entry i in bank i[0] at row i[8:1]
+  // SGE store, entry i in bank i[0] at row i[8:1]
   assign window_sge_ready = window_sge_valid & (state != SEEK_ISSUE);
   assign window_access = window_sge_ready;
   assign ram_write = window_access & window_sge_write;
-  assign ram_address = window_access ? window_sge_index[8:1] : current_index[8:1];
-  assign ram_enable_bank0 = window_access ? ~window_sge_index[0] : engine_read & ~current_index[0];
-  assign ram_enable_bank1 = window_access ? window_sge_index[0] : engine_read & current_index[0];
+  assign ram_address = window_access ? window_sge_index[8:1] : work.index[8:1];
+  assign ram_enable_bank0 = window_access ? ~window_sge_index[0] : engine_read & ~work.index[0];
+  assign ram_enable_bank1 = window_access ? window_sge_index[0] : engine_read & work.index[0];
 
   for (genvar ram = 0; ram < 4; ram++) begin : store
     wde_sram_256x64 sge_ram (
@@ -521,7 +541,7 @@ module wde_sge_walk
   end
 
   always_ff @(posedge clk) begin
-    capture_bank <= window_access ? window_sge_index[0] : current_index[0];
+    capture_bank <= window_access ? window_sge_index[0] : work.index[0];
     if (capture_pending) begin
       sge_data <= capture_bank ? {ram_read_data[3], ram_read_data[2]} : {ram_read_data[1], ram_read_data[0]};
     end
