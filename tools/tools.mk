@@ -1,0 +1,57 @@
+GATESYN := gatesyn
+GATESYN_VERSION := 0.19.0
+EQCHECK := eqcheck
+EQCHECK_VERSION := 0.14.0
+LAYPNR := laypnr
+LAYPNR_VERSION := 0.25.0
+POPPY := poppy
+POPPY_VERSION := 2026-12-14
+
+# the stock layout flow runs the router in place of openroad
+OPENROAD_EXE := $(shell command -v $(LAYPNR))
+
+# slow corner cells with lvt first, then the macros, whose liberty is in ns
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+STDCELL_LIBS := $(foreach vt,LVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+MACRO_LIBS := $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x64.lib fakeram7_256x256.lib fakeregfile_64x64.lib)
+
+# synthesis
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) constraints/func.sdc
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	STDCELL_LIBS="$(STDCELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	  $(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES)
+
+# equivalence of the synthesized netlist with the rtl
+EQUIV_DIR := $(BUILD_DIR)/equiv
+
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(STDCELL_LIBS) $(MACRO_LIBS)) --threads 4 \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/
+	python3 tools/equiv_job.py --design design.json --folder $(EQUIV_DIR) --netlist $(notdir $(SYNTH_NETLIST)) \
+	  $(addprefix --lib ,$(STDCELL_LIBS) $(MACRO_LIBS)) --constant scan_en=0 --budget 600 --threads 4
+	cd -P $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
+
+# installed versions against those above
+tools-check:
+	$(call tool_version,$(GATESYN) --version,$(GATESYN_VERSION))
+	$(call tool_version,$(EQCHECK) --version,$(EQCHECK_VERSION))
+	$(call tool_version,$(LAYPNR) --version,$(LAYPNR_VERSION))
+	$(call tool_version,$(POPPY) --version,$(POPPY_VERSION))
+
+tool_version = @$(1) 2>&1 | head -n 1 | grep -qw -- '$(2)' || { echo "$(firstword $(1)) $(2) expected, found: $$($(1) 2>&1 | head -n 1)"; exit 1; }
+
+.PHONY: equiv tools-check
