@@ -58,7 +58,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "figbird_wde_tb",
+    "files": [
+      "tb/wde_tb_pkg.sv",
+      "tb/wde_host_axi.sv",
+      "tb/wde_link_model.sv",
+      "tb/wde_ahb_master.sv",
+      "tb/wde_desc_source.sv",
+      "tb/figbird_wde_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 15,
+    "timescale": "1ns/100fs",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random_sgl",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=link_reset",
+      "+test=errors",
+      "+test=first_burst",
+      "+test=round_trip"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/wde_model.py",
   "macros": [

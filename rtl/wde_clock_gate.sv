@@ -5,7 +5,7 @@ module wde_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R gate_cell (
+  ICGx1_ASAP7_75t_L gate_cell (
     .CLK(clk),
     .ENA(enable),
     .SE(test_enable),
