@@ -1,0 +1,24 @@
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+proc save_view {} {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Regions" visible true
+  gui::set_display_controls "Shape Types/Pins" visible true
+
+  # cells are too small to draw at this width, so their density is shown
+  gui::set_heatmap Placement ShowLegend 1
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+}
+
+# the view is drawn in the window, which then closes
+gui::show save_view false

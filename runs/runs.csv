@@ -1,0 +1,8 @@
+run,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow_tracks,drc,cell_area_um2,utilization_pct,record
+floorplan_1,floorplan,,,,,,14699,52.4,floorplan_1.rst
+place_1,detailed placement,-112.4,-26791,,,,16371,54.4,place_1.rst
+place_2,detailed placement,-175.8,-29254,,,,16178,54.2,place_1.rst
+place_3,detailed placement,68.9,0,,,,16185,54.2,place_2.rst
+place_3_density_70,detailed placement,88.8,0,,426,,16137,54.1,place_2.rst
+place_4,detailed placement,40.2,0,,283,,16154,54.1,place_2.rst
+place_5,detailed placement,67.9,0,,464,,16156,54.1,place_2.rst
