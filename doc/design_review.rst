@@ -5,7 +5,7 @@ The plan was reviewed before design work began, against the requirements
 alone, by reviewers who had no part in it. They worked concrete cases through
 the plan and reported only faults that they could show. A second review later
 added five cases (S1 to S5). The specification carries the fix of each
-finding, and R12 gives the reason why it has none.
+finding, S2 only in part, and R12 gives the reason why it has none.
 
 .. list-table::
    :header-rows: 1
@@ -117,12 +117,14 @@ finding, and R12 gives the reason why it has none.
        other seven ports run dry. A port that transmits normally also
        limits the walker to one port's rate.
      - serious
-     - Grants wait in per-port queues of two after the context check, and
-       the walker takes one frame at a time, round robin over the ports
-       that have a free slot and tag. A third descriptor for a port with two
-       queued grants still holds the check stage until one retires.
-     - ``test=errors``, with OPEN rejected on port 0, and ``test=workload``,
-       with a 64 KB grant on port 0
+     - Partly fixed. Grants wait in per-port queues of two after the
+       context check, and the walker takes one frame at a time, round robin
+       over the ports that have a free slot and tag. A third descriptor for
+       a port with two queued grants still holds the check stage, and with
+       it every later descriptor, until that port retires a grant.
+     - ``test=errors``, which holds the seven other ports to 98% of their
+       full rate beside a port whose OPENs are rejected and beside a port
+       without credit
    * - S3
      - A core reset withdraws an OPEN that the link layer already sent, and
        the late accept is taken for the next target.
@@ -148,5 +150,6 @@ finding, and R12 gives the reason why it has none.
        adapter clocks the neighbours at that arrival, and port registers
        stay within 30 ps of it. About 140 um2 of hold area is set aside for
        inputs.
-     - port budget timing at every corner, clock tree run record, hold
-       record
+     - The allowance of 30 ps about the mean for the edge registers, derived
+       in the specification under Edge budgets. The clock tree run that
+       measures it is still to come.

@@ -1,10 +1,10 @@
 Figbird-WDE
 ===========
 
-.. toctree::
-   :maxdepth: 2
+The block is described in four documents:
 
-   specification
-   interface
-   integration
-   design_review
+* Figbird-WDE specification, with the floorplan, clocking and verification
+  plan,
+* Figbird-WDE interface, with what is seen at the ports and registers,
+* Figbird-WDE integration notes,
+* Design review.

@@ -515,8 +515,11 @@ An SGE is 128 bits, and the SGE store holds entries 0 to 511.
 A context's SGL is the entries from its first SGE index on, for its SGE count,
 wrapping from 511 to 0. The grant's range, from offset to offset + length, is
 mapped onto the SGL's entries laid end to end from the first one. If the SGL
-ends inside the range, the frame in which it ends and the rest of the grant
-are discarded, and the grant ends SGL_SHORT. The frames before it are sent.
+ends before the end of the range, the frame in which it ends and the rest of
+the grant are discarded, and the grant ends SGL_SHORT. The frames before it
+are sent. When the SGL ends exactly at the end of a frame, that frame is the
+one discarded, although all of its bytes are in the SGL. Entries of length 0
+at the end of the SGL do not change this.
 
 
 DATA frame
@@ -796,9 +799,9 @@ response, and writes to read-only registers are ignored and do not pop DONE.
    * - 0x004
      - SOURCE_HASH
      - RW, core
-     - Bits 23:0 hashed source SAS address, set to 0 by the core reset and
-       kept through an AHB reset. A write is used from the core edge after
-       the core takes it.
+     - Bits 23:0 hashed source SAS address, held on core_clk, set to 0 by
+       the core reset and kept through an AHB reset. A write takes effect at
+       the core edge that takes the request.
    * - 0x008
      - STATUS
      - RO, core
@@ -847,7 +850,7 @@ and acknowledge handshake. Back-to-back transfers run without idle cycles.
        offsets, writes to read-only registers
      - 2
      - 1
-   * - SOURCE_HASH, STATUS read, DONE read
+   * - SOURCE_HASH read or write, STATUS read, DONE read
      - 3
      - 2
    * - WINDOW_COMMAND write of a context write
@@ -883,7 +886,8 @@ DONE
 The oldest entry is popped when the core takes the DONE read, at the first
 core edge after the request, and the read returns it with bit 31 set, or 0
 when the queue is empty at that edge. A DONE read and new entries in the same
-core cycle all take effect, and the read returns the oldest entry.
+core cycle all take effect, and the new entries stay in the queue, so a read
+of an empty queue returns 0 even when an entry arrives in that cycle.
 
 Resets seen from the AHB side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -958,9 +962,10 @@ Conflicts and ordering
        differ, the first grant's frames are all sent before the connection
        is closed and the second opens.
    * - Grant queue full (2 grants a port)
-     - The check stage holds the descriptor for that port until a grant of
-       the port retires. Descriptors behind it wait, whatever their port,
-       and ``desc_ready`` falls when the intake is full.
+     - The check stage holds a passing descriptor for that port until a
+       grant of the port retires. Descriptors behind it wait, whatever their
+       port, and ``desc_ready`` falls when the intake is full. A descriptor
+       that fails its check does not wait for grant queue space.
    * - Port buffer read and write
      - The frame builder's read wins. The write waits one cycle in the
        alignment path, and ``axi_rready`` falls only if the skid buffer
@@ -982,7 +987,7 @@ Conflicts and ordering
    * - Completion and failed check in the same cycle
      - Both are taken when there is room, the completion first.
    * - DONE read and a new entry in the same cycle
-     - Both take effect, and the read returns the oldest entry.
+     - Both take effect, and the read returns the oldest entry (see DONE).
    * - SGE window write while a grant uses that SGE
      - Not checked. Software must not do it, and the order is free.
    * - Window access and the walker on the SGE store

@@ -11,8 +11,9 @@ streams, one for each phy. It also carries the host bridge's 288-bit
 completion bus to the receive DMA engine through two register stages.
 
 The block is closed flat in ASAP7 as one sign-off level, ``figbird_wde``,
-which is also the top module. It runs at 1.0625 GHz and holds about 50,000
-placed cells and 23 SRAM macros. Ports, formats and registers are specified in
+which is also the top module. It runs at 1.0625 GHz and holds 23 SRAM macros
+and, as placed in place_5, 106,579 standard cells without taps, about twice
+the 50,000 of the first estimate. Ports, formats and registers are specified in
 the Figbird-WDE interface document, and the connection to the rest of the
 adapter in the Figbird-WDE integration notes.
 
@@ -150,54 +151,102 @@ Context pipeline
 
 A descriptor or a window read enters the pipeline only when the address
 stage is empty and the check stage will not hold, so a descriptor can enter
-every second cycle. The write-back of one descriptor then falls in the
-address stage of the next, where it is forwarded, and each descriptor sees
-the next offset of the one before. While the check stage holds, no read
+at most every second cycle. The write-back of one descriptor then falls in
+the address stage of the next, where it is forwarded, and each descriptor
+sees the next offset of the one before. While the check stage holds, no read
 enters, so no write-back can be missed.
 
-A window write is written into the RAMs when it wins the arbiter, and a
-window read passes through the address and check stages. A context is locked
-while a descriptor for it is in the address or check stage, and a window
-access to a locked context waits. While a window access waits, no descriptor
-enters the pipeline, so no descriptor passes an earlier window access and a
-stream of descriptors cannot lock it out.
+A window write is written into the three RAMs in the cycle in which it wins
+the arbiter, and ``window_context_done`` is high in the next cycle. A window
+read passes through the address stage, and its data come with
+``window_context_done`` two cycles after it wins the arbiter. A context is
+locked while a descriptor for it is in the address or check stage, and a
+window access to a locked context waits. The write-back that follows the
+check has the arbiter ahead of any window access, so a window access that
+comes after a descriptor sees that descriptor's next offset. While a window
+access waits, no descriptor enters the pipeline, so no descriptor passes an
+earlier window access and a stream of descriptors cannot lock it out.
 
-The check stage holds its descriptor while the port's grant queue is full,
-or while a failing descriptor finds the error register still occupied. The
-intake then fills, and ``desc_ready`` falls.
+A passing descriptor holds the check stage while its port's grant queue is
+full. A failing descriptor goes to a one-entry error register, and holds the
+check stage only while that register is occupied and the done queue does not
+take its entry. The intake then fills, and ``desc_ready`` falls. The error
+register passes its entry to the done queue at once, so a failed check can
+pass earlier grants of its port.
 
 A descriptor for a port whose link half is in reset, or has not finished its
 flush after a link reset, passes the other checks first and then fails with
-LINK_RESET. Like every failed check it changes nothing in the context.
+LINK_RESET. Like every failed check it changes nothing in the context, so
+its offset is still the context's next offset when the port is back.
 
-Walker and prefetcher
-~~~~~~~~~~~~~~~~~~~~~
+Walker
+~~~~~~
 
-The walker keeps ``GRANTS_PER_PORT`` = 2 grants for each port and has one
-planning engine. The engine takes the ports round robin among those that can
-make progress. A port about to start a frame needs a queued grant with frames
-left to plan, a free slot and a free tag, and a port in the middle of a frame
-needs room for a read. The engine stays with a port until the frame's last
-read is planned or the port's burst queue is full. A port that is blocked or
-slow therefore holds only its own grant queue and slots, and the other ports
-keep their turns.
+The walker keeps ``GRANTS_PER_PORT`` = 2 grants for each port. A grant is
+written at edge 3 and stays at the head of its queue until the scheduler
+retires it. One planning engine serves every port. It takes the ports round
+robin, starting after the last port served, among those that can make
+progress. A port about to start a frame needs a grant not yet fully planned,
+a free slot and a free tag, and a port inside a frame needs room in its burst
+queue. The engine stays with a port until it hands the frame over, until the
+port's burst queue is full (the port is taken up again on a later turn), or
+until it hands over a frame of length 0. It never waits on another port's
+resources, so a port that is blocked or slow holds only its own grant queue
+and slots, and the other ports keep their turns.
 
-A read takes four cycles to plan, and a frame of one read about six. At full
-rate the eight ports together need a 1 KB frame every 58 core cycles, so the
-engine is far ahead. Finding the first SGE of a grant walks the SGL from its
-first entry, three cycles an entry, unless the grant continues the port's
-previous grant of the same context at the offset where that one ended, in
-which case the walk resumes where it stopped.
+The engine plans at most one read every five cycles, and one frame of a
+single read every eight cycles. At full rate the eight ports together need a
+1 KB frame every 58 core cycles, so the engine is far ahead.
+
+To find a grant's first byte, the engine walks the SGL from its first entry
+and subtracts entry lengths until the grant offset falls inside an entry, in
+about three cycles an entry. Entries of length 0 are skipped, and the index
+wraps from 511 to 0. When the port's last planned grant was for the same
+context and ended exactly at the new grant's offset, the walk continues from
+that position without a seek. Any window write, of a context or of an SGE,
+clears this position for every port.
+
+Frames carry 1,024 bytes, except the last of a grant, which carries the
+rest. Each read is the smallest of the bytes left in the frame, the bytes
+left in the SGE and the bytes up to the next 4 KB host boundary, so a read
+never exceeds 1,024 bytes. A frame is handed to the prefetcher in the same
+cycle as its last read, and the prefetcher passes it to the scheduler one
+cycle later, always ahead of the frame's buffered report.
+
+When a read ends its SGE before the grant ends, the engine looks for the
+next entry before it goes on. If the list has no byte left (entries of
+length 0 at its end are looked through), the frame is handed over as the
+grant's last, with status SGL_SHORT and the length that the list covers.
+This holds when the list ends inside a frame, and also when it ends exactly
+at the end of a frame, so a frame whose bytes are all in the list is still
+the short frame when the list ends with it. If the list holds no byte at the
+grant offset, the engine hands over a single frame of length 0 with status
+SGL_SHORT, which takes no slot and no tag, issues no read and gets no
+buffered report.
 
 The SGE store has two banks, with entry *i* in bank *i*\ [0] at row
-*i*\ [8:1]. A frame takes its tag when it is planned and frees it when it is
-reported buffered. It takes the next slot of its port in ring order.
+*i*\ [8:1]. A window access to the store is taken in any cycle in which the
+engine does not read it, and is done two cycles after it is taken, for a
+write as for a read, which returns the 128-bit entry.
 
-Each planned read enters its port's burst queue and the port's address
-register. The AR output register takes the next waiting address, round robin
-over the ports, and reloads only when it is empty, so ``axi_arready`` drives
-nothing but the valid flag. This limits the AR channel to one address every
-two cycles, far above the rate that 1 KB reads need.
+Prefetcher
+~~~~~~~~~~
+
+A tag is a count of frames in flight, from 0 to ``NUM_TAGS``, and holds no
+other state, since each frame travels with its reads in its port's burst
+queue. A frame takes a tag when the engine starts to plan it and returns it
+at its buffered report. Slots are taken in ring order in each port, from slot
+0 after reset, when the frame is handed over, and are freed by the
+scheduler's slot release. A frame of length 0 takes neither.
+
+A planned read enters its port's burst queue and the port's address register
+one cycle after it is planned. The burst queue holds 8 reads a port, each
+from planning to its last beat, and one read a port waits for the AR
+channel. The AR output register takes the next waiting address, round robin
+over the ports starting after the last port issued, and reloads only when it
+is empty, so ``axi_arready`` drives nothing but the valid flag. This limits
+the AR channel to one address every two cycles, far above the rate that
+1 KB reads need.
 
 Alignment and merge path
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,20 +267,29 @@ Alignment and merge path
        bytes, the merge with the port's residue word, and the phase check.
        A whole word is loaded into the merge register.
 
-In a frame's last word the bytes past the end of the frame are 0, which gives
-the fill bytes. When a beat completes two words, the second is written in the
-next cycle and the stage holds for that cycle. The stage also holds for one
-cycle when its write would reach the buffer in the port's read phase. A hold
-stops the skid buffer, which lowers the registered ``axi_rready`` once both of
-its entries are full.
+A read is rotated by (frame position of its first byte minus host address)
+mod 32 bytes, toward higher lanes. A buffer word is written when it is
+complete or when it holds the frame's last byte, and in a frame's last word
+the bytes past the end of the frame are 0, which gives the fill bytes. Only a
+frame's last beat can complete two words. The second is then written in the
+next cycle, and the stage holds for that cycle. The stage also holds for one
+cycle when its write would reach the buffer pins in the port's read phase. A
+hold stops the skid buffer, and the registered ``axi_rready``, which is low
+during reset, falls in the cycle after both of its entries are full.
+
+With the ports' writes spread over the four phases, about one write in four
+waits a cycle, so the path can take a beat on about four cycles in five,
+against the 57% that full rate needs.
 
 ``wde_align`` reports the frame buffered three cycles after the
 ``merge_valid`` of its last word, the partial one included, when that word
-has passed the pins of every buffer on the chain. The prefetcher then frees
-the frame's tag. Every frame but one of length 0 gets exactly one such
-report, in slot order for each port, and a slot is never released before its
-frame has been reported, so a late report cannot name the slot's next
-frame.
+has passed the pins of every buffer on the chain. The report carries the
+port, the slot and an error flag, which is set when any beat of the frame
+had a response other than OKAY. The prefetcher then frees the frame's tag.
+Every frame but one of length 0 gets exactly one such report, in slot order
+for each port, and a slot is never released before its frame has been
+reported, so a late report cannot name the slot's next frame.
+
 
 Write-data chain and port buffer access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,7 +431,7 @@ Queues and tables
      - 1 entry
      - the check stage holds a failing descriptor
    * - Read tags
-     - ``NUM_TAGS``, 24 to 32, one a frame
+     - ``NUM_TAGS`` = 32, one a frame
      - the walker plans no frame
    * - Buffer slots
      - 8 a port, 1 KB each
@@ -473,14 +531,13 @@ Errors and completion
        planned, and the done entry is posted at once.
    * - LINK_RESET at the check stage
      - The port's link half is in reset or has not finished its flush. The
-       other checks pass first. The context is unchanged, and the done
-       entry is posted at once.
+       other checks pass first. As after any failed check, the context and
+       its next offset are unchanged, and the done entry is posted at once.
    * - SGL_SHORT
-     - The first frame that the SGL does not fully cover is the short frame.
-       Its reads for the bytes that the SGL covers are issued, no frame
-       after it is planned, and it is discarded. A frame that starts exactly
-       at the end of the SGL is the short frame. The frames before it are
-       sent.
+     - The frame in which the SGL ends before the grant does is the short
+       frame, also when the SGL ends exactly at the end of that frame. Its
+       reads for the bytes that the SGL covers are issued, no frame after it
+       is planned, and it is discarded. The frames before it are sent.
    * - HOST_ERROR
      - A beat with ``axi_rresp`` other than OKAY marks its frame. That frame
        and the rest of the grant are discarded once buffered.
@@ -560,9 +617,9 @@ is set, and answers with an acknowledge level that echoes the sequence bit
 and a 192-bit response, held until the request falls. There is no
 synchronizer and no timing exception on these paths, and the widest of them,
 the 192-bit response and the copy of the staging registers, has one core
-period in the worst alignment of the two clocks. Every path between link_clk and the
-other two clocks is a crossing, and every crossing goes through ``wde_sync``,
-two registers without reset in the receiving clock.
+period in the worst alignment of the two clocks. Every path between link_clk
+and the other two clocks is a crossing, and every crossing goes through
+``wde_sync``, two registers without reset in the receiving clock.
 
 .. list-table:: Crossings of each port
    :header-rows: 1
@@ -759,10 +816,44 @@ The full-rate round-trip run uses a round trip of 1.3 us + 50 ns x
 Trial synthesis and tag count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cell count of 50,000 is an estimate. ``NUM_TAGS`` is chosen within 24 to
-32 after the first synthesis, as the count that comes nearest 50,000 placed
-cells, and that synthesis gives the figure entered here together with the
-chosen count.
+The first full synthesis gave 93,381 cells, 23 of them macros, and 23,599
+registers, with 13,446 um2 of standard cells without scan. The plan had
+estimated 50,000 cells and 9,500 um2. A synthesis with ``NUM_TAGS`` = 24
+gave 23,598 registers against 23,599 at 32. A tag is only a count,
+because each frame's identity travels with its reads in its port's burst
+queue, so the tag count cannot move the cell count. ``NUM_TAGS`` stays at 32,
+since the two counts are the same within 0.01% and 32 tags cover the longer
+round trip of 1.7 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan estimate
+     - First full synthesis
+     - Placement (place_5)
+   * - Cells
+     - 50,000
+     - 93,381, 23 of them macros
+     - 106,579 without taps, and the 23 macros
+   * - Registers
+     -
+     - 23,599
+     - 23,599, and 2 lockup latches
+   * - Standard-cell area
+     - 9,500 um2 with scan
+     - 13,446 um2 without scan
+     - 16,156 um2 with scan, without taps
+
+The placed count is above the specification's ceiling of 100,000 cells, so
+the cell count is an open item. Most of the cells follow from the registers.
+There are about 23,600 flops, and each has an inverter, because the ASAP7
+scan flops have only an inverted output. Most of them also have an enable
+multiplexer, because the library has no flop with an enable. The placement adds
+2,259 port buffers to the synthesized netlist. The count could be reduced
+without removing any function by having synthesis infer clock gates for
+registers that share an enable, in place of their enable multiplexers. No
+such change has been chosen yet.
 
 
 Floorplan
@@ -771,29 +862,39 @@ Floorplan
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-The core area is the standard-cell area plus the 29,132 um2 of macros, divided
-by the starting utilization of 52%, and the outline is 3:2, wider than tall.
+The core area is the standard-cell area with scan flops plus the
+29,132 um2 of macros, divided by the starting utilization of 52%, and the
+outline is 3:2, wider than tall. The plan's estimate gave the first outline.
+The layout was sized from a synthesis of the complete RTL made just before
+the first full synthesis, and its sides were rounded to the row and site
+grid.
 
 .. list-table::
    :header-rows: 1
 
    * - Basis
-     - Cell area
-     - Core area
-     - Core at 3:2
-   * - Plan estimate with scan
+     - Cells with scan
+     - Cells and macros
+     - Core at 52%
+     - Core
+   * - Plan estimate
      - 9,500 um2
+     - 38,632 um2
      - 74,300 um2
-     - 334 x 223 um
-   * - First synthesis, 13,446 um2, with about 1,720 um2 for the scan flops
-     - 15,170 um2
-     - 85,190 um2
-     - 357.5 x 238.3 um
+     - 334 x 223 um at 3:2
+   * - Layout (floorplan_1)
+     - 14,564 um2
+     - 43,697 um2
+     - 84,032 um2
+     - 877 rows of 0.27 um by 6,572 sites of 0.054 um, 354.888 x
+       236.79 um, 84,034 um2, ratio 1.499
 
-The layout uses the second. The die is 357.048 x 238.950 um, on the cell
-grid, and the core is inset by 1.08 um on every side, 354.888 x 236.790 um.
-Layout growth from taps, the clock tree and repair comes on top of the cell
-area. Coordinates below are in the core, from its south-west corner.
+The die is 357.048 x 238.95 um, with the core inset by 1.08 um on every side.
+At the floorplan (floorplan_1) the first full synthesis takes 14,699 um2 of
+standard cells with its scan flops, and with the macros it fills the core to
+52.2%, or 52.4% with the tap cells. After placement (place_5) the cells,
+taps and macros fill 54.1%. Coordinates below are in the core, from its
+south-west corner.
 
 Data enters in the west and leaves in the east, and the pass-through crosses
 from north to south in the middle third.
@@ -838,7 +939,7 @@ the rest of the height. The sizes follow:
 
 * bank width: 4 x 33.25 + 3 x 20 = 193 um,
 * strips: (236.79 - 2 x 84 - 15) / 2 = 26.9 um each,
-* west region: 354.89 - 193 = 161.9 um.
+* west region: 354.888 - 193 = 161.9 um.
 
 The row channel carries one 256-bit write bus and its 12 address, port and
 valid wires on M4 and M6. It has 15 / 0.048 = 312 M4 tracks and
@@ -858,9 +959,10 @@ the RAM rows, near the descriptor and AHB pins in the south-west.
 Pass-through
 ~~~~~~~~~~~~
 
-Stage 1 is placed in the north strip and stage 2 in the south strip, both
-inside the middle third (x from 118 to 237 um), each in a region of its own
-that must hold its 288 registers. The 288 wires between them run on M5 and M7
+Stage 1 is placed in the north strip and stage 2 in the south strip, each in
+an exclusive region of its own in the middle third (x from 118.3 to
+236.6 um). Each region is about 25 um deep and ends 2 um from the buffers,
+and it must hold its 288 registers. The 288 wires between them run on M5 and M7
 over the bank, across the write data, which runs east on M4 and M6. Stage 1
 to stage 2 is a core_clk path of about 210 um, and each end has 398 ps (see
 Edge budgets).
@@ -883,27 +985,28 @@ south edges, both at a pitch of 48 nm. Edge lengths are those of the die.
      - 239.0 um
      - 4,978
      - 353 AXI
-     - between the two rows of west RAMs
+     - 69.1 to 189.9 um, between the two rows of west RAMs
    * - East
      - 239.0 um
      - 4,978
      - 1,128 port, ``link_clk``, ``link_rst_n``
-     - eight bands of 141, one a port, and the link clock and reset at
-       the row channel
+     - eight bands of 141, one a port, four from 1.6 to 115.1 um and four
+       from 124.1 to 237.4 um, and the link clock and reset at 116.6 to
+       122.6 um, at the row channel
    * - North
      - 357.0 um
      - 7,438
      - 288 ``pt_in``, 34 test
-     - ``pt_in`` in the middle third (2,479 tracks), ``scan_in``,
-       ``scan_en`` and ``test_mode`` in the west third east of the SGE
-       RAMs, ``scan_out`` in the east third
+     - ``pt_in`` in the middle third (2,479 tracks) at 123.4 to 233.6 um,
+       ``scan_in``, ``scan_en`` and ``test_mode`` at 108.5 to 118.9 um, east
+       of the SGE RAMs, and ``scan_out`` at 243.7 to 350.0 um
    * - South
      - 357.0 um
      - 7,438
      - 288 ``pt_out``, 130 descriptor, 98 AHB, ``core_clk``, ``fab_clk``,
        ``core_rst_n``
-     - ``pt_out`` in the middle third, the other 231 in the west third
-       (2,479 tracks), with the two clocks at its east end
+     - ``pt_out`` below ``pt_in``, the descriptor, AHB and reset pins at
+       7.1 to 106.4 um, and the two clocks at 107.4 to 117.4 um
 
 Each pass-through bit has its ``pt_in`` and ``pt_out`` pins at the same x,
 in bit order from west to east, at a pitch of 8 tracks (0.384 um), so the
@@ -912,7 +1015,7 @@ in bit order from west to east, at a pitch of 8 tracks (0.384 um), so the
 The busiest edge is the east, with 1,130 pins on 4,978 tracks. The north
 half of the edge serves the north row and the south half the south row, so
 from north to south the bands serve ports 0, 2, 4, 6, 1, 3, 5 and 7. Each
-band is about 28 um, and its 141 pins fit at every other track in 13.5 um.
+band is 27.6 um, and its 141 pins fit at every other track in 13.5 um.
 
 Edge budgets
 ~~~~~~~~~~~~
@@ -975,9 +1078,9 @@ register on a port path, in each domain, which is also the band that
 sign-off holds port registers to on ASAP7. At +30 ps a pass-through output
 keeps 368 ps for its 130 ps, and each input needs about three delay cells,
 near 0.17 um2, or about 140 um2 for the 785 inputs. That share of the hold
-budget (10% of the cell area, about 1,500 um2 at the first synthesis with
-scan) is reserved for inputs. The macro inputs get the rest, together with the core-to-fab and
-shift paths.
+budget (10% of the cell area, about 1,500 um2 at the first full synthesis
+with scan) is reserved for inputs. The macro inputs get the rest, together
+with the core-to-fab and shift paths.
 
 
 Power plan
@@ -985,8 +1088,37 @@ Power plan
 
 The standard cells are fed by rails on M1 and M2 and narrow straps on M5 and
 M6, and the main mesh is on M8 and M9, which carry no signal. The block's
-supplies enter on its M9 straps. Each macro's M4 supply pins are joined by a
-macro grid on M5 and M6.
+supplies enter on its M9 straps. Over each macro a macro grid joins the
+macro's M4 supply pins to the M5 straps of the core grid. The grid was built
+in floorplan_1 with these straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Joined to
+   * - M1, M2
+     - 0.018
+     - rails on every row
+     - M5
+   * - M5
+     - 0.12
+     - 5.4
+     - M6, and the macros' M4 pins
+   * - M6
+     - 0.288
+     - 5.4
+     - M9, through stacked vias past the signal layer M7
+   * - M8
+     - 1.6
+     - 21.6, in the gaps between M6 pairs
+     - M9
+   * - M9
+     - 1.6
+     - 21.6
+     - block pins
 
 .. list-table:: Macro power for the drop analysis
    :header-rows: 1
@@ -1071,10 +1203,13 @@ Verification
 ------------
 
 The specification and the Python reference model (``model/wde_model.py``)
-come before the RTL. The self-checking SystemVerilog testbench is written
-from the interface document by someone other than the RTL's author and checks
-every frame and done entry against the model. Its runs are selected with
-``+test=NAME`` and together stay under 15 s in Verilator.
+come before the RTL. The model gives the expected reads, frames and done
+entries of the directed cases in ``tests/cases``, whose values are also
+worked out by hand. The self-checking SystemVerilog testbench is written
+from the interface document by someone other than the RTL's author, and it
+predicts every read, frame and done entry from the rules given there. Its
+runs are selected with ``+test=NAME`` and together stay under 15 s in
+Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -1203,6 +1338,31 @@ the runs above.
 The models leave out the eight-way issue and the shared walker, frames in
 progress at a close by the link layer, SGE window writes during a grant
 (whose order is free), and more than one reset of each kind in a run.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* A frame whose first word is offered in the link cycle in which the link
+  layer closes the connection on its own can be taken and discarded by the
+  link layer, as the interface requires, while its grant still reports OK. The fix
+  is open.
+* The fix of review case S2 is partial. With two grant entries a port and the
+  stall at the check stage, a third descriptor for a port whose two grants
+  are both still queued holds back every descriptor, whatever its port, until
+  that port retires a grant. The other ports then run dry once their queued
+  grants are sent. ``test=errors`` measures the seven other ports beside a
+  port whose OPENs are rejected, whose grants retire as their data arrive,
+  and beside a port without credit that has a single grant. A port without
+  credit and with three descriptors is not covered.
+* A grant that ends OPEN_REJECTED or HOST_ERROR still has all of its reads
+  issued, and their data are dropped.
+* A frame whose bytes are all in the SGL is discarded as the short frame when
+  the SGL ends exactly at its end before the grant ends.
+* The placed cell count, 106,579 in place_5, is above the specification's
+  ceiling of 100,000 cells (see Trial synthesis and tag count).
+
+Scripts and sign-off
+~~~~~~~~~~~~~~~~~~~~
 
 The project's own scripts cover the rest: a shift simulation through every
 scan chain, a four-state simulation in which no control output is unknown

@@ -342,6 +342,8 @@ class Engine:
         if (descriptor.length == 0 or descriptor.length > LENGTH_MAX
                 or descriptor.offset + descriptor.length > context.expected_length):
             return "LENGTH_ERROR"
+        if context.port in self.link_in_reset:
+            return "LINK_RESET"
         return "OK"
 
     def post_check_done(self, status, descriptor, port):
@@ -354,12 +356,7 @@ class Engine:
             self.post_check_done(status, descriptor, context.port)
             return
 
-        # a grant taken while its port's link half is in reset still moves next offset
         context.next_offset = descriptor.offset + descriptor.length
-        if context.port in self.link_in_reset:
-            self.post_check_done("LINK_RESET", descriptor, context.port)
-            return
-
         frames = self.plan(descriptor, context)
         grant = Grant(port=context.port, destination=context.destination, context=descriptor.context,
                       tptt=descriptor.tptt, frames=frames)
@@ -402,7 +399,9 @@ class Engine:
                         frame.status = "HOST_ERROR"
                     position += length
             frames.append(frame)
-            if covered_end < frame_end:
+            # the walker looks for the next entry when a read ends its SGE, so a frame that ends
+            # exactly where the list ends, before the grant does, is the short frame
+            if covered_end < frame_end or sgl_end == frame_end < grant_end:
                 frame.status = "SGL_SHORT"
                 break
             if frame.status == "OK":

@@ -83,3 +83,9 @@ def test_rejected_reopen_with_later_grants_is_refused(tmp_path):
     path.write_text(json.dumps(case))
     with pytest.raises(wde_model.CaseError, match="rejected reopen"):
         wde_model.run_case(wde_model.load_case(path))
+
+
+def test_list_ending_with_a_frame_sends_nothing_of_it():
+    result = model_result(wde_model.load_case(ROOT / "tests" / "cases" / "sgl_ends_at_frame_end.json"))
+    assert sorted(result["frames"]) == ["1"]
+    assert len(result["frames"]["1"]) == 1
