@@ -45,6 +45,23 @@ equiv: $(SYNTH_NETLIST)
 	  $(addprefix --lib ,$(STDCELL_LIBS) $(MACRO_LIBS)) --constant scan_en=0 --budget 600 --threads 4
 	cd -P $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
 
+# equivalence of the placed netlist with the rtl
+EQUIV_PLACED_DIR := $(BUILD_DIR)/equiv_placed
+PLACED_DB = $(FLOW_RESULTS)/3_place.odb
+
+# the chains drive scan_out, which the rtl ties low, so both sides leave it out
+equiv-placed:
+	rm -rf $(EQUIV_PLACED_DIR)
+	mkdir -p $(EQUIV_PLACED_DIR)/in
+	PLACED_DB=$(PLACED_DB) PLACED_NETLIST=$(EQUIV_PLACED_DIR)/in/$(TOP)_placed.v \
+	  $(LAYPNR) -exit -no_init -threads 4 tools/placed_netlist.tcl
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(STDCELL_LIBS) $(MACRO_LIBS)) --threads 4 \
+	  --remove-port scan_out --findings $(EQUIV_PLACED_DIR)/in/ref.findings -o $(EQUIV_PLACED_DIR)/in/ref.v $(RTL_FILES)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACED_DIR)/in/
+	python3 tools/equiv_job.py --design design.json --folder $(EQUIV_PLACED_DIR) --netlist $(TOP)_placed.v \
+	  $(addprefix --lib ,$(STDCELL_LIBS) $(MACRO_LIBS)) --constant scan_en=0 --remove-port scan_out --budget 600 --threads 4
+	cd -P $(EQUIV_PLACED_DIR) && $(EQCHECK) --config job.yaml
+
 # installed versions against those above
 tools-check:
 	$(call tool_version,$(GATESYN) --version,$(GATESYN_VERSION))
@@ -54,4 +71,4 @@ tools-check:
 
 tool_version = @$(1) 2>&1 | head -n 1 | grep -qw -- '$(2)' || { echo "$(firstword $(1)) $(2) expected, found: $$($(1) 2>&1 | head -n 1)"; exit 1; }
 
-.PHONY: equiv tools-check
+.PHONY: equiv equiv-placed tools-check
