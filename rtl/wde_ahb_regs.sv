@@ -274,8 +274,18 @@ module wde_ahb_regs
     .count(done_count)
   );
 
+  // checks start once a bus reset has been applied, because ahb_hresetn can start high, and
+  // the flag has two bits because all zeros or all ones must read as none
+  logic [1:0] reset_applied;
+
+  always_ff @(posedge fab_clk) begin
+    if (!ahb_hresetn) begin
+      reset_applied <= 2'b01;
+    end
+  end
+
   // wait states are ours alone, so the bus must not show ready in them
-  assert property (@(posedge fab_clk) disable iff (ahb_hresetn !== 1'b1) ahb_hreadyout || !ahb_hready);
-  assert property (@(posedge fab_clk) disable iff (ahb_hresetn !== 1'b1) !(hold && request));
+  assert property (@(posedge fab_clk) disable iff ((ahb_hresetn !== 1'b1) || (reset_applied !== 2'b01)) ahb_hreadyout || !ahb_hready);
+  assert property (@(posedge fab_clk) disable iff ((ahb_hresetn !== 1'b1) || (reset_applied !== 2'b01)) !(hold && request));
 
 endmodule

@@ -46,6 +46,8 @@ module wde_align
   logic [255:0]   skid_data;
   logic [1:0]     skid_response;
   logic           skid_last;
+  // copy of axi_rready for the skid buffer, which leaves the port register without internal loads
+  logic           read_ready;
 
   logic           hold;
   logic           take;
@@ -111,7 +113,7 @@ module wde_align
   logic [REPORT_DELAY-1:0] report_error;
 
   // read data skid buffer
-  assign accept = axi_rvalid & axi_rready;
+  assign accept = axi_rvalid & read_ready;
   assign take = beat_valid & ~hold;
   assign beat_free = ~beat_valid | ~hold;
 
@@ -119,21 +121,24 @@ module wde_align
     if (reset) begin
       beat_valid <= 1'b0;
       skid_valid <= 1'b0;
+      read_ready <= 1'b0;
       axi_rready <= 1'b0;
     end else begin
       if (beat_free) begin
         beat_valid <= skid_valid | accept;
         skid_valid <= 1'b0;
+        read_ready <= 1'b1;
         axi_rready <= 1'b1;
       end else begin
         skid_valid <= skid_valid | accept;
+        read_ready <= ~skid_valid & ~accept;
         axi_rready <= ~skid_valid & ~accept;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (axi_rready) begin
+    if (read_ready) begin
       skid_port <= axi_rid;
       skid_data <= axi_rdata;
       skid_response <= axi_rresp;
@@ -312,11 +317,21 @@ module wde_align
     buffered_error <= report_error[REPORT_DELAY-1];
   end
 
+  // checks start once a reset has been applied, because reset can read low before its
+  // synchronizer has filled, and the flag has two bits because all zeros or all ones must read as none
+  logic [1:0] reset_applied;
+
   always_ff @(posedge clk) begin
-    if (~reset & beat_valid) begin
+    if (reset) begin
+      reset_applied <= 2'b01;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~reset & (reset_applied == 2'b01) & beat_valid) begin
       assert (burst_head_valid[beat_port]);
     end
-    if (~reset) begin
+    if (~reset & (reset_applied == 2'b01)) begin
       assert (hold == stall);
     end
   end

@@ -135,7 +135,17 @@ module wde_core_regs
   assign window_sge_index = window_index;
   assign window_sge_write_data = response_data[127:0];
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(busy && acknowledge));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(window_context_valid && window_sge_valid));
+  // checks start once a reset has been applied, because reset can read low before its
+  // synchronizer has filled, and the flag has two bits because all zeros or all ones must read as none
+  logic [1:0] reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 2'b01;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (reset_applied !== 2'b01)) !(busy && acknowledge));
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (reset_applied !== 2'b01)) !(window_context_valid && window_sge_valid));
 
 endmodule

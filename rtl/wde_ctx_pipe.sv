@@ -267,8 +267,18 @@ module wde_ctx_pipe
 
   assign window_context_read_data = {check_word[2], check_word[1], check_word[0]};
 
+  // checks start once a reset has been applied, because reset can read low before its
+  // synchronizer has filled, and the flag has two bits because all zeros or all ones must read as none
+  logic [1:0] reset_applied;
+
   always_ff @(posedge clk) begin
-    if (~reset & address_valid) begin
+    if (reset) begin
+      reset_applied <= 2'b01;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~reset & (reset_applied == 2'b01) & address_valid) begin
       assert (~check_valid | check_leave);
     end
   end

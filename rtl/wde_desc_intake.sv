@@ -80,6 +80,16 @@ module wde_desc_intake
   assign descriptor_length = head.length;
   assign descriptor_length_error = head.length_error;
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(desc_ready && skid_valid));
+  // checks start once a reset has been applied, because reset can read low before its
+  // synchronizer has filled, and the flag has two bits because all zeros or all ones must read as none
+  logic [1:0] reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 2'b01;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (reset_applied !== 2'b01)) !(desc_ready && skid_valid));
 
 endmodule

@@ -61,6 +61,16 @@ module wde_done_queue
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= 5'(DEPTH));
+  // checks start once a reset has been applied, because reset can read low before its
+  // synchronizer has filled, and the flag has two bits because all zeros or all ones must read as none
+  logic [1:0] reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 2'b01;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (reset_applied !== 2'b01)) count <= 5'(DEPTH));
 
 endmodule

@@ -322,8 +322,18 @@ module wde_frame_build
   assign fifo_write_address = write_pointer[5:0];
   assign fifo_write_data = header_pending ? header_word : lane_word;
 
+  // checks start once a reset has been applied, because reset can read low before its
+  // synchronizer has filled, and the flag has two bits because all zeros or all ones must read as none
+  logic [1:0] reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 2'b01;
+    end
+  end
+
   // a read lands only when the previous lanes have gone or go at that edge
-  assert property (@(posedge clk) disable iff ((reset || hold) !== 1'b0)
+  assert property (@(posedge clk) disable iff (((reset || hold) !== 1'b0) || (reset_applied !== 2'b01))
     !read_capture || (lanes_left == 3'd0) || ((lanes_left == 3'd1) && load_word));
 
 endmodule

@@ -16,8 +16,18 @@ module wde_port_buf #(
 
   assign write_hit = write_valid && (write_port == 3'(PORT));
 
+  // checks start once a reset has been applied, because reset can read low before its
+  // synchronizer has filled, and the flag has two bits because all zeros or all ones must read as none
+  logic [1:0] reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 2'b01;
+    end
+  end
+
   // the builder reads only in its own buffer phase and the writer avoids it
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_hit && read_enable));
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (reset_applied !== 2'b01)) !(write_hit && read_enable));
 
   wde_sram_256x256 memory (
     .clk(clk),

@@ -242,9 +242,9 @@ module wde_prefetch
     issue_found = 1'b0;
     issue_port = issue_last;
     for (int step = 1; step <= 8; step++) begin
-      if (~issue_found & address_valid[3'(int'(issue_last) + step)]) begin
+      if (~issue_found & address_valid[issue_last + 3'(step)]) begin
         issue_found = 1'b1;
-        issue_port = 3'(int'(issue_last) + step);
+        issue_port = issue_last + 3'(step);
       end
     end
   end
@@ -278,8 +278,18 @@ module wde_prefetch
   assign axi_arcache = 4'b0010;
   assign axi_arprot = 3'b000;
 
+  // checks start once a reset has been applied, because reset can read low before its
+  // synchronizer has filled, and the flag has two bits because all zeros or all ones must read as none
+  logic [1:0] reset_applied;
+
   always_ff @(posedge clk) begin
-    if (~reset) begin
+    if (reset) begin
+      reset_applied <= 2'b01;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~reset & (reset_applied == 2'b01)) begin
       if (staged_valid) begin
         assert (~burst_filled[staged_port][BURST_DEPTH-1] & ~address_valid[staged_port]);
       end

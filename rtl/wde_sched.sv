@@ -83,6 +83,16 @@ module wde_sched
   logic [NUM_PORTS-1:0][7:0]  head_context;
   logic [NUM_PORTS-1:0][15:0] head_transfer_tag;
 
+  // checks start once a reset has been applied, because reset can read low before its
+  // synchronizer has filled, and the flag has two bits because all zeros or all ones must read as none
+  logic [1:0] reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 2'b01;
+    end
+  end
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : port
     logic [2:0]  link_state;
     logic [2:0]  link_state_next;
@@ -550,7 +560,7 @@ module wde_sched
     assign head_transfer_tag[p] = entry_transfer_tag[head_entry];
 
     // the walker's head must agree with the mirror once it has settled
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !head_fresh || (queue_head_valid[p] == head_valid));
+    assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (reset_applied !== 2'b01)) !head_fresh || (queue_head_valid[p] == head_valid));
   end
 
   // eight-way round robin, with credit check, choice and decrement in one cycle

@@ -228,9 +228,9 @@ module wde_sge_walk
     pick_found = 1'b0;
     pick_port = pick_last;
     for (int step = 1; step <= 8; step++) begin
-      if (~pick_found & eligible[3'(int'(pick_last) + step)]) begin
+      if (~pick_found & eligible[pick_last + 3'(step)]) begin
         pick_found = 1'b1;
-        pick_port = 3'(int'(pick_last) + step);
+        pick_port = pick_last + 3'(step);
       end
     end
   end
