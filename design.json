@@ -76,6 +76,8 @@
       "+test=workload",
       "+test=latency",
       "+test=random_sgl",
+      "+test=random_sgl +seed=2",
+      "+test=random_sgl +seed=3",
       "+test=registers",
       "+test=core_reset",
       "+test=ahb_reset",
