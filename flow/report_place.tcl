@@ -30,3 +30,9 @@ foreach clock $clocks {
     -fields {fanout cap slew} -digits 1
 }
 sta::redirect_file_end
+
+# every supply shape and pin joined to its net; the check stops the flow otherwise
+source [file join [file dirname [info script]] layer_rc.tcl]
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
