@@ -1358,8 +1358,17 @@ Known weaknesses
   issued, and their data are dropped.
 * A frame whose bytes are all in the SGL is discarded as the short frame when
   the SGL ends exactly at its end before the grant ends.
-* The placed cell count, 106,579 in place_5, is above the specification's
-  ceiling of 100,000 cells (see Trial synthesis and tag count).
+* The placed cell count, 106,579 in place_5 and 103,821 in ci_2, is above
+  the specification's ceiling of 100,000 cells (see Trial synthesis and tag
+  count).
+* Four mutants of the sign-off mutant check survive the testbench. An
+  inverted bit of a held read address in the prefetcher is seen only when a
+  read waits a particular number of cycles. The builder clear on core reset
+  survives in the form that the mutant check draws, though a clear held at 0
+  fails the reset runs. A grant-entry select in the scheduler needs an empty
+  frame to arrive after the grant behind it is queued. Bit 5 of the link
+  half's count of started frames matters only past 127 RRDY credits in one
+  connection, which the link model never grants.
 
 Scripts and sign-off
 ~~~~~~~~~~~~~~~~~~~~
