@@ -75,3 +75,8 @@ corner with ideal clocks, the SDC's derates and uncertainty, and scan in.
      - +372.1
      - +963.8
      - 27 min 10 s
+
+The later CI runs ci_3 (commit efb7e60, which adds the supply connectivity
+check after detailed placement) and ci_4 (commit 0c5e7c8, testbench
+additions) placed the same netlist with the same result as ci_2, and both
+supply nets were reported fully connected.

@@ -8,3 +8,5 @@ place_4,detailed placement,40.2,0,,283,,16154,54.1,place_2.rst
 place_5,detailed placement,67.9,0,,464,,16156,54.1,place_2.rst
 ci_1,detailed placement,57.5,0,,,,,54,rtl_pick_index.rst
 ci_2,detailed placement,53.2,0,,,,,54,rtl_pick_index.rst
+ci_3,detailed placement,53.2,0,,,,,54,rtl_pick_index.rst
+ci_4,detailed placement,53.2,0,,,,,54,rtl_pick_index.rst

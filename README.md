@@ -20,23 +20,23 @@ and corner are still to come, and the cell count is well above the planned
 
 | Target | Required | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Throughput on the eight links | at least 19.2 GB/s | 19.202 GB/s | bench `test=workload`, sign-off bench check, ci_2, f2a7a32 |
-| XFER_RDY to OPEN request | at most 6 core cycles | 4 | bench `test=latency`, ci_2, f2a7a32 |
-| Full rate at the built tag count | 19.2 GB/s with 1.7 us round trip (NUM_TAGS 32) | 19.202 GB/s | bench `test=round_trip`, ci_2, f2a7a32 |
-| Memories | 23 macros, at least 29,000 um2 | 23 macros, 29,132 um2 (LEF outlines) | placement, ci_2, f2a7a32 |
-| Placed cells | about 50,000 | 90,647 after synthesis, 103,821 placed | ci_2, f2a7a32; open, see below |
-| core_clk setup after placement (SS, ideal clocks, 5% OCV, scan in) | WNS no worse than -47 ps | +53.2 ps (fab_clk +372.1, link_clk +963.8) | ci_2, f2a7a32 |
+| Throughput on the eight links | at least 19.2 GB/s | 19.202 GB/s | bench `test=workload`, sign-off bench check, ci_4, 0c5e7c8 |
+| XFER_RDY to OPEN request | at most 6 core cycles | 4 | bench `test=latency`, ci_4, 0c5e7c8 |
+| Full rate at the built tag count | 19.2 GB/s with 1.7 us round trip (NUM_TAGS 32) | 19.202 GB/s | bench `test=round_trip`, ci_4, 0c5e7c8 |
+| Memories | 23 macros, at least 29,000 um2 | 23 macros, 29,132 um2 (LEF outlines) | placement, ci_4, 0c5e7c8 |
+| Placed cells | about 50,000 | 90,647 after synthesis, 103,821 placed | ci_4, 0c5e7c8; open, see below |
+| core_clk setup after placement (SS, ideal clocks, 5% OCV, scan in) | WNS no worse than -47 ps | +53.2 ps (fab_clk +372.1, link_clk +963.8) | ci_4, 0c5e7c8 |
 | Outline | 3:2, 52% starting utilization | 357.048 x 238.95 um (1.494), 52.2% | floorplan_1, place_5 |
 | Setup and hold in both modes, SS/TT/FF | met | not run (no clock tree or routing yet) | open |
 | Clock skew and insertion | 80 ps, 350 ps per domain | not run | open |
 | Hold-repair area | under 10% of cell area | not run | open |
-| SLVT share | at most 28% of cells | 2.4% after synthesis (2,212 of 90,624 cells) | ci_2 (synthesis), f2a7a32 |
+| SLVT share | at most 28% of cells | 2.4% after synthesis (2,212 of 90,624 cells) | ci_4 (synthesis), 0c5e7c8 |
 | Signal layers | M1 to M7, M8 and M9 for power | placement and grid only | open |
 | Static IR drop | within 2% per rail | not run | open |
-| Equivalence, placed netlist against RTL | proved | EQUIVALENT | `make equiv-placed`, ci_2, f2a7a32 |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 6 survivors listed | sign-off mutants check, ci_2, f2a7a32 |
+| Equivalence, placed netlist against RTL | proved | EQUIVALENT | `make equiv-placed`, ci_4, 0c5e7c8 |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors listed in the specification | sign-off mutants check, ci_4, 0c5e7c8 |
 
-ci_2 is the CI target (`make ci`) run on a clean checkout of commit f2a7a32 with an empty HOME; it passed in 27 minutes. Its rows are in runs/runs.csv.
+ci_4 is the CI target (`make ci`) run on a clean checkout of commit 0c5e7c8 with an empty HOME; it passed in 22 minutes. Its rows are in runs/runs.csv.
 Timing figures rest on the macros' typical-only Liberty and are estimates.
 
 ## Open items
