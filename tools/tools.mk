@@ -10,6 +10,8 @@ POPPY_VERSION := 2026-12-14
 # the stock layout flow runs the router in place of openroad
 OPENROAD_EXE := $(shell command -v $(LAYPNR))
 
+include tools/layout.mk
+
 # slow corner cells with lvt first, then the macros, whose liberty is in ns
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 STDCELL_LIBS := $(foreach vt,LVT SLVT, \
