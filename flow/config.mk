@@ -54,3 +54,7 @@ export PRE_FINAL_REPORT_TCL = $(REPO)/flow/layer_rc.tcl
 
 export NUM_CORES = 4
 export OR_SEED   = 7
+
+# clock tree and routing settings, kept apart so that a change there leaves
+# the placement standing
+include $(REPO)/flow/config_route.mk

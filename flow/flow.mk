@@ -4,11 +4,14 @@ OPENROAD_EXE ?= $(shell command -v openroad)
 
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/figbird_wde/base
+FLOW_FINAL := $(FLOW_WORK)/final
 FLOW_NETLIST := $(or $(SYNTH_NETLIST),$(CURDIR)/build/synth/figbird_wde.v)
 FLOW_SDC := $(CURDIR)/constraints/func.sdc
-FLOW_SCRIPTS := $(addprefix $(CURDIR)/flow/,config.mk scan_swap.tcl tapcell.tcl pdn.tcl \
-	scan_stitch.tcl repair_place.tcl report_place.tcl layer_rc.tcl)
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+# threads: placement as recorded in its runs, the later stages on more cores
+PLACE_CORES := 4
+ROUTE_CORES := 8
 
 # -o on the copied netlist and SDC keeps the stock flow from running its own
 # synthesis.
@@ -18,12 +21,33 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place check-floorplan layout-picture place-congestion place-early
+# A stage is redone when the content of its inputs changes, not their dates:
+# each depends on a checksum list that is rewritten only when a sum differs.
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+STAGE_INPUTS_floorplan := $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,config.mk floorplan.py \
+	scan_swap.tcl tapcell.tcl pdn.tcl layer_rc.tcl)
+STAGE_INPUTS_place := $(addprefix $(CURDIR)/flow/,scan_stitch.tcl repair_place.tcl report_place.tcl)
+STAGE_INPUTS_cts := $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,config_route.mk macro_liberty.py clock_finish.tcl) \
+	$(CURDIR)/tools/layout.mk
+STAGE_INPUTS_route := $(CURDIR)/flow/config_route.mk $(CURDIR)/tools/layout.mk
+STAGE_INPUTS_final := $(CURDIR)/flow/layer_rc.tcl
+
+$(FLOW_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAGE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.PHONY: floorplan place cts route final check-floorplan layout-picture place-congestion place-early FORCE
 
 floorplan: $(FLOW_WORK)/figbird_wde_floorplan.def
 place: $(FLOW_WORK)/figbird_wde_placed.def
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_FINAL)/figbird_wde.def
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/floorplan.sum
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $@
@@ -35,15 +59,15 @@ $(FLOW_WORK)/floorplan/floorplan.tcl: $(CURDIR)/flow/floorplan.py $(CURDIR)/flow
 
 $(FLOW_WORK)/floorplan/pins.tcl: $(FLOW_WORK)/floorplan/floorplan.tcl
 
-$(FLOW_WORK)/figbird_wde_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/floorplan/floorplan.tcl $(FLOW_SCRIPTS)
+$(FLOW_WORK)/figbird_wde_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/floorplan/floorplan.tcl $(FLOW_STAMPS)/floorplan.sum
 	$(ORFS) clean_floorplan clean_place
-	$(ORFS) floorplan
+	$(ORFS) NUM_CORES=$(PLACE_CORES) floorplan
 	$(ORFS) 2_floorplan.odb.def
 	cp $(FLOW_RESULTS)/2_floorplan.odb.def $@
 
-$(FLOW_WORK)/figbird_wde_placed.def: $(FLOW_WORK)/figbird_wde_floorplan.def $(FLOW_WORK)/floorplan/pins.tcl
+$(FLOW_WORK)/figbird_wde_placed.def: $(FLOW_WORK)/figbird_wde_floorplan.def $(FLOW_WORK)/floorplan/pins.tcl $(FLOW_STAMPS)/place.sum
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS) NUM_CORES=$(PLACE_CORES) place
 	$(ORFS) 3_place.odb.def
 	cp $(FLOW_RESULTS)/3_place.odb.def $@
 
@@ -71,3 +95,28 @@ place-congestion: $(FLOW_WORK)/figbird_wde_placed.def
 # constraints and taps on the placed design
 place-early: $(FLOW_WORK)/figbird_wde_placed.def
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD_DIR)/signoff/early_placed -j 4
+
+# clock trees, timing repair and hold repair; the flow's copy of the
+# constraints leaves scan_en free
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/figbird_wde_placed.def $(FLOW_STAMPS)/cts.sum
+	$(PYTHON_EXE) flow/macro_liberty.py --delay-ns 0.035 --out $(FLOW_WORK)/macro_lib \
+		$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_256x256.lib fakeram_256x64.lib fakeregfile_64x64.lib)
+	sed '/set_case_analysis 0 \[get_ports scan_en\]/d' $(FLOW_SDC) > $(FLOW_WORK)/func_scan_free.sdc
+	! grep -q 'get_ports scan_en\]$$' $(FLOW_WORK)/func_scan_free.sdc
+	$(ORFS) clean_cts clean_route clean_finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-cts
+
+# global route with repair, detailed route and filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sum
+	$(ORFS) clean_route clean_finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route
+
+# final database, DEF, netlist, SPEF and GDS
+$(FLOW_FINAL)/figbird_wde.def: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sum
+	$(ORFS) clean_finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds
+	mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/figbird_wde.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/figbird_wde.v
+	cp $(FLOW_RESULTS)/6_final.def $@

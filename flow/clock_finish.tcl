@@ -1,0 +1,82 @@
+set block [ord::get_db_block]
+set report [file join $::env(REPORTS_DIR) 4_clock_finish.rpt]
+set delay_cell BUFx4f_ASAP7_75t_SL
+set clocks {core_clk fab_clk link_clk}
+estimate_parasitics -placement
+
+proc register_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock -edge_triggered] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 940 "$clock reaches no register"
+  }
+  return [expr {$total / $count}]
+}
+
+# The fab tree is shallower than the core tree. Buffers after the fab_clk
+# port bring its registers to the core mean, since core-to-fab paths are
+# ordinary synchronous paths with 8 ps of hold uncertainty.
+set offset [expr {[register_mean core_clk] - [register_mean fab_clk]}]
+set delays 0
+while {$offset > 8.0 && $delays < 30} {
+  set port_net [[$block findBTerm fab_clk] getNet]
+  set delay [insert_buffer -buffer_cell $delay_cell -net [$port_net getName] \
+    -buffer_name fab_clock_delay -net_name fab_clock_delayed]
+  set_dont_touch $delay
+  estimate_parasitics -placement
+  set offset [expr {[register_mean core_clk] - [register_mean fab_clk]}]
+  incr delays
+}
+utl::info FLW 941 "fab tree: $delays delay buffers, core mean minus fab mean [format %.1f $offset] ps"
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets count from the mean register arrival, so the constraints are
+# read again now that the tree exists.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+orfs_write_db [file join $::env(RESULTS_DIR) 4_1_pre_hold.odb]
+repair_timing_helper -hold
+detailed_placement
+estimate_parasitics -placement
+
+# register means and memory clock pins
+sta::redirect_file_begin $report
+puts "clock      register_mean_ps"
+foreach clock $clocks {
+  dict set means $clock [register_mean $clock]
+  puts [format "%-10s %8.1f" $clock [dict get $means $clock]]
+}
+puts ""
+puts "memory clock pin                           clock      arrival_ps  lead_ps"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    set pin [get_pins [$iterm getName]]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "%-42s %-10s %8.1f %8.1f" [$iterm getName] $clock $arrival \
+      [expr {[dict get $means $clock] - $arrival}]]
+  }
+}
+puts ""
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+sta::redirect_file_end

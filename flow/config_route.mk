@@ -1,0 +1,22 @@
+# clock tree
+export POST_CTS_TCL           = $(REPO)/flow/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The memories' Liberty copies carry a 35 ps clock tree path, so that the tree
+# builder clocks them 30 to 40 ps ahead of the registers that feed them
+# (flow.mk writes them). Their timing arcs are the kit's.
+export ADDITIONAL_LIBS = $(WORK_HOME)/macro_lib/fakeram7_256x256.lib \
+                         $(WORK_HOME)/macro_lib/fakeram_256x64.lib \
+                         $(WORK_HOME)/macro_lib/fakeregfile_64x64.lib
+
+# From the tree on, the flow reads a copy of the functional constraints with
+# scan_en left free (flow.mk writes it), so that hold repair also covers the
+# shift paths.
+export FLOW_SDC_FILE = $(WORK_HOME)/func_scan_free.sdc
+
+# repair margins, in ps
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4
