@@ -19,6 +19,9 @@ CONTEXT_RAM_Y = 20.0
 
 HALO = 2.0
 
+# back-to-back memories keep their obstructions apart by four sites
+BACK_TO_BACK_GAP = 0.216
+
 # pins
 PIN_MARGIN = 6.0
 CLOCK_PIN_SPAN = 10.0
@@ -27,6 +30,7 @@ PASS_PIN_PITCH_TRACKS = 8
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 M5_TRACK = (0.012, 0.048)
+M4_PITCH = 0.048
 
 PORT_BUFFER = "fakeram7_256x256"
 FIFO = "fakeregfile_64x64"
@@ -68,6 +72,19 @@ def snap(value, grid):
 
 
 class Floorplan:
+    # The memories' pins lie on M4 tracks only where the macro's origin is on
+    # the 0.048 um M4 pitch. Of the rows, every eighth is, so a macro goes to
+    # the nearest such row that keeps it inside the core.
+    def pin_row(self, y, height):
+        base = round(y / ROW_HEIGHT)
+        for step in range(9):
+            for row in (base + step, base - step):
+                origin = self.y0 + row * ROW_HEIGHT
+                on_pitch = abs(origin / M4_PITCH - round(origin / M4_PITCH)) < 1e-6
+                if on_pitch and row >= 0 and row * ROW_HEIGHT + height <= self.height + 1e-6:
+                    return round(row * ROW_HEIGHT, 4)
+        sys.exit("no row on the M4 pitch near %.3f" % y)
+
     def __init__(self, core, lef_dir, halo):
         self.x0, self.y0, x1, y1 = core
         self.width = x1 - self.x0
@@ -80,7 +97,7 @@ class Floorplan:
     def put(self, kind, index, master, x, y, orient):
         width, height = self.size[master]
         x = snap(x, SITE_WIDTH)
-        y = snap(y, ROW_HEIGHT)
+        y = self.pin_row(y, height)
         self.macros.append(dict(kind=kind, index=index, master=master, x=x, y=y,
                                 orient=orient, width=width, height=height))
 
@@ -90,15 +107,15 @@ class Floorplan:
         self.strip = (self.height - 2 * buffer_height - ROW_CHANNEL) / 2
         if self.strip < 10:
             sys.exit("core height %.2f leaves %.2f um strips" % (self.height, self.strip))
-        bank_x = self.width - (4 * buffer_width + CHANNEL_A + CHANNEL_B + CHANNEL_C)
+        bank_x = self.width - (4 * buffer_width + CHANNEL_A + CHANNEL_B + CHANNEL_C + 2 * BACK_TO_BACK_GAP)
         # the row channel keeps its full width after snapping to rows
         south_y = snap(self.strip, ROW_HEIGHT)
         north_y = math.ceil((south_y + buffer_height + ROW_CHANNEL) / ROW_HEIGHT - 1e-6) * ROW_HEIGHT
         column_x = [
             bank_x + CHANNEL_A,
-            bank_x + CHANNEL_A + buffer_width,
-            bank_x + CHANNEL_A + 2 * buffer_width + CHANNEL_B,
-            bank_x + CHANNEL_A + 3 * buffer_width + CHANNEL_B,
+            bank_x + CHANNEL_A + buffer_width + BACK_TO_BACK_GAP,
+            bank_x + CHANNEL_A + 2 * buffer_width + BACK_TO_BACK_GAP + CHANNEL_B,
+            bank_x + CHANNEL_A + 3 * buffer_width + 2 * BACK_TO_BACK_GAP + CHANNEL_B,
         ]
         orient = ["R0", "MY", "R0", "MY"]
         channel_x = {
@@ -131,13 +148,13 @@ class Floorplan:
         sge_y = self.height - ram_height
         for index in range(4):
             offset, orient = pair[index % 2]
-            x = (index // 2) * (2 * ram_width + RAM_CHANNEL) + offset
+            x = (index // 2) * (2 * ram_width + RAM_CHANNEL + BACK_TO_BACK_GAP) + offset
             self.put("sge", index, SMALL_RAM, x, sge_y, orient)
         for index in range(3):
             offset, orient = pair[index % 2]
-            x = (index // 2) * (2 * ram_width + RAM_CHANNEL) + offset
+            x = (index // 2) * (2 * ram_width + RAM_CHANNEL + BACK_TO_BACK_GAP) + offset
             self.put("context", index, SMALL_RAM, x, CONTEXT_RAM_Y, "MY" if index == 2 else orient)
-        self.sge_end = 2 * (2 * ram_width + RAM_CHANNEL)
+        self.sge_end = 2 * (2 * ram_width + RAM_CHANNEL + BACK_TO_BACK_GAP)
         self.sge_y = sge_y
         self.context_top = CONTEXT_RAM_Y + ram_height
 

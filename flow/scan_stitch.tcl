@@ -154,7 +154,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$previous_inst ne "" && [dict get $domain_of $inst] ne [dict get $domain_of $previous_inst]} {
       incr crossings
       set latch [odb::dbInst_create $block $lockup scan_lockup_$chain\_$crossings]
-      set latched [odb::dbNet_create $block scan_lockup_$chain\_$crossings]
+      set latched [odb::dbNet_create $block scan_lockup_out_$chain\_$crossings]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
       [$latch findITerm Q] connect $latched
