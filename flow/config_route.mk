@@ -2,12 +2,14 @@
 export POST_CTS_TCL           = $(REPO)/flow/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The memories' Liberty copies carry a 35 ps clock tree path, so that the tree
-# builder clocks them 30 to 40 ps ahead of the registers that feed them
-# (flow.mk writes them). Their timing arcs are the kit's.
-export ADDITIONAL_LIBS = $(WORK_HOME)/macro_lib/fakeram7_256x256.lib \
-                         $(WORK_HOME)/macro_lib/fakeram_256x64.lib \
-                         $(WORK_HOME)/macro_lib/fakeregfile_64x64.lib
+# For the tree alone, the memories' Liberty copies carry a 35 ps clock tree
+# path, so that the tree builder clocks them 30 to 40 ps ahead of the
+# registers that feed them (flow.mk writes them and passes their folder).
+# The later stages read the kit's views, since the router takes a cell with a
+# clock tree path for a hardened block and buffers every net over it.
+ifdef TREE_MACRO_LIBS
+export ADDITIONAL_LIBS = $(addprefix $(TREE_MACRO_LIBS)/,fakeram7_256x256.lib fakeram_256x64.lib fakeregfile_64x64.lib)
+endif
 
 # From the tree on, the flow reads a copy of the functional constraints with
 # scan_en left free (flow.mk writes it), so that hold repair also covers the

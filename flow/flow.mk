@@ -104,7 +104,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/figbird_wde_placed.def $(FLOW_STAMPS)/ct
 	sed '/set_case_analysis 0 \[get_ports scan_en\]/d' $(FLOW_SDC) > $(FLOW_WORK)/func_scan_free.sdc
 	! grep -q 'get_ports scan_en\]$$' $(FLOW_WORK)/func_scan_free.sdc
 	$(ORFS) clean_cts clean_route clean_finish
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) TREE_MACRO_LIBS=$(FLOW_WORK)/macro_lib do-cts
 
 # global route with repair, detailed route and filler cells
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sum
@@ -120,3 +120,5 @@ $(FLOW_FINAL)/figbird_wde.def: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/figbird_wde.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/figbird_wde.v
 	cp $(FLOW_RESULTS)/6_final.def $@
+
+-include flow/reports.mk
