@@ -1,0 +1,66 @@
+REPORT_DIR := $(BUILD_DIR)/reports
+REPORT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+REPORT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+REPORT_LEFS := $(addprefix $(REPORT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_256x256.lef fakeram_256x64.lef \
+	fakeregfile_64x64.lef)
+
+# the flow's Liberty at one corner (SS, TT), as the platform lists it for the flow's ASAP7_USE_VT
+report_libs = $(foreach vt,LVT SLVT RVT, \
+	$(REPORT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(REPORT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(REPORT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(REPORT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(REPORT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(addprefix $(REPORT_LIB_DIR)/,fakeram7_256x256.lib fakeram_256x64.lib fakeregfile_64x64.lib)
+
+# The reports read what the flow has left and build nothing, so a missing
+# database fails the report.
+CLOCK_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/4_1_cts.odb)
+CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(CLOCK_DB)),$(FLOW_RESULTS)/6_final.spef)
+HOLD_BEFORE ?= $(FLOW_RESULTS)/4_1_pre_hold.odb
+HOLD_DB ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_SPEF ?= $(if $(filter %/6_final.odb,$(HOLD_DB)),$(FLOW_RESULTS)/6_final.spef)
+CELL_MIX_DESIGN ?= $(firstword $(wildcard $(FLOW_WORK)/final/figbird_wde.def) $(FLOW_WORK)/figbird_wde_placed.def)
+OUTLINE_DEF ?= $(FLOW_WORK)/figbird_wde_floorplan.def
+
+.PHONY: reports clock-report hold-record cell-mix outline
+
+reports: clock-report hold-record cell-mix outline
+
+# skew and insertion at SS, macro pins included
+clock-report:
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/clock_sinks.tsv $(REPORT_DIR)/clock_report.rpt
+	CLOCK_LIBS="$(strip $(call report_libs,SS))" CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(FLOW_SDC) \
+	CLOCK_SINKS=$(REPORT_DIR)/clock_sinks.tsv FLOW_HOME=$(FLOW_HOME) \
+	$(OPENROAD_EXE) -exit -no_init -threads 4 scripts/clock_report.tcl > $(REPORT_DIR)/clock_report.log 2>&1 \
+		|| { tail -n 5 $(REPORT_DIR)/clock_report.log; exit 1; }
+	$(PYTHON_EXE) scripts/clock_report.py $(REPORT_DIR)/clock_sinks.tsv > $(REPORT_DIR)/clock_report.rpt; \
+		status=$$?; cat $(REPORT_DIR)/clock_report.rpt; exit $$status
+
+# hold-repair area by domain pair, and hold at TT
+hold-record:
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/hold_before.tsv $(REPORT_DIR)/hold_cells.tsv $(REPORT_DIR)/hold_record.rpt
+	LIST_DESIGN=$(HOLD_BEFORE) LIST_OUT=$(REPORT_DIR)/hold_before.tsv LIST_LEFS="$(REPORT_LEFS)" LIST_TOP=$(TOP) \
+	$(OPENROAD_EXE) -exit -no_init scripts/instance_list.tcl > $(REPORT_DIR)/hold_record.log 2>&1 \
+		|| { tail -n 5 $(REPORT_DIR)/hold_record.log; exit 1; }
+	HOLD_LIBS="$(strip $(call report_libs,TT))" HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(FLOW_SDC) \
+	HOLD_BEFORE=$(REPORT_DIR)/hold_before.tsv HOLD_CELLS=$(REPORT_DIR)/hold_cells.tsv FLOW_HOME=$(FLOW_HOME) \
+	$(OPENROAD_EXE) -exit -no_init -threads 4 scripts/hold_record.tcl >> $(REPORT_DIR)/hold_record.log 2>&1 \
+		|| { tail -n 5 $(REPORT_DIR)/hold_record.log; exit 1; }
+	$(PYTHON_EXE) scripts/hold_record.py --before $(REPORT_DIR)/hold_before.tsv --final $(REPORT_DIR)/hold_cells.tsv \
+		> $(REPORT_DIR)/hold_record.rpt; status=$$?; cat $(REPORT_DIR)/hold_record.rpt; exit $$status
+
+# share of SLVT cells
+cell-mix:
+	mkdir -p $(REPORT_DIR)
+	$(PYTHON_EXE) scripts/cell_mix.py $(CELL_MIX_DESIGN) --lef-dir $(REPORT_LEF_DIR) > $(REPORT_DIR)/cell_mix.rpt; \
+		status=$$?; cat $(REPORT_DIR)/cell_mix.rpt; exit $$status
+
+# starting utilization and aspect ratio
+outline:
+	mkdir -p $(REPORT_DIR)
+	$(PYTHON_EXE) scripts/outline.py --def $(OUTLINE_DEF) --lef-dir $(REPORT_LEF_DIR) --netlist $(FLOW_NETLIST) \
+		> $(REPORT_DIR)/outline.rpt; status=$$?; cat $(REPORT_DIR)/outline.rpt; exit $$status
