@@ -74,3 +74,4 @@ tools-check:
 tool_version = @$(1) 2>&1 | head -n 1 | grep -qw -- '$(2)' || { echo "$(firstword $(1)) $(2) expected, found: $$($(1) 2>&1 | head -n 1)"; exit 1; }
 
 .PHONY: equiv equiv-placed tools-check
+include tools/netlist_sim.mk

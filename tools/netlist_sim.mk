@@ -1,0 +1,66 @@
+NETLIST ?= $(BUILD_DIR)/flow/final/$(TOP).v
+NETLIST_SIM_DIR := $(BUILD_DIR)/netlist_sim
+NETLIST_SIM_SEED ?= 1
+NETLIST_SIM_TIMEOUT ?= 900
+SCAN_FAULT ?= scan-enable
+RESET_FAULT_PORT ?= desc_ready
+
+# cell models, renamed for each threshold flavour outside the checkout
+ASAP7_VERILOG_DIR := $(FLOW_HOME)/platforms/asap7/verilog
+NETLIST_SIM_CELLS := $(NETLIST_SIM_DIR)/asap7_cells.v
+NETLIST_SIM_MACROS := $(ASAP7_VERILOG_DIR)/fakeram_256x64.v $(ASAP7_VERILOG_DIR)/fakeram7_256x256.v \
+	$(CURDIR)/models/fakeregfile_64x64.v
+
+$(NETLIST_SIM_CELLS): scripts/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py --kit $(ASAP7_VERILOG_DIR)/stdcell --out $@
+
+# the simulator's run in folder $(2), with the SRAM models' warnings counted
+POPPY_NETLIST_SIM = cd $(2) && timeout $(NETLIST_SIM_TIMEOUT) $(POPPY) sim $(CURDIR)/tb/netlist/$(1).sv \
+	$(NETLIST_SIM_CELLS) $(NETLIST_SIM_MACROS) $(3) --top $(1) -nospecify +incdir+$(2) \
+	--threads 4 --seed $(NETLIST_SIM_SEED) +seed=$(NETLIST_SIM_SEED) > $(2)/sim.log 2>&1; \
+	status=$$?; grep -v '^warning: ce_in=' $(2)/sim.log; \
+	echo "$$(grep -c '^warning: ce_in=' $(2)/sim.log) SRAM warnings of unknown addresses in $(2)/sim.log"; \
+	exit $$status
+
+# scan shift through every chain, $(1) netlist and $(2) folder
+define scan_shift
+	rm -rf $(2)
+	mkdir -p $(2)
+	python3 scripts/scan_chains.py $(1) --include $(2)/scan_chains.svh
+	$(call POPPY_NETLIST_SIM,scan_shift_tb,$(2),$(1))
+endef
+
+# four-state reset from all-X, $(1) netlist and $(2) folder
+define reset_x
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(call POPPY_NETLIST_SIM,reset_x_tb,$(2),$(1))
+endef
+
+scan-shift: $(NETLIST) $(NETLIST_SIM_CELLS)
+	$(call scan_shift,$(abspath $(NETLIST)),$(NETLIST_SIM_DIR)/scan_shift)
+
+reset-x: $(NETLIST) $(NETLIST_SIM_CELLS)
+	$(call reset_x,$(abspath $(NETLIST)),$(NETLIST_SIM_DIR)/reset_x)
+
+# These two must fail. SCAN_FAULT=scan-enable leaves one flop capturing D
+# while shifting, which only the simulation sees, and SCAN_FAULT=chain-open
+# cuts a chain, which the trace refuses.
+scan-shift-broken: $(NETLIST) $(NETLIST_SIM_CELLS)
+	python3 scripts/netlist_fault.py $(SCAN_FAULT) $(NETLIST) --out $(NETLIST_SIM_DIR)/broken/$(SCAN_FAULT).v
+	$(call scan_shift,$(NETLIST_SIM_DIR)/broken/$(SCAN_FAULT).v,$(NETLIST_SIM_DIR)/scan_shift_broken)
+
+reset-x-broken: $(NETLIST) $(NETLIST_SIM_CELLS)
+	python3 scripts/netlist_fault.py reset $(NETLIST) --port $(RESET_FAULT_PORT) \
+	  --out $(NETLIST_SIM_DIR)/broken/reset_$(RESET_FAULT_PORT).v
+	$(call reset_x,$(NETLIST_SIM_DIR)/broken/reset_$(RESET_FAULT_PORT).v,$(NETLIST_SIM_DIR)/reset_x_broken)
+
+# netlist of a copy of the placed database, for use before routing
+placed-netlist-sim:
+	mkdir -p $(NETLIST_SIM_DIR)
+	cp $(PLACED_DB) $(NETLIST_SIM_DIR)/3_place.odb
+	PLACED_DB=$(NETLIST_SIM_DIR)/3_place.odb PLACED_NETLIST=$(NETLIST_SIM_DIR)/$(TOP)_placed.v \
+	  $(LAYPNR) -exit -no_init -threads 4 tools/placed_netlist.tcl
+
+.PHONY: scan-shift reset-x scan-shift-broken reset-x-broken placed-netlist-sim
