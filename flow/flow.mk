@@ -122,3 +122,4 @@ $(FLOW_FINAL)/figbird_wde.def: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.
 	cp $(FLOW_RESULTS)/6_final.def $@
 
 -include flow/reports.mk
+-include flow/views.mk

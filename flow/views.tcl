@@ -1,0 +1,60 @@
+set part $::env(VIEWS_PART)
+set out $::env(VIEWS_DIR)
+
+# abstract and netlist
+if {$part eq "abstract"} {
+  read_db $::env(VIEWS_DB)
+  set top [[ord::get_db_block] getName]
+
+  write_abstract_lef -bloat_occupied_layers [file join $out $top.lef]
+
+  # taps, fill and decap have no function and no liberty view
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(CORE_WELLTAP|CORE_SPACER|CORE_ANTENNACELL|ENDCAP)} [$master getType]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical [file join $out $top.v]
+  exit
+}
+
+# timing model and parasitics of one corner
+# Each corner is written in a session of its own with only its libraries
+# loaded, so that no arc of the model can come from another corner.
+set corner $::env(VIEWS_CORNER)
+foreach lib $::env(VIEWS_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEWS_DB)
+set top [[ord::get_db_block] getName]
+source $::env(VIEWS_RC)
+
+set ::clock_tree_built $::env(VIEWS_CLOCK_TREE)
+read_sdc $::env(VIEWS_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# parasitics
+# The platform has one set of extraction rules, so every corner gets the same
+# wires.
+set spef [file join $out ${top}_$corner.spef]
+switch $::env(VIEWS_WIRES) {
+  routed {
+    extract_parasitics -ext_model_file $::env(VIEWS_RULES)
+    write_spef $spef
+    read_spef $spef
+  }
+  placed {
+    estimate_parasitics -placement -spef_file $spef
+  }
+  default {
+    error "VIEWS_WIRES is routed or placed, not $::env(VIEWS_WIRES)"
+  }
+}
+
+report_checks -path_delay max -group_path_count 1 -digits 1
+write_timing_model -library_name ${top}_$corner [file join $out ${top}_$corner.lib]
