@@ -1,4 +1,5 @@
 # clock tree
+export PRE_CTS_TCL            = $(REPO)/flow/clock_gates.tcl
 export POST_CTS_TCL           = $(REPO)/flow/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -12,8 +13,9 @@ export ADDITIONAL_LIBS = $(addprefix $(TREE_MACRO_LIBS)/,fakeram7_256x256.lib fa
 endif
 
 # From the tree on, the flow reads a copy of the functional constraints with
-# scan_en left free (flow.mk writes it), so that hold repair also covers the
-# shift paths.
+# scan_en and test_mode left free (flow.mk writes it), so that hold repair
+# also covers the shift paths and repair buffers the two test nets, which
+# the timer leaves alone under case analysis.
 export FLOW_SDC_FILE = $(WORK_HOME)/func_scan_free.sdc
 
 # repair margins, in ps

@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 OPENROAD_EXE ?= $(shell command -v openroad)
 
-FLOW_WORK := $(CURDIR)/build/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/figbird_wde/base
 FLOW_FINAL := $(FLOW_WORK)/final
 FLOW_NETLIST := $(or $(SYNTH_NETLIST),$(CURDIR)/build/synth/figbird_wde.v)
@@ -27,7 +27,8 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps
 STAGE_INPUTS_floorplan := $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,config.mk floorplan.py \
 	scan_swap.tcl tapcell.tcl pdn.tcl layer_rc.tcl)
 STAGE_INPUTS_place := $(addprefix $(CURDIR)/flow/,scan_stitch.tcl repair_place.tcl report_place.tcl)
-STAGE_INPUTS_cts := $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,config_route.mk macro_liberty.py clock_finish.tcl) \
+STAGE_INPUTS_cts := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc \
+	$(addprefix $(CURDIR)/flow/,config_route.mk macro_liberty.py clock_gates.tcl clock_finish.tcl shift_hold.tcl) \
 	$(CURDIR)/tools/layout.mk
 STAGE_INPUTS_route := $(CURDIR)/flow/config_route.mk $(CURDIR)/tools/layout.mk
 STAGE_INPUTS_final := $(CURDIR)/flow/layer_rc.tcl
@@ -97,14 +98,22 @@ place-early: $(FLOW_WORK)/figbird_wde_placed.def
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD_DIR)/signoff/early_placed -j 4
 
 # clock trees, timing repair and hold repair; the flow's copy of the
-# constraints leaves scan_en free
+# constraints leaves scan_en and test_mode free, so that repair also covers
+# the shift paths and buffers the test_mode net, and a second hold repair
+# runs in the shift mode
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/figbird_wde_placed.def $(FLOW_STAMPS)/cts.sum
 	$(PYTHON_EXE) flow/macro_liberty.py --delay-ns 0.035 --out $(FLOW_WORK)/macro_lib \
 		$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_256x256.lib fakeram_256x64.lib fakeregfile_64x64.lib)
-	sed '/set_case_analysis 0 \[get_ports scan_en\]/d' $(FLOW_SDC) > $(FLOW_WORK)/func_scan_free.sdc
-	! grep -q 'get_ports scan_en\]$$' $(FLOW_WORK)/func_scan_free.sdc
+	sed '/set_case_analysis 0 \[get_ports \(scan_en\|test_mode\)\]/d' $(FLOW_SDC) > $(FLOW_WORK)/func_scan_free.sdc
+	! grep -q 'get_ports \(scan_en\|test_mode\)\]$$' $(FLOW_WORK)/func_scan_free.sdc
 	$(ORFS) clean_cts clean_route clean_finish
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) TREE_MACRO_LIBS=$(FLOW_WORK)/macro_lib do-cts
+	SLOW_LIBS="$(call report_libs,SS)" FAST_LIBS="$(call report_libs,FF)" TREE_DB=$@ \
+	SHIFT_SDC=$(CURDIR)/constraints/shift.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=10 \
+	$(OPENROAD_EXE) -exit -no_init -threads $(ROUTE_CORES) $(CURDIR)/flow/shift_hold.tcl \
+		> $(FLOW_WORK)/logs/asap7/figbird_wde/base/4_2_shift_hold.log 2>&1 \
+		|| { tail -n 20 $(FLOW_WORK)/logs/asap7/figbird_wde/base/4_2_shift_hold.log; exit 1; }
 
 # global route with repair, detailed route and filler cells
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sum
