@@ -1,6 +1,8 @@
 # Options of the router's own tree builder. The skew bound keeps it from
 # spending skew on timing, large buffers and a 50 ps slew aim keep the core
 # tree under 350 ps, and inverters are left out so that every tree net
-# carries the true clock edge.
+# carries the true clock edge. Every level above the leaves gets the wide
+# rule, which holds down the trunks' resistance and their coupling to
+# signals.
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-  -max_skew 30 -max_slew 50 -no_inverters
+  -max_skew 30 -max_slew 50 -no_inverters -apply_ndr full
