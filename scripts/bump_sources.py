@@ -1,15 +1,16 @@
 """Feed points of the supply bumps, printed as the sign-off configuration's
 power sources.
 
-The block's supplies enter through flip-chip bumps on a 50 um grid for each
-rail, VSS offset by half a pitch from VDD. A bump's 16 um pad lands on the
-nearest M9 strap of its rail, fed at three points along it.
+The bumps stand in a checkerboard: rows 25 um apart, and in each row a bump
+every 25 um, VDD and VSS in turn, shifted by one place from row to row. A
+bump's 16 um pad lands on the nearest M9 strap of its rail, fed at three
+points along it.
 """
 import argparse
 import re
 import sys
 
-PITCH = 50.0
+PITCH = 25.0
 PAD = 16.0
 
 
@@ -37,21 +38,25 @@ def main():
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
 
-    for net, x_offset in (("VDD", PITCH / 2), ("VSS", PITCH)):
-        lines = straps(text, net)
-        points = []
-        x = x_offset
+    rails = {net: straps(text, net) for net in ("VDD", "VSS")}
+    points = {net: [] for net in rails}
+    row = 0
+    y = PITCH / 2
+    while y < die[3]:
+        place = 0
+        x = PITCH / 2
         while x < die[2]:
-            y = PITCH / 2 - 5
-            while y < die[3]:
-                strap = min(lines, key=lambda line: abs(line[0] / units - x))
-                low, high = strap[1] / units, strap[2] / units
-                for offset in (-PAD / 2, 0.0, PAD / 2):
-                    point_y = min(max(y + offset, low), high)
-                    points.append((strap[0] / units, point_y))
-                y += PITCH
+            net = ("VDD", "VSS")[(place + row) % 2]
+            strap = min(rails[net], key=lambda line: abs(line[0] / units - x))
+            low, high = strap[1] / units, strap[2] / units
+            for offset in (-PAD / 2, 0.0, PAD / 2):
+                points[net].append((strap[0] / units, min(max(y + offset, low), high)))
             x += PITCH
-        body = ", ".join('["M9", %.3f, %.3f]' % point for point in points)
+            place += 1
+        y += PITCH
+        row += 1
+    for net in rails:
+        body = ", ".join('["M9", %.3f, %.3f]' % point for point in points[net])
         print("sources.%s = [%s]" % (net, body))
 
 
