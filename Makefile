@@ -19,14 +19,17 @@ model:
 	$(MAKE) -C model
 
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci -j 4
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/ci -j 4
 	python3 -m pytest -q tests
 	$(MAKE) synth
 	$(MAKE) check-floorplan
 	$(MAKE) equiv-placed
 	$(MAKE) place-early
 
-# The flow ends at placement, so the checks of the routed layout fail until it
-# goes further.
-signoff: place
-	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/$(TOP) -j 4
+# From a clean checkout to GDS and the hand-off views, then the sign-off
+# command and the project's own checks. Every check runs; a miss fails the
+# target and stands in signoff/pending. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+signoff: final views
+	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/$(TOP) -j 4 $(SIGNOFF_FLAGS); \
+	status=$$?; $(MAKE) -k reports scan-shift reset-x || status=1; exit $$status
