@@ -40,7 +40,7 @@ $(FLOW_STAMPS)/%.sum: FORCE
 
 FORCE:
 
-.PHONY: floorplan place cts route final check-floorplan layout-picture place-congestion place-early FORCE
+.PHONY: floorplan place cts route final check-floorplan layout-picture final-picture place-congestion place-early FORCE
 
 floorplan: $(FLOW_WORK)/figbird_wde_floorplan.def
 place: $(FLOW_WORK)/figbird_wde_placed.def
@@ -85,7 +85,11 @@ PICTURE_LEFS := $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
 # drawn by the open tool, which reads the DEF
 layout-picture: $(FLOW_WORK)/figbird_wde_placed.def
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(FLOW_WORK)/figbird_wde_placed.png \
-	PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl
+	PICTURE_WIDTH=900 PICTURE_DENSITY=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl
+
+final-picture: $(FLOW_FINAL)/figbird_wde.def
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(FLOW_FINAL)/figbird_wde.png \
+	PICTURE_WIDTH=900 PICTURE_DENSITY=0 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl
 
 # global route of the placed design, for its overflow
 place-congestion: $(FLOW_WORK)/figbird_wde_placed.def

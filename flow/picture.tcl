@@ -14,9 +14,16 @@ proc save_view {} {
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Shape Types/Pins" visible true
 
-  # cells are too small to draw at this width, so their density is shown
-  gui::set_heatmap Placement ShowLegend 1
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  # cells are too small to draw at this width, so a placement shows their
+  # density and a routed layout its wiring
+  if {$::env(PICTURE_DENSITY)} {
+    gui::set_heatmap Placement ShowLegend 1
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+  } else {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 
