@@ -30,7 +30,7 @@ STAGE_INPUTS_place := $(addprefix $(CURDIR)/flow/,scan_stitch.tcl repair_place.t
 STAGE_INPUTS_cts := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc \
 	$(addprefix $(CURDIR)/flow/,config_route.mk macro_liberty.py clock_gates.tcl clock_finish.tcl shift_hold.tcl) \
 	$(CURDIR)/tools/layout.mk
-STAGE_INPUTS_route := $(CURDIR)/flow/config_route.mk $(CURDIR)/tools/layout.mk
+STAGE_INPUTS_route := $(addprefix $(CURDIR)/flow/,config_route.mk test_nets.tcl) $(CURDIR)/tools/layout.mk
 STAGE_INPUTS_final := $(CURDIR)/flow/layer_rc.tcl
 
 $(FLOW_STAMPS)/%.sum: FORCE
