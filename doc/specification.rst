@@ -12,8 +12,8 @@ completion bus to the receive DMA engine through two register stages.
 
 The block is closed flat in ASAP7 as one sign-off level, ``figbird_wde``,
 which is also the top module. It runs at 1.0625 GHz and holds 23 SRAM macros
-and, as placed in place_5, 106,579 standard cells without taps, about twice
-the 50,000 of the first estimate. Ports, formats and registers are specified in
+and, in the routed layout route_7, 123,471 standard cells without taps,
+fill and decap, about two and a half times the 50,000 of the first estimate. Ports, formats and registers are specified in
 the Figbird-WDE interface document, and the connection to the rest of the
 adapter in the Figbird-WDE integration notes.
 
@@ -771,10 +771,19 @@ clock tree to another does so once, through a lockup latch (``DLLx1``), and
 no chain ends on the first stage of a synchronizer. The scan ports stand in
 the RTL with ``scan_out`` tied low and are listed as inserted.
 
-Each frame builder has its own clock gate (``ICGx1``), enabled while the
-builder has work and during reset and flush. The gated clock also drives the
-write clock of the port's FIFO macro. ``test_mode`` drives the gate's test
-enable, so in the ``shift`` mode every gated register is clocked.
+Each frame builder has its own clock gate (``ICGx1`` in the RTL), enabled
+while the builder has work and during reset and flush. The gated clock also
+drives the write clock of the port's FIFO macro. ``test_mode`` drives the
+gate's test enable, so in the ``shift`` mode every gated register is
+clocked. The layout sizes every gate up to ``ICGx3`` before the clock tree is
+built, because a gate drives a subtree of up to 256 registers (see Clock
+plan).
+
+In the ``shift`` mode one clock drives all three trees, so the paths from
+link_clk registers to core_clk registers, which the functional constraints
+bound only for setup, are timed for hold. The link tree is about 50 ps
+shorter than the core tree, so the flow repairs hold in the shift mode too,
+after the functional hold repair.
 
 
 Throughput and tag sizing
@@ -1190,6 +1199,46 @@ Registers on port paths keep within 30 ps of their domain's mean arrival
 (see Edge budgets). Paths between core_clk and fab_clk are timed across two
 trees, so their hold repair is reported as its own domain pair.
 
+The trees are built as follows. The tree builder balances a sink's clock
+tree path from its Liberty view against the registers, so the tree stage
+reads copies of the three memory views with a 35 ps clock tree path on each
+clock pin, and the memories come out ahead of their registers. The later
+stages read the kit's views, whose timing arcs are the same. The tree uses
+SLVT buffers from BUFx8 to BUFx24, a 50 ps slew aim and a skew bound of
+30 ps, with no inverters. The fab tree is brought to the core tree's mean by
+delay buffers after the fab_clk port, since its 283 registers alone give a
+tree of about 123 ps. The clock gates are sized from ``ICGx1`` to ``ICGx3``,
+because behind the x1 gate the 256-bit read registers of the builders came
+out up to 40 ps later than the rest of the core tree once routed. The
+attempts that led here are recorded in the runs.
+
+.. list-table:: Clock trees of route_7 (SS, routed parasitics, 5% late derate)
+   :header-rows: 1
+
+   * - Clock
+     - Registers (ps)
+     - Memory pins (ps)
+     - Skew with the memories (ps)
+   * - core_clk
+     - 267.7 to 303.8, mean 279.7
+     - 238.9 to 269.6, mean 255.1
+     - 64.9
+   * - fab_clk
+     - 292.9 to 314.0, mean 295.5
+     - none
+     - 21.2
+   * - link_clk
+     - 263.8 to 283.6, mean 271.2
+     - 221.6 to 245.8, mean 237.9
+     - 62.0
+
+The memories lead their domain's register mean by 24.6 ps (core) and
+33.3 ps (link) on average, from 10 to 50 ps one by one, against the planned
+30 to 40 ps; 25 of the 31 pins lie outside that range. The fab mean is
+15.8 ps later than the core mean, within the 20 ps allowed. The margins are
+thin: in route_5 one delay buffer fewer on the fab tree moved the routing of
+a data-gate subtree and put the core skew at 83.3 ps.
+
 
 Timing is flat
 --------------
@@ -1197,6 +1246,15 @@ Timing is flat
 The block is implemented flat, as a single level with no hardened partition,
 so the sign-off timing on the routed layout already covers every path of the
 block. No separate flat timing run across a hierarchy is needed.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6acf341, which is the RTL of the first routed
+layouts. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, and each change is recorded in the runs with its
+reason. Coverage runs in CI from the freeze on.
 
 
 Verification
@@ -1360,7 +1418,19 @@ Known weaknesses
   the SGL ends exactly at its end before the grant ends.
 * The placed cell count, 106,579 in place_5 and 103,821 in ci_2, is above
   the specification's ceiling of 100,000 cells (see Trial synthesis and tag
-  count).
+  count). After the clock trees, hold repair and routing, route_7 holds
+  123,471 standard cells without taps, fill and decap.
+* The memory clock pins lead their registers by 10 to 49 ps, 25 of the 31
+  outside the planned 30 to 40 ps, and the core skew of 64.9 ps and the fab
+  offset of 15.8 ps have margins that a small change of the tree can use up
+  (see Clock plan).
+* The scan chains are cut from one location order without regard to the
+  clock tree's leaves, so 4,953 hold cells (2.4% of the cell area) sit on
+  shift paths. A chain order that follows the leaves would need fewer.
+* The project's hold record names the domain pair of a hold cell by the
+  functional mode's worst path through it. The 594 cells that the shift-mode
+  repair put on link-to-core paths have no functional hold check and are
+  counted as on no timed path.
 * Four mutants of the sign-off mutant check survive the testbench. An
   inverted bit of a held read address in the prefetcher is seen only when a
   read waits a particular number of cycles. The builder clear on core reset
@@ -1376,8 +1446,9 @@ Scripts and sign-off
 The project's own scripts cover the rest: a shift simulation through every
 scan chain, a four-state simulation in which no control output is unknown
 after reset, the clock skew and insertion of each domain with the macro pins
-included, and the hold-repair area of each domain pair with the TT hold
-result. Each of these scripts must be seen to fail once on a bad input
+included, the hold-repair area of each domain pair with the TT hold result,
+the SLVT share of the cells, and the starting utilization and outline
+ratio. Each of these scripts must be seen to fail once on a bad input
 before its result is trusted. The sign-off command runs the testbench on the
 RTL and the netlists, coverage, mutants, equivalence, crossings, timing in
 both modes and the layout checks.
