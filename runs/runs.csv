@@ -10,8 +10,12 @@ ci_1,detailed placement,57.5,0,,,,,54,rtl_pick_index.rst
 ci_2,detailed placement,53.2,0,,,,,54,rtl_pick_index.rst
 ci_3,detailed placement,53.2,0,,,,,54,rtl_pick_index.rst
 ci_4,detailed placement,53.2,0,,,,,54,rtl_pick_index.rst
+ci_5,detailed placement,63.0,0,,,,,,route_6.rst
 route_1,GDS,43.7,0,shift -44.1 at FF (sign-off),0,0,18101,,route_1.rst
 route_2,GDS,38.1,0,10.9 at TT,0,0,,,clock_tree.rst
 route_3,GDS,32.3,0,9.9 at TT,0,0,,,clock_tree.rst
 route_5,GDS,36.9,0,,0,0,,,clock_tree.rst
-route_6,GDS,39.8,0,6.2 at TT,0,0,,,route_6.rst
+route_6,GDS,39.8,0,shift -3.8 at FF (sign-off),0,0,18195,56.6,route_6.rst
+route_7a,GDS,41.6,0,,0,0,,,route_6.rst
+route_7,GDS,46.0,0,shift -5.0 at FF (sign-off),0,0,18152,56.5,route_7.rst
+ci_6,detailed placement,63.0,0,,,,,,route_7.rst

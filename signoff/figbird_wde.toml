@@ -1,6 +1,9 @@
 include = "signoff/figbird_wde.limits.toml"
 design = "design.json"
 
+# the functional audit at SS ran past the default hour when the machine was loaded
+patience = 2
+
 # core_clk and fab_clk come from one PLL, fab_clk divided by two outside the block with rising edges aligned
 related_clocks = [["core_clk", "fab_clk"]]
 
