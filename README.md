@@ -58,7 +58,7 @@ in `runs/runs.csv`, with a record of each run that decided something.
 
 ## Open items
 
-- Static IR drop: 3.62% on VDD and 2.57% on VSS in route_6 (limit 2%), worst
+- Static IR drop: 3.62% on VDD and 2.57% on VSS in route_7 (limit 2%), worst
   at the FIFO macros by the east edge, where the regular M9 pitch leaves the
   last VDD strap 21 um from the core's edge; standard cells alone reach
   2.18% and 1.94%. Three changes of bumps and grid took VDD from 4.24% to
@@ -69,6 +69,10 @@ in `runs/runs.csv`, with a record of each run that decided something.
   up before global routing; scan_en needs the same. Open.
 - Shift-mode hold: one path from `scan_in[15]` to the first flop of its chain
   misses by 5.0 ps at FF in route_7. Open.
+- The sdc, constrained, exceptions and clocks checks passed on route_6
+  (signoff_2), but their audit session timed out at 60 minutes in
+  signoff_3 while other jobs loaded the machine; a check that cannot run
+  fails, so they stand open until a rerun with the raised patience.
 - Cell count: 90,624 cells after synthesis and 123,471 placed in route_7,
   against about 50,000 planned. Each of the 23,984 registers costs an
   inverter and most an enable multiplexer, since the kit's scan flops have
