@@ -6,3 +6,9 @@
 # signals.
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -max_skew 30 -max_slew 50 -no_inverters -apply_ndr full
+
+# The router's hold repair also pads ends that meet the margin narrowly, up
+# to about 6 ps above it. On the routed database of route_7 that put 835
+# buffers in for two misses, so there only the ends under the margin get
+# cells.
+export ECO_HOLD_ARGS = -hold_missed_only
