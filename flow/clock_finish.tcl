@@ -1,3 +1,6 @@
+# test enable trees
+source [file join [file dirname [info script]] test_trees.tcl]
+
 set block [ord::get_db_block]
 set report [file join $::env(REPORTS_DIR) 4_clock_finish.rpt]
 set delay_cell BUFx4f_ASAP7_75t_SL

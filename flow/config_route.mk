@@ -24,4 +24,3 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
-export PRE_GLOBAL_ROUTE_TCL  = $(REPO)/flow/test_nets.tcl

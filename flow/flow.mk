@@ -28,9 +28,10 @@ STAGE_INPUTS_floorplan := $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(CURDIR)/flow
 	scan_swap.tcl tapcell.tcl pdn.tcl layer_rc.tcl)
 STAGE_INPUTS_place := $(addprefix $(CURDIR)/flow/,scan_stitch.tcl repair_place.tcl report_place.tcl)
 STAGE_INPUTS_cts := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc \
-	$(addprefix $(CURDIR)/flow/,config_route.mk macro_liberty.py clock_gates.tcl clock_finish.tcl shift_hold.tcl) \
-	$(CURDIR)/tools/layout.mk
-STAGE_INPUTS_route := $(addprefix $(CURDIR)/flow/,config_route.mk test_nets.tcl) $(CURDIR)/tools/layout.mk
+	$(addprefix $(CURDIR)/flow/,config_route.mk macro_liberty.py clock_gates.tcl test_trees.tcl \
+	clock_finish.tcl shift_hold.tcl) $(CURDIR)/tools/layout.mk
+STAGE_INPUTS_route := $(CURDIR)/flow/config_route.mk $(CURDIR)/tools/layout.mk
+STAGE_INPUTS_eco := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc $(CURDIR)/flow/eco_hold.tcl $(CURDIR)/tools/layout.mk
 STAGE_INPUTS_final := $(CURDIR)/flow/layer_rc.tcl
 
 $(FLOW_STAMPS)/%.sum: FORCE
@@ -40,12 +41,13 @@ $(FLOW_STAMPS)/%.sum: FORCE
 
 FORCE:
 
-.PHONY: floorplan place cts route final check-floorplan layout-picture final-picture place-congestion place-early FORCE
+.PHONY: floorplan place cts route eco final check-floorplan layout-picture final-picture place-congestion place-early FORCE
 
 floorplan: $(FLOW_WORK)/figbird_wde_floorplan.def
 place: $(FLOW_WORK)/figbird_wde_placed.def
 cts: $(FLOW_RESULTS)/4_cts.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_FINAL)/figbird_wde.def
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/floorplan.sum
@@ -120,15 +122,48 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/figbird_wde_placed.def $(FLOW_STAMPS)/ct
 		|| { tail -n 20 $(FLOW_WORK)/logs/asap7/figbird_wde/base/4_2_shift_hold.log; exit 1; }
 
 # global route with repair, detailed route and filler cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sum
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sum
 	$(ORFS) clean_route clean_finish
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-# final database, DEF, netlist, SPEF and GDS
+# Hold repair on the routed database at FF, in a session for each mode, and
+# setup at SS checked where it changed the layout. The final stage reads
+# its result as the routed database.
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/figbird_wde/base
+ECO_WORK := $(FLOW_WORK)/eco
+eco_session = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_DRC=$(ECO_WORK)/$(2)_drc.rpt \
+	ECO_SPEF=$(ECO_WORK)/$(2).spef $(1) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(ROUTE_CORES) $(CURDIR)/flow/eco_hold.tcl > $(ECO_LOGS)/$(2).log 2>&1 \
+	|| { tail -n 20 $(ECO_LOGS)/$(2).log; exit 1; }
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sum
+	rm -rf $(ECO_WORK) $@ $(FLOW_RESULTS)/5_4_eco_*.odb $(ECO_LOGS)/5_4_eco_*.log
+	mkdir -p $(ECO_WORK)
+	$(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(FLOW_SDC) ECO_MODE=func ECO_SIDE=min \
+		ECO_DB=$< ECO_OUT=$(FLOW_RESULTS)/5_4_eco_func.odb,5_4_eco_func)
+	$(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_MODE=shift ECO_SIDE=min \
+		ECO_DB=$(FLOW_RESULTS)/5_4_eco_func.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_shift.odb,5_4_eco_shift)
+	if ! cmp -s $< $(FLOW_RESULTS)/5_4_eco_shift.odb; then \
+	  $(call eco_session,ECO_LIBS="$(call report_libs,SS)" ECO_SDC=$(FLOW_SDC) ECO_MODE=func ECO_SIDE=max ECO_LIMIT=0 \
+		ECO_DB=$(FLOW_RESULTS)/5_4_eco_shift.odb,5_4_eco_setup_func) && \
+	  $(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(FLOW_SDC) ECO_MODE=func ECO_SIDE=min \
+		ECO_DB=$(FLOW_RESULTS)/5_4_eco_shift.odb,5_4_eco_hold_func) && \
+	  $(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_MODE=shift ECO_SIDE=min \
+		ECO_DB=$(FLOW_RESULTS)/5_4_eco_shift.odb,5_4_eco_hold_shift); \
+	fi
+	rm -f $(ECO_WORK)/*.spef $(FLOW_RESULTS)/5_4_eco_func.odb
+	grep -h 'FLW-097' $(ECO_LOGS)/5_4_eco_*.log
+	mv $(FLOW_RESULTS)/5_4_eco_shift.odb $@
+	touch $@
+
+# Final database, DEF, netlist, SPEF and GDS. The stock gds target would
+# follow the stock flow's file dates back to the floorplan and could rebuild
+# the routed database around the hold repair, so the merge runs as do-gds.
 $(FLOW_FINAL)/figbird_wde.def: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sum
 	$(ORFS) clean_finish
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-gds
 	mkdir -p $(FLOW_FINAL)
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/figbird_wde.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/figbird_wde.v

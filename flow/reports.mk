@@ -21,10 +21,12 @@ CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(CLOCK_DB)),$(FLOW_RESULTS)/6_final.s
 HOLD_BEFORE ?= $(FLOW_RESULTS)/4_1_pre_hold.odb
 HOLD_DB ?= $(FLOW_RESULTS)/6_final.odb
 HOLD_SPEF ?= $(if $(filter %/6_final.odb,$(HOLD_DB)),$(FLOW_RESULTS)/6_final.spef)
+STATIC_DB ?= $(FLOW_RESULTS)/6_final.odb
+STATIC_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 CELL_MIX_DESIGN ?= $(firstword $(wildcard $(FLOW_WORK)/final/figbird_wde.def) $(FLOW_WORK)/figbird_wde_placed.def)
 OUTLINE_DEF ?= $(FLOW_WORK)/figbird_wde_floorplan.def
 
-.PHONY: reports clock-report hold-record cell-mix outline
+.PHONY: reports clock-report hold-record cell-mix outline static-nets
 
 reports: clock-report hold-record cell-mix outline
 
@@ -64,3 +66,45 @@ outline:
 	mkdir -p $(REPORT_DIR)
 	$(PYTHON_EXE) scripts/outline.py --def $(OUTLINE_DEF) --lef-dir $(REPORT_LEF_DIR) --netlist $(FLOW_NETLIST) \
 		> $(REPORT_DIR)/outline.rpt; status=$$?; cat $(REPORT_DIR)/outline.rpt; exit $$status
+
+# Worst slew on scan_en, test_mode and the reset synchronizer outputs at SS
+# in both modes, against the cells' default_max_transition of 320 ps.
+static-nets:
+	mkdir -p $(REPORT_DIR)
+	status=0; for mode in func shift; do \
+	  rm -f $(REPORT_DIR)/static_nets_$$mode.rpt; \
+	  STATIC_LIBS="$(strip $(call report_libs,SS))" STATIC_DB=$(STATIC_DB) STATIC_SPEF=$(STATIC_SPEF) \
+	  STATIC_SDC=constraints/$$mode.sdc STATIC_MODE=$$mode STATIC_LIMIT=320 \
+	  STATIC_REPORT=$(REPORT_DIR)/static_nets_$$mode.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 scripts/static_nets.tcl > $(REPORT_DIR)/static_nets_$$mode.log 2>&1 \
+	    || { status=1; tail -n 2 $(REPORT_DIR)/static_nets_$$mode.log; }; \
+	  cat $(REPORT_DIR)/static_nets_$$mode.rpt; \
+	done; exit $$status
+
+# static drop of a sign-off run by layer, and a map of it, from the run folder IR_RUN
+IR_RUN ?= $(BUILD_DIR)/signoff/$(TOP)
+IR_DEF ?= $(firstword $(wildcard $(IR_RUN)/layout/final.def) $(FLOW_WORK)/final/$(TOP).def)
+IR_SUPPLY ?= 0.7
+IR_NETS ?= VDD VSS
+IR_GROUND ?= VSS
+IR_OUT ?= $(REPORT_DIR)/ir
+IR_LEFS := $(addprefix $(REPORT_LEF_DIR)/,asap7_tech_1x_201209.lef fakeram7_256x256.lef fakeram_256x64.lef \
+	fakeregfile_64x64.lef)
+ir_volts = $(if $(filter $(1),$(IR_GROUND)),0,$(IR_SUPPLY))
+
+.PHONY: ir-breakdown ir-picture
+
+ir-breakdown:
+	mkdir -p $(IR_OUT)
+	status=0; $(foreach net,$(IR_NETS),\
+	$(PYTHON_EXE) scripts/ir_breakdown.py --net $(net) --supply $(call ir_volts,$(net)) --nominal $(IR_SUPPLY) \
+		--currents $(IR_RUN)/ir/$(net).current.csv --voltages $(IR_RUN)/ir/$(net).voltage.csv --def $(IR_DEF) \
+		--lef $(IR_LEFS) --config signoff/$(TOP).toml > $(IR_OUT)/$(net).rst || status=1; \
+	cat $(IR_OUT)/$(net).rst;) exit $$status
+
+ir-picture:
+	mkdir -p $(IR_OUT)
+	$(foreach net,$(IR_NETS),\
+	$(PYTHON_EXE) scripts/ir_picture.py --net $(net) --supply $(call ir_volts,$(net)) --nominal $(IR_SUPPLY) \
+		--voltages $(IR_RUN)/ir/$(net).voltage.csv --def $(IR_DEF) --lef $(IR_LEFS) --out $(IR_OUT)/$(net).png \
+		|| exit 1;)
