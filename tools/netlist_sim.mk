@@ -56,6 +56,30 @@ reset-x-broken: $(NETLIST) $(NETLIST_SIM_CELLS)
 	  --out $(NETLIST_SIM_DIR)/broken/reset_$(RESET_FAULT_PORT).v
 	$(call reset_x,$(NETLIST_SIM_DIR)/broken/reset_$(RESET_FAULT_PORT).v,$(NETLIST_SIM_DIR)/reset_x_broken)
 
+# one run of the testbench on the rtl in four states, TEST=name
+TEST ?= workload
+BENCH_SIM_DIR ?= $(BUILD_DIR)/bench_four_state
+BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+# The kit's memory models OR the written word into the old one, so the run
+# takes copies that write it plainly. The simulator exits 0 on BENCH FAIL,
+# so the verdict is the bench's own last line.
+bench-four-state: $(NETLIST_SIM_CELLS)
+	rm -rf $(BENCH_SIM_DIR)/$(TEST)
+	mkdir -p $(BENCH_SIM_DIR)/$(TEST)
+	for macro in fakeram_256x64 fakeram7_256x256; do \
+	  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(ASAP7_VERILOG_DIR)/$$macro.v > $(BENCH_SIM_DIR)/$(TEST)/$$macro.v; \
+	  grep -q 'mem\[addr_in\] <= wd_in;' $(BENCH_SIM_DIR)/$(TEST)/$$macro.v || exit 1; \
+	done
+	cd $(BENCH_SIM_DIR)/$(TEST) && timeout $(NETLIST_SIM_TIMEOUT) $(POPPY) sim $(addprefix $(CURDIR)/,$(BENCH_SOURCES)) \
+	  fakeram_256x64.v fakeram7_256x256.v $(CURDIR)/models/fakeregfile_64x64.v -v $(NETLIST_SIM_CELLS) \
+	  --top $(BENCH_TOP) --timescale 1ns/100fs -nospecify --threads 4 --seed $(NETLIST_SIM_SEED) \
+	  +test=$(TEST) +seed=$(NETLIST_SIM_SEED) +period_ns=$(BENCH_PERIOD) > sim.log 2>&1; \
+	status=$$?; grep -v 'warning' sim.log | tail -n 40; \
+	[ $$status -eq 0 ] && grep -q '^BENCH PASS' sim.log && ! grep -q '^BENCH FAIL' sim.log
+
 # netlist of a copy of the placed database, for use before routing
 placed-netlist-sim:
 	mkdir -p $(NETLIST_SIM_DIR)
@@ -63,4 +87,4 @@ placed-netlist-sim:
 	PLACED_DB=$(NETLIST_SIM_DIR)/3_place.odb PLACED_NETLIST=$(NETLIST_SIM_DIR)/$(TOP)_placed.v \
 	  $(LAYPNR) -exit -no_init -threads 4 tools/placed_netlist.tcl
 
-.PHONY: scan-shift reset-x scan-shift-broken reset-x-broken placed-netlist-sim
+.PHONY: scan-shift reset-x scan-shift-broken reset-x-broken placed-netlist-sim bench-four-state
