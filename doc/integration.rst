@@ -105,7 +105,8 @@ relies on:
 * it answers every OPEN request with exactly one accept or reject pulse,
   and sends neither at another time,
 * it sends ``port_closed`` only while a connection is open, once for each
-  connection, and closes on its own only between frames,
+  connection, and sends to its end every frame whose first word was
+  offered in or before the cycle of its own ``port_closed``,
 * it takes a ``port_closed`` that crosses a rising ``port_close_req`` as the
   answer to it,
 * it sends ``port_rrdy`` only while a connection is open,

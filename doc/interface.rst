@@ -700,8 +700,9 @@ input are obligations of the link layer.
      - in
      - One-cycle pulse, only while a connection is open, and one for each
        connection. It acknowledges ``port_close_req``, or, without a
-       request, tells that the link layer closed the connection itself. The
-       link layer closes on its own only between frames. A pulse in the
+       request, tells that the link layer closed the connection itself. A
+       frame whose first word was offered by then is still sent to its end
+       (see below). A pulse in the
        same cycle as ``port_open_accept`` means a connection that closed at
        once.
    * - ``port_rrdy``
@@ -734,13 +735,17 @@ one cycle. The link layer takes that pulse as the answer to it, sends no
 second ``port_closed``, and ignores ``port_close_req`` while it has no
 connection.
 
-A close by the link layer can also cross the start of a frame. A
-``port_closed`` does not cut a frame that has started, which is sent to its
-end. The link half starts no frame after it has registered the pulse, but a
-frame whose start was decided in the cycle of the pulse shows its first word
-one or two link cycles after it. The link layer takes that frame in full and
-discards it, and the block counts it as sent. ``port_tx_ready`` must not
-depend on the connection, or the port hangs.
+A close by the link layer can also meet the start of a frame. A frame
+belongs to the connection when its first word is offered (``port_tx_valid``
+and ``port_tx_sof`` high) in or before the cycle in which ``port_closed`` is
+high, whether or not that word moves in that cycle. The link layer sends such
+a frame to its end, and a ``port_closed`` never cuts it. From the cycle after
+the pulse, the link half offers no first word until the next connection is
+open. A frame that had not offered its first word by the cycle of the pulse
+stays in the port's FIFO and is sent on the next connection, with a credit of
+that connection, so every frame that a grant counts was sent inside a
+connection. ``port_tx_ready`` must not depend on the connection, or the port
+hangs.
 
 A rejected OPEN ends the grant with OPEN_REJECTED, and the port opens anew
 for the next grant. A port connected to one destination closes before it

@@ -494,14 +494,31 @@ and never runs ahead of the link layer's. The link half also starts a frame
 only with unused credit of its own.
 
 An accept and a ``port_closed`` in the same link cycle are taken as a
-connection that closed at once. A ``port_closed`` during a frame does not cut
-the frame, which is sent to its end. The link half starts no frame in the
-cycle after it has registered a ``port_closed``, but a start decided in the
-cycle of the pulse shows its first word one or two link cycles after it. The
-link layer takes that frame in full and discards it, because
-``port_tx_ready`` does not depend on the connection. Holding it low would
-leave the port waiting, since the link half opens again only when its output
-register is empty.
+connection that closed at once. A frame whose first word is on the port in
+or before the cycle of a ``port_closed`` belongs to that connection and is
+sent to its end. The link half registers ``port_closed`` before its state
+machine sees it, so a frame can be started in the cycle of the pulse or in
+the cycle before, and its first word would then reach the port after the
+connection is gone. Two measures keep such a frame. The raw ``port_closed``
+blocks the output register from taking a first word in the cycle of the
+pulse, and in the next cycle the link half cancels every frame whose first
+word has not been taken. A cancelled frame goes back to the FIFO: the read
+pointer returns to its first word, the frame pointer to its record, and the
+words of the frame leave the output stages, except the last word of the
+frame before it, which is still sent. The core's view of the read and frame
+pointers advances only once a frame's first word is in the output register,
+so the builder never writes over a frame that may still be cancelled. The
+frame then waits for the next connection like any other frame in the FIFO.
+
+A frame is sent again only in this one case, and it was never on the port
+before. The choice follows what an SSP initiator's transport layer does with
+a DATA frame that a closed connection did not carry: the frame is still
+owed, so it goes out on the next connection to the same target, where the
+target's transport layer receives it at its offset as if no close had come.
+Ending the grant with an error instead would need a status for a partial
+transfer, which the done entry does not have, and would make the host
+repeat the whole grant for a close that SAS permits at any time between
+frames.
 
 A grant stays at the head of its port until its last frame has left the
 FIFO. When the link layer closes a connection on its own, frames already in
@@ -1256,6 +1273,12 @@ layouts. From then on an RTL change needs a reason from a report, a review
 finding or a failing test, and each change is recorded in the runs with its
 reason. Coverage runs in CI from the freeze on.
 
+One change followed, in the link half (``rtl/wde_port_link.sv``): a frame
+started in the cycle of an unsolicited ``port_closed`` or in the cycle before
+was lost while its grant ended OK, which the bench's close-race cases of
+``test=errors`` showed (runs/close_race.rst). The fix is described under
+Connections above.
+
 
 Verification
 ------------
@@ -1310,7 +1333,14 @@ Verilator.
        after.
    * - ``test=errors``
      - Every status, including a port whose target keeps rejecting OPEN
-       while the other seven keep their full rate.
+       while the other seven keep their full rate. The run ends with four
+       cases in which the link model closes the connection on its own in
+       the middle of a multi-frame grant, two cycles and one cycle before
+       the cycle in which a frame's first word is on the port, in that
+       cycle, and one cycle after it, each on a grant of its own. Every
+       frame must arrive once, in order, inside a connection to its grant's
+       destination, and each grant must end OK. These cases also run alone
+       with ``+test=close_race``.
    * - ``test=first_burst``
      - First-burst descriptors, enabled and disabled, at offset 0 and not.
    * - ``test=round_trip``
@@ -1400,10 +1430,6 @@ progress at a close by the link layer, SGE window writes during a grant
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* A frame whose first word is offered in the link cycle in which the link
-  layer closes the connection on its own can be taken and discarded by the
-  link layer, as the interface requires, while its grant still reports OK. The fix
-  is open.
 * The fix of review case S2 is partial. With two grant entries a port and the
   stall at the check stage, a third descriptor for a port whose two grants
   are both still queued holds back every descriptor, whatever its port, until

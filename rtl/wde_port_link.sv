@@ -136,6 +136,8 @@ module wde_port_link (
   logic        keep_high;
   logic        drop_armed;
   logic [2:0]  drop_until;
+  logic        sof_waiting;
+  logic [6:0]  frame_start_pointer;
 
   // the fifo output holds its word until the next read, so it serves as one stage and the
   // hold register as the other
@@ -165,6 +167,9 @@ module wde_port_link (
   logic        buffer_ready;
   logic        mid_frame;
   logic        offer_abort;
+  logic        offer_word;
+  logic        cancel;
+  logic        hold_kept;
   logic        clearing;
   logic [63:0] offer_data;
   logic        offer_sof;
@@ -176,9 +181,18 @@ module wde_port_link (
   assign hold_ready = hold_full && !(loaded_before && offered_at_hold);
   assign read_ready = read_full && !(loaded_before && offered_at_read);
   assign running = sync_state == SYNC_RUN;
-  assign buffer_ready = running && !abort_taken && (hold_ready || read_ready);
+
+  // A frame whose first word was not offered by the cycle of an unsolicited
+  // close is taken back into the FIFO for the next connection. Only the last
+  // word of the frame before it can share the stages with its words.
+  assign cancel = closed_in && sof_waiting;
+  assign hold_kept = hold_ready && (!cancel || hold_eof);
+  assign buffer_ready = running && !abort_taken && (hold_kept || (read_ready && !cancel));
   assign mid_frame = tx_valid && !tx_eof;
   assign offer_abort = mid_frame && !buffer_ready;
+
+  // no first word goes out in the cycle of port_closed
+  assign offer_word = buffer_ready && !(offer_sof && closed);
   assign clearing = abort_taken || !running;
 
   assign offer_data = hold_ready ? hold_data : fifo_read_data;
@@ -217,7 +231,8 @@ module wde_port_link (
                       && (connection_state == CONNECTION_OPEN) && !closed_in && credit_ok
                       && (words_available >= START_WORDS) && room;
   assign read_word = start_send
-                     || (running && frame_active && !dropping && !abort_taken && room && (words_available != 7'd0));
+                     || (running && frame_active && !dropping && !abort_taken && !cancel && room
+                         && (words_available != 7'd0));
   assign drop_word = running && frame_active && dropping && (words_available != 7'd0);
   assign word_last = frame_active && (words_left == 8'd1);
 
@@ -226,28 +241,67 @@ module wde_port_link (
 
   assign flush_done = (sync_state == SYNC_FLUSH) && (connection_state == CONNECTION_IDLE) && !tx_valid;
 
+  // port_tx_ready reaches the output register enable through one gate
+  logic tx_load;
+
+  assign tx_load = tx_ready || tx_idle;
+
   // frame reading
+  logic [6:0] read_pointer_next;
+  logic [2:0] frame_read_pointer_next;
+  logic       sof_loaded;
+  logic       sof_waiting_next;
+  logic [6:0] frame_start_next;
+
+  assign sof_loaded = tx_load && offer_word && offer_sof;
+  assign sof_waiting_next = running && (start_send || (sof_waiting && !sof_loaded && !cancel));
+  assign frame_start_next = start_send ? read_pointer : frame_start_pointer;
+
+  always_comb begin
+    if (cancel) begin
+      read_pointer_next = frame_start_pointer;
+      frame_read_pointer_next = frame_read_pointer - 3'd1;
+    end else begin
+      read_pointer_next = read_pointer + 7'((read_word || drop_word) && running);
+      frame_read_pointer_next = frame_read_pointer + 3'((start_send || start_drop) && running);
+    end
+  end
+
+  // the core sees the words and the record of a frame as taken only once
+  // its first word is in the output register
+  always_ff @(posedge clk) begin
+    if (reset || flush_done) begin
+      sof_waiting <= 1'b0;
+      read_pointer_gray <= 7'd0;
+      frame_read_pointer_gray <= 3'd0;
+    end else begin
+      sof_waiting <= sof_waiting_next;
+      frame_start_pointer <= frame_start_next;
+      read_pointer_gray <= gray7(sof_waiting_next ? frame_start_next : read_pointer_next);
+      frame_read_pointer_gray <= gray3(frame_read_pointer_next - 3'(sof_waiting_next));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || flush_done) begin
       read_pointer <= 7'd0;
-      read_pointer_gray <= 7'd0;
       frame_read_pointer <= 3'd0;
-      frame_read_pointer_gray <= 3'd0;
       frame_active <= 1'b0;
       dropping <= 1'b0;
       drop_armed <= 1'b0;
     end else if (!running) begin
       frame_active <= 1'b0;
       dropping <= 1'b0;
+    end else if (cancel) begin
+      read_pointer <= read_pointer_next;
+      frame_read_pointer <= frame_read_pointer_next;
+      frame_active <= 1'b0;
+      dropping <= 1'b0;
     end else begin
-      if (read_word || drop_word) begin
-        read_pointer <= read_pointer + 7'd1;
-        read_pointer_gray <= gray7(read_pointer + 7'd1);
-      end
+      read_pointer <= read_pointer_next;
 
       if (start_send || start_drop) begin
-        frame_read_pointer <= frame_read_pointer + 3'd1;
-        frame_read_pointer_gray <= gray3(frame_read_pointer + 3'd1);
+        frame_read_pointer <= frame_read_pointer_next;
         frame_active <= 1'b1;
         dropping <= start_drop;
         words_left <= start_send ? record[7:0] - 8'd1 : record[7:0];
@@ -279,6 +333,9 @@ module wde_port_link (
     if (reset || clearing) begin
       hold_full <= 1'b0;
       read_full <= 1'b0;
+    end else if (cancel) begin
+      hold_full <= hold_kept;
+      read_full <= 1'b0;
     end else if (read_word) begin
       hold_full <= read_ready;
       read_full <= 1'b1;
@@ -308,10 +365,6 @@ module wde_port_link (
     read_keep_high <= start_send ? record[8] : keep_high;
   end
 
-  // port_tx_ready reaches the output register enable through one gate
-  logic tx_load;
-
-  assign tx_load = tx_ready || tx_idle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -321,9 +374,9 @@ module wde_port_link (
       offered_abort <= 1'b0;
       idle_before <= 1'b1;
     end else begin
-      offered <= buffer_ready;
-      offered_at_hold <= buffer_ready && (hold_ready || read_word);
-      offered_at_read <= buffer_ready && !hold_ready && !read_word;
+      offered <= offer_word;
+      offered_at_hold <= offer_word && (hold_ready || read_word);
+      offered_at_read <= offer_word && !hold_ready && !read_word;
       offered_abort <= offer_abort;
       idle_before <= tx_idle;
     end
@@ -338,12 +391,12 @@ module wde_port_link (
       tx_abort <= 1'b0;
       tx_keep <= 2'b00;
     end else if (tx_load) begin
-      tx_valid <= buffer_ready || offer_abort;
-      tx_idle <= !(buffer_ready || offer_abort);
-      tx_sof <= buffer_ready && offer_sof;
-      tx_eof <= buffer_ready ? offer_eof : offer_abort;
+      tx_valid <= offer_word || offer_abort;
+      tx_idle <= !(offer_word || offer_abort);
+      tx_sof <= offer_word && offer_sof;
+      tx_eof <= offer_word ? offer_eof : offer_abort;
       tx_abort <= !buffer_ready && offer_abort;
-      if (buffer_ready) begin
+      if (offer_word) begin
         tx_keep <= offer_eof ? {offer_keep_high, 1'b1} : 2'b11;
       end else begin
         tx_keep <= {offer_abort, offer_abort};
@@ -353,7 +406,7 @@ module wde_port_link (
 
   always_ff @(posedge clk) begin
     if (tx_load) begin
-      if (buffer_ready) begin
+      if (offer_word) begin
         tx_data <= offer_data;
       end else if (offer_abort) begin
         tx_data <= 64'd0;

@@ -38,3 +38,40 @@ bench-four-state TEST=errors``, exit 2). The reference model's case
 ``tests/cases/link_close_mid_grant.json`` gives the expected traffic: the
 frame after the close goes on a second connection to the same destination,
 and the grant ends OK.
+
+The fix (bench_close_2)
+-----------------------
+
+The behaviour is settled in the specification (Connections) and the
+interface: a frame that had not offered its first word by the cycle of the
+pulse stays in the FIFO and goes out on the next connection. The link half
+registers ``port_closed`` before its state machine sees it, which is why a
+start one or two cycles before the first word could not see the close. Now
+the raw pulse stops the output register from taking a first word in that
+cycle, and in the next cycle the registered pulse cancels a frame whose
+first word was not taken: the read and frame pointers return to the frame,
+and its words leave the output stages. The core sees a frame's words and
+record as read only once its first word is in the output register, so the
+builder never overwrites a frame that may still be cancelled.
+
+bench_close_2 is the bench check on the fixed RTL: 17 of 17 items pass, and
+throughput stays 19.202 GB/s. The offsets -2 and -1 now report "held for the
+next connection, 4 of 4 frames delivered, done OK". The same test passes in
+the four-state simulator (``make bench-four-state TEST=errors``, exit 0).
+
+A copy of the fix with its detection taken out (``cancel`` tied to 0 and
+the first word no longer blocked by the raw ``port_closed``) fails the case
+again, bench_close_3:
+
+.. code-block:: text
+
+   FAIL  bench        16 of 17 items passed, 58 s
+   close_race offset -2 on port 2: FAIL (credit in cycle 19097, first word due in 19105 and offered in 19105, port_closed in 19103, 3 of 4 frames delivered, done OK)
+   close_race offset -1 on port 3: FAIL (credit in cycle 19257, first word due in 19266 and offered in 19266, port_closed in 19265, 3 of 4 frames delivered, done OK)
+
+Synthesis of the fixed RTL gives 89,554 cells (90,647 before), and the
+equivalence check proves the placed netlist equal to it. On the same
+floorplan the placement's setup repair left the scheduler's credit loop at
+-0.1 ps at SS after legalization, which had moved its cells by up to 47 ps
+of delay. A second setup repair on the legal placement
+(``flow/place_finish.tcl``) gives +53.4 ps.

@@ -86,7 +86,9 @@ in `runs/runs.csv`, with a record of each run that decided something.
 ## RTL freeze
 
 The RTL is frozen at commit 6acf341. An RTL change after it needs a reason
-from a report, a review finding or a failing test, recorded in `runs/`.
+from a report, a review finding or a failing test, recorded in `runs/`. One
+change followed: the link half keeps a frame that an unsolicited close would
+have lost while its grant reported OK (`runs/close_race.rst`).
 
 ## Using the repository
 
