@@ -144,7 +144,9 @@ Power
 -----
 
 The block's supplies enter on its M9 straps, which must be fed by the
-adapter's grid. The block holds its own static drop to 2% of the supply from
+adapter's grid. The straps are 1.6 um wide and run north to south, a VDD and
+a VSS strap in every 10.8 um, and each is a supply pin of the block. Sign-off
+computes the block's static drop with each rail fed over these pins. The block holds its own static drop to 2% of the supply from
 those straps down, at about 162 mW (an estimate at TT). The drop in the
 adapter's grid above them comes on top, and the adapter must allow for both
 in its own limit. M8 and M9 over the block carry only supply, and the block

@@ -1114,9 +1114,10 @@ Power plan
 
 The standard cells are fed by rails on M1 and M2 and narrow straps on M5 and
 M6, and the main mesh is on M8 and M9, which carry no signal. The block's
-supplies enter on its M9 straps. Over each macro a macro grid joins the
-macro's M4 supply pins to the M5 straps of the core grid. The grid was built
-in floorplan_1 with these straps:
+supplies enter on its M9 straps, which are its supply pins. Over each macro
+a macro grid joins the macro's M4 supply pins to the M5 straps of the core
+grid, and the FIFO macros get M5 straps of their own at a 1.08 um pitch.
+The grid as built for route_8:
 
 .. list-table::
    :header-rows: 1
@@ -1136,15 +1137,24 @@ in floorplan_1 with these straps:
    * - M6
      - 0.288
      - 5.4
-     - M9, through stacked vias past the signal layer M7
+     - M7
+   * - M7
+     - 0.544
+     - 10.8, under the M9 straps
+     - M8
    * - M8
      - 1.6
-     - 21.6, in the gaps between M6 pairs
+     - 10.8, in the gaps between M6 pairs
      - M9
    * - M9
      - 1.6
-     - 21.6
+     - 10.8, with a VDD strap over every FIFO column and at the east edge
      - block pins
+
+The first grids had M7, M8 and M9 at a 21.6 um pitch. Their drop was worst
+at the east FIFOs, which were fed along M6 from a VDD strap 16 to 21 um away,
+and M6 and M7 carried three quarters of that drop (runs/route_8.rst). M7 is
+a signal layer, and the denser straps take about 7% of its tracks.
 
 .. list-table:: Macro power for the drop analysis
    :header-rows: 1
@@ -1174,8 +1184,13 @@ The logic is estimated near 100 mW at TT, so the block draws about 162 mW,
 or 230 mA at 0.7 V, of which the bank's 40 mW of buffer power is 57 mA on
 45,700 um2. The static drop on each rail is held to 2% of the supply, 14 mV,
 at the workload's power. This is the block's share, measured from its M9
-pins, and the adapter's grid above them has its own. The 40 mW of the bank
-is the densest load, so the mesh is not thinned over the bank.
+pins, and the adapter's grid above them has its own. Sign-off therefore
+feeds each rail over its M9 pins, the straps that the adapter's grid joins,
+and not at bump positions, which belong to the adapter's own plan. The 40 mW
+of the bank is the densest load, so the mesh is not thinned over the bank.
+Sign-off adds the macro powers of the table to each memory's own Liberty
+power at the workload, so the memories count for more there than the 62 mW
+assumed here.
 
 
 Clock plan

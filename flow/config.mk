@@ -43,7 +43,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(REPO)/flow/repair_place.tcl
-export POST_DETAIL_PLACE_TCL  = $(REPO)/flow/report_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(REPO)/flow/place_finish.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

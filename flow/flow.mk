@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 STAGE_INPUTS_floorplan := $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,config.mk floorplan.py \
 	scan_swap.tcl tapcell.tcl pdn.tcl layer_rc.tcl)
-STAGE_INPUTS_place := $(addprefix $(CURDIR)/flow/,scan_stitch.tcl repair_place.tcl report_place.tcl)
+STAGE_INPUTS_place := $(addprefix $(CURDIR)/flow/,scan_stitch.tcl repair_place.tcl place_finish.tcl report_place.tcl)
 STAGE_INPUTS_cts := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc \
 	$(addprefix $(CURDIR)/flow/,config_route.mk macro_liberty.py clock_gates.tcl test_trees.tcl \
 	clock_finish.tcl shift_hold.tcl) $(CURDIR)/tools/layout.mk

@@ -16,9 +16,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M6 reaches the mesh through M7 straps under the M9 straps, centre on
 # centre. A stacked via from M6 to M9 would leave an M7 pad as wide as the M9
 # strap, and M7 allows no wider shape than 0.544 um.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.056 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.749
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.0 -pitch 21.6 -offset 4.0
+# At a 21.6 um pitch the east FIFOs and the edge cells were fed along M6
+# from a VDD strap 16 to 21 um away, and M6 and M7 took three quarters of
+# the worst drop. At 10.8 um with this offset a VDD strap runs over every
+# FIFO column and along the east edge of the core.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.749
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -37,10 +37,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
-# supply bumps in a checkerboard at 25 um, written by scripts/bump_sources.py from the floorplan DEF
-[power]
-sources.VDD = [["M9", 10.680, 4.500], ["M9", 10.680, 12.500], ["M9", 10.680, 20.500], ["M9", 53.880, 4.500], ["M9", 53.880, 12.500], ["M9", 53.880, 20.500], ["M9", 118.680, 4.500], ["M9", 118.680, 12.500], ["M9", 118.680, 20.500], ["M9", 161.880, 4.500], ["M9", 161.880, 12.500], ["M9", 161.880, 20.500], ["M9", 205.080, 4.500], ["M9", 205.080, 12.500], ["M9", 205.080, 20.500], ["M9", 269.880, 4.500], ["M9", 269.880, 12.500], ["M9", 269.880, 20.500], ["M9", 313.080, 4.500], ["M9", 313.080, 12.500], ["M9", 313.080, 20.500], ["M9", 32.280, 29.500], ["M9", 32.280, 37.500], ["M9", 32.280, 45.500], ["M9", 97.080, 29.500], ["M9", 97.080, 37.500], ["M9", 97.080, 45.500], ["M9", 140.280, 29.500], ["M9", 140.280, 37.500], ["M9", 140.280, 45.500], ["M9", 183.480, 29.500], ["M9", 183.480, 37.500], ["M9", 183.480, 45.500], ["M9", 248.280, 29.500], ["M9", 248.280, 37.500], ["M9", 248.280, 45.500], ["M9", 291.480, 29.500], ["M9", 291.480, 37.500], ["M9", 291.480, 45.500], ["M9", 334.680, 29.500], ["M9", 334.680, 37.500], ["M9", 334.680, 45.500], ["M9", 10.680, 54.500], ["M9", 10.680, 62.500], ["M9", 10.680, 70.500], ["M9", 53.880, 54.500], ["M9", 53.880, 62.500], ["M9", 53.880, 70.500], ["M9", 118.680, 54.500], ["M9", 118.680, 62.500], ["M9", 118.680, 70.500], ["M9", 161.880, 54.500], ["M9", 161.880, 62.500], ["M9", 161.880, 70.500], ["M9", 205.080, 54.500], ["M9", 205.080, 62.500], ["M9", 205.080, 70.500], ["M9", 269.880, 54.500], ["M9", 269.880, 62.500], ["M9", 269.880, 70.500], ["M9", 313.080, 54.500], ["M9", 313.080, 62.500], ["M9", 313.080, 70.500], ["M9", 32.280, 79.500], ["M9", 32.280, 87.500], ["M9", 32.280, 95.500], ["M9", 97.080, 79.500], ["M9", 97.080, 87.500], ["M9", 97.080, 95.500], ["M9", 140.280, 79.500], ["M9", 140.280, 87.500], ["M9", 140.280, 95.500], ["M9", 183.480, 79.500], ["M9", 183.480, 87.500], ["M9", 183.480, 95.500], ["M9", 248.280, 79.500], ["M9", 248.280, 87.500], ["M9", 248.280, 95.500], ["M9", 291.480, 79.500], ["M9", 291.480, 87.500], ["M9", 291.480, 95.500], ["M9", 334.680, 79.500], ["M9", 334.680, 87.500], ["M9", 334.680, 95.500], ["M9", 10.680, 104.500], ["M9", 10.680, 112.500], ["M9", 10.680, 120.500], ["M9", 53.880, 104.500], ["M9", 53.880, 112.500], ["M9", 53.880, 120.500], ["M9", 118.680, 104.500], ["M9", 118.680, 112.500], ["M9", 118.680, 120.500], ["M9", 161.880, 104.500], ["M9", 161.880, 112.500], ["M9", 161.880, 120.500], ["M9", 205.080, 104.500], ["M9", 205.080, 112.500], ["M9", 205.080, 120.500], ["M9", 269.880, 104.500], ["M9", 269.880, 112.500], ["M9", 269.880, 120.500], ["M9", 313.080, 104.500], ["M9", 313.080, 112.500], ["M9", 313.080, 120.500], ["M9", 32.280, 129.500], ["M9", 32.280, 137.500], ["M9", 32.280, 145.500], ["M9", 97.080, 129.500], ["M9", 97.080, 137.500], ["M9", 97.080, 145.500], ["M9", 140.280, 129.500], ["M9", 140.280, 137.500], ["M9", 140.280, 145.500], ["M9", 183.480, 129.500], ["M9", 183.480, 137.500], ["M9", 183.480, 145.500], ["M9", 248.280, 129.500], ["M9", 248.280, 137.500], ["M9", 248.280, 145.500], ["M9", 291.480, 129.500], ["M9", 291.480, 137.500], ["M9", 291.480, 145.500], ["M9", 334.680, 129.500], ["M9", 334.680, 137.500], ["M9", 334.680, 145.500], ["M9", 10.680, 154.500], ["M9", 10.680, 162.500], ["M9", 10.680, 170.500], ["M9", 53.880, 154.500], ["M9", 53.880, 162.500], ["M9", 53.880, 170.500], ["M9", 118.680, 154.500], ["M9", 118.680, 162.500], ["M9", 118.680, 170.500], ["M9", 161.880, 154.500], ["M9", 161.880, 162.500], ["M9", 161.880, 170.500], ["M9", 205.080, 154.500], ["M9", 205.080, 162.500], ["M9", 205.080, 170.500], ["M9", 269.880, 154.500], ["M9", 269.880, 162.500], ["M9", 269.880, 170.500], ["M9", 313.080, 154.500], ["M9", 313.080, 162.500], ["M9", 313.080, 170.500], ["M9", 32.280, 179.500], ["M9", 32.280, 187.500], ["M9", 32.280, 195.500], ["M9", 97.080, 179.500], ["M9", 97.080, 187.500], ["M9", 97.080, 195.500], ["M9", 140.280, 179.500], ["M9", 140.280, 187.500], ["M9", 140.280, 195.500], ["M9", 183.480, 179.500], ["M9", 183.480, 187.500], ["M9", 183.480, 195.500], ["M9", 248.280, 179.500], ["M9", 248.280, 187.500], ["M9", 248.280, 195.500], ["M9", 291.480, 179.500], ["M9", 291.480, 187.500], ["M9", 291.480, 195.500], ["M9", 334.680, 179.500], ["M9", 334.680, 187.500], ["M9", 334.680, 195.500], ["M9", 10.680, 204.500], ["M9", 10.680, 212.500], ["M9", 10.680, 220.500], ["M9", 53.880, 204.500], ["M9", 53.880, 212.500], ["M9", 53.880, 220.500], ["M9", 118.680, 204.500], ["M9", 118.680, 212.500], ["M9", 118.680, 220.500], ["M9", 161.880, 204.500], ["M9", 161.880, 212.500], ["M9", 161.880, 220.500], ["M9", 205.080, 204.500], ["M9", 205.080, 212.500], ["M9", 205.080, 220.500], ["M9", 269.880, 204.500], ["M9", 269.880, 212.500], ["M9", 269.880, 220.500], ["M9", 313.080, 204.500], ["M9", 313.080, 212.500], ["M9", 313.080, 220.500], ["M9", 32.280, 229.500], ["M9", 32.280, 237.500], ["M9", 32.280, 237.879], ["M9", 97.080, 229.500], ["M9", 97.080, 237.500], ["M9", 97.080, 237.879], ["M9", 140.280, 229.500], ["M9", 140.280, 237.500], ["M9", 140.280, 237.879], ["M9", 183.480, 229.500], ["M9", 183.480, 237.500], ["M9", 183.480, 237.879], ["M9", 248.280, 229.500], ["M9", 248.280, 237.500], ["M9", 248.280, 237.879], ["M9", 291.480, 229.500], ["M9", 291.480, 237.500], ["M9", 291.480, 237.879], ["M9", 334.680, 229.500], ["M9", 334.680, 237.500], ["M9", 334.680, 237.879]]
-sources.VSS = [["M9", 48.280, 4.500], ["M9", 48.280, 12.500], ["M9", 48.280, 20.500], ["M9", 91.480, 4.500], ["M9", 91.480, 12.500], ["M9", 91.480, 20.500], ["M9", 134.680, 4.500], ["M9", 134.680, 12.500], ["M9", 134.680, 20.500], ["M9", 177.880, 4.500], ["M9", 177.880, 12.500], ["M9", 177.880, 20.500], ["M9", 242.680, 4.500], ["M9", 242.680, 12.500], ["M9", 242.680, 20.500], ["M9", 285.880, 4.500], ["M9", 285.880, 12.500], ["M9", 285.880, 20.500], ["M9", 329.080, 4.500], ["M9", 329.080, 12.500], ["M9", 329.080, 20.500], ["M9", 5.080, 29.500], ["M9", 5.080, 37.500], ["M9", 5.080, 45.500], ["M9", 69.880, 29.500], ["M9", 69.880, 37.500], ["M9", 69.880, 45.500], ["M9", 113.080, 29.500], ["M9", 113.080, 37.500], ["M9", 113.080, 45.500], ["M9", 156.280, 29.500], ["M9", 156.280, 37.500], ["M9", 156.280, 45.500], ["M9", 221.080, 29.500], ["M9", 221.080, 37.500], ["M9", 221.080, 45.500], ["M9", 264.280, 29.500], ["M9", 264.280, 37.500], ["M9", 264.280, 45.500], ["M9", 307.480, 29.500], ["M9", 307.480, 37.500], ["M9", 307.480, 45.500], ["M9", 48.280, 54.500], ["M9", 48.280, 62.500], ["M9", 48.280, 70.500], ["M9", 91.480, 54.500], ["M9", 91.480, 62.500], ["M9", 91.480, 70.500], ["M9", 134.680, 54.500], ["M9", 134.680, 62.500], ["M9", 134.680, 70.500], ["M9", 177.880, 54.500], ["M9", 177.880, 62.500], ["M9", 177.880, 70.500], ["M9", 242.680, 54.500], ["M9", 242.680, 62.500], ["M9", 242.680, 70.500], ["M9", 285.880, 54.500], ["M9", 285.880, 62.500], ["M9", 285.880, 70.500], ["M9", 329.080, 54.500], ["M9", 329.080, 62.500], ["M9", 329.080, 70.500], ["M9", 5.080, 79.500], ["M9", 5.080, 87.500], ["M9", 5.080, 95.500], ["M9", 69.880, 79.500], ["M9", 69.880, 87.500], ["M9", 69.880, 95.500], ["M9", 113.080, 79.500], ["M9", 113.080, 87.500], ["M9", 113.080, 95.500], ["M9", 156.280, 79.500], ["M9", 156.280, 87.500], ["M9", 156.280, 95.500], ["M9", 221.080, 79.500], ["M9", 221.080, 87.500], ["M9", 221.080, 95.500], ["M9", 264.280, 79.500], ["M9", 264.280, 87.500], ["M9", 264.280, 95.500], ["M9", 307.480, 79.500], ["M9", 307.480, 87.500], ["M9", 307.480, 95.500], ["M9", 48.280, 104.500], ["M9", 48.280, 112.500], ["M9", 48.280, 120.500], ["M9", 91.480, 104.500], ["M9", 91.480, 112.500], ["M9", 91.480, 120.500], ["M9", 134.680, 104.500], ["M9", 134.680, 112.500], ["M9", 134.680, 120.500], ["M9", 177.880, 104.500], ["M9", 177.880, 112.500], ["M9", 177.880, 120.500], ["M9", 242.680, 104.500], ["M9", 242.680, 112.500], ["M9", 242.680, 120.500], ["M9", 285.880, 104.500], ["M9", 285.880, 112.500], ["M9", 285.880, 120.500], ["M9", 329.080, 104.500], ["M9", 329.080, 112.500], ["M9", 329.080, 120.500], ["M9", 5.080, 129.500], ["M9", 5.080, 137.500], ["M9", 5.080, 145.500], ["M9", 69.880, 129.500], ["M9", 69.880, 137.500], ["M9", 69.880, 145.500], ["M9", 113.080, 129.500], ["M9", 113.080, 137.500], ["M9", 113.080, 145.500], ["M9", 156.280, 129.500], ["M9", 156.280, 137.500], ["M9", 156.280, 145.500], ["M9", 221.080, 129.500], ["M9", 221.080, 137.500], ["M9", 221.080, 145.500], ["M9", 264.280, 129.500], ["M9", 264.280, 137.500], ["M9", 264.280, 145.500], ["M9", 307.480, 129.500], ["M9", 307.480, 137.500], ["M9", 307.480, 145.500], ["M9", 48.280, 154.500], ["M9", 48.280, 162.500], ["M9", 48.280, 170.500], ["M9", 91.480, 154.500], ["M9", 91.480, 162.500], ["M9", 91.480, 170.500], ["M9", 134.680, 154.500], ["M9", 134.680, 162.500], ["M9", 134.680, 170.500], ["M9", 177.880, 154.500], ["M9", 177.880, 162.500], ["M9", 177.880, 170.500], ["M9", 242.680, 154.500], ["M9", 242.680, 162.500], ["M9", 242.680, 170.500], ["M9", 285.880, 154.500], ["M9", 285.880, 162.500], ["M9", 285.880, 170.500], ["M9", 329.080, 154.500], ["M9", 329.080, 162.500], ["M9", 329.080, 170.500], ["M9", 5.080, 179.500], ["M9", 5.080, 187.500], ["M9", 5.080, 195.500], ["M9", 69.880, 179.500], ["M9", 69.880, 187.500], ["M9", 69.880, 195.500], ["M9", 113.080, 179.500], ["M9", 113.080, 187.500], ["M9", 113.080, 195.500], ["M9", 156.280, 179.500], ["M9", 156.280, 187.500], ["M9", 156.280, 195.500], ["M9", 221.080, 179.500], ["M9", 221.080, 187.500], ["M9", 221.080, 195.500], ["M9", 264.280, 179.500], ["M9", 264.280, 187.500], ["M9", 264.280, 195.500], ["M9", 307.480, 179.500], ["M9", 307.480, 187.500], ["M9", 307.480, 195.500], ["M9", 48.280, 204.500], ["M9", 48.280, 212.500], ["M9", 48.280, 220.500], ["M9", 91.480, 204.500], ["M9", 91.480, 212.500], ["M9", 91.480, 220.500], ["M9", 134.680, 204.500], ["M9", 134.680, 212.500], ["M9", 134.680, 220.500], ["M9", 177.880, 204.500], ["M9", 177.880, 212.500], ["M9", 177.880, 220.500], ["M9", 242.680, 204.500], ["M9", 242.680, 212.500], ["M9", 242.680, 220.500], ["M9", 285.880, 204.500], ["M9", 285.880, 212.500], ["M9", 285.880, 220.500], ["M9", 329.080, 204.500], ["M9", 329.080, 212.500], ["M9", 329.080, 220.500], ["M9", 5.080, 229.500], ["M9", 5.080, 237.500], ["M9", 5.080, 237.879], ["M9", 69.880, 229.500], ["M9", 69.880, 237.500], ["M9", 69.880, 237.879], ["M9", 113.080, 229.500], ["M9", 113.080, 237.500], ["M9", 113.080, 237.879], ["M9", 156.280, 229.500], ["M9", 156.280, 237.500], ["M9", 156.280, 237.879], ["M9", 221.080, 229.500], ["M9", 221.080, 237.500], ["M9", 221.080, 237.879], ["M9", 264.280, 229.500], ["M9", 264.280, 237.500], ["M9", 264.280, 237.879], ["M9", 307.480, 229.500], ["M9", 307.480, 237.500], ["M9", 307.480, 237.879]]
+# The adapter's grid joins the block's M9 straps, which are its supply pins,
+# so the static drop is the block's share from those pins down, with no
+# feed points of its own.
 
 # AHB-Lite lets a slave ignore the burst type and protection; every transfer is taken as a single access
 [[allow]]
