@@ -39,6 +39,9 @@ $(FLOW_STAMPS)/%.sum: FORCE
 	@sha256sum $(STAGE_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the checksum of the floorplan's inputs needs the synthesized netlist
+$(FLOW_STAMPS)/floorplan.sum: $(FLOW_NETLIST)
+
 FORCE:
 
 .PHONY: floorplan place cts route eco final check-floorplan layout-picture final-picture place-congestion place-early FORCE
