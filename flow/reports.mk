@@ -28,7 +28,7 @@ OUTLINE_DEF ?= $(FLOW_WORK)/figbird_wde_floorplan.def
 
 .PHONY: reports clock-report hold-record cell-mix outline static-nets
 
-reports: clock-report hold-record cell-mix outline
+reports: clock-report hold-record cell-mix outline path-groups
 
 # skew and insertion at SS, macro pins included
 clock-report:
@@ -79,6 +79,32 @@ static-nets:
 	  $(OPENROAD_EXE) -exit -no_init -threads 4 scripts/static_nets.tcl > $(REPORT_DIR)/static_nets_$$mode.log 2>&1 \
 	    || { status=1; tail -n 2 $(REPORT_DIR)/static_nets_$$mode.log; }; \
 	  cat $(REPORT_DIR)/static_nets_$$mode.rpt; \
+	done; exit $$status
+
+# Five worst paths of each path group in both modes, setup at SS and hold at
+# FF in sessions of their own, and the memory clock pins against the
+# registers that feed them in the functional mode.
+PATHS_DB ?= $(FLOW_RESULTS)/6_final.odb
+PATHS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+paths_corner = $(if $(filter setup,$(1)),SS,FF)
+
+.PHONY: path-groups
+
+path-groups:
+	mkdir -p $(REPORT_DIR)
+	status=0; $(foreach mode,func shift,$(foreach check,setup hold, \
+	rm -f $(REPORT_DIR)/paths_$(mode)_$(check).tsv; \
+	PATHS_LIBS="$(strip $(call report_libs,$(call paths_corner,$(check))))" PATHS_DB=$(PATHS_DB) \
+	PATHS_SPEF=$(PATHS_SPEF) PATHS_SDC=constraints/$(mode).sdc PATHS_MODE=$(mode) PATHS_CHECK=$(check) \
+	PATHS_CORNER=$(call paths_corner,$(check)) PATHS_OUT=$(REPORT_DIR)/paths_$(mode)_$(check).tsv \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(OPENROAD_EXE) -exit -no_init -threads 4 scripts/path_groups.tcl > $(REPORT_DIR)/paths_$(mode)_$(check).log 2>&1 \
+		|| { status=1; tail -n 3 $(REPORT_DIR)/paths_$(mode)_$(check).log; };)) \
+	for mode in func shift; do \
+	  $(PYTHON_EXE) scripts/path_groups.py --setup $(REPORT_DIR)/paths_$${mode}_setup.tsv \
+	    --hold $(REPORT_DIR)/paths_$${mode}_hold.tsv $$(test $$mode = func && echo --memory-clocks) \
+	    > $(REPORT_DIR)/path_groups_$$mode.rpt || status=1; \
+	  cat $(REPORT_DIR)/path_groups_$$mode.rpt; \
 	done; exit $$status
 
 # static drop of a sign-off run by layer, and a map of it, from the run folder IR_RUN
