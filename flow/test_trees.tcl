@@ -47,7 +47,8 @@ proc clusters {items size span} {
 proc new_buffer {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # a net may not share its cell's name in the written netlist
+  set net [odb::dbNet_create $block ${name}_out]
   [$inst findITerm Y] connect $net
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
