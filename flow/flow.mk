@@ -31,7 +31,8 @@ STAGE_INPUTS_cts := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc \
 	$(addprefix $(CURDIR)/flow/,config_route.mk macro_liberty.py clock_gates.tcl test_trees.tcl \
 	clock_finish.tcl shift_hold.tcl) $(CURDIR)/tools/layout.mk
 STAGE_INPUTS_route := $(CURDIR)/flow/config_route.mk $(CURDIR)/tools/layout.mk
-STAGE_INPUTS_eco := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc $(CURDIR)/flow/eco_hold.tcl $(CURDIR)/tools/layout.mk
+STAGE_INPUTS_eco := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc $(CURDIR)/flow/eco_fix.tcl $(CURDIR)/flow/eco_hold.tcl \
+	$(CURDIR)/tools/layout.mk
 STAGE_INPUTS_final := $(CURDIR)/flow/layer_rc.tcl
 
 $(FLOW_STAMPS)/%.sum: FORCE
@@ -129,22 +130,25 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 	$(ORFS) clean_route clean_finish
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-# Hold repair on the routed database at FF, in a session for each mode, and
-# setup at SS checked where it changed the layout. The final stage reads
+# On the routed database: the scan chain ends and the memory clock pins
+# (flow/eco_fix.tcl), then hold repair at FF in a session for each mode, and
+# setup at SS checked where they changed the layout. The final stage reads
 # its result as the routed database.
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/figbird_wde/base
 ECO_WORK := $(FLOW_WORK)/eco
 eco_session = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_DRC=$(ECO_WORK)/$(2)_drc.rpt \
 	ECO_SPEF=$(ECO_WORK)/$(2).spef $(1) \
-	$(OPENROAD_EXE) -exit -no_init -threads $(ROUTE_CORES) $(CURDIR)/flow/eco_hold.tcl > $(ECO_LOGS)/$(2).log 2>&1 \
+	$(OPENROAD_EXE) -exit -no_init -threads $(ROUTE_CORES) $(CURDIR)/flow/$(or $(3),eco_hold).tcl > $(ECO_LOGS)/$(2).log 2>&1 \
 	|| { tail -n 20 $(ECO_LOGS)/$(2).log; exit 1; }
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sum
 	rm -rf $(ECO_WORK) $@ $(FLOW_RESULTS)/5_4_eco_*.odb $(ECO_LOGS)/5_4_eco_*.log
 	mkdir -p $(ECO_WORK)
+	$(call eco_session,ECO_LIBS="$(call report_libs,SS)" ECO_SDC=$(FLOW_SDC) ECO_SKEW_AIM=70 \
+		ECO_DB=$< ECO_OUT=$(FLOW_RESULTS)/5_4_eco_fix.odb,5_4_eco_fix,eco_fix)
 	$(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(FLOW_SDC) ECO_MODE=func ECO_SIDE=min \
-		ECO_DB=$< ECO_OUT=$(FLOW_RESULTS)/5_4_eco_func.odb,5_4_eco_func)
+		ECO_DB=$(FLOW_RESULTS)/5_4_eco_fix.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_func.odb,5_4_eco_func)
 	$(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_MODE=shift ECO_SIDE=min \
 		ECO_DB=$(FLOW_RESULTS)/5_4_eco_func.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_shift.odb,5_4_eco_shift)
 	if ! cmp -s $< $(FLOW_RESULTS)/5_4_eco_shift.odb; then \
@@ -155,8 +159,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	  $(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_MODE=shift ECO_SIDE=min \
 		ECO_DB=$(FLOW_RESULTS)/5_4_eco_shift.odb,5_4_eco_hold_shift); \
 	fi
-	rm -f $(ECO_WORK)/*.spef $(FLOW_RESULTS)/5_4_eco_func.odb
-	grep -h 'FLW-097' $(ECO_LOGS)/5_4_eco_*.log
+	rm -f $(ECO_WORK)/*.spef $(FLOW_RESULTS)/5_4_eco_fix.odb $(FLOW_RESULTS)/5_4_eco_func.odb
+	grep -h 'FLW-09[78]' $(ECO_LOGS)/5_4_eco_*.log
 	mv $(FLOW_RESULTS)/5_4_eco_shift.odb $@
 	touch $@
 
