@@ -318,6 +318,28 @@ def read_def(path, net, macros):
     return {"via_definitions": via_definitions, "wires": wires, "vias": vias, "macros": placed}
 
 
+def read_pins(path, net):
+    """The net's block pin shapes from the DEF, as (layer, x0, y0, x1, y1) in um."""
+    with open(path) as handle:
+        text = handle.read()
+    dbu = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    boxes = []
+    for statement in def_section(text, "PINS", path).split(";"):
+        if not re.search(r"\+ NET %s\b" % re.escape(net), statement):
+            continue
+        for port in statement.split("+ PORT")[1:] or [statement]:
+            place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not place:
+                raise Unreadable("a pin of %s in %s has no place" % (net, path))
+            if place.group(3) != "N":
+                raise Unreadable("a pin of %s in %s is turned %s" % (net, path, place.group(3)))
+            px, py = int(place.group(1)), int(place.group(2))
+            for shape in re.finditer(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                x0, y0, x1, y1 = (int(v) for v in shape.groups()[1:])
+                boxes.append((shape.group(1), (px + x0) / dbu, (py + y0) / dbu, (px + x1) / dbu, (py + y1) / dbu))
+    return boxes
+
+
 def contained(low, high, rects):
     """Index of the first rectangle that holds each box (low, high), or -1."""
     found = np.full(len(low), -1)
@@ -347,10 +369,18 @@ class Rail:
             raise Unreadable("no routing layers in the LEF files")
         self.design = read_def(args.def_file, args.net, self.cells)
         config = tomllib.load(open(args.config, "rb"))
-        try:
-            self.sources = config["power"]["sources"][args.net]
-        except KeyError:
-            raise Unreadable("%s has no [power] sources.%s" % (args.config, args.net))
+        # Without feed points of its own, sign-off feeds the net over its block pins.
+        self.sources = config.get("power", {}).get("sources", {}).get(args.net)
+        self.pin_boxes = []
+        if self.sources is None:
+            # fed over its pins on their highest layer
+            shapes = [shape for shape in read_pins(args.def_file, args.net) if shape[0] in self.routing]
+            if not shapes:
+                raise Unreadable("%s has no [power] sources.%s and the DEF no pin of %s"
+                                 % (args.config, args.net, args.net))
+            self.pin_layer = max((shape[0] for shape in shapes), key=self.routing.index)
+            self.pin_boxes = [shape[1:] for shape in shapes if shape[0] == self.pin_layer]
+            self.sources = [(self.pin_layer, (x0 + x1) / 2, (y0 + y1) / 2) for x0, y0, x1, y1 in self.pin_boxes]
         self.layers, self.coords, self.current = read_currents(args.currents)
         self.pin_names, self.pin_places, self.pin_volts = read_voltages(args.voltages, args.net)
 
@@ -557,6 +587,15 @@ class Rail:
         straps = [w for w in self.design["wires"] if w[0] == self.routing[-1]]
         top = np.flatnonzero(self.node_level == len(self.routing) - 1)
         self.feed_point = np.full(len(self.node_level), -1)
+        pins = np.flatnonzero(self.node_level == self.routing.index(self.pin_layer)) if self.pin_boxes else top
+        for index, box in enumerate(self.pin_boxes):
+            inside = pins[(self.node_x[pins] >= box[0] - 1e-6) & (self.node_x[pins] <= box[2] + 1e-6) &
+                          (self.node_y[pins] >= box[1] - 1e-6) & (self.node_y[pins] <= box[3] + 1e-6)]
+            if not len(inside):
+                raise Unreadable("no %s node in the pin (%.3f, %.3f) (%.3f, %.3f)" % (self.pin_layer, *box))
+            self.feed_point[inside] = index
+        if self.pin_boxes:
+            return np.flatnonzero(self.feed_point >= 0)
         for index, (layer, x, y) in enumerate(self.sources):
             if layer != self.routing[-1]:
                 raise Unreadable("source on %s; only %s sources are read" % (layer, self.routing[-1]))
@@ -816,9 +855,9 @@ def report(rail, args):
     masters = {name: master for name, master, _ in rail.macro_list}
     supplied = -float(rail.load[rail.feed_point >= 0].sum())
     lines = ["%s static drop rebuilt from %s" % (rail.net, args.currents), ""]
-    lines.append("The model holds %d resistors and %d nodes, and %d nodes in %d source squares deliver %.2f mA."
+    lines.append("The model holds %d resistors and %d nodes, and %d nodes in %d %s deliver %.2f mA."
                  % (len(rail.drop), len(rail.node_level), int((rail.feed_point >= 0).sum()), len(rail.sources),
-                    1e3 * supplied))
+                    "block pins" if rail.pin_boxes else "source squares", 1e3 * supplied))
     lines.append("Current runs from Node0 to Node1 in %.1f%% of the resistors that carry it, so the file gives "
                  "magnitudes only and the direction comes from the rebuilt voltages."
                  % (100 * rail.forward_share))
@@ -890,7 +929,7 @@ def report(rail, args):
     lines.append("")
     for label, index, totals, feed, steps in picks:
         node = rail.pin_node[index]
-        point = rail.sources[rail.feed_point[feed]]
+        point = (None, rail.node_x[feed], rail.node_y[feed]) if rail.pin_boxes else rail.sources[rail.feed_point[feed]]
         lines.append("Worst %s: %s at (%.3f, %.3f), reached in %d resistors from the source at (%.3f, %.3f) "
                      "through the %s node at (%.3f, %.3f)."
                      % (label, rail.pin_names[index], rail.pin_places[index, 0] / GRID,
