@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work began, against the requirements
 alone, by reviewers who had no part in it. They worked concrete cases through
 the plan and reported only faults that they could show. A second review later
-added five cases (S1 to S5). The specification carries the fix of each
-finding, S2 only in part, and R12 gives the reason why it has none.
+added five cases (S1 to S5). W1 is a fault of the link half that the
+specification listed as a known weakness after the RTL freeze, and it is
+kept here with the findings since it changed the design. The specification
+carries the fix of each finding, S2 only in part, and R12 gives the reason
+why it has none.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +156,80 @@ finding, S2 only in part, and R12 gives the reason why it has none.
      - The allowance of 30 ps about the mean for the edge registers, derived
        in the specification under Edge budgets. The clock tree run that
        measures it is still to come.
+   * - W1
+     - A frame started by the link half in the cycle of an unsolicited
+       ``port_closed``, or in the cycle before, shows its first word after
+       the connection is gone. The link layer discards it and the grant
+       still ends OK.
+     - serious
+     - The raw pulse blocks a first word in its cycle, and the registered
+       pulse cancels a frame whose first word was not taken. The frame goes
+       back to the FIFO and is sent on the next connection.
+     - ``test=errors``, its four close-race cases
+
+State at the end of closure
+---------------------------
+
+The state of each row on route_8, the closure layout, with its full sign-off
+run signoff_4 and the project's reports on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Item
+     - State
+   * - R1
+     - Closed with the band restated. The memory pins lead their feeding
+       registers by up to 51.5 ps, and one lags by 5.8 ps; the memory paths
+       keep +72.8 ps of setup at SS and +3.1 ps of hold at FF after hold
+       repair (``make path-groups``), and the hold cells stay at 6.40% of
+       the cell area (``make hold-record``).
+   * - R2
+     - Passes: 4 core cycles, ``test=latency`` in signoff_4.
+   * - R3
+     - Passes: ``test=core_reset``, in the bench and the gate-level runs of
+       signoff_4.
+   * - R4
+     - Passes: ``test=ahb_reset``, signoff_4.
+   * - R5
+     - Passes: ``test=core_reset``, signoff_4.
+   * - R6
+     - Passes: ``test=random_sgl`` and the port budget timing of signoff_4
+       in both modes at SS, TT and FF.
+   * - R7
+     - Passes: ``test=round_trip`` holds 19.2 GB/s with the 1.7 us round
+       trip, signoff_4.
+   * - R8
+     - Passes: ``test=round_trip``, signoff_4.
+   * - R9
+     - Passes: ``test=random_sgl``, signoff_4.
+   * - R10
+     - Closed: route_8 routes with no router violation and no overflow
+       beyond the placement's, and the chain of copies stands in the RTL.
+   * - R11
+     - Passes: ``test=ahb_reset``, signoff_4.
+   * - R12
+     - No fix, as stated. The synthesized count is 89,554 against the
+       ceiling of 100,000, and ``make clock-report`` measures skew and
+       insertion with the memory pins on every routed layout (route_8: core
+       skew 77.3 ps, latest sink 346.9 ps).
+   * - S1
+     - Passes: ``test=ahb_reset``, signoff_4.
+   * - S2
+     - Open in part, as listed in the specification's known weaknesses: a
+       third descriptor for a port with two queued grants still holds the
+       check stage. ``test=errors`` passes for the cases it covers.
+   * - S3
+     - Passes: ``test=core_reset``, signoff_4.
+   * - S4
+     - Passes: ``test=link_reset``, signoff_4.
+   * - S5
+     - Closed: the port budgets count from the mean register arrival, and
+       every input and output path meets setup and hold at SS, TT and FF in
+       both modes in signoff_4, whose clocks check also bounds the port
+       registers' skew.
+   * - W1
+     - Fixed: the four close-race cases of ``test=errors`` fail on the RTL
+       before the fix and pass after it, in the bench and in the four-state
+       simulator (runs/close_race.rst), and in signoff_4.

@@ -12,8 +12,9 @@ completion bus to the receive DMA engine through two register stages.
 
 The block is closed flat in ASAP7 as one sign-off level, ``figbird_wde``,
 which is also the top module. It runs at 1.0625 GHz and holds 23 SRAM macros
-and, in the routed layout route_7, 123,471 standard cells without taps,
-fill and decap, about two and a half times the 50,000 of the first estimate. Ports, formats and registers are specified in
+and, in the routed layout route_8, 125,729 standard cells without taps,
+fill and decap, which is the planned size that the trial synthesis set (see
+Trial synthesis and tag count). Ports, formats and registers are specified in
 the Figbird-WDE interface document, and the connection to the rest of the
 adapter in the Figbird-WDE integration notes.
 
@@ -784,9 +785,18 @@ Scan and clock gates
 
 The block has full scan, with 16 chains balanced within one register and
 stitched by location after global placement. A chain that passes from one
-clock tree to another does so once, through a lockup latch (``DLLx1``), and
-no chain ends on the first stage of a synchronizer. The scan ports stand in
-the RTL with ``scan_out`` tied low and are listed as inserted.
+clock tree to another does so once, through a lockup latch (``DLLx1``). No
+chain ends on the first stage of a synchronizer or on a register that
+launches a crossing, since a chain's last flop also drives ``scan_out``. The
+scan ports stand in the RTL with ``scan_out`` tied low and are listed as
+inserted.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both sign-off
+modes, so only the slew limit binds them. Each gets a buffer tree of its
+own after the clock tree: leaves of BUFx4f with up to 24 loads within 20 um,
+branches of BUFx12f with a fanout of 4, and a repeater every 50 um. The tree
+is kept from later timing repair, which had grown ``scan_en`` into chains of
+x1 inverters that broke the slew limit.
 
 Each frame builder has its own clock gate (``ICGx1`` in the RTL), enabled
 while the builder has work and during reset and flush. The gated clock also
@@ -800,7 +810,10 @@ In the ``shift`` mode one clock drives all three trees, so the paths from
 link_clk registers to core_clk registers, which the functional constraints
 bound only for setup, are timed for hold. The link tree is about 50 ps
 shorter than the core tree, so the flow repairs hold in the shift mode too,
-after the functional hold repair.
+after the functional hold repair. Between the tree and the routed layout the
+slack of port-started shift paths moves by -28 to +25 ps, so hold is
+repaired once more on the routed database, in each mode at FF with
+extracted parasitics, for the ends under 3 ps alone.
 
 
 Throughput and tag sizing
@@ -874,8 +887,8 @@ round trip of 1.7 us.
 This corrected size is the plan from here on: about 90,600 cells after
 synthesis and about 123,500 standard cells once placed, routed and repaired,
 in place of the first estimate of 50,000. The specification's ceiling of
-100,000 cells applies to the synthesized count, which is 89,554 for the RTL
-of commit 7f71dc4. The design is neither padded nor cut to meet the old
+100,000 cells applies to the synthesized count, which sign-off's size check
+counts as 89,531 for route_8. The design is neither padded nor cut to meet the old
 figure. Most of the cells follow from the registers. There are about 24,000
 flops, and each has an inverter, because the ASAP7 scan flops have only an
 inverted output. Most of them also have an enable multiplexer, because the
@@ -1221,14 +1234,36 @@ Clock plan
      - insertion at most 350 ps, skew at most 80 ps
 
 The SRAM and FIFO clock pins are taken off the macro tree and driven from the
-register tree, so that they arrive 30 to 40 ps before the registers that feed
-them. Every macro input has 50 ps of hold at every corner. A macro clocked
-35 ps early needs 50 + 8 - 35 = 23 ps of data delay, where a macro clocked
-30 ps late would need 88 ps, about three extra buffers on each of the roughly
+register tree, so that they arrive ahead of the registers that feed them.
+Every macro input has 50 ps of hold at every corner. A macro clocked 35 ps
+early needs 50 + 8 - 35 = 23 ps of data delay, where a macro clocked 30 ps
+late would need 88 ps, about three extra buffers on each of the roughly
 3,200 live macro inputs. The register-to-macro paths have hundreds of
 picoseconds of setup to give. The macro pins count in the 80 ps skew and the
-350 ps insertion, so the registers of a domain keep within about 40 ps of each
-other.
+350 ps insertion, so the lead and the spread of the registers share the
+80 ps.
+
+The plan first set the lead at 30 to 40 ps. The layouts give 52 ps ahead to
+6 ps behind, pin by pin, and the band is restated as a lead of up to 55 ps,
+with no pin more than 10 ps behind the registers that feed it, for these
+slacks on route_8 (``make path-groups``):
+
+.. list-table:: Memory paths of route_8, functional mode
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - register to memory
+     - +72.8 at least
+     - +3.1 at least, after hold repair
+   * - memory to register
+     - +217.8 at least
+     - +132.0 at least
+
+The hold repair covers the inputs of the memories that lead the least, and
+the setup of every memory path keeps at least 72 ps, so neither side needs
+the narrower band.
 
 Registers on port paths keep within 30 ps of their domain's mean arrival
 (see Edge budgets). Paths between core_clk and fab_clk are timed across two
@@ -1244,10 +1279,13 @@ SLVT buffers from BUFx8 to BUFx24, a 50 ps slew aim and a skew bound of
 delay buffers after the fab_clk port, since its 283 registers alone give a
 tree of about 123 ps. The clock gates are sized from ``ICGx1`` to ``ICGx3``,
 because behind the x1 gate the 256-bit read registers of the builders came
-out up to 40 ps later than the rest of the core tree once routed. The
-attempts that led here are recorded in the runs.
+out up to 40 ps later than the rest of the core tree once routed. On the
+routed database, where the lead of the earliest memory pins and the spread
+of the registers together pass 70 ps, those pins get a delay buffer of 20 to
+30 ps each, never so many that a pin arrives after its domain's register
+mean. The attempts that led here are recorded in the runs.
 
-.. list-table:: Clock trees of route_7 (SS, routed parasitics, 5% late derate)
+.. list-table:: Clock trees of route_8 (SS, routed parasitics, 5% late derate)
    :header-rows: 1
 
    * - Clock
@@ -1255,25 +1293,23 @@ attempts that led here are recorded in the runs.
      - Memory pins (ps)
      - Skew with the memories (ps)
    * - core_clk
-     - 267.7 to 303.8, mean 279.7
-     - 238.9 to 269.6, mean 255.1
-     - 64.9
+     - 284.2 to 346.9, mean 301.5
+     - 269.6 to 301.2, mean 285.8
+     - 77.3
    * - fab_clk
-     - 292.9 to 314.0, mean 295.5
+     - 302.2 to 320.5, mean 304.4
      - none
-     - 21.2
+     - 18.4
    * - link_clk
-     - 263.8 to 283.6, mean 271.2
-     - 221.6 to 245.8, mean 237.9
-     - 62.0
+     - 227.3 to 260.5, mean 239.9
+     - 200.9 to 229.5, mean 215.1
+     - 59.6
 
-The memories lead their domain's register mean by 24.6 ps (core) and
-33.3 ps (link) on average, from 10 to 50 ps one by one, against the planned
-30 to 40 ps; 25 of the 31 pins lie outside that range. The fab mean is
-15.8 ps later than the core mean, within the 20 ps allowed. The margins are
-thin: in route_5 one delay buffer fewer on the fab tree moved the routing of
-a data-gate subtree and put the core skew at 83.3 ps.
-
+The fab mean is 2.9 ps later than the core mean, within the 20 ps allowed.
+The margins are thin: the core skew is 77.3 ps against 80 and the latest
+core register 346.9 ps against 350. The tree changes by 10 to 30 ps with any
+change of the placement (runs/route_8.rst), which is why the last correction
+is made on the routed database.
 
 Timing is flat
 --------------
@@ -1460,12 +1496,11 @@ Known weaknesses
   issued, and their data are dropped.
 * A frame whose bytes are all in the SGL is discarded as the short frame when
   the SGL ends exactly at its end before the grant ends.
-* The memory clock pins lead their registers by 10 to 49 ps, 25 of the 31
-  outside the planned 30 to 40 ps, and the core skew of 64.9 ps and the fab
-  offset of 15.8 ps have margins that a small change of the tree can use up
-  (see Clock plan).
+* The core skew of 77.3 ps and the latest core register at 346.9 ps leave
+  2.7 and 3.1 ps to their limits, and the tree moves by 10 to 30 ps with any
+  change of the placement (see Clock plan).
 * The scan chains are cut from one location order without regard to the
-  clock tree's leaves, so 4,953 hold cells (2.4% of the cell area) sit on
+  clock tree's leaves, so 5,682 hold cells (2.65% of the cell area) sit on
   shift paths. A chain order that follows the leaves would need fewer.
 * The project's hold record names the domain pair of a hold cell by the
   functional mode's worst path through it. The 594 cells that the shift-mode

@@ -19,3 +19,6 @@ route_6,GDS,39.8,0,shift -3.8 at FF (sign-off),0,0,18195,56.6,route_6.rst
 route_7a,GDS,41.6,0,,0,0,,,route_6.rst
 route_7,GDS,46.0,0,shift -5.0 at FF (sign-off),0,0,18152,56.5,route_7.rst
 ci_6,detailed placement,63.0,0,,,,,,route_7.rst
+route_8a,GDS,17.3,0,TT +13.5 (project record),0,0,,,route_8.rst
+route_8,GDS,17.3,0,TT +13.5 (project record),0,0,18367,56.8,route_8.rst
+ci_8,detailed placement,45.1,0,,,,,,route_8.rst
