@@ -1,5 +1,5 @@
 A frame lost to a close by the link layer (bench_close_1)
-=======================================================
+=========================================================
 
 The specification listed one known fault after the RTL freeze: a frame
 started by the link half in the cycle of an unsolicited ``port_closed``, or

@@ -1,5 +1,5 @@
 Closure layout (route_8, signoff_4)
-==================================
+===================================
 
 route_8 is the layout that ``make signoff`` builds from a clean checkout of
 commit 2007672, and signoff_4 is the sign-off command's full run on it, in
