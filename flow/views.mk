@@ -33,10 +33,21 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v $(foreach mode,$(VIEWS_MODES),_
 VIEWS_CHECKS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/model_$(corner).rpt \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/check/netlist_$(mode)_$(corner).rpt))
 
+# Each view names the last commit that changed a source of the layout or of
+# the views, marked when the checkout holds changes to them that are not
+# committed. A checkout without its history cannot name it and fails.
+VIEWS_SOURCES := design.json rtl constraints tools/synth.tcl tools/tools.mk tools/layout.mk flow/flow.mk \
+  flow/views.mk flow/views.tcl $(sort $(patsubst $(CURDIR)/%,%,$(filter $(CURDIR)/flow/%, \
+  $(foreach stage,floorplan place cts route eco final,$(STAGE_INPUTS_$(stage))))))
+views_source = $(shell commit=$$(git log -1 --format=%H -- $(VIEWS_SOURCES) | cut -c1-12); \
+  test -n "$$commit" || exit 1; \
+  if test -n "$$(git status --porcelain -- $(VIEWS_SOURCES))"; then echo "$$commit-modified"; else echo $$commit; fi)
+
 # A failed session leaves no output behind, so that make runs it again.
 views_log = $(VIEWS_DIR)/logs/$(1).log
 views_run = @echo "$(strip $(3)) $(1), log in $(views_log)"; rm -f $(4); \
-  VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) $(2) \
+  source="$(views_source)"; test -n "$$source" || { echo "no commit found for the views' sources"; exit 1; }; \
+  VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOP=$(TOP) VIEWS_SOURCE=$$source $(2) \
   $(OPENROAD_EXE) -exit -no_init -threads 4 $(3) > $(views_log) 2>&1 \
   || { tail -n 20 $(views_log); rm -f $(4); exit 1; }
 
@@ -73,7 +84,10 @@ $(VIEWS_DIR)/timing_model.sdc: constraints/func.sdc
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	source="$(views_source)"; test -n "$$source" || { echo "no commit found for the views' sources"; exit 1; }; \
+	{ echo "# $(TOP) constraints of the $* mode, copied by flow/views.mk from $< of commit $$source"; \
+	  echo "# (the procedures that it sources come with the sign-off command)"; cat $<; } > $@.tmp
+	mv $@.tmp $@
 
 # read back
 $(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP).lef flow/views_check.tcl
@@ -86,3 +100,31 @@ $(VIEWS_DIR)/check/netlist_%.rpt: $(VIEWS) flow/views_check.tcl
 	  VIEWS_LIBS="$(call corner_libs,$(process_$(lastword $(subst _, ,$*))))" \
 	  VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) VIEWS_WIRES=$(VIEWS_WIRES), \
 	  flow/views_check.tcl,$@)
+
+# clock latency at the registers of each interface, from the netlist,
+# parasitics and constraints of the views, one session a corner
+VIEWS_LATENCY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/port_latency_$(corner).tsv)
+
+.PHONY: port-latency
+
+port-latency: $(VIEWS_LATENCY)
+	$(PYTHON_EXE) scripts/port_latency.py $^ > $(VIEWS_DIR)/check/port_latency.rpt; \
+	  status=$$?; cat $(VIEWS_DIR)/check/port_latency.rpt; exit $$status
+
+$(VIEWS_DIR)/check/port_latency_%.tsv: $(VIEWS) scripts/port_latency.tcl
+	@echo "port latency $*, log in $(VIEWS_DIR)/logs/port_latency_$*.log"; rm -f $@
+	LATENCY_LIBS="$(call corner_libs,$(process_$*))" LATENCY_LEFS="$(VIEWS_CELL_LEFS)" \
+	LATENCY_NETLIST=$(VIEWS_DIR)/$(TOP).v LATENCY_TOP=$(TOP) LATENCY_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
+	LATENCY_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc LATENCY_CORNER=$* LATENCY_OUT=$@.tmp \
+	LATENCY_GROUPS="axi_ desc_ ahb_ pt_ port_" \
+	$(OPENROAD_EXE) -exit -no_init -threads 4 scripts/port_latency.tcl > $(VIEWS_DIR)/logs/port_latency_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_DIR)/logs/port_latency_$*.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# signal pins of the final layout by edge
+.PHONY: pin-map
+
+pin-map: $(FLOW_FINAL)/$(TOP).def
+	mkdir -p $(VIEWS_DIR)/check
+	$(PYTHON_EXE) scripts/pin_map.py --def $< > $(VIEWS_DIR)/check/pin_map.rpt; \
+	  status=$$?; cat $(VIEWS_DIR)/check/pin_map.rpt; exit $$status

@@ -1,12 +1,34 @@
 set part $::env(VIEWS_PART)
 set out $::env(VIEWS_DIR)
 
+# The writer's own first line names the tool and its build. It gives way to
+# a header naming this script and the commit of the layout, so that a view
+# rebuilt from the same sources is the same file.
+proc put_header {path header} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set kept {}
+  foreach line [split $text \n] {
+    if {![regexp {^(#|/\*) generated-by: } $line]} {
+      lappend kept $line
+    }
+  }
+  set file [open $path w]
+  puts -nonewline $file [join [concat $header $kept] \n]
+  close $file
+}
+set source $::env(VIEWS_SOURCE)
+
 # abstract and netlist
 if {$part eq "abstract"} {
   read_db $::env(VIEWS_DB)
   set top [[ord::get_db_block] getName]
 
   write_abstract_lef -bloat_occupied_layers [file join $out $top.lef]
+  put_header [file join $out $top.lef] [list \
+    "# $top LEF abstract, written by flow/views.tcl from the routed layout of commit $source" \
+    "# (tool versions in tools/README.rst)"]
 
   # taps, fill and decap have no function and no liberty view
   set physical {}
@@ -58,3 +80,7 @@ switch $::env(VIEWS_WIRES) {
 
 report_checks -path_delay max -group_path_count 1 -digits 1
 write_timing_model -library_name ${top}_$corner [file join $out ${top}_$corner.lib]
+put_header [file join $out ${top}_$corner.lib] [list \
+  "/* $top timing view of the func mode at the $corner corner, with the clock insertion of the" \
+  "   routed layout, written by flow/views.tcl from the layout of commit $source" \
+  "   (tool versions in tools/README.rst) */"]
