@@ -12,6 +12,19 @@ synth = "build/synth/figbird_wde.v"
 def = "build/flow/final/figbird_wde.def"
 gds = "build/flow/final/figbird_wde.gds"
 
+# the hand-off views in views/ are the ones that make signoff builds
+[[rebuilt]]
+committed = "views/figbird_wde.lef"
+built = "build/views/figbird_wde.lef"
+
+[[rebuilt]]
+committed = "views/figbird_wde_*.lib"
+built = "build/views/figbird_wde_*.lib"
+
+[[rebuilt]]
+committed = "views/figbird_wde_*.sdc"
+built = "build/views/figbird_wde_*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
