@@ -8,6 +8,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views_compare.mk
+-include flow/hold_table.mk
 
 .PHONY: synth early model ci signoff
 

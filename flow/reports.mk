@@ -28,7 +28,7 @@ OUTLINE_DEF ?= $(FLOW_WORK)/figbird_wde_floorplan.def
 
 .PHONY: reports clock-report hold-record cell-mix outline static-nets
 
-reports: clock-report hold-record cell-mix outline path-groups
+reports: clock-report hold-record hold-table cell-mix outline path-groups
 
 # skew and insertion at SS, macro pins included
 clock-report:
