@@ -32,6 +32,7 @@ STAGE_INPUTS_cts := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc \
 	clock_finish.tcl shift_hold.tcl) $(CURDIR)/tools/layout.mk
 STAGE_INPUTS_route := $(CURDIR)/flow/config_route.mk $(CURDIR)/tools/layout.mk
 STAGE_INPUTS_eco := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc $(CURDIR)/flow/eco_fix.tcl $(CURDIR)/flow/eco_hold.tcl \
+	$(CURDIR)/flow/pin_metal.tcl \
 	$(CURDIR)/tools/layout.mk
 STAGE_INPUTS_final := $(CURDIR)/flow/layer_rc.tcl
 
@@ -132,7 +133,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 
 # On the routed database: the scan chain ends and the memory clock pins
 # (flow/eco_fix.tcl), then hold repair at FF in a session for each mode, and
-# setup at SS checked where they changed the layout. The final stage reads
+# setup at SS checked where they changed the layout, and last a wire under
+# the pins of unconnected inputs. The final stage reads
 # its result as the routed database.
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/figbird_wde/base
 ECO_WORK := $(FLOW_WORK)/eco
@@ -159,9 +161,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	  $(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_MODE=shift ECO_SIDE=min \
 		ECO_DB=$(FLOW_RESULTS)/5_4_eco_shift.odb,5_4_eco_hold_shift); \
 	fi
-	rm -f $(ECO_WORK)/*.spef $(FLOW_RESULTS)/5_4_eco_fix.odb $(FLOW_RESULTS)/5_4_eco_func.odb
-	grep -h 'FLW-09[78]' $(ECO_LOGS)/5_4_eco_*.log
-	mv $(FLOW_RESULTS)/5_4_eco_shift.odb $@
+	$(call eco_session,ECO_DB=$(FLOW_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_pins.odb,5_4_eco_pins,pin_metal)
+	rm -f $(ECO_WORK)/*.spef $(FLOW_RESULTS)/5_4_eco_fix.odb $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_4_eco_shift.odb
+	grep -h 'FLW-09[78]\|FLW-0932' $(ECO_LOGS)/5_4_eco_*.log
+	mv $(FLOW_RESULTS)/5_4_eco_pins.odb $@
 	touch $@
 
 # Final database, DEF, netlist, SPEF and GDS. The stock gds target would
