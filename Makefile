@@ -9,6 +9,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/views_compare.mk
 -include flow/hold_table.mk
+-include flow/lef_check.mk
 
 .PHONY: synth early model ci signoff
 
@@ -34,4 +35,10 @@ ci:
 # runs/signoff.csv.
 signoff: final views
 	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/$(TOP) -j 4 $(SIGNOFF_FLAGS); \
-	status=$$?; $(MAKE) -k reports scan-shift reset-x || status=1; exit $$status
+	status=$$?; $(MAKE) -k reports handoff scan-shift reset-x || status=1; exit $$status
+
+# the hand-off views against the flat design and the layout, and the figures
+# of the integration notes
+.PHONY: handoff
+
+handoff: views-compare views-compare-bad lef-check port-latency pin-map
