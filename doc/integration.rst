@@ -7,7 +7,69 @@ block (descriptors) and the register fabric (AHB-Lite), and its east edge the
 link layers of its eight phys. The host bridge's 288-bit completion bus
 passes through the middle third from north to south on its way to the
 receive DMA engine. The ports are specified in the Figbird-WDE interface
-document.
+document. The figures in these notes come from release 1.0 (route_9, the
+layout that ``make signoff`` builds), and each names the make target that
+gives it.
+
+
+Pin map
+-------
+
+The die is 357.048 x 238.95 um. Pins are on M4 on the west and east edges and
+on M5 on the north and south edges. Spans are pin centres, from the west end
+of the north and south edges and from the south end of the west and east
+edges (``make pin-map``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 22 18
+
+   * - Edge
+     - Ports
+     - Span
+     - Layer
+   * - West
+     - ``axi_*``, 353 pins
+     - 139.5 to 189.8 um
+     - M4
+   * - East
+     - ``port_*``, 1,128 pins in eight bands, from north to south ports 0,
+       2, 4, 6, 1, 3, 5 and 7
+     - 1.6 to 223.3 um
+     - M4
+   * - East
+     - ``link_rst_n``, ``link_clk``
+     - 116.7, 116.7 um
+     - M4
+   * - North
+     - ``scan_in[15:0]``, ``scan_en``, ``test_mode``
+     - 109.0 to 118.9 um
+     - M5
+   * - North
+     - ``pt_in[287:0]``, bit 0 at the west end
+     - 123.4 to 233.6 um
+     - M5
+   * - North
+     - ``scan_out[15:0]``
+     - 243.8 to 349.9 um
+     - M5
+   * - South
+     - ``ahb_*``, 98 pins, and ``desc_*``, 130 pins
+     - 7.1 to 106.3 um
+     - M5
+   * - South
+     - ``core_rst_n``, ``fab_clk``, ``core_clk``
+     - 91.8, 107.4, 115.9 um
+     - M5
+   * - South
+     - ``pt_out[287:0]``, bit 0 at the west end
+     - 123.4 to 233.6 um
+     - M5
+
+The middle third of the north and south edges runs from 119.0 to 238.0 um,
+so both pass-through buses lie inside it. Each bit has its ``pt_in`` and
+``pt_out`` pins at the same x, 0.384 um apart. The detailed bands of the
+east edge are given in the specification's floorplan section.
 
 
 Clocks
@@ -38,21 +100,82 @@ Clock latency at the ports
 The port budgets are counted from the mean clock arrival at the block's own
 registers of each clock, not from the clock port. The adapter's clock tree
 must therefore deliver each clock to the neighbouring registers on every
-interface of the block at the block's mean insertion delay of that clock,
-within the neighbour's own skew. The block's insertion is at most 350 ps, and
-its mean arrival at each corner is given in the clock tree run record and in
-its timing views. The block keeps every register on a port path within 30 ps
-of that mean.
+interface at the block's mean latency of that clock at each corner, within
+the neighbour's own skew. The table gives that mean and the latency of the
+registers that take an input or drive an output of each interface. It is
+computed from the views (the final netlist, the SPEF and the constraints of
+each corner) by ``make port-latency``, with the SDC's on-chip variation
+derates and each latency taken midway between early and late.
+
+.. list-table:: Clock latency in ps, mean of the clock and range of the interface's registers
+   :header-rows: 1
+   :widths: 16 12 12 20 20 20
+
+   * - Interface
+     - Clock
+     - Side
+     - SS
+     - TT
+     - FF
+   * - Mean
+     - core_clk
+     -
+     - 281.1
+     - 223.4
+     - 193.3
+   * - Mean
+     - fab_clk
+     -
+     - 284.8
+     - 216.8
+     - 180.4
+   * - Mean
+     - link_clk
+     -
+     - 224.4
+     - 173.8
+     - 147.4
+   * - ``axi_*``
+     - core_clk
+     - in / out
+     - 270.9 to 278.7
+     - 216.3 to 222.1
+     - 186.9 to 192.4
+   * - ``desc_*``
+     - core_clk
+     - in / out
+     - 270.9 to 273.7
+     - 215.4 to 218.2
+     - 186.1 to 189.2
+   * - ``pt_*``
+     - core_clk
+     - in / out
+     - 269.1 to 300.1
+     - 212.9 to 242.2
+     - 183.3 to 212.0
+   * - ``ahb_*``
+     - fab_clk
+     - in / out
+     - 283.1 to 285.9
+     - 215.6 to 218.0
+     - 178.8 to 181.8
+   * - ``port_*``
+     - link_clk
+     - in / out
+     - 213.2 to 237.6
+     - 164.0 to 185.5
+     - 138.4 to 159.9
+
+Every interface register lies within 19.0 ps of its clock's mean at every
+corner (the first pass-through stage at SS is the farthest), inside the
+30 ps allowed for in the specification's edge budgets. The fab_clk mean lies
+within 13 ps of the core_clk mean at every corner, so the same latency
+serves both clocks at the south edge.
 
 If the adapter cannot match the latency on an interface, the difference
 comes out of that interface's budget. On the pass-through, where each end has
 398 ps, a neighbour clocked at the clock port and not at the mean would leave
 the block's outputs less than 50 ps.
-
-The fab_clk tree inside the block is delayed at its root to match the core
-tree's insertion within 20 ps, so the same latency serves both clocks at the
-south edge.
-
 
 Resets
 ------
@@ -71,11 +194,11 @@ Resets
        block's outputs follow the reset through its synchronizer, so
        ``axi_arvalid``, ``axi_rready`` and ``desc_ready`` fall at the third
        core_clk edge after ``core_rst_n`` falls, and the bridge must ignore
-       them until then. The
-       receive transport block must drop ``desc_valid`` with it, and a
-       descriptor that was offered but not taken is lost. Grants in flight
-       are lost with their done entries, and every port is flushed after the
-       reset, which closes its connection.
+       them until then. The receive transport block must drop
+       ``desc_valid`` with it, and a descriptor that was offered but not
+       taken is lost. Grants in flight are lost with their done entries,
+       and every port is flushed after the reset, which closes its
+       connection.
    * - ``ahb_hresetn``
      - The AHB-Lite HRESETn, asserted and released on fab_clk edges by the
        adapter. It is timed as a fab_clk input under the AHB budget and is
@@ -93,7 +216,9 @@ without the others. ``core_rst_n`` and ``link_rst_n`` must stay low for at
 least two cycles of the clock that synchronizes them, and every clock must
 keep running through any reset, because the flush that follows each reset
 needs both core_clk and link_clk. The first cycle after a reset is an
-ordinary cycle.
+ordinary cycle. The two asynchronous resets reach their synchronizers within
+941 ps of the pin, timed without clock latency, so the adapter only has to
+keep their glitches out.
 
 
 Link layer
@@ -129,34 +254,169 @@ have no reset and no enable, so the bus is not valid for two cycles after the
 adapter starts core_clk, and it carries its own qualifiers.
 
 
-Test
-----
-
-The scan ports ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and
-``scan_out[15:0]`` are placed in the outer thirds of the north edge. In the
-shift mode the adapter drives scan_clk at 100 MHz on all three clock ports
-and holds ``scan_en`` and ``test_mode`` at 1, with every port held to 3 ns in
-and out. In the functional mode ``scan_en`` and ``test_mode`` must be 0.
-``test_mode`` also forces the frame builders' clock gates on.
-
-
 Power
 -----
 
 The block's supplies enter on its M9 straps, which must be fed by the
 adapter's grid. The straps are 1.6 um wide and run north to south, a VDD and
-a VSS strap in every 10.8 um, and each is a supply pin of the block. Sign-off
-computes the block's static drop with each rail fed over these pins. The block holds its own static drop to 2% of the supply from
-those straps down, at about 162 mW (an estimate at TT). The drop in the
-adapter's grid above them comes on top, and the adapter must allow for both
-in its own limit. M8 and M9 over the block carry only supply, and the block
-uses M1 to M7 for signals.
+a VSS strap in every 10.8 um, 33 of each, and each is a supply pin of the
+LEF abstract. M8 and M9 over the block carry only supply, and the block uses
+M1 to M7 for signals.
+
+Sign-off computes the block's static drop with each rail fed over all of its
+M9 pin shapes, as from an ideal grid above them. On the sign-off workload at
+TT (``test=workload``, func mode, 0.7 V) the block draws 185.2 mW, an
+average current of 265 mA, of which the memories take 134.6 mW. The drop
+from the pins down is 0.75% on VDD (5.2 mV) and 0.81% on VSS (5.7 mV),
+against the block's share of 2%. The drop in the adapter's grid above the
+pins comes on top, and the adapter must allow for both in its own limit. The
+memories' power comes from their Liberty only, so the current is an
+estimate.
+
+
+Test
+----
+
+The scan ports ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and
+``scan_out[15:0]`` are placed on the north edge, outside the pass-through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - ``func`` mode
+     - ``shift`` mode
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode``
+     - 0
+     - 1, which also forces the frame builders' clock gates on
+   * - ``core_clk``, ``fab_clk``, ``link_clk``
+     - their own clocks
+     - scan_clk at 100 MHz on all three, in phase
+   * - ``scan_in``, ``scan_out``
+     - not used, ``scan_out`` follows the last flop of its chain
+     - 3 ns in and out against scan_clk
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each of the 16 chains
+holds 1,503 flops (24,048 in all), and each flop passes its bit on through
+its inverted output, so a chain of 1,503 flops inverts the data (the scan
+flops of the kit have only QN). The chains are cut from one order, fab_clk
+registers first, then core_clk and link_clk, so they change clock tree only
+twice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Chain
+     - Clock trees, from ``scan_in`` to ``scan_out``
+     - Lockup latch
+   * - 0
+     - fab_clk, then core_clk
+     - ``scan_lockup_0_1`` (``DLLx1``), on the fab_clk tree
+   * - 1 to 13
+     - core_clk
+     - none
+   * - 14
+     - core_clk, then link_clk
+     - ``scan_lockup_14_1`` (``DLLx1``), on the core_clk tree
+   * - 15
+     - link_clk
+     - none
+
+No chain ends on the first stage of a synchronizer or on a register that
+launches a clock-domain crossing. ``make scan-shift`` shifts a pattern
+through every chain of the final netlist and compares every bit. The exact
+order of the flops in each chain is in the final netlist, which the
+adapter's pattern generation reads.
 
 
 Views
 -----
 
-The block is handed over as GDS, a LEF abstract, Liberty timing views for
-each corner, the final netlist, SPEF, and constraints for the ``func`` and
-``shift`` modes. The timing views carry the block's clock insertion, which
-the adapter uses when it balances the neighbouring registers.
+The block is handed over as GDS, a LEF abstract, Liberty timing views of the
+``func`` mode at SS, TT and FF, the final netlist, SPEF, and the constraints
+of the ``func`` and ``shift`` modes. The LEF abstract, the Liberty views and
+the two SDC files are committed in ``views/``. Each file's header names the
+commit of the sources it was built from, and sign-off checks that the
+committed files equal those that ``make signoff`` builds. The GDS, the
+netlist and the SPEF of each corner are built by ``make signoff`` in
+``build/flow/final`` and ``build/views`` (about seven minutes from synthesis
+to GDS, and two for the views, with four to eight threads).
+
+The LEF abstract covers M1 to M7 with obstructions over the whole core,
+apart from the space around the pins, and carries the supply straps on M8
+and M9 as pins. ``make lef-check`` compares it with the GDS and the DEF.
+
+The Liberty views hold the block's clock insertion in their arcs, and each
+corner was written in a session with only that corner's cell libraries
+loaded. ``make views-compare`` reads each view back in a shell and compares
+the worst setup and hold slack of every port with the flat netlist and its
+SPEF at the same corner. Every port of the ``axi_*``, ``desc_*``,
+``ahb_*``, ``pt_*`` and ``port_*`` groups agrees within 2 ps (the largest
+difference is 1.1 ps, on a ``port_tx_data`` output at SS, where the 10 fF
+load falls between two table points).
+
+The views have these limits:
+
+* The memory macros have a typical view only. Their delays are derated by
+  10% at every corner, and the SS and FF figures of every path into or out
+  of a memory are estimates.
+* The clock-to-output arcs are written without the on-chip variation
+  derates, which the adapter applies in its own timing. The setup and hold
+  arcs hold the block's derates already.
+* ``core_rst_n``, ``link_rst_n``, ``scan_in[15]``, ``scan_out[14]`` and
+  ``scan_out[15]`` are constrained with ``set_max_delay
+  -ignore_clock_latency`` (the resets, and the scan ports whose chain ends
+  in another clock than the one they are timed against), which a Liberty
+  arc cannot express. Their arcs in the views carry the insertion delay, so
+  they differ from the flat netlist by up to 245 ps, with large slack either
+  way. Time those ports from the flat netlist.
+* The SDC files source the procedures that give the port budgets their
+  reference register (``at_mean_arrival``), which come with the sign-off
+  command.
+
+
+Known weaknesses
+----------------
+
+These are listed in the specification's verification section. What each
+means for the adapter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Weakness
+     - What it means for the adapter
+   * - Review case S2 is fixed only in part. A third descriptor for a port
+       whose two grants are both still queued holds back every descriptor
+       until that port retires a grant.
+     - A port without credit or connection can stall the other seven once
+       the receive transport block sends it a third XFER_RDY, and they run
+       dry when their queued grants are sent. The adapter avoids it if no
+       more than two grants are outstanding for a port that waits for its
+       OPEN or for credit.
+   * - A grant that ends OPEN_REJECTED or HOST_ERROR still has all of its
+       reads issued, and their data are dropped.
+     - The host bridge sees the full read traffic of a failed grant. Host
+       memory bandwidth is spent, but no data reaches a link.
+   * - A frame whose bytes are all in the SGL is discarded as the short
+       frame when the SGL ends exactly at its end before the grant ends.
+     - The grant reports an SGL error that a longer SGL would not have
+       given. Firmware should size the SGL to the grant.
+   * - Thin timing margins: hold at FF of +1.2 ps in both modes, core clock
+       skew 77.3 ps against 80, latest core register 346.9 ps against 350.
+     - The views are signed off as they are, but any change to the
+       block's layout can use these margins up, so it needs a full
+       sign-off run.
+   * - The scan chains are cut without regard to the clock tree's leaves,
+       so 2.65% of the cell area is hold cells on shift paths.
+     - None in function. The shift mode meets hold at every corner.
+   * - Four mutants of the sign-off mutant check survive the testbench.
+     - The mutant check passes. Each survivor needs a sequence that the
+       testbench does not produce (listed in the specification), so a fault
+       of that kind would not be seen by it.

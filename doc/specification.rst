@@ -1334,6 +1334,96 @@ was lost while its grant ended OK, which the bench's close-race cases of
 Connections above.
 
 
+Closure
+-------
+
+Hold at every corner
+~~~~~~~~~~~~~~~~~~~~
+
+Hold is met in both modes at SS, TT and FF for every clock pair. The table
+below is the output of ``make hold-table`` on route_9, the release layout.
+Each corner is timed in a session of its own with its own extraction, and
+each hold cell is counted under the pair of the worst hold path through it
+at that corner. In the ``shift`` mode scan_clk reaches the registers through
+the three trees, so its pairs are named by tree, with ``port`` for the scan
+and interface ports. The hold cells on link-to-core paths, which the
+``func`` mode does not time for hold, are counted there. A column counts the
+endpoints between 0 and 10 ps of slack.
+
+=====  ======  ===================  =========  ========  ===  =======  =====  ========
+Mode   Corner  Pair                 Endpoints  Worst ps  < 0  0-10 ps  Cells  Area um2
+=====  ======  ===================  =========  ========  ===  =======  =====  ========
+func   SS      core_clk->core_clk       45832      25.2    0        0   9532     776.5
+func   SS      fab_clk->fab_clk           598      19.6    0        0     96       7.6
+func   SS      link_clk->link_clk        5697      30.7    0        0   2737     227.2
+func   SS      core_clk->fab_clk          267      19.7    0        0      1       0.1
+func   SS      fab_clk->core_clk          242     110.8    0        0    488      39.2
+func   TT      core_clk->core_clk       45832      13.9    0        0   9362     763.5
+func   TT      fab_clk->fab_clk           598       9.5    0        1     97       7.7
+func   TT      link_clk->link_clk        5697      16.4    0        0   2737     227.2
+func   TT      core_clk->fab_clk          267      14.9    0        0      0       0.0
+func   TT      fab_clk->core_clk          242      62.6    0        0    658      52.3
+func   FF      core_clk->core_clk       45832       3.1    0      212   9217     752.4
+func   FF      fab_clk->fab_clk           598       5.6    0       14     94       7.4
+func   FF      link_clk->link_clk        5697       9.0    0        2   2737     227.2
+func   FF      core_clk->fab_clk          267      13.0    0        0      0       0.0
+func   FF      fab_clk->core_clk          242      34.7    0        0    806      63.6
+shift  SS      scan_clk core->core      45150      25.2    0        0   7275     581.6
+shift  SS      scan_clk fab->fab          564      31.7    0        0      5       0.4
+shift  SS      scan_clk link->link       4609      30.7    0        0   1222      99.5
+shift  SS      scan_clk core->fab         266      19.7    0        0      0       0.0
+shift  SS      scan_clk fab->core         242     110.8    0        0    488      39.2
+shift  SS      scan_clk core->link        697      66.1    0        0      0       0.0
+shift  SS      scan_clk link->core        177      54.0    0        0   1017      83.8
+shift  SS      scan_clk port->core       1001      32.5    0        0   2260     195.2
+shift  SS      scan_clk port->fab         283       9.2    0        1     91       7.2
+shift  SS      scan_clk port->link        722      46.3    0        0     12       0.9
+shift  SS      scan_clk core->port        380      76.7    0        0      0       0.0
+shift  SS      scan_clk fab->port          34      79.9    0        0      1       0.1
+shift  SS      scan_clk link->port       1090      61.7    0        0   1499     126.4
+shift  TT      scan_clk core->core      45150      13.9    0        0   7105     568.5
+shift  TT      scan_clk fab->fab          564      17.5    0        0      5       0.4
+shift  TT      scan_clk link->link       4609      16.4    0        0   1222      99.5
+shift  TT      scan_clk core->fab         266      14.9    0        0      0       0.0
+shift  TT      scan_clk fab->core         242      62.6    0        0    658      52.3
+shift  TT      scan_clk core->link        697      46.4    0        0      0       0.0
+shift  TT      scan_clk link->core        177      34.6    0        0   1017      83.8
+shift  TT      scan_clk port->core       1001      14.7    0        0   2260     195.2
+shift  TT      scan_clk port->fab         283       9.8    0        1     91       7.2
+shift  TT      scan_clk port->link        722      36.7    0        0     12       0.9
+shift  TT      scan_clk core->port        380      46.2    0        0      0       0.0
+shift  TT      scan_clk fab->port          34      45.8    0        0      1       0.1
+shift  TT      scan_clk link->port       1090      30.8    0        0   1499     126.4
+shift  FF      scan_clk core->core      45150       3.1    0      212   6960     557.4
+shift  FF      scan_clk fab->fab          564       9.4    0        1      2       0.1
+shift  FF      scan_clk link->link       4609       9.0    0        2   1221      99.4
+shift  FF      scan_clk core->fab         266      13.0    0        0      0       0.0
+shift  FF      scan_clk fab->core         242      34.7    0        0    806      63.6
+shift  FF      scan_clk core->link        697      32.1    0        0      0       0.0
+shift  FF      scan_clk link->core        177      15.1    0        0   1017      83.8
+shift  FF      scan_clk port->core       1001       5.9    0        4   2260     195.2
+shift  FF      scan_clk port->fab         283      11.7    0        0     91       7.2
+shift  FF      scan_clk port->link        722      31.4    0        0     12       0.9
+shift  FF      scan_clk core->port        380      31.0    0        0      0       0.0
+shift  FF      scan_clk fab->port          34      25.0    0        0      1       0.1
+shift  FF      scan_clk link->port       1090      11.6    0        0   1500     126.5
+=====  ======  ===================  =========  ========  ===  =======  =====  ========
+
+Hold cells take 1,134.3 um2 (13,870 cells), 6.55% of the 17,314.5 um2 of
+standard cells in the netlist before hold repair, against the limit of 10%.
+The 283 hold cells that repairs inserted before that netlist was saved are
+counted with them and taken out of its area. 1,016 of the cells are on no
+``func`` hold path and are counted in the ``shift`` mode, and none is on no
+timed path.
+
+The table's worst figures lie within 2.5 ps of the sign-off slack check
+(``func`` +19.6, +9.5 and +3.1 ps at SS, TT and FF against +19.4, +11.6 and
++1.2 ps). At FF the difference is the extraction: with sign-off's own
+parasitics the worst path gives +1.3 ps in the project's timer. At TT the
+table is 2.1 ps more pessimistic on ``ahb_hwdata[16]`` to
+``registers.hash_data[16]``, a difference whose cause was not found.
+
+
 Verification
 ------------
 
