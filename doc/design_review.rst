@@ -167,11 +167,12 @@ why it has none.
        back to the FIFO and is sent on the next connection.
      - ``test=errors``, its four close-race cases
 
-State at the end of closure
----------------------------
+State at release 1.0
+--------------------
 
-The state of each row on route_8, the closure layout, with its full sign-off
-run signoff_4 and the project's reports on the same layout.
+The final state of each row on route_9, the release layout, with release_1,
+the release run (``make signoff`` with the release bars from a clean
+checkout of the release commit), and the project's reports in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -184,52 +185,56 @@ run signoff_4 and the project's reports on the same layout.
        registers by up to 51.5 ps, and one lags by 5.8 ps; the memory paths
        keep +72.8 ps of setup at SS and +3.1 ps of hold at FF after hold
        repair (``make path-groups``), and the hold cells stay at 6.40% of
-       the cell area (``make hold-record``).
+       the cell area (``make hold-record``; 6.55% in ``make hold-table``,
+       which also counts the hold cells inserted before the netlist before
+       hold repair).
    * - R2
-     - Passes: 4 core cycles, ``test=latency`` in signoff_4.
+     - Passes: 4 core cycles, ``test=latency`` in release_1.
    * - R3
      - Passes: ``test=core_reset``, in the bench and the gate-level runs of
-       signoff_4.
+       release_1.
    * - R4
-     - Passes: ``test=ahb_reset``, signoff_4.
+     - Passes: ``test=ahb_reset``, release_1.
    * - R5
-     - Passes: ``test=core_reset``, signoff_4.
+     - Passes: ``test=core_reset``, release_1.
    * - R6
-     - Passes: ``test=random_sgl`` and the port budget timing of signoff_4
+     - Passes: ``test=random_sgl`` and the port budget timing of release_1
        in both modes at SS, TT and FF.
    * - R7
      - Passes: ``test=round_trip`` holds 19.2 GB/s with the 1.7 us round
-       trip, signoff_4.
+       trip, release_1.
    * - R8
-     - Passes: ``test=round_trip``, signoff_4.
+     - Passes: ``test=round_trip``, release_1.
    * - R9
-     - Passes: ``test=random_sgl``, signoff_4.
+     - Passes: ``test=random_sgl``, release_1.
    * - R10
-     - Closed: route_8 routes with no router violation and no overflow
+     - Closed: route_9 routes with no router violation and no overflow
        beyond the placement's, and the chain of copies stands in the RTL.
    * - R11
-     - Passes: ``test=ahb_reset``, signoff_4.
+     - Passes: ``test=ahb_reset``, release_1.
    * - R12
-     - No fix, as stated. The synthesized count is 89,554 against the
+     - No fix, as stated. The synthesized count is 89,531 against the
        ceiling of 100,000, and ``make clock-report`` measures skew and
-       insertion with the memory pins on every routed layout (route_8: core
+       insertion with the memory pins on every routed layout (release_1: core
        skew 77.3 ps, latest sink 346.9 ps).
    * - S1
-     - Passes: ``test=ahb_reset``, signoff_4.
+     - Passes: ``test=ahb_reset``, release_1.
    * - S2
      - Open in part, as listed in the specification's known weaknesses: a
        third descriptor for a port with two queued grants still holds the
        check stage. ``test=errors`` passes for the cases it covers.
    * - S3
-     - Passes: ``test=core_reset``, signoff_4.
+     - Passes: ``test=core_reset``, release_1.
    * - S4
-     - Passes: ``test=link_reset``, signoff_4.
+     - Passes: ``test=link_reset``, release_1.
    * - S5
      - Closed: the port budgets count from the mean register arrival, and
        every input and output path meets setup and hold at SS, TT and FF in
-       both modes in signoff_4, whose clocks check also bounds the port
-       registers' skew.
+       both modes in release_1, whose clocks check also bounds the port
+       registers' skew. ``make port-latency`` puts every interface register
+       within 19.0 ps of its clock's mean at SS, TT and FF, inside the 30 ps
+       allowed.
    * - W1
      - Fixed: the four close-race cases of ``test=errors`` fail on the RTL
        before the fix and pass after it, in the bench and in the four-state
-       simulator (runs/close_race.rst), and in signoff_4.
+       simulator (runs/close_race.rst), and in release_1.

@@ -7,9 +7,9 @@ block (descriptors) and the register fabric (AHB-Lite), and its east edge the
 link layers of its eight phys. The host bridge's 288-bit completion bus
 passes through the middle third from north to south on its way to the
 receive DMA engine. The ports are specified in the Figbird-WDE interface
-document. The figures in these notes come from release 1.0 (route_9, the
-layout that ``make signoff`` builds), and each names the make target that
-gives it.
+document. The figures in these notes come from release_1, the release run
+of ``make signoff`` on release 1.0 (layout route_9), and each names the
+check or make target that gives it.
 
 
 Pin map
@@ -168,7 +168,9 @@ derates and each latency taken midway between early and late.
 
 Every interface register lies within 19.0 ps of its clock's mean at every
 corner (the first pass-through stage at SS is the farthest), inside the
-30 ps allowed for in the specification's edge budgets. The fab_clk mean lies
+30 ps allowed for in the specification's edge budgets. Sign-off's own
+extraction puts the means within 4 ps of the table (core_clk 281.3, fab_clk
+286.2 and link_clk 228.1 ps at SS in release_1). The fab_clk mean lies
 within 13 ps of the core_clk mean at every corner, so the same latency
 serves both clocks at the south edge.
 
@@ -265,7 +267,8 @@ M1 to M7 for signals.
 
 Sign-off computes the block's static drop with each rail fed over all of its
 M9 pin shapes, as from an ideal grid above them. On the sign-off workload at
-TT (``test=workload``, func mode, 0.7 V) the block draws 185.2 mW, an
+TT (``test=workload``, func mode, 0.7 V; power and ir checks of release_1)
+the block draws 185.2 mW, an
 average current of 265 mA, of which the memories take 134.6 mW. The drop
 from the pins down is 0.75% on VDD (5.2 mV) and 0.81% on VSS (5.7 mV),
 against the block's share of 2%. The drop in the adapter's grid above the
@@ -378,6 +381,11 @@ The views have these limits:
 * The SDC files source the procedures that give the port budgets their
   reference register (``at_mean_arrival``), which come with the sign-off
   command.
+* The abstract's obstruction on each layer covers the whole die, the pins
+  on M4 and M5 included. A trial route of a small parent with OpenROAD
+  reached pins on the west, east and south edges without violation, but a
+  router that takes an obstruction over a pin strictly would find no access.
+  The trial is not among the project's checks.
 
 
 Known weaknesses

@@ -1593,9 +1593,12 @@ Known weaknesses
   clock tree's leaves, so 5,682 hold cells (2.65% of the cell area) sit on
   shift paths. A chain order that follows the leaves would need fewer.
 * The project's hold record names the domain pair of a hold cell by the
-  functional mode's worst path through it. The 594 cells that the shift-mode
-  repair put on link-to-core paths have no functional hold check and are
-  counted as on no timed path.
+  functional mode's worst path through it, so the 1,016 cells on shift-mode
+  paths that the functional mode does not time for hold count there as on
+  no timed path. The hold table (see Closure) counts them in the shift mode
+  under their tree pair.
+* The hold table's worst figures differ from the sign-off slack by up to
+  2.5 ps. The 2.1 ps at TT on one AHB input path has no known cause.
 * Four mutants of the sign-off mutant check survive the testbench. An
   inverted bit of a held read address in the prefetcher is seen only when a
   read waits a particular number of cycles. The builder clear on core reset
@@ -1612,8 +1615,9 @@ The project's own scripts cover the rest: a shift simulation through every
 scan chain, a four-state simulation in which no control output is unknown
 after reset, the clock skew and insertion of each domain with the macro pins
 included, the hold-repair area of each domain pair with the TT hold result,
-the SLVT share of the cells, and the starting utilization and outline
-ratio. Each of these scripts must be seen to fail once on a bad input
+the hold of every mode, corner and clock pair, the SLVT share of the cells,
+the starting utilization and outline ratio, the Liberty views against the
+flat netlist, and the LEF abstract against the DEF and the GDS. Each of these scripts must be seen to fail once on a bad input
 before its result is trusted. The sign-off command runs the testbench on the
 RTL and the netlists, coverage, mutants, equivalence, crossings, timing in
 both modes and the layout checks.
