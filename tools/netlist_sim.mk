@@ -58,10 +58,11 @@ reset-x-broken: $(NETLIST) $(NETLIST_SIM_CELLS)
 
 # one run of the testbench on the rtl in four states, TEST=name
 TEST ?= workload
+BENCH_DESIGN ?= design.json
 BENCH_SIM_DIR ?= $(BUILD_DIR)/bench_four_state
-BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['bench']['top'])")
+BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('$(BENCH_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])")
 
 # The kit's memory models OR the written word into the old one, so the run
 # takes copies that write it plainly. The simulator exits 0 on BENCH FAIL,
