@@ -24,6 +24,12 @@ proc save_view {} {
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Shape Types/*" visible true
   }
+
+  # the cells of a change in a highlight colour, with the wiring hidden
+  if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    gui::set_display_controls "Nets/*" visible false
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 
