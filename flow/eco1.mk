@@ -22,7 +22,7 @@ ECO1_SOURCES := eco flow/eco1.mk flow/eco1.tcl flow/eco_patch.py
 ECO1_MAKE_SOURCES = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) FLOW_WORK=$(ECO1_FLOW) \
 	RTL_FILES="$(ECO1_RTL_FILES)" BENCH_DESIGN=$(ECO1_DESIGN) \
 	VIEWS_SOURCES="$(VIEWS_SOURCES) $(ECO1_SOURCES)"
-ECO1_MAKE = $(ECO1_MAKE_SOURCES) -o $(ECO1_NETLIST) -o $(ECO1_FINAL)/$(TOP).def -o $(ECO1_RESULTS)/6_final.odb
+ECO1_MAKE = $(ECO1_MAKE_SOURCES) -o $(ECO1_NETLIST) -o $(ECO1_FINAL)/$(TOP).def
 
 .PHONY: eco1-src eco1-synth eco1-patch eco1-layout eco1 eco1-views eco1-picture
 
