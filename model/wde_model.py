@@ -21,6 +21,7 @@ def read_package(path=PACKAGE_PATH):
 
 PACKAGE = read_package()
 NUM_PORTS = PACKAGE["NUM_PORTS"]
+SLOTS_PER_PORT = PACKAGE["SLOTS_PER_PORT"]
 CONTEXTS = PACKAGE["CONTEXTS"]
 SGE_ENTRIES = PACKAGE["SGE_ENTRIES"]
 FRAME_PAYLOAD_MAX = PACKAGE["FRAME_PAYLOAD_MAX"]
@@ -133,7 +134,6 @@ class Read:
     context: int
     tptt: int
     frame_offset: int
-    required: bool = True
 
     @property
     def arlen(self):
@@ -143,8 +143,7 @@ class Read:
         return {"port": self.port, "address": f"0x{self.address:x}", "length": self.length,
                 "arid": self.port, "arlen": self.arlen, "arsize": AXI_SIZE,
                 "arburst": AXI_BURST_INCR, "arcache": AXI_CACHE, "arprot": AXI_PROT,
-                "context": self.context, "tptt": self.tptt, "frame_offset": self.frame_offset,
-                "required": self.required}
+                "context": self.context, "tptt": self.tptt, "frame_offset": self.frame_offset}
 
 
 @dataclass
@@ -175,6 +174,8 @@ class Grant:
     frames: list
     next_frame: int = 0
     status: str = "OK"
+    planned_at_failure: int | None = None
+    failed: bool = False
 
 
 def done_entry(status, port, context, tptt):
@@ -320,6 +321,7 @@ class Engine:
         self.connected = {port: None for port in range(NUM_PORTS)}
         self.sent = {port: 0 for port in range(NUM_PORTS)}
         self.link_in_reset = set()
+        self.grants = []
 
     def context(self, index):
         return self.contexts.get(index, Context())
@@ -349,18 +351,21 @@ class Engine:
     def post_check_done(self, status, descriptor, port):
         self.check_done.append(done_entry(status, port, descriptor.context, descriptor.tptt))
 
-    def descriptor(self, descriptor):
+    def descriptor(self, descriptor, planned_at_failure=None):
         context = self.context(descriptor.context)
         status = self.check(descriptor)
         if status != "OK":
+            if planned_at_failure is not None:
+                raise CaseError(f"tptt 0x{descriptor.tptt:04x} gives planned_at_failure but ends {status} at the check")
             self.post_check_done(status, descriptor, context.port)
             return
 
         context.next_offset = descriptor.offset + descriptor.length
         frames = self.plan(descriptor, context)
         grant = Grant(port=context.port, destination=context.destination, context=descriptor.context,
-                      tptt=descriptor.tptt, frames=frames)
+                      tptt=descriptor.tptt, frames=frames, planned_at_failure=planned_at_failure)
         self.queue[context.port].append(grant)
+        self.grants.append(grant)
 
     # walker
 
@@ -428,6 +433,33 @@ class Engine:
         self.grant_done[port].append(done_entry(status, port, grant.context, grant.tptt))
         self.queue[port].pop(0)
 
+    def planned_frames(self, grant, earliest, latest, status):
+        """Frames of a failed grant that the walker planned before the failure was recorded.
+
+        The model is not timed, so a case gives this count as planned_at_failure on the
+        descriptor wherever the failure leaves it open.
+        """
+        latest = min(latest, len(grant.frames))
+        count = grant.planned_at_failure
+        if count is None:
+            if earliest != latest:
+                raise CaseError(f"tptt 0x{grant.tptt:04x} ends {status} with {earliest} to {latest} frames planned; "
+                                f"give planned_at_failure")
+            return earliest
+        if not earliest <= count <= latest:
+            raise CaseError(f"tptt 0x{grant.tptt:04x} ends {status}: planned_at_failure {count} is outside "
+                            f"{earliest} to {latest}")
+        return count
+
+    def fail(self, port, grant, planned, status):
+        # frames planned before the failure keep their reads, whose data are dropped;
+        # later frames are never planned, so they read nothing
+        dropped = {id(read) for frame in grant.frames[planned:] for read in frame.reads}
+        self.reads[port] = [read for read in self.reads[port] if id(read) not in dropped]
+        del grant.frames[planned:]
+        grant.failed = True
+        self.finish(port, grant, status)
+
     def run_port(self, port, stop_after=None):
         """Send queued grants until the port has sent stop_after frames, or until it runs dry."""
         queue = self.queue[port]
@@ -438,7 +470,9 @@ class Engine:
             if self.connected[port] != grant.destination:
                 self.close(port)
                 if not self.open(port, grant.destination):
-                    self.finish(port, grant, "OPEN_REJECTED")
+                    planned = self.planned_frames(grant, grant.next_frame, grant.next_frame + SLOTS_PER_PORT,
+                                                  "OPEN_REJECTED")
+                    self.fail(port, grant, planned, "OPEN_REJECTED")
                     continue
             while grant.next_frame < len(grant.frames):
                 frame = grant.frames[grant.next_frame]
@@ -449,10 +483,17 @@ class Engine:
                 self.frames[port].append(frame)
                 self.sent[port] += 1
                 grant.next_frame += 1
-            if grant.next_frame < len(grant.frames):
-                self.finish(port, grant, grant.frames[grant.next_frame].status)
-            else:
+            if grant.next_frame == len(grant.frames):
                 self.finish(port, grant, "OK")
+                continue
+            status = grant.frames[grant.next_frame].status
+            if status == "HOST_ERROR":
+                # recorded when the bad frame is discarded, while it and up to seven later frames hold slots
+                planned = self.planned_frames(grant, grant.next_frame + 1, grant.next_frame + SLOTS_PER_PORT,
+                                              status)
+                self.fail(port, grant, planned, status)
+            else:
+                self.finish(port, grant, status)
 
     def stop_inside_grant(self, port, event):
         count = number(event["after_frames"])
@@ -468,12 +509,17 @@ class Engine:
     def link_reset(self, port, event):
         if "after_frames" in event:
             queue = self.stop_inside_grant(port, event)
+
+            # unsent planned frames of every queued grant share the port's slots, and the walker
+            # starts a grant only after planning the whole grant ahead of it
+            free_slots = SLOTS_PER_PORT
+            ahead_complete = True
             for grant in list(queue):
-                # the walker drops a grant once it has ended, so how many of its reads remain is timing
-                for frame in grant.frames[grant.next_frame:]:
-                    for read in frame.reads:
-                        read.required = False
-                self.finish(port, grant, "LINK_RESET")
+                latest = grant.next_frame + free_slots if ahead_complete else grant.next_frame
+                planned = self.planned_frames(grant, grant.next_frame, latest, "LINK_RESET")
+                free_slots -= planned - grant.next_frame
+                ahead_complete = planned == len(grant.frames)
+                self.fail(port, grant, planned, "LINK_RESET")
         else:
             self.run_port(port)
             self.close(port)
@@ -507,7 +553,8 @@ class Engine:
     def run(self):
         for step in self.case.sequence:
             if "descriptor" in step:
-                self.descriptor(load_descriptor(step["descriptor"]))
+                planned = step.get("planned_at_failure")
+                self.descriptor(load_descriptor(step["descriptor"]), None if planned is None else number(planned))
                 continue
             kind = step.get("event")
             port = number(step["port"]) if "port" in step else None
@@ -526,6 +573,9 @@ class Engine:
             else:
                 raise CaseError(f"unknown step {step}")
         self.idle()
+        for grant in self.grants:
+            if grant.planned_at_failure is not None and not grant.failed:
+                raise CaseError(f"tptt 0x{grant.tptt:04x} gives planned_at_failure but ends {grant.status}")
         return self.result()
 
     def result(self):

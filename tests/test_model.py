@@ -89,3 +89,56 @@ def test_list_ending_with_a_frame_sends_nothing_of_it():
     result = model_result(wde_model.load_case(ROOT / "tests" / "cases" / "sgl_ends_at_frame_end.json"))
     assert sorted(result["frames"]) == ["1"]
     assert len(result["frames"]["1"]) == 1
+
+
+def edited_case(tmp_path, name, edit):
+    case = json.loads((ROOT / "tests" / "cases" / name).read_text())
+    edit(case)
+    path = tmp_path / name
+    path.write_text(json.dumps(case))
+    return wde_model.load_case(path)
+
+
+def test_failure_without_planned_count_is_refused(tmp_path):
+    case = edited_case(tmp_path, "failed_after_frames.json", lambda c: c["sequence"][0].pop("planned_at_failure"))
+    with pytest.raises(wde_model.CaseError, match="tptt 0x6001 ends OPEN_REJECTED with 0 to 6 frames planned"):
+        wde_model.run_case(case)
+
+
+@pytest.mark.parametrize("step, count, message", [
+    (1, 2, "tptt 0x6101 ends HOST_ERROR: planned_at_failure 2 is outside 3 to 10"),
+    (0, 7, "tptt 0x6001 ends OPEN_REJECTED: planned_at_failure 7 is outside 0 to 6"),
+    (2, 1, "tptt 0x6002 gives planned_at_failure but ends OK"),
+])
+def test_impossible_planned_count_is_refused(tmp_path, step, count, message):
+    case = edited_case(tmp_path, "failed_after_frames.json",
+                       lambda c: c["sequence"][step].update(planned_at_failure=count))
+    with pytest.raises(wde_model.CaseError, match=message):
+        wde_model.run_case(case)
+
+
+def test_queued_grant_planned_before_the_head_is_refused(tmp_path):
+    case = edited_case(tmp_path, "failure_before_first_frame.json",
+                       lambda c: c["sequence"][3].update(planned_at_failure=1))
+    with pytest.raises(wde_model.CaseError, match="tptt 0x7102 ends LINK_RESET: planned_at_failure 1 is outside 0 to 0"):
+        wde_model.run_case(case)
+
+
+def test_link_reset_shares_the_port_slots(tmp_path):
+    def edit(case):
+        case["sequence"][2]["planned_at_failure"] = 4
+        case["sequence"][3]["planned_at_failure"] = 2
+    result = model_result(edited_case(tmp_path, "failure_before_first_frame.json", edit))
+    assert [read["address"] for read in result["reads"]["6"]] == [
+        "0xa00000", "0xa00400", "0xa00800", "0xa00c00", "0xa01000", "0xa01400", "0xa01800"]
+
+    def overfull(case):
+        case["contexts"]["71"]["expected_length"] = 16384
+        case["sges"]["210"]["length"] = 16384
+        case["sequence"][2]["descriptor"]["length"] = 8192
+        case["sequence"][3]["descriptor"]["offset"] = 8192
+        case["sequence"][5]["descriptor"]["offset"] = 10240
+        case["sequence"][2]["planned_at_failure"] = 8
+        case["sequence"][3]["planned_at_failure"] = 2
+    with pytest.raises(wde_model.CaseError, match="tptt 0x7102 ends LINK_RESET: planned_at_failure 2 is outside 0 to 1"):
+        wde_model.run_case(edited_case(tmp_path, "failure_before_first_frame.json", overfull))
