@@ -21,6 +21,6 @@ route_7,GDS,46.0,0,shift -5.0 at FF (sign-off),0,0,18152,56.5,route_7.rst
 ci_6,detailed placement,63.0,0,,,,,,route_7.rst
 route_8a,GDS,17.3,0,TT +13.5 (project record),0,0,,,route_8.rst
 route_8,GDS,17.3,0,TT +13.5 (project record),0,0,18367,56.8,route_8.rst
-ci_8,detailed placement,45.1,0,,,,,,route_8.rst
+ci_8,detailed placement,64.0,0,,,,,,route_8.rst
 route_9,GDS,17.3,0,TT +13.5 (project record),0,0,18367,56.8,release_1.rst
-ci_10,detailed placement,,,,,,,,release_1.rst
+ci_10,detailed placement,64.0,0,,,,,,release_1.rst

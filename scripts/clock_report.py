@@ -9,7 +9,9 @@ CLOCKS = ("core_clk", "fab_clk", "link_clk")
 MAX_INSERTION_PS = 350.0
 MAX_SKEW_PS = 80.0
 FAB_TO_CORE_PS = 20.0
-MACRO_AIM_PS = (-40.0, -30.0)
+# memory clock pins from 55 ps ahead of the register mean to 10 ps behind it,
+# the band that the specification restates from the layouts
+MACRO_BAND_PS = (-55.0, 10.0)
 
 # a period under this can only be in ns, and every figure would then be off by 1,000
 LEAST_PERIOD_PS = 100.0
@@ -135,19 +137,15 @@ def main():
         print()
 
     macros = sorted((s for s in design["sinks"] if s["role"] == "macro"), key=lambda s: (s["clock"], s["pin"]))
-    print("Macro clock pins against the register mean of their clock (aim %.0f to %.0f ps)" % MACRO_AIM_PS)
+    print("Macro clock pins against the register mean of their clock (band %+.0f to %+.0f ps)" % MACRO_BAND_PS)
     print("%-44s %-9s %-18s %8s %8s" % ("pin", "clock", "macro", "late ps", "offset"))
     for sink in macros:
         offset = sink["late"] - register_mean.get(sink["clock"], float("nan"))
-        if offset > 0:
-            note = "late"
-        elif MACRO_AIM_PS[0] <= offset <= MACRO_AIM_PS[1]:
-            note = ""
-        else:
-            note = "outside the aim"
+        inside = MACRO_BAND_PS[0] <= offset <= MACRO_BAND_PS[1]
+        note = "" if inside else "outside the band"
         print("%-44s %-9s %-18s %8.1f %+8.1f %s" % (sink["pin"], sink["clock"], sink["master"], sink["late"],
                                                   offset, note))
-        judge.expect(sink["clock"] in register_mean and offset <= 0,
+        judge.expect(sink["clock"] in register_mean and inside,
                      "%s arrives %+.1f ps from the register mean of %s" % (sink["pin"], offset, sink["clock"]))
     print()
 
