@@ -238,3 +238,73 @@ checkout of the release commit), and the project's reports in the same run.
      - Fixed: the four close-race cases of ``test=errors`` fail on the RTL
        before the fix and pass after it, in the bench and in the four-state
        simulator (runs/close_race.rst), and in release_1.
+
+
+Release 1.1 change
+------------------
+
+Release 1.1 stops the reads of a grant that has failed. The rule and its RTL
+change were reviewed before the ECO was written. Seven cases held, among
+them a failure in the cycle in which the grant's last frame is planned, a
+link reset that fails both queued grants, a reject followed by a link reset,
+and the next grant of a context after an early end. Two faults were found,
+and the argument for the bound needed a correction.
+
+The reviewed change also cleared the walker's resume position when a grant
+ended early. That clear was left out of the ECO, because its logic fell on a
+late path of the old next-state logic (setup -60.8 ps at SS in the first
+trial of the ECO, runs/eco1_1.rst). The case of the next grant still holds
+without it, as the review had found: the position kept after an early end
+lies before the next grant's offset, so the resume test fails and the next
+grant seeks from the first entry. The failed-grant cases check the reads of
+the next grant of each failed grant's context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - An 8 KB grant lies 240 entries into a list of 512-byte SGEs, and its
+       OPEN is rejected 20 link cycles after the descriptor. The walker
+       seeks on for about 600 ns after the reject, then reads frame 0 and
+       only then sees the failure. A link reset in the same window does the
+       same, and the port holds the walker for the whole seek.
+     - moderate
+     - The walker leaves the seek for the frame of length 0 once the grant
+       has failed, while it seeks, at the entry found and at a resume. No
+       tag or slot is held at that point.
+     - ``test=errors``, the two seek cases, by reject and by link reset,
+       which require no read of the grant, one done entry and the next
+       grant OK
+   * - F2
+     - A 16 KB grant has a host error on byte 100 and its OPEN is rejected
+       after 140 link cycles. The reject comes while frames 1 to 7 are still
+       being discarded, and the grant ends OPEN_REJECTED. With the reject
+       after 150 link cycles it comes after the done entry, and the grant
+       ends HOST_ERROR. The ports do not show which will happen.
+     - moderate
+     - None. The priority of release 1.0 is kept, and the specification
+       and the interface document state that either status can be
+       reported in that window. Giving the first recorded failure priority
+       would not follow the beat either, because a host error is recorded
+       when its frame is discarded.
+     - ``test=errors``, the reject swept from 40 to 120 link cycles over
+       an error beat in frame 0, which accepts either status
+   * - Bound
+     - The bound allowed one more frame to free its slot between the cause
+       and the recording of the failure, and miscounted it, since two slots
+       can free in the window of a link reset (a frame finishing in the
+       builder and a short last frame behind it).
+     - minor
+     - The argument is restated. A frame with a read after the cause cannot
+       leave its slot before the failure is recorded, so such frames hold
+       at most the port's eight slots, and the bound is 8,192 bytes for
+       every cause.
+     - ``test=errors``, the failed-grant cases, whose
+       ``FIGURE failed_read_bytes`` is 1,024 on release 1.1 against 64,512
+       on release 1.0

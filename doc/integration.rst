@@ -9,7 +9,9 @@ passes through the middle third from north to south on its way to the
 receive DMA engine. The ports are specified in the Figbird-WDE interface
 document. The figures in these notes come from release_1, the release run
 of ``make signoff`` on release 1.0 (layout route_9), and each names the
-check or make target that gives it.
+check or make target that gives it. Release 1.1 changes one behaviour by an
+ECO on that layout, and the section Release 1.1 below says what changed for
+the adapter.
 
 
 Pin map
@@ -388,6 +390,49 @@ The views have these limits:
   The trial is not among the project's checks.
 
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change of behaviour, made as an ECO on
+the routed layout of release 1.0. Pins, outline, power grid, clock trees and
+the placement of every cell of release 1.0 are unchanged. In the walker, 85
+cells replace 24, and their nets are routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change for the adapter
+   * - Host reads of a failed grant
+     - A grant that ends OPEN_REJECTED, LINK_RESET or HOST_ERROR gets no
+       further host read once the block has recorded the failure. From the
+       cause at the ports, at most 8,192 payload bytes of the grant are
+       read, where release 1.0 read all of it (64,512 bytes of a 64 KB
+       grant in the bench). A grant that fails while the block searches
+       its SGL for the first byte reads nothing. The host bridge sees
+       correspondingly less read traffic.
+   * - Done entry of a failed grant
+     - Posted once the reads of its planned frames have returned and the
+       frames are discarded, about one host round trip after the failure,
+       as in release 1.0 for the frames that were planned. A reject or link
+       reset between a bad beat and the done entry can be reported instead
+       of HOST_ERROR, as it could in release 1.0.
+   * - LEF abstract and SDC
+     - Unchanged but for the commit in their headers (``views/eco1``).
+   * - Liberty views
+     - Rebuilt from the ECO layout (``views/eco1``). The arcs of the
+       functional ports differ from release 1.0's by at most 0.22 ps at SS,
+       0.14 ps at TT and 0.09 ps at FF, and those of the scan outputs by at
+       most 1.87 ps (``scan_out[7]`` at SS).
+   * - Netlist, GDS and SPEF
+     - Rebuilt by ``make signoff`` in ``build/eco1/flow/final`` and
+       ``build/eco1/views``.
+
+Release 1.0 remains buildable from the same checkout, and ``make
+signoff-1.0`` signs it off alone.
+
+
 Known weaknesses
 ----------------
 
@@ -408,10 +453,14 @@ means for the adapter:
        dry when their queued grants are sent. The adapter avoids it if no
        more than two grants are outstanding for a port that waits for its
        OPEN or for credit.
-   * - A grant that ends OPEN_REJECTED or HOST_ERROR still has all of its
-       reads issued, and their data are dropped.
-     - The host bridge sees the full read traffic of a failed grant. Host
-       memory bandwidth is spent, but no data reaches a link.
+   * - A failed grant still has the reads of its frames planned before the
+       failure issued, up to 8,192 bytes after the cause (release 1.1; in
+       release 1.0 every read of the grant).
+     - Some host memory bandwidth is spent on data that reach no link.
+   * - The frame of length 0 that ends a failed grant waits until the port
+       holds no slot and a tag is free.
+     - With every read tag in use by other ports, the failed grant's done
+       entry comes later. It does not hold up the other ports.
    * - A frame whose bytes are all in the SGL is discarded as the short
        frame when the SGL ends exactly at its end before the grant ends.
      - The grant reports an SGL error that a longer SGL would not have
@@ -424,7 +473,7 @@ means for the adapter:
    * - The scan chains are cut without regard to the clock tree's leaves,
        so 2.65% of the cell area is hold cells on shift paths.
      - None in function. The shift mode meets hold at every corner.
-   * - Four mutants of the sign-off mutant check survive the testbench.
-     - The mutant check passes. Each survivor needs a sequence that the
-       testbench does not produce (listed in the specification), so a fault
-       of that kind would not be seen by it.
+   * - Two mutants of the sign-off mutant check survive the testbench.
+     - The mutant check passes. Neither changes any output in the bench's
+       runs (see the specification), so neither is a fault that the adapter
+       could see.

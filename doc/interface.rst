@@ -627,9 +627,22 @@ register. A core reset loses the entries of the grants in flight.
 
 A successful grant's entry is posted when the link half has taken its last
 frame out of the FIFO. A grant that fails after the check is posted when all
-its frames have been sent or discarded. Its status is OPEN_REJECTED or
-LINK_RESET, whichever came first, if either ended it, otherwise the status of
-its first discarded frame in frame order, and otherwise OK.
+its planned frames have been sent or discarded. The frames that were not yet
+planned when it failed are never planned, so they are neither read (see AXI
+read rules) nor sent. Its status is OPEN_REJECTED or LINK_RESET, whichever
+came first, if either reached the grant before all its planned frames had
+been sent or discarded, otherwise the status of its first discarded frame in
+frame order, and otherwise OK.
+
+A reject or link reset can therefore replace an earlier HOST_ERROR or
+SGL_SHORT. The grant's planned frames are discarded inside the block, and
+the ports do not show when the last of them goes. When the
+``port_open_reject`` pulse for the grant's OPEN, or the fall of
+``link_rst_n``, comes after the handshake of the grant's first bad beat and
+before its done entry can be read through DONE, the status is either
+HOST_ERROR or that of the reject or reset, and both are correct. A reject
+or link reset before the bad beat gives its own status, and one after
+the done entry has been posted leaves the entry as it is.
 
 The grants of a port complete in order of their descriptors. Descriptors
 that fail the check, LINK_RESET included, are posted at once, in descriptor
@@ -651,8 +664,19 @@ The reads of one port are issued in order, and the host bridge must return
 them in order on their ID. Beats of different IDs may interleave beat by
 beat. The block has at most ``NUM_TAGS`` frames and at most 8 reads a port in
 flight. An ``axi_rresp`` other than OKAY on any beat marks the frame that
-the beat belongs to as HOST_ERROR, and the beat's data is not used. The rest
-of the grant's reads are still issued.
+the beat belongs to as HOST_ERROR, and the beat's data is not used.
+
+A grant fails after the check by HOST_ERROR, OPEN_REJECTED or LINK_RESET
+(see Done entry). The reads of a failed grant are a leading part, in order,
+of those that it would have issued had it not failed. The reads of frames planned
+before the failure was recorded are issued and their data dropped, and no
+frame after them is read. Counted from the cause, at most 8,192 payload
+bytes of a failed grant are read by reads whose AR handshake comes after
+it. The cause is the ``port_open_reject`` pulse that rejects the grant's
+OPEN, the fall of ``link_rst_n``, or the handshake of the grant's first beat
+with a response other than OKAY. A grant that fails while the block still
+looks for its first byte in the SGL, which takes about three core cycles
+for each entry before it, issues no read.
 
 ``axi_rready`` may be low in any cycle. The alignment path holds for a cycle
 when a beat completes two buffer words or when its write would meet the

@@ -225,6 +225,22 @@ grant offset, the engine hands over a single frame of length 0 with status
 SGL_SHORT, which takes no slot and no tag, issues no read and gets no
 buffered report.
 
+A grant fails when the scheduler marks it OPEN_REJECTED, LINK_RESET or
+HOST_ERROR (see Errors and completion). The engine reads the mark each time it
+takes up the port, and it plans no further frame of a failed grant. A frame
+that it is already planning is planned to its end. The engine then ends the
+grant with a frame of length 0, which takes no slot or tag and issues no read.
+It starts that frame only when the port holds no slot and a tag is free, so
+every frame planned before it has left its slot by then. A grant whose last
+frame was planned before the failure needs no such frame, and the discard of
+that last frame ends it. A grant that fails while the engine seeks its first
+byte has no planned frame, so the engine leaves the seek and hands over the
+frame of length 0 at once. The position of a
+grant that ended early is never used. It is kept at the end of the grant's
+last planned frame, or at the grant offset when no frame was planned, and so
+lies before the context's next offset, at which the next grant of the context
+starts. That grant therefore seeks from the SGL's first entry.
+
 The SGE store has two banks, with entry *i* in bank *i*\ [0] at row
 *i*\ [8:1]. A window access to the store is taken in any cycle in which the
 engine does not read it, and is done two cycles after it is taken, for a
@@ -557,30 +573,60 @@ Errors and completion
        reads for the bytes that the SGL covers are issued, no frame after it
        is planned, and it is discarded. The frames before it are sent.
    * - HOST_ERROR
-     - A beat with ``axi_rresp`` other than OKAY marks its frame. That frame
-       and the rest of the grant are discarded once buffered.
+     - A beat with ``axi_rresp`` other than OKAY marks its frame. The grant
+       fails when that frame is discarded, which is when it is the head
+       grant's oldest frame and is buffered. The grant's later planned
+       frames are discarded once buffered, and no further frame is planned.
    * - OPEN_REJECTED
-     - Every frame of the grant is discarded as it becomes buffered, and the
-       next grant opens anew.
+     - The grant fails when the reject of an OPEN to its own destination is
+       recorded. Its planned frames are discarded as they become buffered,
+       no further frame is planned, and the next grant opens anew.
    * - LINK_RESET after the check
-     - The link reset came while the grant was queued. Frames not yet sent
-       are discarded, and reads in flight are drained and dropped. Reads of
-       frames not yet planned may or may not be issued.
+     - The link reset came while the grant was queued and unfinished.
+       Frames not yet sent are discarded, reads in flight are drained and
+       dropped, and no further frame is planned.
 
-HOST_ERROR and OPEN_REJECTED do not stop the walker, so every read of the
-grant is still issued and its data dropped. A discarded frame is not sent,
-but its reads complete and its slot and tag are freed in the usual order. A
-grant whose SGL does not reach its offset has no frame to read, so it takes
+Once a grant has failed, the walker plans no further frame of it and ends it
+with a frame of length 0 (see Walker). Reads already planned are issued and
+complete, and their data are dropped. A discarded frame is not sent, and its
+slot and tag are freed in the usual order. A grant that fails before the
+walker has planned any frame of it, its seek included, issues no read. A
+failed grant holds only its own port's slots, and the other ports keep their
+turns. Release 1.0 issued every read of such a grant.
+
+Counted from the cause at the ports, at most 8,192 payload bytes of a failed
+grant are read by reads whose AR handshake comes after the cause. The cause
+is the ``port_open_reject`` pulse that rejects the OPEN, the fall of
+``link_rst_n``, or the handshake of an R beat whose response is not OKAY.
+The bound is the port's eight slots of 1,024 bytes. Once the failure is
+recorded the walker starts no frame of the grant, so a read after the cause
+belongs to a frame that holds one of the port's slots at that time, the
+frame being planned included. Between the cause and the recording, no frame
+with a read after the cause can leave its slot. For a reject, no frame is
+issued while the OPEN is pending, and an earlier discard would have recorded
+HOST_ERROR first. For a link reset, the synchronizers take about 14 core
+cycles, which is too short for a read, its data, the issue and the builder's
+read of the slot. For a host error, the frames before the bad frame were
+read before its beat, and the frames after it leave their slots after it
+does. At most eight frames therefore read after the cause, and for a host
+error fewer bytes, since the bad frame's bytes read before its beat do not
+count.
+
+A grant whose SGL does not reach its offset has no frame to read, so it takes
 no tag or slot and ends SGL_SHORT through a single frame of length 0 that is
 never sent. Every grant that passed the check keeps its advanced next offset,
 whatever its status.
 
 A grant's status is OPEN_REJECTED or LINK_RESET, whichever came first, if
-either ended it. Otherwise it is the failure of its first discarded frame in
-frame order (HOST_ERROR or SGL_SHORT), and otherwise OK. An OPEN reject
-marks the head grant only when the rejected destination is its own, and a
-link reset marks every unfinished grant of the port, while a grant that has
-already finished keeps its status.
+either reached the grant before it finished. Otherwise it is the failure of
+its first discarded frame in frame order (HOST_ERROR or SGL_SHORT), and
+otherwise OK. An OPEN reject marks the head grant only when the rejected
+destination is its own, and a link reset marks every unfinished grant of the
+port, while a grant that has already finished keeps its status. A reject or
+link reset therefore replaces an earlier HOST_ERROR or SGL_SHORT. A failed
+grant finishes only after its planned frames have been discarded, which the
+ports do not show, so a reject or link reset that comes between the bad beat
+and the done entry can give either status.
 
 A grant that passes the check is retired after its done entry has been taken
 by the done queue. When several ports have a finished grant, the lowest port
@@ -1455,7 +1501,13 @@ Verilator.
    * - ``test=random_sgl``
      - Random SGLs, unaligned buffers and page-crossing SGEs, short frames
        from addresses such as 0x...04, reordering across AXI IDs and random
-       stalls on ``axi_arready``, ``axi_rvalid`` and ``port_tx_ready``.
+       stalls on ``axi_arready``, ``axi_rvalid`` and ``port_tx_ready``. The
+       run ends with one frame of eight 64-byte SGEs on every port while
+       ``axi_arready`` stays low for 0 to 15 cycles in turn after each
+       address, so that read addresses wait in the block for many
+       different times, and at least 24 of the 64 reads must have waited.
+       A grant whose SGL holds no byte at its offset (a frame of length 0)
+       then follows a queued grant in each of the two grant entries.
    * - ``test=registers``
      - The register map, word-only access, window reads and writes of
        contexts and SGEs, DONE pops, and the context hazards: a window write
@@ -1467,24 +1519,44 @@ Verilator.
      - ``core_rst_n`` in mid-traffic with reads outstanding on every ID,
        open connections and an OPEN outstanding whose accept comes late,
        the host model reset by the same signal, then traffic to the same
-       and another target and a descriptor in the first cycle after.
+       and another target and a descriptor in the first cycle after. Then
+       41 core resets follow each other at gaps of 0 to 39 core cycles, so
+       that one of them meets each port's flush as the link half
+       acknowledges it, and every port must carry traffic as before.
    * - ``test=ahb_reset``
      - ``ahb_hresetn`` during a window write to a locked context and during
        a window read, then a write and a read in the first cycle after.
    * - ``test=link_reset``
      - ``link_rst_n`` in mid-frame with the link model reset by the same
        signal, then new grants on the port and transfers in the first cycle
-       after.
+       after. Port 5 then gets 150 ``port_rrdy`` pulses in one connection
+       while its data are held, and must send exactly 127 frames, the
+       credit limit, and wait.
    * - ``test=errors``
      - Every status, including a port whose target keeps rejecting OPEN
-       while the other seven keep their full rate. The run ends with four
-       cases in which the link model closes the connection on its own in
-       the middle of a multi-frame grant, two cycles and one cycle before
-       the cycle in which a frame's first word is on the port, in that
-       cycle, and one cycle after it, each on a grant of its own. Every
-       frame must arrive once, in order, inside a connection to its grant's
-       destination, and each grant must end OK. These cases also run alone
-       with ``+test=close_race``.
+       while the other seven keep their full rate. Four cases follow in
+       which the link model closes the connection on its own in the middle
+       of a multi-frame grant, two cycles and one cycle before the cycle in
+       which a frame's first word is on the port, in that cycle, and one
+       cycle after it, each on a grant of its own. Every frame must arrive
+       once, in order, inside a connection to its grant's destination, and
+       each grant must end OK. These cases also run alone with
+       ``+test=close_race``. The run ends with the failed-grant cases. They
+       are a 48 KB grant whose OPEN is rejected late while ports 1 to 7 run
+       at full rate, HOST_ERROR in frame 2 of a 48 KB grant beside the same
+       traffic, and a link reset in the middle of 48 KB grants on every
+       port. In two seek cases a grant 140 entries into its SGL fails by a
+       reject and by a link reset while the walker seeks, and must issue no
+       read. In these cases a failed grant must send no frame after its
+       cause and end with one done entry in order, the next grant of its
+       context must end OK, and ports 1 to 7 must keep 98% of their full
+       rate beside the reject and the host error. Last, an OPEN reject is
+       swept from 40 to 120 link cycles over an error beat in frame 0, and
+       each grant must end with one done entry, HOST_ERROR or
+       OPEN_REJECTED. The run prints ``FIGURE failed_read_bytes``, the
+       largest count over the run's failed grants of payload bytes read
+       after the cause, which must be at most 8,192. The failed-grant cases
+       also run alone with ``+test=failed_grant``.
    * - ``test=first_burst``
      - First-burst descriptors, enabled and disabled, at offset 0 and not.
    * - ``test=round_trip``
@@ -1582,8 +1654,15 @@ Known weaknesses
   port whose OPENs are rejected, whose grants retire as their data arrive,
   and beside a port without credit that has a single grant. A port without
   credit and with three descriptors is not covered.
-* A grant that ends OPEN_REJECTED or HOST_ERROR still has all of its reads
-  issued, and their data are dropped.
+* The frame of length 0 that ends a failed grant waits until the port holds
+  no slot and a tag is free. With every tag in use on other ports, the
+  failed grant's done entry waits for a tag.
+* A reject or link reset that comes between a bad beat and the done entry
+  gives either HOST_ERROR or the status of the reject or reset, and the
+  ports do not show which one will be reported.
+* A failed grant's done entry waits until the reads of its planned frames
+  have returned and the frames are discarded, about one host round trip
+  after the failure. An S2 stall on its port lasts as long.
 * A frame whose bytes are all in the SGL is discarded as the short frame when
   the SGL ends exactly at its end before the grant ends.
 * The core skew of 77.3 ps and the latest core register at 346.9 ps leave
@@ -1599,14 +1678,18 @@ Known weaknesses
   under their tree pair.
 * The hold table's worst figures differ from the sign-off slack by up to
   2.5 ps. The 2.1 ps at TT on one AHB input path has no known cause.
-* Four mutants of the sign-off mutant check survive the testbench. An
-  inverted bit of a held read address in the prefetcher is seen only when a
-  read waits a particular number of cycles. The builder clear on core reset
-  survives in the form that the mutant check draws, though a clear held at 0
-  fails the reset runs. A grant-entry select in the scheduler needs an empty
-  frame to arrive after the grant behind it is queued. Bit 5 of the link
-  half's count of started frames matters only past 127 RRDY credits in one
-  connection, which the link model never grants.
+* Two mutants of the sign-off mutant check survive the testbench on the
+  release 1.0 RTL, and no test is known that can kill them. One removes the
+  core reset from the builder clear of a port. The link half has then
+  already flushed, and nothing reads the cleared pointers before the next
+  flush clears them again. The other clears a grant entry's empty flag in
+  every cycle of a grant's arrival, in the cycle in which the scheduler uses
+  the flag or after the grant is done. A scratch build showed that the bench
+  reaches each changed state and that a hash of every output is the same
+  with and without the mutant. The two mutants that the release 1.0 bench
+  let through before, an inverted bit of a held read address and bit 5 of
+  the link half's count of started frames, are killed by the cases of
+  ``test=random_sgl`` and ``test=link_reset`` above.
 
 Scripts and sign-off
 ~~~~~~~~~~~~~~~~~~~~
