@@ -24,3 +24,9 @@ route_8,GDS,17.3,0,TT +13.5 (project record),0,0,18367,56.8,route_8.rst
 ci_8,detailed placement,64.0,0,,,,,,route_8.rst
 route_9,GDS,17.3,0,TT +13.5 (project record),0,0,18367,56.8,release_1.rst
 ci_10,detailed placement,64.0,0,,,,,,release_1.rst
+eco1_a,ECO on routed database,,,,,3273,,,eco1_1.rst
+eco1_b,ECO on routed database,-60.8,,,,0,,,eco1_1.rst
+eco1_c,ECO on routed database,16.7,,FF +3.1 (stage check),,0,,,eco1_1.rst
+eco1_d,ECO on routed database,-51.5,,,,0,,,eco1_1.rst
+eco1_e,GDS,17.3,0,TT +9.5 (stage check),0,0,18374,56.8,eco1_1.rst
+ci_12,detailed placement,64.0,0,,,,,,eco1_1.rst
