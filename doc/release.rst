@@ -1,5 +1,165 @@
-Figbird-WDE release 1.0
-=======================
+Figbird-WDE releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``figbird_wde`` is commit fc9f662, with the SDC views of
+``views/eco1`` corrected after its release run (see Sign-off). It is release 1.0 with one
+change of behaviour, made as an ECO on the routed layout of release 1.0: a
+grant that has failed (OPEN_REJECTED, LINK_RESET, or HOST_ERROR once its bad
+frame is discarded) gets no further host read. At most 8,192 payload bytes
+of such a grant are read after the cause at the ports, where release 1.0
+read all of it, and a grant that fails while the walker searches its SGL
+reads nothing. The specification, the interface document and the reference
+model state the rule, and the integration notes say what changed for the
+adapter.
+
+The RTL and bench changes are the patches ``eco/rtl.patch`` and
+``eco/bench.patch``, which make applies to a copy, so the sources of release
+1.0 are unchanged and ``make`` still builds its layout. The ECO
+(``flow/eco1.tcl``, with the netlist difference from ``flow/eco_patch.py``)
+adds 85 cells and removes 24 in the walker's next-state logic of
+``walker.state``, on release 1.0's routed database, with no cell moved or
+resized and no clock sink added. The proof that the changed registers equal
+the synthesis of the patched RTL, the trials and the figures before and after
+are in ``runs/eco1_1.rst``.
+
+Sign-off
+~~~~~~~~
+
+release_2 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of fc9f662 with an empty HOME. It built release 1.0's layout and views,
+applied the ECO, built the views of release 1.1, ran the sign-off command on
+the ECO configuration with the release bars and then the project's checks on
+the ECO layout, all of which passed. Its verdict line is::
+
+   SIGNOFF FAIL figbird_wde_eco1 (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, faults
+
+The two SDC views committed in ``views/eco1`` carried in their first line
+the commit of an uncommitted working state (``ae30593507ed-modified``),
+where the views that the run built name 8f4f313. The working build had not
+rebuilt them after that commit, because their rule follows only the
+constraint files. The SDC files that release_2 built are committed since,
+and the ``rebuilt`` check passes on them (6 of 6), but the full release run
+of the corrected commit is still to be made, so release 1.1 is not yet
+signed off. signoff_eco_1, the same sign-off run without the release bars
+in the working checkout, ended in ``SIGNOFF PASS figbird_wde_eco1: 30
+passed``, and release_2's 30 other checks and its figures agree with it.
+
+release_2b is ``make signoff-1.0 SIGNOFF_FLAGS=--release`` from the same
+checkout, with release 1.0's configuration on release 1.0's layout and the
+testbench's new mutant cases::
+
+   SIGNOFF PASS figbird_wde: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Required
+     - release_1 (1.0)
+     - release_2 (1.1)
+   * - Setup, func mode, SS / TT / FF
+     - met
+     - +23.2, +177.5, +248.4 ps
+     - +23.2, +177.5, +248.4 ps
+   * - Hold, func mode, SS / TT / FF
+     - met
+     - +19.4, +11.6, +1.2 ps
+     - +19.3, +11.6, +1.2 ps
+   * - Hold, shift mode, SS / TT / FF
+     - met
+     - +11.7, +11.3, +1.2 ps
+     - +11.8, +11.1, +1.2 ps
+   * - Hold cells
+     - under 10% of the cell area
+     - 6.55% (1,134.3 um2)
+     - 6.55% (1,134.3 um2)
+   * - Clock skew with the memory pins, latest core sink
+     - 80 ps, 350 ps
+     - 77.3, 346.9 ps
+     - 77.3, 346.9 ps
+   * - Static drop
+     - within 2% per rail
+     - 0.75% VDD, 0.81% VSS
+     - 0.75% VDD, 0.81% VSS
+   * - Throughput, XFER_RDY to OPEN request
+     - 19.2 GB/s, 6 cycles
+     - 19.202 GB/s, 4
+     - 19.202 GB/s, 4
+   * - Payload bytes of a failed grant read after the cause
+     - at most 8,192 (release 1.1)
+     - 64,512 (bench case applied to 1.0)
+     - 1,024
+   * - Cells added, removed, moved, resized by the ECO
+     - at most 100 added
+     -
+     - 85, 24, 0, 0
+   * - Nets routed again
+     - at most 550
+     -
+     - 299
+   * - Coverage, lines and branches
+     - 90%
+     - 99.7%, 98.9%
+     - 99.7%, 99.3%
+   * - Mutants, all and control
+     - 85%, 70%
+     - 96.7%, 85.0%
+     - 100%, 90.0%
+   * - DRC, LVS, routing
+     - clean
+     - 0, pass, 0
+     - 0, pass, 0
+   * - Power on the workload at TT
+     - no target
+     - 185.2 mW
+     - 185.2 mW
+
+Hand-off
+~~~~~~~~
+
+The views of release 1.1 are in ``views/eco1``. The LEF abstract and the SDC
+of both modes equal those of release 1.0 but for the commit in their
+headers. The Liberty views at SS, TT and FF are rebuilt from the ECO layout,
+and their arcs on the functional ports differ from release 1.0's by at most
+0.22 ps. ``make signoff`` writes the GDS, DEF and netlist of the ECO layout
+to ``build/eco1/flow/final`` and the SPEF of each corner to
+``build/eco1/views``, and the view comparison, the abstract check and the
+interface latency ran on them in the release run.
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Closed: the release 1.0 weakness that a failed grant still had every read
+issued, and two of the four mutants that survived release 1.0's testbench.
+
+Open: the full release run of the commit with the corrected SDC views; and,
+as the specification's known weaknesses: review case S2 in part; a
+frame discarded as short when the SGL ends exactly at its end; two mutants
+that change no output (the builder clear on core reset, and a clear of a
+grant entry's empty flag); the frame of length 0 that ends a failed grant
+waits for a free slot and tag; a reject or link reset between a bad beat and
+the done entry can replace HOST_ERROR; the thin margins of release 1.0, which
+the ECO left as they were; the memory clock band restated in the
+specification; the hold table's difference from the sign-off slack; the
+typical-only memory views. The walker's resume position is not cleared after
+an early end, because the clear cost 60.8 ps of setup on the layout; the
+specification gives the reason why that position is never used.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout, ``make signoff`` builds release 1.0's layout and
+views, applies the ECO, builds the views of release 1.1 and signs off the
+ECO layout with the project's checks. ``make signoff-1.0`` signs off release
+1.0 alone on its own layout from the same checkout.
+
+
+Release 1.0
+-----------
 
 Release 1.0 of ``figbird_wde`` is commit 318a3cb. It is the SSP initiator
 write-data engine of the adapter, closed flat in ASAP7 at 1.0625 GHz with 23
@@ -7,7 +167,7 @@ SRAM macros and 125,729 placed standard cells (layout route_9).
 
 
 Sign-off
---------
+~~~~~~~~
 
 The release run, release_1, is ``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout of 318a3cb with an empty HOME. It builds the layout
@@ -27,7 +187,7 @@ passed in 17 minutes (ci_10).
 
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +257,7 @@ and clock pair.
 
 
 Hand-off
---------
+~~~~~~~~
 
 The LEF abstract, the Liberty views of the ``func`` mode at SS, TT and FF
 and the SDC of both modes are committed in ``views/``, and the sign-off run
@@ -117,7 +277,7 @@ limits of the views.
 
 
 Closed and open
----------------
+~~~~~~~~~~~~~~~
 
 Closed are every sign-off check, the hand-off views and their checks, and
 every review finding but S2 (see the design review). Nothing is pending in
@@ -142,7 +302,7 @@ Open, as the specification's known weaknesses:
 
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout of 318a3cb, ``make signoff`` rebuilds the layout, the
 views and every figure above from the committed files. The flow is

@@ -1379,9 +1379,23 @@ was lost while its grant ended OK, which the bench's close-race cases of
 ``test=errors`` showed (runs/close_race.rst). The fix is described under
 Connections above.
 
+Release 1.1 changes the walker, the prefetcher's slot count output and the
+scheduler's failure output so that a failed grant gets no further frame
+(see Walker and Errors and completion). The change is kept as a patch,
+``eco/rtl.patch``, and reaches the layout as an ECO on the routed database
+of release 1.0, so ``rtl/`` holds release 1.0's RTL and ``make`` still
+builds its layout. Its reason is the bench case of runs/failed_grant_1.rst,
+in which a 64 KB grant rejected at its first OPEN read all 64,512 bytes of
+its remaining data.
+
 
 Closure
 -------
+
+The figures of this section are those of release 1.0 (route_9). The ECO of
+release 1.1 added 85 cells and removed 24 in the walker's logic, moved and
+resized none, and changed no clock sink, and its hold table, skew and
+insertion differ from these by at most 0.3 ps (runs/eco1_1.rst).
 
 Hold at every corner
 ~~~~~~~~~~~~~~~~~~~~

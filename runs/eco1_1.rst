@@ -11,6 +11,19 @@ the routed netlist and the synthesis of the patched RTL. The difference
 changes the next state of the four bits of ``walker.state`` only. Every
 other register, macro input and output computes the same function.
 
+Review
+------
+
+The rule and its RTL change were reviewed before the ECO was written
+(doc/design_review.rst, Release 1.1 change). Seven cases held. F1, a grant
+that failed during its SGL search still read its first frame (2 x 512 bytes
+in the reviewer's case), was fixed in the RTL, and the bench's two search
+cases cover it. F2, a reject or link reset after a recorded HOST_ERROR
+replacing the status depending on timing inside the block, was kept as in
+release 1.0 and stated in the specification, and the bench's reject sweep
+accepts either status. The bound's argument was corrected from 9,216 to
+8,192 bytes.
+
 Trials
 ------
 
