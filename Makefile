@@ -12,6 +12,20 @@ include tools/tools.mk
 -include flow/lef_check.mk
 -include flow/eco1.mk
 
+# Each view's header names the last commit of the views' sources (see
+# flow/views.mk). The stamp holds that name and is rewritten only when it
+# changes, so a view is made again when its header would change, also where
+# the files that it is made from did not (the constraint copies follow only
+# their constraint file).
+VIEWS_SOURCE_STAMP = $(VIEWS_DIR)/source.stamp
+
+$(VIEWS_SOURCE_STAMP): FORCE
+	@mkdir -p $(@D)
+	@source="$(views_source)"; test -n "$$source" || { echo "no commit found for the views' sources"; exit 1; }; \
+	  echo "$$source" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS): $(VIEWS_SOURCE_STAMP)
+
 .PHONY: synth early model ci signoff signoff-1.0
 
 synth: $(SYNTH_NETLIST)
