@@ -15,7 +15,10 @@ GROUPS = (
 )
 MEMORY_GROUPS = ("reg2mem", "mem2reg")
 FIELDS = {"session": 4, "group": 2, "path": 7, "memory_clock": 8}
-LEAD_AIM_PS = (-40.0, -30.0)
+# the band that the specification restates for the memory clock pins: from
+# 55 ps ahead of the mean to 10 ps behind it (informational here; make
+# clock-report judges the pins against it)
+MACRO_BAND_PS = (-55.0, 10.0)
 
 
 class Unreadable(Exception):
@@ -87,7 +90,7 @@ def print_memory_clocks(setup, hold):
     print("  %-*s %-18s %-9s %7s %7s %7s %7s %13s %13s %13s %13s" % (
         width, "clock pin", "memory", "clock", "arrival", "feeders", "mean", "offset",
         "reg>mem setup", "reg>mem hold", "mem>reg setup", "mem>reg hold"))
-    least, most = LEAD_AIM_PS
+    least, most = MACRO_BAND_PS
     inside = fewer = more = 0
     missing = []
     for name, master, clock, arrival, count, mean, into, out_of in pins:
@@ -105,9 +108,9 @@ def print_memory_clocks(setup, hold):
             width, name, master, clock, float(arrival), count, float(mean), offset,
             shown(number(into), 13), shown(number(hold_into), 13), shown(number(out_of), 13),
             shown(number(hold_out), 13)))
-    print("%d of %d memory clock pins arrive %.0f to %.0f ps before the mean of their feeding registers,"
-          % (inside, len(pins), -most, -least))
-    print("%d arrive less than %.0f ps before it and %d more than %.0f ps before it." % (fewer, -most, more, -least))
+    print("%d of %d memory clock pins arrive within the band, %.0f ps before to %.0f ps after the mean of their"
+          " feeding registers;" % (inside, len(pins), -least, most))
+    print("%d arrive later than the band and %d earlier." % (fewer, more))
     print()
     return missing
 
