@@ -1567,7 +1567,11 @@ Verilator.
        rate beside the reject and the host error. Last, an OPEN reject is
        swept from 40 to 120 link cycles over an error beat in frame 0, and
        each grant must end with one done entry, HOST_ERROR or
-       OPEN_REJECTED. The run prints ``FIGURE failed_read_bytes``, the
+       OPEN_REJECTED. In two more cases port 4 holds a second grant of the
+       same context queued behind the one that fails, by a late reject and
+       by a link reset while the done queue is full. Both grants must end in
+       order, the queued grant OK after the reject and LINK_RESET after the
+       reset, and the next grant of the context OK. The run prints ``FIGURE failed_read_bytes``, the
        largest count over the run's failed grants of payload bytes read
        after the cause, which must be at most 8,192. The failed-grant cases
        also run alone with ``+test=failed_grant``.
@@ -1700,7 +1704,17 @@ Known weaknesses
   every cycle of a grant's arrival, in the cycle in which the scheduler uses
   the flag or after the grant is done. A scratch build showed that the bench
   reaches each changed state and that a hash of every output is the same
-  with and without the mutant. The two mutants that the release 1.0 bench
+  with and without the mutant. The second mutant also survives on release
+  1.1, whose frames of length 0 that end failed grants reach the changed
+  state with two grants queued (the queued-pair cases of ``test=errors``).
+  With two grants queued the cleared flag is the head's, and the head's flag
+  is read only in the cycle after it is set, in which the scheduler finishes
+  the grant and sets its done flag, which blocks every later read until the
+  entry is no longer the head. This rests on two rules that span the walker
+  and the scheduler: each grant gets exactly one ending frame, and the
+  scheduler's working entry moves to the next grant before the head retires.
+  The sign-off command's proof of the mutant ends undecided at its time
+  limit, so it stays counted as a survivor. The two mutants that the release 1.0 bench
   let through before, an inverted bit of a held read address and bit 5 of
   the link half's count of started frames, are killed by the cases of
   ``test=random_sgl`` and ``test=link_reset`` above.

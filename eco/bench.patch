@@ -39,7 +39,7 @@
      finish_run();
 --- a/tb/wde_tb_failed_grant.sv
 +++ b/tb/wde_tb_failed_grant.sv
-@@ -0,0 +1,461 @@
+@@ -0,0 +1,536 @@
 +module wde_tb_failed_grant (
 +  input  logic         core_clk,
 +  input  logic         core_rst_n,
@@ -460,6 +460,79 @@
 +    slow_destinations.delete(slow_destinations.size() - 1);
 +  endtask
 +
++  // Port 4 holds two grants of one context when the first fails, so the
++  // frame of length 0 that ends it comes while the second is queued. For the
++  // link reset, DONE is not read and the done queue is full, so the failed
++  // grants wait to be posted and then retire back to back.
++  task automatic case_queued_pair(input bit by_reset, input int background);
++    int index;
++    int g;
++    int queued;
++    int behind;
++    int status;
++    string what;
++    bit [63:0] destination;
++    bit [31:0] value;
++    realtime deadline;
++    index = by_reset ? 77 : 76;
++    status = by_reset ? STATUS_LINK_RESET : STATUS_OPEN_REJECTED;
++    what = $sformatf("queued pair, %s", status_name(status));
++    destination = figbird_wde_tb.destination_of(by_reset ? 97 : 96);
++    write_port_context(index, 4, destination, FINE_LIST_A, FINE_SGES + 1, FINE_SGES * FINE_SGE_BYTES + 65536, 0);
++    if (!by_reset) begin
++      reject_destinations.push_back(destination);
++      slow_destinations.push_back(destination);
++      slow_open_delay = 300;
++    end else begin
++      // fifteen check failures and a grant of port 1 fill the done queue
++      figbird_wde_tb.pause_polling();
++      for (int i = 0; i < 15; i++) begin
++        void'(queue_descriptor(2'd2, index, 32'h0, 64));
++      end
++      void'(figbird_wde_tb.send(background + 1, 512));
++    end
++    g = figbird_wde_tb.send(index, LONG_GRANT);
++    queued = figbird_wde_tb.send(index, FOLLOW_GRANT);
++
++    // the queued grant opens anew once the first is gone, and the target then accepts
++    if (!by_reset) begin
++      grants[queued].planned_status = STATUS_OK;
++      grants[queued].allowed = 16'd1 << STATUS_OK;
++    end
++
++    if (by_reset) begin
++      deadline = $realtime + 10000.0;
++      while (!(grants[g].frames_seen >= 3 && port_busy[4]) && $realtime < deadline) begin
++        @(posedge link_clk);
++      end
++      if (grants[g].frames_seen < 3) begin
++        fail($sformatf("failed grant, %s: port 4 never got three frames into its grant", what), 4);
++      end
++      link_reset_request = 30;
++    end
++    wait_failed(g, 5000.0);
++    if (by_reset) begin
++      wait_link_flush(what);
++      figbird_wde_tb.ahb_read(REG_STATUS, value);
++      if (value[20:16] != 5'd16) begin
++        fail($sformatf("failed grant, %s: STATUS 0x%08h, expected a full done queue", what, value), 4);
++      end
++      repeat (400) @(posedge core_clk);
++      figbird_wde_tb.poll_enable = 1'b1;
++    end else begin
++      reject_destinations.delete(reject_destinations.size() - 1);
++      slow_destinations.delete(slow_destinations.size() - 1);
++    end
++    behind = figbird_wde_tb.send(index, FOLLOW_GRANT);
++    figbird_wde_tb.wait_settled(40000.0, $sformatf("failed grant, %s", what));
++    check_outcome(what, g, status, by_reset ? -1 : queued);
++    if (by_reset) begin
++      check_outcome($sformatf("%s, queued grant", what), queued, status, behind);
++    end else if (!grants[behind].done_seen || grants[behind].done_status != STATUS_OK) begin
++      fail($sformatf("failed grant, %s: transfer tag 0x%0h did not end OK", what, grants[behind].transfer_tag), 4);
++    end
++  endtask
++
 +  function automatic void report();
 +    longint most;
 +    most = 0;
@@ -497,6 +570,8 @@
 +    case_deep_seek(1'b0);
 +    case_deep_seek(1'b1);
 +    case_error_then_reject();
++    case_queued_pair(1'b0, background);
++    case_queued_pair(1'b1, background);
 +    report();
 +  endtask
 +

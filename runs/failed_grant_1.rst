@@ -96,3 +96,25 @@ Checks of the case
 
 The bench's simulated time grew from 262 to 291 us over the twelve runs
 (``test=errors`` from 68 to 99 us).
+
+Queued pair
+-----------
+
+Two cases added later at the end of the failed-grant cases hold a second
+grant of the same context queued on port 4 behind the grant that fails, by
+a late reject and by a link reset while the done queue is full. They reach
+the state of the scheduler mutant that clears a grant entry's empty flag
+(the head's frame of length 0 with two grants queued) but do not kill it,
+for the reason that the specification's known weaknesses give. They do catch
+a scratch variant of release 1.1 whose port 4 does not mark the queued grant
+LINK_RESET at a link reset, which the bench let through before (bench
+17 of 17 passed)::
+
+  ERROR ...: failed grant, queued pair, LINK_RESET, queued grant: transfer tag 0x195 ended OK, expected LINK_RESET
+  ERROR ...: failed grant, queued pair, LINK_RESET, queued grant: 4 frames sent after the cause
+
+On release 1.1 the bench passes with them (bench_queued_1, ``signoff run
+signoff/figbird_wde_eco1.toml --only bench``, 17 of 17, ``FIGURE
+failed_read_bytes 1024``), as does ``+test=failed_grant`` in the four-state
+simulator. ``test=errors`` now ends at 108 us of simulated time, against
+its watchdog of 120 us.
