@@ -1,4 +1,4 @@
-# figbird_wde constraints of the shift mode, copied by flow/views.mk from constraints/shift.sdc of commit 8f4f31307fd1
+# figbird_wde constraints of the shift mode, copied by flow/views.mk from constraints/shift.sdc of commit bd146d28d4dc
 # (the procedures that it sources come with the sign-off command)
 source /opt/signoff/sdc.tcl
 
