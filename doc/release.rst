@@ -4,8 +4,8 @@ Figbird-WDE releases
 Release 1.1
 -----------
 
-Release 1.1 of ``figbird_wde`` is commit fc9f662, with the SDC views of
-``views/eco1`` corrected after its release run (see Sign-off). It is release 1.0 with one
+Release 1.1 of ``figbird_wde`` is commit 8eea267; the commits after it add
+only the records of its release run. It is release 1.0 with one
 change of behaviour, made as an ECO on the routed layout of release 1.0: a
 grant that has failed (OPEN_REJECTED, LINK_RESET, or HOST_ERROR once its bad
 frame is discarded) gets no further host read. At most 8,192 payload bytes
@@ -28,30 +28,32 @@ are in ``runs/eco1_1.rst``.
 Sign-off
 ~~~~~~~~
 
-release_2 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
-of fc9f662 with an empty HOME. It built release 1.0's layout and views,
+release_5 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of 8eea267 with an empty HOME. It built release 1.0's layout and views,
 applied the ECO, built the views of release 1.1, ran the sign-off command on
 the ECO configuration with the release bars and then the project's checks on
-the ECO layout, all of which passed. Its verdict line is::
+the ECO layout, all of which passed, in 2 hours 52 minutes. Its verdict
+line is::
 
-   SIGNOFF FAIL figbird_wde_eco1 (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, faults
+   SIGNOFF PASS figbird_wde_eco1: 31 passed; not applicable: antenna, levels, faults
 
-The two SDC views committed in ``views/eco1`` carried in their first line
-the commit of an uncommitted working state (``ae30593507ed-modified``),
-where the views that the run built name 8f4f313. The working build had not
-rebuilt them after that commit, because their rule follows only the
-constraint files. The SDC files that release_2 built are committed since,
-and the ``rebuilt`` check passes on them (6 of 6), but the full release run
-of the corrected commit is still to be made, so release 1.1 is not yet
-signed off. signoff_eco_1, the same sign-off run without the release bars
-in the working checkout, ended in ``SIGNOFF PASS figbird_wde_eco1: 30
-passed``, and release_2's 30 other checks and its figures agree with it.
+Among its checks, ``frozen`` found no change of pins, pin order, outline,
+clock tree or placement of release 1.0's routed database beyond the 24
+listed removals, ``equiv`` proved the ECO netlist against the synthesis of
+the patched RTL and ``rtl`` against the patched RTL, and ``goals`` held the
+ECO's ceilings and the bound on the reads of a failed grant. Its record
+check found every main figure within 2% of ``runs/signoff.csv``.
 
-release_2b is ``make signoff-1.0 SIGNOFF_FLAGS=--release`` from the same
-checkout, with release 1.0's configuration on release 1.0's layout and the
-testbench's new mutant cases::
+release_5b is ``make signoff-1.0 SIGNOFF_FLAGS=--release`` from the same
+checkout, with release 1.0's configuration on release 1.0's layout, beside
+release_5 (2 hours 33 minutes)::
 
    SIGNOFF PASS figbird_wde: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The first release run of release 1.1, release_2 of fc9f662, failed only its
+``rebuilt`` check, on two SDC views that named an uncommitted working
+state; the views and the rule that made them stale were corrected before
+release_5 (``runs/release_2.rst``, ``runs/release_5.rst``).
 
 .. list-table:: Release 1.1 against release 1.0
    :header-rows: 1
@@ -60,7 +62,7 @@ testbench's new mutant cases::
    * - Target
      - Required
      - release_1 (1.0)
-     - release_2 (1.1)
+     - release_5 (1.1)
    * - Setup, func mode, SS / TT / FF
      - met
      - +23.2, +177.5, +248.4 ps
@@ -135,9 +137,10 @@ Closed and open
 
 Closed: the release 1.0 weakness that a failed grant still had every read
 issued, and two of the four mutants that survived release 1.0's testbench.
+Every sign-off check of both configurations passed with the release bars
+(release_5, release_5b).
 
-Open: the full release run of the commit with the corrected SDC views; and,
-as the specification's known weaknesses: review case S2 in part; a
+Open, as the specification's known weaknesses: review case S2 in part; a
 frame discarded as short when the SGL ends exactly at its end; two mutants
 that change no output (the builder clear on core reset, and a clear of a
 grant entry's empty flag); the frame of length 0 that ends a failed grant

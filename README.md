@@ -9,21 +9,18 @@ phy. It also carries the host bridge's 288-bit completion bus through two
 register stages. The block is closed flat in ASAP7 as the single level
 `figbird_wde`, at 1.0625 GHz, with 23 SRAM macros.
 
-This is release 1.1, commit fc9f662: release 1.0 with one change of
+This is release 1.1, commit 8eea267 (later commits add only the records
+of its release run): release 1.0 with one change of
 behaviour made as an ECO on its routed layout, so that a grant that has
 failed gets no further host read. `make signoff` from a clean checkout of
 that commit, with an empty HOME and the release bars of the sign-off
 command, builds release 1.0's layout route_9, applies the ECO, builds the
 views of both releases and runs the sign-off command on the ECO
-configuration in both modes at SS, TT and FF (release_2). That run passed 30
-checks and failed one, `rebuilt`: the two SDC views committed in
-`views/eco1` carried the header of an uncommitted working state, while the
-views that the run built name commit 8f4f313. The corrected SDC files,
-which differ only in that header line, are committed since, and the
-`rebuilt` check passes on them; a full release run of the corrected commit
-has not been made yet, so release 1.1 is not yet signed off. `make
-signoff-1.0` from the same checkout signs off release 1.0 alone on its own
-layout with SIGNOFF PASS (release_2b). The
+configuration in both modes at SS, TT and FF (release_5): `SIGNOFF PASS
+figbird_wde_eco1: 31 passed`, the [frozen] check against release 1.0's
+routed database among them, and every project check on the ECO layout
+passed. `make signoff-1.0` from the same checkout signs off release 1.0
+alone on its own layout with SIGNOFF PASS (release_5b). The
 release notes are in [doc/release.rst](doc/release.rst), and the notes for
 the adapter's team in [doc/integration.rst](doc/integration.rst).
 
@@ -31,62 +28,64 @@ the adapter's team in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and measured results
 
-Every figure comes from release_2, the release run of release 1.1, unless its row says otherwise. Where release 1.0 differs, its figure from release_1 follows in parentheses.
+Every figure comes from release_5, the release run of release 1.1, unless its row says otherwise. Where release 1.0 differs, its figure from release_1 follows in parentheses.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput on the eight links | at least 19.2 GB/s | 19.202 GB/s | bench `test=workload`, release_2 |
-| XFER_RDY to OPEN request | at most 6 core cycles | 4 | bench `test=latency`, release_2 |
-| Payload bytes of a failed grant read after the cause | at most 8,192 (release 1.1) | 1,024 (64,512 with the case applied to release 1.0) | bench `test=errors`, `FIGURE failed_read_bytes`, release_2; runs/failed_grant_1.rst |
-| Full rate at the built tag count | 19.2 GB/s with 1.7 us round trip (NUM_TAGS 32) | passes (`test=round_trip`) | bench, release_2 |
-| Memories | 23 macros, at least 29,000 um2 | 23 macros, 29,132 um2 | macros check, release_2 |
-| Setup, func mode, SS / TT / FF | met | +23.2 ps, +177.5 ps, +248.4 ps | slack check, release_2 |
-| Hold, func mode, SS / TT / FF | met | +19.3 ps, +11.6 ps, +1.2 ps (+19.4 at SS) | slack check, release_2 |
-| Setup, shift mode, SS / TT / FF | met | +4139.1 ps, +4312.2 ps, +4410.3 ps | slack check, release_2 |
-| Hold, shift mode, SS / TT / FF | met | +11.8 ps, +11.1 ps, +1.2 ps (+11.7, +11.3) | slack check, release_2 |
-| Hold at every mode, corner and clock pair | met, hold cells under 10% of the cell area | every row met (table below); 6.55%, 1,134.3 um2 against 17,314.5 um2 | `make hold-table`, release_2 |
-| Static IR drop | within 2% per rail | 0.75% VDD (5.2 mV), 0.81% VSS (5.7 mV), fed over the M9 pins | ir check, release_2 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over | electrical check, release_2 |
+| Throughput on the eight links | at least 19.2 GB/s | 19.202 GB/s | bench `test=workload`, release_5 |
+| XFER_RDY to OPEN request | at most 6 core cycles | 4 | bench `test=latency`, release_5 |
+| Payload bytes of a failed grant read after the cause | at most 8,192 (release 1.1) | 1,024 (64,512 with the case applied to release 1.0) | bench `test=errors`, `FIGURE failed_read_bytes`, release_5; runs/failed_grant_1.rst |
+| Full rate at the built tag count | 19.2 GB/s with 1.7 us round trip (NUM_TAGS 32) | passes (`test=round_trip`) | bench, release_5 |
+| Memories | 23 macros, at least 29,000 um2 | 23 macros, 29,132 um2 | macros check, release_5 |
+| Setup, func mode, SS / TT / FF | met | +23.2 ps, +177.5 ps, +248.4 ps | slack check, release_5 |
+| Hold, func mode, SS / TT / FF | met | +19.3 ps, +11.6 ps, +1.2 ps (+19.4 at SS) | slack check, release_5 |
+| Setup, shift mode, SS / TT / FF | met | +4139.1 ps, +4312.2 ps, +4410.3 ps | slack check, release_5 |
+| Hold, shift mode, SS / TT / FF | met | +11.8 ps, +11.1 ps, +1.2 ps (+11.7, +11.3) | slack check, release_5 |
+| Hold at every mode, corner and clock pair | met, hold cells under 10% of the cell area | every row met (table below); 6.55%, 1,134.3 um2 against 17,314.5 um2 | `make hold-table`, release_5 |
+| Static IR drop | within 2% per rail | 0.75% VDD (5.2 mV), 0.81% VSS (5.7 mV), fed over the M9 pins | ir check, release_5 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over | electrical check, release_5 |
 | Static nets' slew at SS, both modes | at most 0.32 ns | scan_en 134 ps, test_mode 100 ps, resets 129 and 89 ps | `make static-nets`, route_8 (same trees and wires) |
-| Constraints, clocks, port skew | sdc, constrained, exceptions and clocks checks pass | all four pass; clock slew 44.2 ps at TT | release_2 |
-| Crossings | every crossing of a named scheme | 9 of 9 items pass | crossings check, release_2 |
-| Power at the workload (TT) | (no target) | 185.2 mW, of which memories 134.6 mW | power check, release_2 |
-| DRC and LVS | clean | 0 DRC violations in the windows checked, LVS passes | drc and lvs checks, release_2 |
-| Routing | no violation, signals on M1 to M7 | 0 router violations, top signal layer M7 | routing check, release_2 |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.3% branches (98.9%) | coverage check, release_2 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 90.0% (96.7%, 85.0%) | mutants check, release_2 |
-| Committed views equal the rebuilt ones | LEF, Liberty and SDC | 6 of 6 equal (`views/eco1`) | rebuilt check, release_2 |
-| ECO on release 1.0's layout | nothing of the [frozen] table changed; at most 100 cells added and 550 nets routed again | pins, pin order, outline, clock tree and placement unchanged; 85 cells added, 24 removed, 0 moved, 0 resized, 299 nets routed again | frozen check and goals, release_2; runs/eco1_1.rst |
-| Liberty views against the flat netlist | within the stated bound of 2 ps | 60 of 60 group figures, every port within 1.10 ps | `make views-compare`, release_2 |
-| LEF abstract against the DEF and GDS | pins in place and on their layer, supply only on M8 and M9, M1 to M7 covered | 7 checks, 0 misses | `make lef-check`, release_2 |
-| Interface registers against their clock's mean | within 30 ps (edge budgets) | at most 18.9 ps, at SS, TT and FF (19.0) | `make port-latency`, release_2 |
-| Clock skew with the memory pins | at most 80 ps in each domain | core 77.3, fab 18.4, link 59.6 ps | `make clock-report`, release_2 |
-| Clock insertion, latest sink | at most 350 ps | core 346.9, fab 320.5, link 260.5 ps (SS, 5% late derate) | `make clock-report`, release_2 |
-| fab tree against the core tree | within 20 ps | +2.9 ps | `make clock-report`, release_2 |
-| Memory clock pins against their registers | up to 55 ps ahead, at most 10 ps behind, as restated in the specification | 51.5 ps ahead to 5.8 ps behind; memory paths +72.7 ps setup (SS), +3.1 ps hold (FF) at least (+72.8) | `make path-groups`, release_2 |
-| SLVT share | at most 28% of cells | 2.06% (2,585 of 125,790; 2.05%, 2,581 of 125,729) | `make cell-mix`, release_2 |
-| Outline and starting utilization | about 3:2, 52%; die 84,500 to 86,200 um2 | 357.048 x 238.95 um (1.494, 85,317 um2), 52.4% | `make outline`, release_2 |
-| Cells after synthesis | at most 100,000 | 89,908 for the patched RTL (89,531) | size check, release_2 |
-| Scan shift through every chain | passes | 16 chains of 1,503 flops, every bit | `make scan-shift`, release_2 |
-| No control output unknown after reset | passes | 4,860 samples of 8 outputs, none unknown | `make reset-x`, release_2 |
-| Final netlist against the RTL | proved | equiv (against the patched RTL's synthesis) and rtl (against the patched RTL) pass | release_2 |
+| Constraints, clocks, port skew | sdc, constrained, exceptions and clocks checks pass | all four pass; clock slew 44.2 ps at TT | release_5 |
+| Crossings | every crossing of a named scheme | 9 of 9 items pass | crossings check, release_5 |
+| Power at the workload (TT) | (no target) | 185.2 mW, of which memories 134.6 mW | power check, release_5 |
+| DRC and LVS | clean | 0 DRC violations in the windows checked, LVS passes | drc and lvs checks, release_5 |
+| Routing | no violation, signals on M1 to M7 | 0 router violations, top signal layer M7 | routing check, release_5 |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.3% branches (98.9%) | coverage check, release_5 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 90.0% (96.7%, 85.0%) | mutants check, release_5 |
+| Committed views equal the rebuilt ones | LEF, Liberty and SDC | 6 of 6 equal (`views/eco1`) | rebuilt check, release_5 |
+| ECO on release 1.0's layout | nothing of the [frozen] table changed; at most 100 cells added and 550 nets routed again | pins, pin order, outline, clock tree and placement unchanged; 85 cells added, 24 removed, 0 moved, 0 resized, 299 nets routed again | frozen check and goals, release_5; runs/eco1_1.rst |
+| Liberty views against the flat netlist | within the stated bound of 2 ps | 60 of 60 group figures, every port within 1.10 ps | `make views-compare`, release_5 |
+| LEF abstract against the DEF and GDS | pins in place and on their layer, supply only on M8 and M9, M1 to M7 covered | 7 checks, 0 misses | `make lef-check`, release_5 |
+| Interface registers against their clock's mean | within 30 ps (edge budgets) | at most 18.9 ps, at SS, TT and FF (19.0) | `make port-latency`, release_5 |
+| Clock skew with the memory pins | at most 80 ps in each domain | core 77.3, fab 18.4, link 59.6 ps | `make clock-report`, release_5 |
+| Clock insertion, latest sink | at most 350 ps | core 346.9, fab 320.5, link 260.5 ps (SS, 5% late derate) | `make clock-report`, release_5 |
+| fab tree against the core tree | within 20 ps | +2.9 ps | `make clock-report`, release_5 |
+| Memory clock pins against their registers | up to 55 ps ahead, at most 10 ps behind, as restated in the specification | 51.5 ps ahead to 5.8 ps behind; memory paths +72.7 ps setup (SS), +3.1 ps hold (FF) at least (+72.8) | `make path-groups`, release_5 |
+| SLVT share | at most 28% of cells | 2.06% (2,585 of 125,790; 2.05%, 2,581 of 125,729) | `make cell-mix`, release_5 |
+| Outline and starting utilization | about 3:2, 52%; die 84,500 to 86,200 um2 | 357.048 x 238.95 um (1.494, 85,317 um2), 52.4% | `make outline`, release_5 |
+| Cells after synthesis | at most 100,000 | 89,908 for the patched RTL (89,531) | size check, release_5 |
+| Scan shift through every chain | passes | 16 chains of 1,503 flops, every bit | `make scan-shift`, release_5 |
+| No control output unknown after reset | passes | 4,860 samples of 8 outputs, none unknown | `make reset-x`, release_5 |
+| Final netlist against the RTL | proved | equiv (against the patched RTL's synthesis) and rtl (against the patched RTL) pass | release_5 |
 
-release_2 is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-of fc9f662 with an empty HOME: about 110 minutes in all, with release_2b
-beside it. Its verdict line is `SIGNOFF FAIL figbird_wde_eco1 (not signed
-off): 30 passed; failed: rebuilt; not applicable: antenna, levels, faults`
-(see above and `runs/release_2.rst`), and its main figures lie within 2% of
-`runs/signoff.csv` (record check, against signoff_eco_1, the same run
-without the release bars in the working checkout, which ended in `SIGNOFF
-PASS figbird_wde_eco1: 30 passed` with the record written). The project's figures in the table come from the
-reports that the same `make signoff` ran on the ECO layout. release_2b is
-`make signoff-1.0 SIGNOFF_FLAGS=--release` from the same checkout (95
-minutes): `SIGNOFF PASS figbird_wde: 30 passed; not applicable: frozen,
-antenna, levels, faults`, with every project check passing. release_1 is the release run of release 1.0 (commit
+release_5 is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of 8eea267 with an empty HOME: 2 hours 52 minutes in all, 148 of them in
+the sign-off command with four jobs, with release_5b beside it. Its verdict
+line is `SIGNOFF PASS figbird_wde_eco1: 31 passed; not applicable: antenna,
+levels, faults`, and its record check found every main figure within 2% of
+`runs/signoff.csv` (18 of 18, against signoff_eco_1, the same run without
+the release bars in the working checkout). The project's figures in the
+table come from the reports that the same `make signoff` ran on the ECO
+layout. release_5b is `make signoff-1.0 SIGNOFF_FLAGS=--release` from the
+same checkout (2 hours 33 minutes): `SIGNOFF PASS figbird_wde: 30 passed;
+not applicable: frozen, antenna, levels, faults`, with every project check
+passing. The run before them, release_2 of fc9f662, failed only its
+`rebuilt` check on two stale SDC views (`runs/release_2.rst`); the runs
+between it and release_5 are in `runs/release_5.rst`. release_1 is the release run of release 1.0 (commit
 318a3cb, 92 minutes, `SIGNOFF PASS figbird_wde: 30 passed; not applicable:
-frozen, antenna, levels, faults`). ci_12 is `make ci` on a clean checkout of
-a5ead4d, which holds everything that the release run reads but the records,
-with an empty HOME (passed in 18 minutes). Timing and power figures rest on
+frozen, antenna, levels, faults`). ci_13 is `make ci` on a clean checkout of
+8eea267 with an empty HOME (passed in 25.8 minutes while two release runs
+shared the machine; ci_12, on a5ead4d alone, took 18). Timing and power figures rest on
 the memories' typical-only Liberty and abstract views, so they are
 estimates for the memory paths. The size planned at first, about 50,000
 placed cells, was corrected by the trial synthesis to about 90,600
@@ -102,7 +101,7 @@ synthesized and 123,500 placed cells (see the specification); route_9 holds
 In the shift mode scan_clk reaches the registers through the three trees,
 so its pairs are named by tree, with `port` for the scan and interface
 ports. Each hold cell is counted under the pair of the worst hold path
-through it (`make hold-table` on the ECO layout, release_2; release 1.0's
+through it (`make hold-table` on the ECO layout, release_5; release 1.0's
 table, with every corner, is in the specification's closure section, and no
 row moved by more than 0.3 ps).
 
@@ -130,16 +129,16 @@ row moved by more than 0.3 ps).
 ## Release 1.1
 
 Closed: every sign-off check of the ECO configuration in both modes at SS,
-TT and FF with the release bars but `rebuilt` (see above), the [frozen]
-check of the ECO against release 1.0's routed database among them; release
-1.0's configuration from the same checkout; the hand-off views of both releases, committed and equal
-to the rebuilt ones; the view comparison, the abstract check and the hold
-table on the ECO layout; the review findings of the change (F1 fixed, F2
-stated in the specification). Nothing is pending in `signoff/pending`.
+TT and FF with the release bars (release_5), the [frozen] check of the ECO
+against release 1.0's routed database among them; release 1.0's
+configuration from the same checkout (release_5b); the hand-off views of
+both releases, committed and equal to the rebuilt ones; the view
+comparison, the abstract check and the hold table on the ECO layout; the
+review findings of the change (F1 fixed, F2 stated in the specification).
+Nothing is pending in `signoff/pending`.
 
-Open: the full release run of the commit with the corrected SDC views, and
-what the specification lists as known weaknesses, with what each means for
-the adapter in the integration notes.
+Open: what the specification lists as known weaknesses, with what each
+means for the adapter in the integration notes.
 
 - Thin margins, unchanged by the ECO: hold at FF is +1.2 ps in both modes,
   the register-to-memory hold +3.1 ps, the core skew with the memory pins
@@ -202,8 +201,8 @@ abstract, Liberty and SPEF of each corner, the final netlist and both
 modes' SDC) land in `build/views`, and the LEF, Liberty and SDC must equal
 the committed copies in `views/`. The flow takes about seven minutes and the
 views two, with four to eight threads. The sign-off command's full run then
-takes about 85 minutes with four jobs, and the project's own checks about
-five. The target fails if any of them fails.
+takes 85 to 150 minutes with four jobs (150 in release_5, with release_5b
+beside it on the same machine), and the project's own checks about five. The target fails if any of them fails.
 
 | Target | What it builds or checks |
 | --- | --- |
