@@ -114,3 +114,9 @@ pins in the band; ``cell-mix`` 2.06% SLVT; ``outline`` 2 of 2;
 buses; ``scan-shift`` 16 chains of 24,048 flops; ``reset-x`` 4,860 samples
 of 8 control outputs, none unknown. release_5b ran the same checks on
 release 1.0's layout, and every one passed.
+
+ci_14 is ``make ci`` by ``.ci/run`` on a clean clone of 40791da, the commit
+that adds these records to 8eea267, with an empty HOME, beside a further
+release run of that commit: passed in 25 minutes 27 seconds, placement
+figure 64.0 ps from the detailed-placement report (row ci_14 of
+``runs.csv``).

@@ -31,3 +31,4 @@ eco1_d,ECO on routed database,-51.5,,,,0,,,eco1_1.rst
 eco1_e,GDS,17.3,0,TT +9.5 (stage check),0,0,18374,56.8,eco1_1.rst
 ci_12,detailed placement,64.0,0,,,,,,eco1_1.rst
 ci_13,detailed placement,64.0,0,,,,,,release_5.rst
+ci_14,detailed placement,64.0,0,,,,,,release_5.rst

@@ -85,7 +85,9 @@ between it and release_5 are in `runs/release_5.rst`. release_1 is the release r
 318a3cb, 92 minutes, `SIGNOFF PASS figbird_wde: 30 passed; not applicable:
 frozen, antenna, levels, faults`). ci_13 is `make ci` on a clean checkout of
 8eea267 with an empty HOME (passed in 25.8 minutes while two release runs
-shared the machine; ci_12, on a5ead4d alone, took 18). Timing and power figures rest on
+shared the machine; ci_12, on a5ead4d alone, took 18), and ci_14 the same on
+40791da, the commit of these records (passed in 25.5 minutes beside a
+release run). Timing and power figures rest on
 the memories' typical-only Liberty and abstract views, so they are
 estimates for the memory paths. The size planned at first, about 50,000
 placed cells, was corrected by the trial synthesis to about 90,600
@@ -161,6 +163,11 @@ means for the adapter in the integration notes.
   never used.
 - The hold table differs from the sign-off slack by up to 2.5 ps, 2.1 ps of
   it on one AHB input path at TT whose cause was not found.
+- `make ci` runs its steps one after another, the sign-off command's mutant
+  check the longest (about ten minutes): 18 minutes alone on a5ead4d
+  (ci_12), and 25.5 minutes on 40791da with a release run beside it
+  (ci_14), against an aim of 20 minutes that it meets only on an idle
+  machine.
 
 To rebuild, check out the commit, make `build/` a link to a scratch folder
 if wanted, and run `make signoff` (release 1.1) or `make signoff-1.0`.
