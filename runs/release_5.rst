@@ -120,3 +120,15 @@ that adds these records to 8eea267, with an empty HOME, beside a further
 release run of that commit: passed in 25 minutes 27 seconds, placement
 figure 64.0 ps from the detailed-placement report (row ci_14 of
 ``runs.csv``).
+
+release_6 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of 40791da, with an empty HOME, run alone but for ci_14 in its first
+25 minutes. It differs from release_5 only in the records that 40791da
+adds::
+
+   SIGNOFF PASS figbird_wde_eco1: 31 passed; not applicable: antenna, levels, faults
+
+in 2 hours 32 minutes (132 minutes in the sign-off command). Every figure
+of its report equals release_5's (setup +23.2 ps at SS, hold +1.2 ps at FF,
+power 185.2 mW, ``FIGURE failed_read_bytes`` 1,024, 85 cells added, 299
+nets routed again), and every project check on the ECO layout passed.

@@ -81,7 +81,9 @@ same checkout (2 hours 33 minutes): `SIGNOFF PASS figbird_wde: 30 passed;
 not applicable: frozen, antenna, levels, faults`, with every project check
 passing. The run before them, release_2 of fc9f662, failed only its
 `rebuilt` check on two stale SDC views (`runs/release_2.rst`); the runs
-between it and release_5 are in `runs/release_5.rst`. release_1 is the release run of release 1.0 (commit
+between it and release_5 are in `runs/release_5.rst`, with release_6,
+the same release run on 40791da, which adds the records of release_5: the
+same verdict and figures. release_1 is the release run of release 1.0 (commit
 318a3cb, 92 minutes, `SIGNOFF PASS figbird_wde: 30 passed; not applicable:
 frozen, antenna, levels, faults`). ci_13 is `make ci` on a clean checkout of
 8eea267 with an empty HOME (passed in 25.8 minutes while two release runs
