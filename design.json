@@ -66,6 +66,7 @@
       "tb/wde_link_model.sv",
       "tb/wde_ahb_master.sv",
       "tb/wde_desc_source.sv",
+      "tb/wde_tb_failed_grant.sv",
       "tb/figbird_wde_tb.sv"
     ],
     "inc": [],

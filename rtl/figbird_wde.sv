@@ -221,6 +221,7 @@ module figbird_wde
   logic [NUM_PORTS-1:0]       queue_head_valid;
   logic [NUM_PORTS-1:0][63:0] queue_head_destination;
   logic [NUM_PORTS-1:0]       grant_retire;
+  logic [NUM_PORTS-1:0][GRANTS_PER_PORT-1:0] grant_failed;
   logic          window_sge_valid;
   logic          window_sge_ready;
   logic          window_sge_write;
@@ -229,6 +230,7 @@ module figbird_wde
   logic          window_sge_done;
   logic [127:0]  window_sge_read_data;
   logic [NUM_PORTS-1:0] slot_available;
+  logic [NUM_PORTS-1:0] slots_empty;
   logic          tag_available;
   logic [NUM_PORTS-1:0] burst_space;
   logic [NUM_PORTS-1:0] address_free;
@@ -259,6 +261,7 @@ module figbird_wde
     .queue_head_valid(queue_head_valid),
     .queue_head_destination(queue_head_destination),
     .grant_retire(grant_retire),
+    .grant_failed(grant_failed),
     .context_window_written(context_window_written),
     .window_sge_valid(window_sge_valid),
     .window_sge_ready(window_sge_ready),
@@ -268,6 +271,7 @@ module figbird_wde
     .window_sge_done(window_sge_done),
     .window_sge_read_data(window_sge_read_data),
     .slot_available(slot_available),
+    .slots_empty(slots_empty),
     .tag_available(tag_available),
     .burst_space(burst_space),
     .address_free(address_free),
@@ -313,6 +317,7 @@ module figbird_wde
     .plan_frame_valid(plan_frame_valid),
     .plan_frame(plan_frame),
     .slot_available(slot_available),
+    .slots_empty(slots_empty),
     .tag_available(tag_available),
     .burst_space(burst_space),
     .address_free(address_free),
@@ -451,6 +456,7 @@ module figbird_wde
     .queue_head_valid(queue_head_valid),
     .queue_head_destination(queue_head_destination),
     .grant_retire(grant_retire),
+    .grant_failed(grant_failed),
     .frame_valid(frame_valid),
     .frame(frame),
     .buffered_valid(buffered_valid),

@@ -17,6 +17,7 @@ module wde_prefetch
   input  frame_t          plan_frame,
 
   output logic [7:0]      slot_available,
+  output logic [7:0]      slots_empty,
   output logic            tag_available,
   output logic [7:0]      burst_space,
   output logic [7:0]      address_free,
@@ -115,6 +116,7 @@ module wde_prefetch
   always_comb begin
     for (int port = 0; port < 8; port++) begin
       slot_available[port] = ~slots_used[port][3];
+      slots_empty[port] = slots_used[port] == 4'd0;
     end
   end
 

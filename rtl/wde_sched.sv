@@ -10,6 +10,7 @@ module wde_sched
   input  logic [NUM_PORTS-1:0]        queue_head_valid,
   input  logic [NUM_PORTS-1:0][63:0]  queue_head_destination,
   output logic [NUM_PORTS-1:0]        grant_retire,
+  output logic [NUM_PORTS-1:0][GRANTS_PER_PORT-1:0] grant_failed,
 
   input  logic                        frame_valid,
   // the header fields of a frame go to the builders
@@ -555,6 +556,9 @@ module wde_sched
     end
 
     assign done_pending[p] = done_flag;
+    for (genvar e = 0; e < GRANTS_PER_PORT; e++) begin : failed
+      assign grant_failed[p][e] = entry_status[e] != STATUS_OK;
+    end
     assign head_status[p] = entry_status[head_entry];
     assign head_context[p] = entry_context[head_entry];
     assign head_transfer_tag[p] = entry_transfer_tag[head_entry];

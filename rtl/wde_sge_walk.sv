@@ -19,6 +19,7 @@ module wde_sge_walk
   output logic [7:0]       queue_head_valid,
   output logic [7:0][63:0] queue_head_destination,
   input  logic [7:0]       grant_retire,
+  input  logic [7:0][1:0]  grant_failed,
 
   input  logic             context_window_written,
   input  logic             window_sge_valid,
@@ -30,6 +31,7 @@ module wde_sge_walk
   output logic [127:0]     window_sge_read_data,
 
   input  logic [7:0]       slot_available,
+  input  logic [7:0]       slots_empty,
   input  logic             tag_available,
   input  logic [7:0]       burst_space,
   input  logic [7:0]       address_free,
@@ -150,6 +152,8 @@ module wde_sge_walk
   logic             emit_go;
   logic             emit_last;
   logic             grant_finished;
+  logic             current_failed;
+  engine_t          failed_next;
 
   // SGE store
   logic             engine_read;
@@ -246,6 +250,11 @@ module wde_sge_walk
   assign current_first_sge = grant_entry[engine_port][engine_position].first_sge;
   assign current_sge_count = grant_entry[engine_port][engine_position].sge_count;
 
+  // A grant that has failed gets no further frame. Its length-0 frame waits until the
+  // port holds no slot, so that every frame planned before it has been discarded.
+  assign current_failed = grant_failed[engine_port][engine_entry];
+  assign failed_next = slots_empty[engine_port] ? EMPTY : IDLE;
+
   // read size limits of frame, SGE and 4 KB page, 2047 meaning none
   assign limit_sge = (work.remaining[31:11] != 21'd0) ? 11'h7ff : work.remaining[10:0];
   assign limit_page = (work.address[11:10] == 2'b11) ? 11'd1024 - {1'b0, work.address[9:0]} : 11'h7ff;
@@ -277,8 +286,8 @@ module wde_sge_walk
         end
         DISPATCH: begin
           case (phase[engine_port])
-            PHASE_GRANT: state <= GRANT_LOAD;
-            PHASE_FRAME: state <= FRAME_BEGIN;
+            PHASE_GRANT: state <= current_failed ? failed_next : GRANT_LOAD;
+            PHASE_FRAME: state <= current_failed ? failed_next : FRAME_BEGIN;
             default: state <= SIZE;
           endcase
         end
@@ -329,6 +338,10 @@ module wde_sge_walk
           state <= IDLE;
         end
       endcase
+      // a grant that fails while its first byte is sought gets no frame
+      if (current_failed & ((state == GRANT_CHECK) | (((state == SEEK_ISSUE) | (state == SEEK_TEST)) & ~seek_for_read))) begin
+        state <= EMPTY;
+      end
     end
   end
 
