@@ -852,6 +852,16 @@ clocked. The layout sizes every gate up to ``ICGx3`` before the clock tree is
 built, because a gate drives a subtree of up to 256 registers (see Clock
 plan).
 
+From release 2.0 the chains follow the clock tree. Each chain takes the
+registers of one tree leaf net by leaf net and gate by gate, by location
+within each, so that neighbours in a chain mostly share a leaf and the
+shift paths need little hold repair (release 1.0's chains, stitched by
+location alone, took 6,960 hold cells in the shift mode). A chain passes to
+another tree only where the balance of the 16 chains needs it, each time
+through a lockup latch. A step from a gated leaf to an ungated one of the
+same tree needs no latch, since both take the same edge within the tree's
+skew, and is repaired for hold like any other shift path.
+
 In the ``shift`` mode one clock drives all three trees, so the paths from
 link_clk registers to core_clk registers, which the functional constraints
 bound only for setup, are timed for hold. The link tree is about 50 ps
@@ -1356,6 +1366,84 @@ The margins are thin: the core skew is 77.3 ps against 80 and the latest
 core register 346.9 ps against 350. The tree changes by 10 to 30 ps with any
 change of the placement (runs/route_8.rst), which is why the last correction
 is made on the routed database.
+
+Gated clocks
+~~~~~~~~~~~~
+
+Release 2.0 replaces the enable multiplexers of the wide register groups by
+clock gates, with the function unchanged. A group is a set of registers that
+load under one condition in one ``always_ff`` block. A gated group gets a
+``wde_clock_gate`` of its own, with its load condition on ``enable`` and
+``test_mode`` on ``test_enable``, and its registers then load on every edge
+of the gated clock. A group is gated when the multiplexers and feedback
+inverters that the gate removes outweigh one ``ICGx1`` (0.26 um2, about two multiplexers with their inverters) in area, or
+the clock-pin power that the gate saves at the workload outweighs its own
+(the baseline of release 1.1 in the runs). The following keep their clock and
+their multiplexers:
+
+- the synchronizer stages of ``wde_sync`` and the two pass-through stages,
+  which load on every cycle;
+- the registers that launch a crossing to or from link_clk, whose bound is
+  set with ``-ignore_clock_latency`` and must not grow by a gate's delay;
+- groups whose enable comes from a path with less than 80 ps of setup slack
+  at SS in release 1.1 (below), unless the path is shown to meet with the
+  gate's lead.
+
+Each memory clock pin gets a gate in its wrapper, enabled by the macro's own
+enable (``ce_in`` of the SRAMs, ``wen_in`` and ``ren_in`` for the two clocks
+of the FIFO macro). The memories' Liberty views charge 1.345 pJ for every
+clock edge whatever the enable, which is about 72 of the 73 mW of their
+Liberty power in release 1.1. The FIFO's write clock is taken from core_clk
+through its own gate instead of the frame builder's gate, so that no gate
+drives another.
+
+Gates stand beside their registers, not at a cluster root. The placer puts a
+gate among its loads, and the tree builder takes the gate's clock pin as a
+sink of the register tree and builds a subtree below it. From root to leaf
+the core tree has the root buffer, up to three trunk levels of BUFx16f and
+BUFx24, the leaf buffers or the gates, and below a gate with more than 32
+loads one more leaf level. The link and fab trees have the same levels with
+fewer trunk buffers. Gates are sized from ``ICGx1`` to ``ICGx3`` by their
+load before the tree is built.
+
+.. list-table:: Insertion budget of a gated leaf, core_clk at SS, 5% late derate
+   :header-rows: 1
+
+   * - Part
+     - Budget (ps)
+   * - root buffer and trunk
+     - up to 190
+   * - gate, ``ICGx2`` with 24 loads and 40 ps input slew
+     - about 50
+   * - leaf buffer below a large gate, and leaf wire
+     - up to 60
+   * - memory pins, lead over their registers
+     - up to 55
+
+The plan's aims are a latest sink of at most 335 ps and a skew of at most
+70 ps in each domain, memory pins included, 15 ps and 10 ps inside the
+limits of 350 ps and 80 ps that release 1.0 nearly used up (346.9 ps and
+77.3 ps). An ungated leaf gets a buffer level where a gated one has its
+gate, so gated and ungated leaves of one trunk differ by the gate's delay
+against that buffer's, which the builder balances.
+
+The gate latches its enable while its clock is low, and its clock pin sees
+the edge earlier than its registers by its own delay and the wire below it,
+about 50 to 60 ps at SS. The enable must also be set up 45 to 55 ps before
+that edge (``ICGx2``, setup of ``ENA`` at SS), against about 25 ps for a
+register's D. The multiplexer that leaves the path gave about 20 ps, so an
+enable path has about 80 ps less than the register path it replaces. The
+core's worst setup paths of release 1.1 (+23.2 ps into ``walker.work``, +29.0
+ps from the core reset synchronizer into the core register responses, +29.5
+ps from ``desc_valid`` into the intake) therefore keep their multiplexers, and
+a group whose register paths kept less than 80 ps in release 1.1 is gated only
+where its enable alone is shown to have that slack.
+
+A gate whose group has a synchronous reset, a flush or a clear has those
+conditions in its enable, so that they act in every cycle that they are
+asserted, and the first cycle after a reset ends is an ordinary load or hold.
+The gate has no reset of its own. In the ``shift`` mode ``test_mode`` is 1 and
+every gate passes its clock, so every register shifts.
 
 Timing is flat
 --------------
