@@ -308,3 +308,198 @@ the next grant of each failed grant's context.
      - ``test=errors``, the failed-grant cases, whose
        ``FIGURE failed_read_bytes`` is 1,024 on release 1.1 against 64,512
        on release 1.0
+
+
+Release 2.0 clock gates
+-----------------------
+
+The gated clock plan of release 2.0 (Clock plan, Gated clocks, with Resets,
+Scan and clock gates, Floorplan and Power plan of the specification) was
+reviewed before its RTL change. The cases were worked against release 1.1's
+sign-off timing (SS with extracted parasitics and 5% derate, hold at FF),
+against a timing session on the same routed database that measured each of
+the 56 gates of release 1.1 against its own registers, and against the
+kit's Liberty of ``ICGx1`` to ``ICGx3``, of ``SDFHx1`` and of the three
+memories. Slews in the Liberty figures are 20 ps on ``ENA`` and 40 ps on
+``CLK`` unless given. Several cases held. The enable of a gate is
+logically the multiplexer's load condition, so the first cycle after each
+reset is an ordinary load or hold, and a gate whose enable contains the
+reset passes its clock from the first edge at which the reset is seen.
+Hold on ``ENA`` is easy at FF because the gate's clock comes early, and the
+closest gate of release 1.1 kept +101.8 ps. The FIFO's write enable keeps
+enough slack for its own gate (see G5), and the static drop of release 1.1
+was 0.81% against 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The plan puts a gate's clock pin 50 to 60 ps ahead of its registers
+       and gates any group whose enable kept 80 ps. In release 1.1 the tree
+       builder hung every gate above a subtree of its own, and the gates
+       led their registers by 55.0 to 153.6 ps at SS (median near 88 ps).
+       Only the header entry gates, with 56 loads, were near 55 ps. The
+       builder gate of port 2 took the clock at 155.0 ps while its 184
+       registers averaged 313.7 ps. ``ENA`` needs 51.7 ps of setup at SS
+       (58.5 ps at that gate, with a 77 ps slew), against 23.0 ps for a
+       D pin. With the 20 ps of the multiplexer returned, an enable has
+       the lead plus 8.7 ps less than the register path it replaces
+       (plus 15.5 ps at port 2's slew), which is 64 to 169 ps. An enable
+       that kept 81.7 ps, as the worst path of ``walker.plan_frame``
+       (116 registers) did, passes the rule and misses by 15 ps at the
+       median lead and by 87 ps at the lead of a builder gate.
+     - serious
+     - The rule is stated per gate from its tree position: a group is gated
+       only where its enable keeps the gate's lead plus 8.7 ps plus the
+       setup margin, with the lead taken from a trial tree and the ``ENA``
+       setup from the Liberty at the enable's slew. Large groups get one gate
+       per leaf cluster (see G4), which keeps the lead near one gate delay.
+     - the sign-off slack check at SS, whose gating checks cover every
+       ``ENA``, on a trial tree of the gated netlist before RTL freeze
+   * - G2
+     - Every gate of a group with a synchronous reset gets the reset in its
+       enable. The core reset synchronizer already drives 1,021 loads
+       through 114 buffers (route_8) and starts the worst paths of release 1.1: +29.0
+       ps into ``registers.core.response_data`` and the four worst gating
+       checks, +43.9 to +60.1 ps into the builder gates of ports 2, 0, 4
+       and 6. At port 2 the output leaves the synchronizer with a 171 ps
+       slew and reaches ``ENA`` at 976.8 ps through ten buffers and two
+       gates, while the gate's clock comes at 155.0 ps. Groups whose worst
+       path starts at the same register pass the 80 ps rule, such as
+       ``align.frame_error`` (+95.0 ps), ``align.first_beat`` (+97.6 ps),
+       ``scheduler.close_request`` (+114.1 ps) and ``walker.phase``
+       (+116.3 ps). With the reset in their enables the first two miss at
+       the median lead of G1 and all four at a builder gate's lead. The
+       plan's rule judges the load condition and never the reset term.
+     - serious
+     - The last stage of each reset synchronizer is duplicated, one copy
+       for each region of gates, each fed from the first stage and kept
+       from merging in synthesis. The copies sample the same settled first
+       stage on the same edge, so the reset still acts from the edge at
+       which it is seen everywhere, and the first cycle after it is an
+       ordinary load. The reset paths to ``ENA`` are counted in the enable
+       budget of G1.
+     - the sign-off slack check at SS, the bench's ``test=core_reset``,
+       ``test=link_reset`` and ``test=ahb_reset``, and make reset-x
+   * - G3
+     - The insertion budget gives 190 ps to the root and at most three
+       trunk levels, and aims at a latest sink of 335 ps and a skew of
+       70 ps. Release 1.1's tree reached its leaf buffers at 248.6 ps at SS
+       after seven levels (``walker.work`` path), and its latest registers
+       were behind gates in both layouts: 346.9 ps behind the destination
+       gates and header gates on route_8, and the gated header registers of
+       port 6 at 339.3 ps in release 1.1, where the destination gates'
+       registers averaged 325.0 to 339.5 ps against a core mean near
+       300 ps. The builder did not balance gated leaves against ungated
+       ones, and the plan adds gates of the same kind. The skew aim also
+       conflicts with the memory band. With 70 ps of skew, a memory pin
+       55 ps ahead of its feeding registers leaves 15 ps for every register
+       that arrives after them, where route_8's registers alone spread over
+       62.7 ps (284.2 to 346.9 ps) and the correction on the routed
+       database stopped at 77.3 ps.
+     - serious
+     - The budget is taken from release 1.1's measured tree (trunk near
+       250 ps, gate and its leaf level), and the aims follow from it. The
+       skew aim is written as register spread plus memory lead, and the
+       memory lead is narrowed so that the two add up to the aim. A gated
+       subtree is balanced against the ungated leaves by the tree builder
+       with the gate's own delay counted, or the aims are not claimed.
+     - make clock-report on the first gated layout, latest sink and skew
+       per domain with the memory pins, and the gated leaves listed apart
+   * - G4
+     - The budget row for an ``ICGx2`` with 24 loads gives about 50 ps.
+       The 24 clock pins are 11.1 fF at SS, and with 8 fF of leaf wire the
+       Liberty gives 71 ps at SS and a 77 ps rising slew at TT, against the
+       60 ps clock-pin slew that sign-off holds on ASAP7. ``ICGx3`` gives
+       58 ps at SS and 54 ps of slew at TT with the same load. Sizing by
+       load count also gives ``ICGx1`` to a gate with one load (G5).
+     - moderate
+     - A gate that drives registers directly is ``ICGx3`` with at most 24
+       loads, and a larger group gets one gate per leaf cluster with the
+       same enable. Gates are sized by load capacitance, wire included,
+       and the budget row is 58 ps.
+     - the sign-off clock check (clock-pin slew at TT) and make
+       clock-report
+   * - G5
+     - Every memory clock pin is 25 fF in all three memory views. Behind
+       its own ``ICGx1`` with 5 fF of wire the pin sees 169 ps and a 348 ps
+       slew at SS, above the memory's own limit of 227 ps, and 224 ps of
+       slew at TT. Even ``ICGx3`` gives 75 ps and a 78 ps slew at TT, over
+       the 60 ps limit. The gate therefore needs a buffer after it
+       (``BUFx12`` about 38 ps at SS), so the gate's clock pin lies about
+       66 ps ahead of the memory pin, and the plan does not say how the
+       tree builder carries the memory's 35 ps clock tree path through the
+       gate to keep the band of 55 ps ahead and 10 ps behind.
+     - serious
+     - Each memory wrapper has an ``ICGx3`` followed by one clock buffer,
+       and the tree stage's memory views carry the lead on the gate's
+       clock pin. The enable paths keep enough for the 66 ps: the worst
+       memory enable of release 1.1 was +151.1 ps (``wen_in`` of the FIFO
+       of port 4), and ``ce_in`` needs 50 ps of setup against 51.7 ps for
+       ``ENA``.
+     - make path-groups (memory pin offsets against their feeding
+       registers), the sign-off clock check and the hold record at FF
+   * - G6
+     - Chains are to follow the tree leaf by leaf, but they are stitched
+       after global placement and the tree is built after that, so there
+       are no leaf nets yet. At stitching every ungated register still
+       hangs on its clock's root net, and the order within it is by
+       location alone, as in release 1.0, whose chains took 6,960 hold
+       cells in the shift mode. Only the gate nets exist then, and the
+       builder later splits each large one into leaves (the builder gate
+       of port 1 got three levels).
+     - moderate
+     - Chains are stitched gate net by gate net and then by location, and
+       the plan claims no leaf order. If the shift hold count is to fall
+       further, the chains are re-stitched by leaf on the routed database,
+       with the scan nets routed again.
+     - make scan-shift and the hold record of the shift mode
+   * - G7
+     - ``test_enable`` is ``test_mode``, which is 1 in every test mode, so
+       in a capture cycle every gate passes its clock. The load condition
+       of a gated group then reaches no captured bit, since the multiplexer
+       that carried it into D is gone. A stuck-at fault on the enable of
+       ``header_entry_gate[e]`` (``header_load`` and the entry compare)
+       cannot be detected by scan, and release 2.0 makes the same true of
+       every new group.
+     - moderate
+     - ``scan_en`` drives ``test_enable``. Both are 0 in the ``func`` mode
+       and 1 in the ``shift`` mode, so timing is unchanged, and in capture
+       the gates follow their functional enables.
+     - make scan-shift, and a check that every gate's ``SE`` is on the
+       ``scan_en`` tree
+   * - G8
+     - Removing a multiplexer also removes hold delay from every short
+       path into its group. In release 1.1 at FF, 139 enable-register D
+       pins have under 20 ps of hold and 9 under 10 ps, most of them fed
+       from ports (``registers.window_data`` 52, ``align.skid_data`` 37,
+       ``align.beat_data`` 19, ``registers.address`` 14,
+       ``registers.hash_data`` 13). ``ahb_hwdata[0]`` reaches
+       ``registers.window_data[128]`` with +6.5 ps, of which the merged
+       multiplexer (``AO332x1``) gives 21.1 ps, so the gated path is near
+       -14.6 ps.
+     - moderate
+     - The gating rule counts the hold cells that a group will need
+       against the multiplexers it saves, and port-fed groups whose D
+       paths are short keep their multiplexers. Their hold delay comes
+       from the inputs' share of the hold budget, which is stated.
+     - the hold record per domain pair, with the input ends apart, and the
+       sign-off hold check at FF
+   * - G9
+     - The plan keeps every register that launches a crossing ungated, but
+       release 1.1 gates some and the plan keeps those gates: the builders'
+       Gray write and frame pointers and ``frame_records`` run on the
+       builder's gated clock, and ``scheduler.port[*].destination`` on its
+       own gate. The stated reason does not hold either, since a bound
+       with ``-ignore_clock_latency`` does not include a gate's delay.
+     - minor
+     - The rule is restated as ``wde_sync`` stages and pass-through stages
+       only, with the existing crossing registers named as gated. The
+       crossing bound is unchanged.
+     - the sign-off crossing check
