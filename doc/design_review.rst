@@ -378,13 +378,11 @@ was 0.81% against 2%.
        the median lead of G1 and all four at a builder gate's lead. The
        plan's rule judges the load condition and never the reset term.
      - serious
-     - The last stage of each reset synchronizer is duplicated, one copy
-       for each region of gates, each fed from the first stage and kept
-       from merging in synthesis. The copies sample the same settled first
-       stage on the same edge, so the reset still acts from the edge at
-       which it is seen everywhere, and the first cycle after it is an
-       ordinary load. The reset paths to ``ENA`` are counted in the enable
-       budget of G1.
+     - A group whose enable needs the reset term is gated only where that
+       term keeps the enable budget of G1 (90 ps at SS), and keeps its
+       multiplexer otherwise. Duplicating the synchronizer's last stage was
+       not taken, because copies of a synchronizer stage can resolve a
+       cycle apart and would let regions leave reset on different edges.
      - the sign-off slack check at SS, the bench's ``test=core_reset``,
        ``test=link_reset`` and ``test=ahb_reset``, and make reset-x
    * - G3
@@ -469,9 +467,11 @@ was 0.81% against 2%.
        cannot be detected by scan, and release 2.0 makes the same true of
        every new group.
      - moderate
-     - ``scan_en`` drives ``test_enable``. Both are 0 in the ``func`` mode
-       and 1 in the ``shift`` mode, so timing is unchanged, and in capture
-       the gates follow their functional enables.
+     - None in release 2.0. ``test_mode`` drives every gate's test enable,
+       so that every register is clocked in the ``shift`` mode whatever the
+       enables hold, as release 2.0 requires. The project has no capture
+       mode or fault coverage target, and the untestable enables are listed
+       among the known weaknesses.
      - make scan-shift, and a check that every gate's ``SE`` is on the
        ``scan_en`` tree
    * - G8
@@ -485,10 +485,10 @@ was 0.81% against 2%.
        multiplexer (``AO332x1``) gives 21.1 ps, so the gated path is near
        -14.6 ps.
      - moderate
-     - The gating rule counts the hold cells that a group will need
-       against the multiplexers it saves, and port-fed groups whose D
-       paths are short keep their multiplexers. Their hold delay comes
-       from the inputs' share of the hold budget, which is stated.
+     - Such groups are still gated where the area saved exceeds the hold
+       cells they then need (a hold buffer is smaller than the multiplexer
+       and inverter it replaces). The hold cells are counted in the hold
+       record with the input ends apart.
      - the hold record per domain pair, with the input ends apart, and the
        sign-off hold check at FF
    * - G9

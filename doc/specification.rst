@@ -852,10 +852,11 @@ clocked. The layout sizes every gate up to ``ICGx3`` before the clock tree is
 built, because a gate drives a subtree of up to 256 registers (see Clock
 plan).
 
-From release 2.0 the chains follow the clock tree. Each chain takes the
-registers of one tree leaf net by leaf net and gate by gate, by location
-within each, so that neighbours in a chain mostly share a leaf and the
-shift paths need little hold repair (release 1.0's chains, stitched by
+From release 2.0 the chains follow the clock tree. They are stitched after
+global placement gate net by gate net and by location within each, and
+reordered by leaf net once the tree is built, before timing and hold repair,
+so that neighbours in a chain mostly share a leaf and the shift paths need
+little hold repair (release 1.0's chains, stitched by
 location alone, took 6,960 hold cells in the shift mode). A chain passes to
 another tree only where the balance of the 16 chains needs it, each time
 through a lockup latch. A step from a gated leaf to an ungated one of the
@@ -1372,78 +1373,95 @@ Gated clocks
 
 Release 2.0 replaces the enable multiplexers of the wide register groups by
 clock gates, with the function unchanged. A group is a set of registers that
-load under one condition in one ``always_ff`` block. A gated group gets a
-``wde_clock_gate`` of its own, with its load condition on ``enable`` and
+load under one condition in one ``always_ff`` block. A gated group gets
+``wde_clock_gate`` instances with its load condition on ``enable`` and
 ``test_mode`` on ``test_enable``, and its registers then load on every edge
-of the gated clock. A group is gated when the multiplexers and feedback
-inverters that the gate removes outweigh one ``ICGx1`` (0.26 um2, about two multiplexers with their inverters) in area, or
-the clock-pin power that the gate saves at the workload outweighs its own
-(the baseline of release 1.1 in the runs). The following keep their clock and
-their multiplexers:
+of the gated clock. A gate drives at most 24 registers, so a wider group
+gets one gate for each slice of up to 24 bits, all with the same enable.
+The layout sizes a gate that drives registers to ``ICGx3`` (58 ps at SS with
+24 loads and their wire, 54 ps of slew at TT against the 60 ps limit). A
+group is gated when the multiplexers and feedback inverters that its gates
+remove outweigh the gates (0.29 um2 for an ``ICGx3``, about two multiplexers
+with their inverters) in area, or the clock-pin power that they save at the
+workload outweighs their own (the baseline of release 1.1 in the runs).
+
+The following keep their clock and their multiplexers:
 
 - the synchronizer stages of ``wde_sync`` and the two pass-through stages,
   which load on every cycle;
-- the registers that launch a crossing to or from link_clk, whose bound is
-  set with ``-ignore_clock_latency`` and must not grow by a gate's delay;
-- groups whose enable comes from a path with less than 80 ps of setup slack
-  at SS in release 1.1 (below), unless the path is shown to meet with the
-  gate's lead.
+- groups whose enable, with every term that it needs, has too little setup
+  slack for the gate's lead (below).
+
+Registers that launch a crossing may be gated, as the frame builders' Gray
+pointers and frame records and the scheduler's OPEN destinations already
+are, because their bound is set with ``-ignore_clock_latency``.
 
 Each memory clock pin gets a gate in its wrapper, enabled by the macro's own
 enable (``ce_in`` of the SRAMs, ``wen_in`` and ``ren_in`` for the two clocks
 of the FIFO macro). The memories' Liberty views charge 1.345 pJ for every
 clock edge whatever the enable, which is about 72 of the 73 mW of their
-Liberty power in release 1.1. The FIFO's write clock is taken from core_clk
-through its own gate instead of the frame builder's gate, so that no gate
-drives another.
+Liberty power in release 1.1. A memory clock pin is 25 fF, so the layout
+sizes these gates up and adds a clock buffer where the pin's slew needs it,
+and the tree stage carries the memories' lead on the gate's clock pin. The
+FIFO's write clock is taken from core_clk through its own gate instead of
+the frame builder's gate, so that no gate drives another.
 
 Gates stand beside their registers, not at a cluster root. The placer puts a
 gate among its loads, and the tree builder takes the gate's clock pin as a
-sink of the register tree and builds a subtree below it. From root to leaf
-the core tree has the root buffer, up to three trunk levels of BUFx16f and
-BUFx24, the leaf buffers or the gates, and below a gate with more than 32
-loads one more leaf level. The link and fab trees have the same levels with
-fewer trunk buffers. Gates are sized from ``ICGx1`` to ``ICGx3`` by their
-load before the tree is built.
+sink of the register tree. Release 1.1's tree reached its leaf level at
+about 250 ps at SS after seven levels, and the tree builder hung a subtree
+below each large gate, so that its gates led their registers by 55 to
+154 ps. Gates of at most 24 loads need no subtree, and their lead is about
+one gate delay.
 
 .. list-table:: Insertion budget of a gated leaf, core_clk at SS, 5% late derate
    :header-rows: 1
 
    * - Part
      - Budget (ps)
-   * - root buffer and trunk
-     - up to 190
-   * - gate, ``ICGx2`` with 24 loads and 40 ps input slew
-     - about 50
-   * - leaf buffer below a large gate, and leaf wire
-     - up to 60
+   * - root buffer and trunk, to the leaf level
+     - up to 250
+   * - ``ICGx3`` with 24 loads, or a leaf buffer
+     - about 60
+   * - leaf wire
+     - up to 15
    * - memory pins, lead over their registers
-     - up to 55
+     - up to 35 (aim)
 
-The plan's aims are a latest sink of at most 335 ps and a skew of at most
-70 ps in each domain, memory pins included, 15 ps and 10 ps inside the
-limits of 350 ps and 80 ps that release 1.0 nearly used up (346.9 ps and
-77.3 ps). An ungated leaf gets a buffer level where a gated one has its
-gate, so gated and ungated leaves of one trunk differ by the gate's delay
-against that buffer's, which the builder balances.
+The smaller outline shortens the trunk. The plan's aims are a latest sink of
+at most 335 ps and a skew of at most 70 ps in each domain, memory pins
+included, 15 ps and 10 ps inside the limits of 350 ps and 80 ps that
+release 1.0 nearly used up (346.9 ps and 77.3 ps). The skew with the memory
+pins is the registers' spread plus the memories' lead, so the aim is a
+spread of 35 ps with a lead of up to 35 ps. The band that the specification
+allows the memory pins stays at 55 ps ahead to 10 ps behind.
 
 The gate latches its enable while its clock is low, and its clock pin sees
-the edge earlier than its registers by its own delay and the wire below it,
-about 50 to 60 ps at SS. The enable must also be set up 45 to 55 ps before
-that edge (``ICGx2``, setup of ``ENA`` at SS), against about 25 ps for a
-register's D. The multiplexer that leaves the path gave about 20 ps, so an
-enable path has about 80 ps less than the register path it replaces. The
-core's worst setup paths of release 1.1 (+23.2 ps into ``walker.work``, +29.0
-ps from the core reset synchronizer into the core register responses, +29.5
-ps from ``desc_valid`` into the intake) therefore keep their multiplexers, and
-a group whose register paths kept less than 80 ps in release 1.1 is gated only
-where its enable alone is shown to have that slack.
+the edge earlier than its registers by its own lead. ``ENA`` also needs
+about 52 ps of setup at SS, against 23 ps for a register's D pin, and the
+multiplexer that leaves the path gave about 20 ps. An enable therefore has
+the gate's lead plus about 9 ps less than the register path it replaces,
+near 70 ps for a gate of 24 loads. A group is gated only where its enable,
+with every term that it needs, kept at least 90 ps at SS in release 1.1 or
+in the synthesis of release 2.0. The core's worst setup paths of release 1.1
+(+23.2 ps into ``walker.work``, +29.0 ps from the core reset synchronizer
+into the core register responses, +29.5 ps from ``desc_valid`` into the
+intake) therefore keep their multiplexers.
 
 A gate whose group has a synchronous reset, a flush or a clear has those
 conditions in its enable, so that they act in every cycle that they are
 asserted, and the first cycle after a reset ends is an ordinary load or hold.
-The gate has no reset of its own. In the ``shift`` mode ``test_mode`` is 1 and
-every gate passes its clock, so every register shifts.
+The core reset synchronizer drives about a thousand loads and starts the
+worst paths of release 1.1, so a group whose enable needs the reset term
+is gated only where that term keeps the 90 ps, and the synchronizer is not
+duplicated. The gate has no reset of its own. In the ``shift`` mode
+``test_mode`` is 1 and every gate passes its clock, so every register shifts.
+
+Removing a multiplexer also removes about 20 ps of hold delay from the short
+paths into its group, most of them from input ports (the AHB write data and
+the AXI read data). Such groups are still gated where the area saved exceeds
+the hold cells that they then need, and those cells are counted in the hold
+record with the input ends apart.
 
 Timing is flat
 --------------
