@@ -7,11 +7,13 @@ import os
 import re
 import sys
 
-# bank across the east side, west to east
-CHANNEL_A = 20.0
-CHANNEL_B = 20.0
-CHANNEL_C = 20.0
+# Bank across the east side, west to east. The channels narrow together,
+# down to the narrowest that still holds a FIFO in its keep-out, where the
+# west region would otherwise lose room beside its RAMs.
+CHANNEL = 20.0
+CHANNEL_FLOOR_MARGIN = 2.0
 ROW_CHANNEL = 15.0
+WEST_LOGIC = 20.0
 
 # west region
 RAM_CHANNEL = 20.0
@@ -26,6 +28,8 @@ BACK_TO_BACK_GAP = 0.216
 PIN_MARGIN = 6.0
 CLOCK_PIN_SPAN = 10.0
 PASS_PIN_PITCH_TRACKS = 8
+PASS_WIDTH = 288
+TEST_PINS = 18
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -101,21 +105,33 @@ class Floorplan:
         self.macros.append(dict(kind=kind, index=index, master=master, x=x, y=y,
                                 orient=orient, width=width, height=height))
 
+    def west_needs(self):
+        ram_width = self.size[SMALL_RAM][0]
+        return 2 * (2 * ram_width + RAM_CHANNEL + BACK_TO_BACK_GAP) + WEST_LOGIC
+
     def plan_bank(self):
         buffer_width, buffer_height = self.size[PORT_BUFFER]
         fifo_width, fifo_height = self.size[FIFO]
         self.strip = (self.height - 2 * buffer_height - ROW_CHANNEL) / 2
         if self.strip < 10:
             sys.exit("core height %.2f leaves %.2f um strips" % (self.height, self.strip))
-        bank_x = self.width - (4 * buffer_width + CHANNEL_A + CHANNEL_B + CHANNEL_C + 2 * BACK_TO_BACK_GAP)
+        columns = 4 * buffer_width + 2 * BACK_TO_BACK_GAP
+        floor = fifo_width + 2 * self.halo + CHANNEL_FLOOR_MARGIN
+        channel = min(CHANNEL, (self.width - self.west_needs() - columns) / 3)
+        if channel < floor:
+            sys.exit("core width %.2f leaves %.2f um channels in the bank, under %.2f"
+                     % (self.width, channel, floor))
+        self.channel = snap(channel, SITE_WIDTH) if channel < CHANNEL else CHANNEL
+        channel_a = channel_b = channel_c = self.channel
+        bank_x = self.width - (columns + channel_a + channel_b + channel_c)
         # the row channel keeps its full width after snapping to rows
         south_y = snap(self.strip, ROW_HEIGHT)
         north_y = math.ceil((south_y + buffer_height + ROW_CHANNEL) / ROW_HEIGHT - 1e-6) * ROW_HEIGHT
         column_x = [
-            bank_x + CHANNEL_A,
-            bank_x + CHANNEL_A + buffer_width + BACK_TO_BACK_GAP,
-            bank_x + CHANNEL_A + 2 * buffer_width + BACK_TO_BACK_GAP + CHANNEL_B,
-            bank_x + CHANNEL_A + 3 * buffer_width + 2 * BACK_TO_BACK_GAP + CHANNEL_B,
+            bank_x + channel_a,
+            bank_x + channel_a + buffer_width + BACK_TO_BACK_GAP,
+            bank_x + channel_a + 2 * buffer_width + BACK_TO_BACK_GAP + channel_b,
+            bank_x + channel_a + 3 * buffer_width + 2 * BACK_TO_BACK_GAP + channel_b,
         ]
         orient = ["R0", "MY", "R0", "MY"]
         channel_x = {
@@ -123,7 +139,7 @@ class Floorplan:
             "B": column_x[1] + buffer_width,
             "C": column_x[3] + buffer_width,
         }
-        channel_width = {"A": CHANNEL_A, "B": CHANNEL_B, "C": CHANNEL_C}
+        channel_width = {"A": channel_a, "B": channel_b, "C": channel_c}
         # two ports a column, the even one in the north row
         for port in range(8):
             column = port // 2
@@ -140,6 +156,8 @@ class Floorplan:
                 centre_y = row_y + buffer_height / 2 + (self.halo if upper else -self.halo - fifo_height)
             self.put("fifo", port, FIFO, centre_x, centre_y, fifo_orient)
         self.rows = {"south": south_y, "north": north_y}
+        self.bank_x = bank_x
+        self.row_channel_middle = south_y + buffer_height + ROW_CHANNEL / 2
 
     def plan_west(self):
         ram_width, ram_height = self.size[SMALL_RAM]
@@ -162,8 +180,32 @@ class Floorplan:
         third = self.width / 3
         north_strip = self.rows["north"] + self.size[PORT_BUFFER][1] + self.halo
         south_strip = self.rows["south"] - self.halo
+        if self.sge_end + self.halo > third:
+            sys.exit("the SGE RAMs reach %.2f um, into the middle third from %.2f um"
+                     % (self.sge_end, third))
         self.regions["pass_north"] = (third, north_strip, 2 * third, self.height)
         self.regions["pass_south"] = (third, 0.0, 2 * third, south_strip)
+
+    # Pass-through pins take every eighth M5 track where the third has room,
+    # else the widest pitch that fits.
+    def plan_pass_pins(self):
+        third = self.width / 3
+        tracks = PASS_PIN_PITCH_TRACKS
+        while tracks > 1 and (PASS_WIDTH - 1) * tracks * M5_TRACK[1] > third:
+            tracks -= 1
+        self.pass_pitch = round(tracks * M5_TRACK[1], 4)
+        if (PASS_WIDTH - 1) * self.pass_pitch > third:
+            sys.exit("%d pass-through pins do not fit in a third of %.2f um" % (PASS_WIDTH, third))
+        start = self.x0 + third + (third - (PASS_WIDTH - 1) * self.pass_pitch) / 2
+        self.pass_start = M5_TRACK[0] + round((start - M5_TRACK[0]) / M5_TRACK[1]) * M5_TRACK[1]
+
+    def plan_test_pins(self):
+        third = self.width / 3
+        self.test_band = (self.x0 + self.sge_end + 0.5, self.x0 + third - 0.5)
+        room = (self.test_band[1] - self.test_band[0]) / M5_TRACK[1]
+        if room < 2 * TEST_PINS:
+            sys.exit("%.0f tracks between the SGE RAMs and the middle third, too few for %d test pins"
+                     % (room, TEST_PINS))
 
     def absolute(self, x, y):
         return round(self.x0 + x, 4), round(self.y0 + y, 4)
@@ -240,15 +282,10 @@ def tcl_floorplan(plan):
         emit("}")
         emit("")
     emit("# pass-through pins line up with the neighbours")
-    third = plan.width / 3
-    pitch = M5_TRACK[1] * PASS_PIN_PITCH_TRACKS
-    span = 287 * pitch
-    start = plan.x0 + third + (third - span) / 2
-    start = M5_TRACK[0] + round((start - M5_TRACK[0]) / M5_TRACK[1]) * M5_TRACK[1]
     pin_length = 0.384
     die_top = plan.y0 + plan.height + plan.die_margin_top
-    emit("for {set bit 0} {$bit < 288} {incr bit} {")
-    emit("  set x [expr {%.4f + $bit * %.4f}]" % (start, pitch))
+    emit("for {set bit 0} {$bit < %d} {incr bit} {" % PASS_WIDTH)
+    emit("  set x [expr {%.4f + $bit * %.4f}]" % (plan.pass_start, plan.pass_pitch))
     emit("  place_pin -pin_name pt_in\\[$bit\\] -layer M5 -location [list $x %.4f] "
          "-pin_size {0.024 %.3f}" % (die_top - pin_length / 2, pin_length))
     emit("  place_pin -pin_name pt_out\\[$bit\\] -layer M5 -location [list $x %.4f] "
@@ -293,7 +330,7 @@ def tcl_pins(plan):
     clock_high = x0 + third - 2.0
     emit("set_io_pin_constraint -pin_names [pick {^(core_clk|fab_clk)$}] -region %s"
          % region("bottom", clock_high - CLOCK_PIN_SPAN, clock_high))
-    middle = y0 + plan.rows["south"] + 84.0 + ROW_CHANNEL / 2
+    middle = y0 + plan.row_channel_middle
     emit("set_io_pin_constraint -pin_names [pick {^(link_clk|link_rst_n)$}] -region %s"
          % region("right", middle - 3.0, middle + 3.0))
     emit("")
@@ -307,7 +344,7 @@ def tcl_pins(plan):
     emit("")
     emit("# test")
     emit("set_io_pin_constraint -pin_names [pick {^(scan_in|scan_en$|test_mode$)}] -region %s"
-         % region("top", x0 + plan.sge_end + 0.5, x0 + third - 0.5))
+         % region("top", *plan.test_band))
     emit("set_io_pin_constraint -pin_names [pick {^scan_out}] -region %s"
          % region("top", x0 + 2 * third + PIN_MARGIN, x0 + plan.width - PIN_MARGIN))
     emit("")
@@ -372,6 +409,10 @@ def main():
     plan.plan_bank()
     plan.plan_west()
     plan.plan_regions()
+    plan.plan_pass_pins()
+    plan.plan_test_pins()
+    print("core %.3f x %.3f um, bank from x %.3f with %.3f um channels, strips %.2f um, pass-through pins every %.3f um"
+          % (plan.width, plan.height, plan.bank_x, plan.channel, plan.strip, plan.pass_pitch))
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "floorplan.tcl"), "w") as handle:
