@@ -15,8 +15,11 @@ CHANNEL_FLOOR_MARGIN = 2.0
 ROW_CHANNEL = 15.0
 WEST_LOGIC = 20.0
 
-# west region
+# West region. The channels between paired RAMs narrow, down to the floor,
+# where the SGE RAM row and the test pins east of it would reach the middle
+# third of the north edge.
 RAM_CHANNEL = 20.0
+RAM_CHANNEL_FLOOR = 12.0
 CONTEXT_RAM_Y = 20.0
 
 HALO = 2.0
@@ -75,6 +78,10 @@ def snap(value, grid):
     return round(round(value / grid) * grid, 4)
 
 
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 4)
+
+
 class Floorplan:
     # The memories' pins lie on M4 tracks only where the macro's origin is on
     # the 0.048 um M4 pitch. Of the rows, every eighth is, so a macro goes to
@@ -105,9 +112,18 @@ class Floorplan:
         self.macros.append(dict(kind=kind, index=index, master=master, x=x, y=y,
                                 orient=orient, width=width, height=height))
 
+    def plan_ram_channel(self):
+        ram_width = self.size[SMALL_RAM][0]
+        limit = self.width / 3 - 1.0 - 2 * TEST_PINS * M5_TRACK[1]
+        channel = min(RAM_CHANNEL, limit / 2 - 2 * ram_width - BACK_TO_BACK_GAP)
+        if channel < RAM_CHANNEL_FLOOR:
+            sys.exit("core width %.2f leaves %.2f um between paired RAMs, under %.2f"
+                     % (self.width, channel, RAM_CHANNEL_FLOOR))
+        self.ram_channel = snap_down(channel, SITE_WIDTH) if channel < RAM_CHANNEL else RAM_CHANNEL
+
     def west_needs(self):
         ram_width = self.size[SMALL_RAM][0]
-        return 2 * (2 * ram_width + RAM_CHANNEL + BACK_TO_BACK_GAP) + WEST_LOGIC
+        return 2 * (2 * ram_width + self.ram_channel + BACK_TO_BACK_GAP) + WEST_LOGIC
 
     def plan_bank(self):
         buffer_width, buffer_height = self.size[PORT_BUFFER]
@@ -121,7 +137,7 @@ class Floorplan:
         if channel < floor:
             sys.exit("core width %.2f leaves %.2f um channels in the bank, under %.2f"
                      % (self.width, channel, floor))
-        self.channel = snap(channel, SITE_WIDTH) if channel < CHANNEL else CHANNEL
+        self.channel = snap_down(channel, SITE_WIDTH) if channel < CHANNEL else CHANNEL
         channel_a = channel_b = channel_c = self.channel
         bank_x = self.width - (columns + channel_a + channel_b + channel_c)
         # the row channel keeps its full width after snapping to rows
@@ -162,17 +178,17 @@ class Floorplan:
     def plan_west(self):
         ram_width, ram_height = self.size[SMALL_RAM]
         # each pair faces a shared channel, MY with its pins east and R0 west
-        pair = [(0.0, "MY"), (ram_width + RAM_CHANNEL, "R0")]
+        pair = [(0.0, "MY"), (ram_width + self.ram_channel, "R0")]
         sge_y = self.height - ram_height
         for index in range(4):
             offset, orient = pair[index % 2]
-            x = (index // 2) * (2 * ram_width + RAM_CHANNEL + BACK_TO_BACK_GAP) + offset
+            x = (index // 2) * (2 * ram_width + self.ram_channel + BACK_TO_BACK_GAP) + offset
             self.put("sge", index, SMALL_RAM, x, sge_y, orient)
         for index in range(3):
             offset, orient = pair[index % 2]
-            x = (index // 2) * (2 * ram_width + RAM_CHANNEL + BACK_TO_BACK_GAP) + offset
+            x = (index // 2) * (2 * ram_width + self.ram_channel + BACK_TO_BACK_GAP) + offset
             self.put("context", index, SMALL_RAM, x, CONTEXT_RAM_Y, "MY" if index == 2 else orient)
-        self.sge_end = 2 * (2 * ram_width + RAM_CHANNEL + BACK_TO_BACK_GAP)
+        self.sge_end = 2 * (2 * ram_width + self.ram_channel + BACK_TO_BACK_GAP)
         self.sge_y = sge_y
         self.context_top = CONTEXT_RAM_Y + ram_height
 
@@ -406,13 +422,15 @@ def main():
 
     plan = Floorplan(core, args.lef_dir, halo)
     plan.die_margin_top = die[3] - core[3]
+    plan.plan_ram_channel()
     plan.plan_bank()
     plan.plan_west()
     plan.plan_regions()
     plan.plan_pass_pins()
     plan.plan_test_pins()
-    print("core %.3f x %.3f um, bank from x %.3f with %.3f um channels, strips %.2f um, pass-through pins every %.3f um"
-          % (plan.width, plan.height, plan.bank_x, plan.channel, plan.strip, plan.pass_pitch))
+    print("core %.3f x %.3f um, RAM channels %.3f um, bank from x %.3f with %.3f um channels, strips %.2f um,"
+          " pass-through pins every %.3f um"
+          % (plan.width, plan.height, plan.ram_channel, plan.bank_x, plan.channel, plan.strip, plan.pass_pitch))
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "floorplan.tcl"), "w") as handle:
