@@ -22,7 +22,10 @@ PIN_ORIENTS = ("R0", "MY", "N", "FN")
 WEST_PIN_ORIENTS = ("R0", "N")
 
 CLOCK_PORTS = ("core_clk", "fab_clk", "link_clk")
-SYNCHRONIZER_FIRST = re.compile(r"\.capture(\[\d+\])?\$")
+# a chain's last flop also drives scan_out: no synchronizer's first stage and
+# no register that launches a crossing
+CHAIN_END_AVOID = re.compile(r"(?:\.capture|_gray|\.(?:connected|flush_ack|open_ack|open_rejected|close_request"
+                             r"|flush_request|open_request|destination|frame_records))(?:\[\d+\])*\$")
 
 
 def read_make_settings(path):
@@ -456,8 +459,8 @@ def check_chains(check, design, cells):
         check.expect(None not in domains, "chain %d has a flop without a clock" % chain)
         check.expect(crossings <= 1, "chain %d changes clock tree %d times" % (chain, crossings))
         check.expect(latches == crossings, "chain %d has %d lockup latches for %d tree changes" % (chain, latches, crossings))
-        check.expect(not SYNCHRONIZER_FIRST.search(members[-1]),
-                     "chain %d ends on synchronizer stage %s" % (chain, members[-1]))
+        check.expect(not CHAIN_END_AVOID.search(members[-1]),
+                     "chain %d ends on %s, a synchronizer's first stage or a crossing's launch" % (chain, members[-1]))
     check.expect(len(seen) == len(flops), "%d of %d scan flops are on no chain" % (len(flops) - len(seen), len(flops)))
     if lengths:
         print("scan chains %d, %d to %d flops" % (len(lengths), min(lengths), max(lengths)))
