@@ -1,12 +1,17 @@
 # Chains are cut from one Hilbert-curve order of the placed scan flops, taken
 # clock domain by domain. The largest domain goes in the middle, so that each
 # chain changes tree at most once, through a lockup latch on the launching clock.
+# The registers behind one clock gate stay together, at the place of their
+# mean, since they share the gate's subtree. flow/scan_reorder.tcl orders
+# the chains again by leaf net once the tree is built.
 # SDFH has only QN, so every stage inverts the shifted data.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
 set domain_order {fab_clk core_clk link_clk}
-set synchronizer_first {\.capture(?:\[\d+\])?\$}
+# A chain's last flop also drives scan_out, so it must not be the first stage
+# of a synchronizer or a register that launches a crossing.
+set chain_end_avoid {(?:\.capture|_gray|\.(?:connected|flush_ack|open_ack|open_rejected|close_request|flush_request|open_request|destination|frame_records))(?:\[\d+\])*\$}
 
 proc clock_root {iterm} {
   set net [$iterm getNet]
@@ -57,6 +62,12 @@ proc hilbert_index {size x y} {
   return $index
 }
 
+proc curve_index {core span grid x y} {
+  set column [expr {min($grid - 1, ($x - [$core xMin]) * $grid / $span)}]
+  set row [expr {min($grid - 1, ($y - [$core yMin]) * $grid / $span)}]
+  return [hilbert_index $grid $column $row]
+}
+
 # A port tied off in the netlist can share a constant net with other ports,
 # so it gets a signal net of its own.
 proc port_net {block name} {
@@ -80,11 +91,25 @@ proc port_net {block name} {
   return $net
 }
 
-# scan flops by domain
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal] && [string match ICG* [[[$candidate getInst] getMaster] getName]]} {
+      return [[$candidate getInst] getName]
+    }
+  }
+  return ""
+}
+
+# scan flops by domain, gated ones by gate
 set core [$block getCoreArea]
 set span [expr {max([$core dx], [$core dy])}]
 set grid 1024
-set flops {}
+set items {}
+set gated {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
     continue
@@ -94,21 +119,41 @@ foreach inst [$block getInsts] {
     utl::error FLW 921 "scan flop [$inst getName] is clocked from '$domain'"
   }
   lassign [$inst getLocation] x y
-  set column [expr {min($grid - 1, ($x - [$core xMin]) * $grid / $span)}]
-  set row [expr {min($grid - 1, ($y - [$core yMin]) * $grid / $span)}]
-  dict lappend flops $domain [list [hilbert_index $grid $column $row] $inst]
+  set gate [clock_gate [$inst findITerm CLK]]
+  if {$gate ne ""} {
+    dict lappend gated [list $domain $gate] [list $x $y $inst]
+    continue
+  }
+  dict lappend items $domain [list [curve_index $core $span $grid $x $y] [list $inst]]
+}
+
+dict for {key members} $gated {
+  set domain [lindex $key 0]
+  set sum_x 0
+  set sum_y 0
+  set entries {}
+  foreach member $members {
+    lassign $member x y inst
+    incr sum_x $x
+    incr sum_y $y
+    lappend entries [list [curve_index $core $span $grid $x $y] $inst]
+  }
+  set count [llength $members]
+  set insts [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
+  dict lappend items $domain [list [curve_index $core $span $grid [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $insts]
 }
 
 set order {}
 set domain_of {}
 foreach domain $domain_order {
-  if {![dict exists $flops $domain]} {
+  if {![dict exists $items $domain]} {
     continue
   }
-  foreach entry [lsort -integer -index 0 [dict get $flops $domain]] {
-    set inst [lindex $entry 1]
-    lappend order $inst
-    dict set domain_of $inst $domain
+  foreach item [lsort -integer -index 0 [dict get $items $domain]] {
+    foreach inst [lindex $item 1] {
+      lappend order $inst
+      dict set domain_of $inst $domain
+    }
   }
 }
 
@@ -123,11 +168,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # no chain ends on the first stage of a synchronizer
+  # chain end
   set last [expr {[llength $members] - 1}]
   for {set k $last} {$k > 0} {incr k -1} {
     set name [string map {\\ {}} [[lindex $members $k] getName]]
-    if {![regexp -- $synchronizer_first $name]} {
+    if {![regexp -- $chain_end_avoid $name]} {
       break
     }
   }
