@@ -1,4 +1,5 @@
-# test enable trees
+# chains by leaf net, then the test enable trees
+source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] test_trees.tcl]
 
 set block [ord::get_db_block]

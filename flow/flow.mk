@@ -28,7 +28,7 @@ STAGE_INPUTS_floorplan := $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(CURDIR)/flow
 	scan_swap.tcl tapcell.tcl pdn.tcl layer_rc.tcl)
 STAGE_INPUTS_place := $(addprefix $(CURDIR)/flow/,scan_stitch.tcl repair_place.tcl place_finish.tcl report_place.tcl)
 STAGE_INPUTS_cts := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc \
-	$(addprefix $(CURDIR)/flow/,config_route.mk macro_liberty.py clock_gates.tcl test_trees.tcl \
+	$(addprefix $(CURDIR)/flow/,config_route.mk macro_liberty.py clock_gates.tcl scan_reorder.tcl test_trees.tcl \
 	clock_finish.tcl shift_hold.tcl) $(CURDIR)/tools/layout.mk
 STAGE_INPUTS_route := $(CURDIR)/flow/config_route.mk $(CURDIR)/tools/layout.mk
 STAGE_INPUTS_eco := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc $(CURDIR)/flow/eco_fix.tcl $(CURDIR)/flow/eco_hold.tcl \
