@@ -42,6 +42,102 @@ utl::info FLW 941 "fab tree: $delays delay buffers, core mean minus fab mean [fo
 detailed_placement
 estimate_parasitics -placement
 
+proc memory_clock_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc pin_lead {iterm means} {
+  set pin [get_pins [$iterm getName]]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  expr {[dict get $means $clock] - [get_property $pin arrival_max_rise]}
+}
+
+# The gate that drives a memory pin alone, through the buffers that the
+# tree builder may have put after it.
+proc own_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# A memory pin behind a gate of its own must lie between 55 ps ahead of its
+# domain's register mean and 10 ps behind it. A pin too far ahead gets delay
+# buffers after its gate. A pin too far behind has its gate taken one tree
+# level up, onto the input of the buffer that drove it. Pins that share a
+# leaf with registers are left to the correction on the routed database.
+set lead_limit 55.0
+set lag_limit 10.0
+foreach clock $clocks {
+  dict set means $clock [register_mean $clock]
+}
+set memory_delays 0
+set gates_raised 0
+foreach iterm [memory_clock_pins $block] {
+  set gate [own_gate $iterm]
+  if {$gate eq ""} {
+    continue
+  }
+  set lead [pin_lead $iterm $means]
+  for {set step 0} {$lead > $lead_limit && $step < 4} {incr step} {
+    set delay [insert_buffer -buffer_cell $delay_cell -net [[$iterm getNet] getName] \
+      -buffer_name memory_clock_delay -net_name memory_clock_delayed]
+    set_dont_touch $delay
+    estimate_parasitics -placement
+    set lead [pin_lead $iterm $means]
+    incr memory_delays
+  }
+  if {$lead < -$lag_limit} {
+    set clock_pin [$gate findITerm CLK]
+    set driver ""
+    foreach other [[$clock_pin getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      $clock_pin disconnect
+      $clock_pin connect [[$driver findITerm A] getNet]
+      estimate_parasitics -placement
+      incr gates_raised
+    }
+  }
+}
+utl::info FLW 942 "memory clock pins: $memory_delays delay buffers after their gates, $gates_raised gates raised one level"
+detailed_placement
+estimate_parasitics -placement
+
 # Port budgets count from the mean register arrival, so the constraints are
 # read again now that the tree exists.
 set ::clock_tree_built 1
@@ -63,22 +159,20 @@ foreach clock $clocks {
   puts [format "%-10s %8.1f" $clock [dict get $means $clock]]
 }
 puts ""
-puts "memory clock pin                           clock      arrival_ps  lead_ps"
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+puts "memory clock pin                           clock      arrival_ps  lead_ps  band"
+set outside 0
+foreach iterm [memory_clock_pins $block] {
+  set pin [get_pins [$iterm getName]]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  set arrival [get_property $pin arrival_max_rise]
+  set lead [expr {[dict get $means $clock] - $arrival}]
+  set band [expr {$lead <= $lead_limit && $lead >= -$lag_limit ? "within" : "outside"}]
+  if {$band eq "outside"} {
+    incr outside
   }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
-      continue
-    }
-    set pin [get_pins [$iterm getName]]
-    set clock [get_name [lindex [get_property $pin clocks] 0]]
-    set arrival [get_property $pin arrival_max_rise]
-    puts [format "%-42s %-10s %8.1f %8.1f" [$iterm getName] $clock $arrival \
-      [expr {[dict get $means $clock] - $arrival}]]
-  }
+  puts [format "%-42s %-10s %8.1f %8.1f  %s" [$iterm getName] $clock $arrival $lead $band]
 }
+puts "$outside memory clock pins outside the band"
 puts ""
 report_clock_latency
 report_worst_slack -max
