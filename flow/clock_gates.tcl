@@ -3,14 +3,15 @@
 # out 20 to 40 ps later than the rest of the core tree once routed.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set small_load 8
-set medium_load 32
+set small_load 6
+set medium_load 12
+set memory_size 5
 
 # A gate whose only load is a memory clock pin is a sink of the register
 # tree. It is moved onto the pin so that its gated net stays a stub, and the
 # tree builder then sees the memory view's clock tree path behind it and
 # clocks the gate early by that much.
-set sized {1 0 2 0 3 0}
+set sized {1 0 2 0 3 0 5 0}
 set memory_gates 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -41,7 +42,12 @@ foreach inst [$block getInsts] {
     incr memory_gates
   }
 
+  # A memory clock pin is 25 fF, over twice what 24 registers load, and
+  # behind an ICGx3 its slew would pass the 60 ps clock pin limit at TT.
   set size [expr {[llength $loads] <= $small_load ? 1 : [llength $loads] <= $medium_load ? 2 : 3}]
+  if {$macro_pin ne ""} {
+    set size $memory_size
+  }
   if {$size != $drive} {
     set master [$db findMaster ICGx${size}_ASAP7_75t_$flavor]
     if {$master eq "NULL"} {
@@ -56,4 +62,5 @@ if {$memory_gates > 0} {
   detailed_placement
 }
 utl::info FLW 932 "clock gates: [dict get $sized 1] ICGx1, [dict get $sized 2] ICGx2, [dict get $sized 3] ICGx3,\
+  [dict get $sized 5] ICGx5,\
   $memory_gates of them beside their memory"
