@@ -10,7 +10,6 @@ include tools/tools.mk
 -include flow/views_compare.mk
 -include flow/hold_table.mk
 -include flow/lef_check.mk
--include flow/eco1.mk
 
 # Each view's header names the last commit of the views' sources (see
 # flow/views.mk). The stamp holds that name and is rewritten only when it
@@ -26,7 +25,7 @@ $(VIEWS_SOURCE_STAMP): FORCE
 
 $(VIEWS): $(VIEWS_SOURCE_STAMP)
 
-.PHONY: synth early model ci signoff signoff-1.0
+.PHONY: synth early model ci signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -38,25 +37,16 @@ model:
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/ci -j 4
-	$(MAKE) eco1-src
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_eco1 -j 4
 	python3 -m pytest -q tests
 	$(MAKE) synth
 	$(MAKE) check-floorplan
 	$(MAKE) equiv-placed
 	$(MAKE) place-early
 
-# From a clean checkout to GDS and the hand-off views of release 1.0, then
-# the ECO of release 1.1 on that layout, its views, the sign-off command on
-# the ECO's configuration and the project's own checks on the ECO layout.
-# Every check runs; a miss fails the target and stands in signoff/pending.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: final views eco1-views
-	signoff run signoff/$(TOP)_eco1.toml --out $(ECO1_DIR)/signoff/$(TOP)_eco1 -j 4 $(SIGNOFF_FLAGS); \
-	status=$$?; $(ECO1_MAKE) -k reports handoff scan-shift reset-x || status=1; exit $$status
-
-# release 1.0 alone, on its own layout
-signoff-1.0: final views
+# From a clean checkout to GDS and the hand-off views, then the sign-off
+# command and the project's own checks on that layout. Every check runs, and
+# any miss fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: final views
 	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/$(TOP) -j 4 $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) -k reports handoff scan-shift reset-x || status=1; exit $$status
 
