@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/views_compare.mk
 -include flow/hold_table.mk
 -include flow/lef_check.mk
+-include flow/eco.mk
 
 # Each view's header names the last commit of the views' sources (see
 # flow/views.mk). The stamp holds that name and is rewritten only when it

@@ -444,7 +444,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--constant", action="append", default=[], help="PORT=0|1, held in both netlists")
     parser.add_argument("--ignore-port", action="append", default=[], help="output left out of the comparison")
-    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--prefix", required=True, help="start of the names of new cells and nets")
     parser.add_argument("--attempts", type=int, default=20, help="proofs before the patch is given up")
     options = parser.parse_args()
 

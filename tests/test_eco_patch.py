@@ -15,7 +15,7 @@ LIBS = ["asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_INVBUF_LVT_
 def run(tmp_path, new):
     command = [sys.executable, str(ROOT / "flow" / "eco_patch.py"), "--base", str(CASES / "base.v"),
                "--new", str(CASES / new), "--tcl", str(tmp_path / "patch.tcl"),
-               "--report", str(tmp_path / "patch.rpt"), "--width", "256"]
+               "--report", str(tmp_path / "patch.rpt"), "--width", "256", "--prefix", "eco"]
     for name in LIBS:
         command += ["--lib", str(LIBRARY / name)]
     return subprocess.run(command, capture_output=True, text=True)
@@ -32,8 +32,8 @@ def test_changed_gate(tmp_path):
     assert result.returncode == 0, result.stderr
     lines = (tmp_path / "patch.tcl").read_text().splitlines()[1:]
     assert lines == [
-        "eco_add_gate eco1_gate_1 OR2x2_ASAP7_75t_L {A {qa} B {b} Y {eco1_net_1}}",
-        "eco_rewire {reg_b$_DFF_P_} D {eco1_net_1}",
+        "eco_add_gate eco_gate_1 OR2x2_ASAP7_75t_L {A {qa} B {b} Y {eco_net_1}}",
+        "eco_rewire {reg_b$_DFF_P_} D {eco_net_1}",
         "eco_remove_gate {hold1}",
         "eco_remove_gate {g1}",
     ]
@@ -59,11 +59,11 @@ def test_rare_difference_proved(tmp_path):
     new gate then reads c."""
     command = [sys.executable, str(ROOT / "flow" / "eco_patch.py"), "--base", str(CASES / "rare_base.v"),
                "--new", str(CASES / "rare_new.v"), "--tcl", str(tmp_path / "patch.tcl"),
-               "--report", str(tmp_path / "patch.rpt"), "--width", "256"]
+               "--report", str(tmp_path / "patch.rpt"), "--width", "256", "--prefix", "eco"]
     for name in LIBS:
         command += ["--lib", str(LIBRARY / name)]
     result = subprocess.run(command, capture_output=True, text=True)
     assert result.returncode == 0, result.stderr
     lines = (tmp_path / "patch.tcl").read_text().splitlines()[1:]
-    assert lines[0] == "eco_add_gate eco1_gate_1 OR2x2_ASAP7_75t_L {A {c} B {d} Y {eco1_net_1}}"
+    assert lines[0] == "eco_add_gate eco_gate_1 OR2x2_ASAP7_75t_L {A {c} B {d} Y {eco_net_1}}"
     assert "1 counterexamples of the proof" in (tmp_path / "patch.rpt").read_text()

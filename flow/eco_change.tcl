@@ -1,12 +1,7 @@
-# Functional ECO of release 1.1 on the routed database of release 1.0. The
-# netlist edits come from flow/eco_patch.py. Every cell of the start database
-# keeps its place and size, the new cells are legalized around them, and the
-# nets of the new cells and those that lost a pin are routed again. Setup and
-# hold are checked afterwards, each corner and mode in a session of its own.
 set started [clock seconds]
 
-# The router weighs wires by timing. Without Liberty and constraints loaded,
-# the new connections did not route clean in the dense walker logic.
+# The router weighs wires by timing, so Liberty and constraints are read
+# before it runs. Without them, new cells in dense logic did not route clean.
 foreach library $::env(ECO_LIBS) {
   read_liberty $library
 }
@@ -183,8 +178,8 @@ foreach inst $held {
 
 # Nets of new cells are routed, and nets that lost a pin are routed again.
 # A net of the start database that only gained a pin keeps its wire, and the
-# router adds the branch: routed anew, the reset tree's nets grew longer and
-# cost 50 ps of setup on paths that the change does not touch.
+# router adds the branch. Routed anew, long nets such as the reset tree's
+# grew longer and cost setup on paths that the change does not touch.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
