@@ -26,7 +26,7 @@ $(VIEWS_SOURCE_STAMP): FORCE
 
 $(VIEWS): $(VIEWS_SOURCE_STAMP)
 
-.PHONY: synth early model ci signoff
+.PHONY: synth early model ci signoff $(CI_STEPS)
 
 synth: $(SYNTH_NETLIST)
 
@@ -36,13 +36,41 @@ early: $(SYNTH_NETLIST)
 model:
 	$(MAKE) -C model
 
+# CI runs the sign-off command's function checks, the Python tests and the
+# flow through placement side by side, each step into a log of its own. Every
+# step runs to its end, and one that fails prints its log's tail and fails
+# the target. Each step takes four threads, so at most twelve run at once.
+CI_DIR := $(BUILD_DIR)/ci
+CI_STEPS := ci-function ci-tests ci-placed ci-equiv-placed ci-place-early
+
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/ci -j 4
-	python3 -m pytest -q tests
-	$(MAKE) synth
-	$(MAKE) check-floorplan
-	$(MAKE) equiv-placed
-	$(MAKE) place-early
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory -k -j 4 $(CI_STEPS)
+
+ci_step = @echo "$(1): started, log in $(CI_DIR)/$(1).log"; start=$$(date +%s); \
+	$(2) > $(CI_DIR)/$(1).log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then echo "$(1): passed in $$seconds s"; \
+	else echo "$(1): FAILED with exit code $$status after $$seconds s, end of its log:"; tail -n 40 $(CI_DIR)/$(1).log; fi; \
+	exit $$status
+
+CI_CHECKS := lock,design,bench,mutants,coverage
+
+ci-function:
+	$(call ci_step,function,signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci -j 4)
+
+ci-tests:
+	$(call ci_step,tests,python3 -m pytest -q tests)
+
+# The flow's own make runs one job at a time, as outside CI.
+ci-placed:
+	$(call ci_step,placed,$(MAKE) --no-print-directory -j 1 synth check-floorplan)
+
+ci-equiv-placed: ci-placed
+	$(call ci_step,equiv-placed,$(MAKE) --no-print-directory -j 1 equiv-placed)
+
+ci-place-early: ci-placed
+	$(call ci_step,place-early,$(MAKE) --no-print-directory -j 1 place-early)
 
 # From a clean checkout to GDS and the hand-off views, then the sign-off
 # command and the project's own checks on that layout. Every check runs, and
