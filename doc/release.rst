@@ -313,3 +313,13 @@ repeatable: release_1 and the build of the same commit in the working
 checkout gave the same DEF, netlist and SPEF, bit for bit (the GDS differs
 only in the dates that its writer stamps). ``make ci`` is the shorter test
 that CI runs.
+
+
+Building earlier releases
+-------------------------
+
+An earlier release is built and signed off from a clean checkout of its own
+commit. For release 1.0 that is commit 318a3cb, where ``make signoff`` builds
+its layout and views and signs them off. For release 1.1 it is commit
+8eea267, where ``make signoff`` applies the ECO to release 1.0's layout and
+signs off the result, and ``make signoff-1.0`` signs off release 1.0 alone.
