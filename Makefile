@@ -26,7 +26,7 @@ $(VIEWS_SOURCE_STAMP): FORCE
 
 $(VIEWS): $(VIEWS_SOURCE_STAMP)
 
-.PHONY: synth early model ci signoff $(CI_STEPS)
+.PHONY: synth early model ci signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -42,6 +42,8 @@ model:
 # the target. Each step takes four threads, so at most twelve run at once.
 CI_DIR := $(BUILD_DIR)/ci
 CI_STEPS := ci-function ci-tests ci-placed ci-equiv-placed ci-place-early
+
+.PHONY: $(CI_STEPS)
 
 ci:
 	rm -rf $(CI_DIR)
