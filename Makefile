@@ -10,7 +10,7 @@ include tools/tools.mk
 -include flow/views_compare.mk
 -include flow/hold_table.mk
 -include flow/lef_check.mk
--include flow/eco1.mk
+-include flow/eco.mk
 -include flow/baseline.mk
 
 # Each view's header names the last commit of the views' sources (see
@@ -27,7 +27,7 @@ $(VIEWS_SOURCE_STAMP): FORCE
 
 $(VIEWS): $(VIEWS_SOURCE_STAMP)
 
-.PHONY: synth early model ci signoff signoff-1.0
+.PHONY: synth early model ci signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -37,27 +37,48 @@ early: $(SYNTH_NETLIST)
 model:
 	$(MAKE) -C model
 
+# CI runs the sign-off command's function checks, the Python tests and the
+# flow through placement side by side, each step into a log of its own. Every
+# step runs to its end, and one that fails prints its log's tail and fails
+# the target. Each step takes four threads, so at most twelve run at once.
+CI_DIR := $(BUILD_DIR)/ci
+CI_STEPS := ci-function ci-tests ci-placed ci-equiv-placed ci-place-early
+
+.PHONY: $(CI_STEPS)
+
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/ci -j 4
-	$(MAKE) eco1-src
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_eco1 -j 4
-	python3 -m pytest -q tests
-	$(MAKE) synth
-	$(MAKE) check-floorplan
-	$(MAKE) equiv-placed
-	$(MAKE) place-early
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory -k -j 4 $(CI_STEPS)
 
-# From a clean checkout to GDS and the hand-off views of release 1.0, then
-# the ECO of release 1.1 on that layout, its views, the sign-off command on
-# the ECO's configuration and the project's own checks on the ECO layout.
-# Every check runs; a miss fails the target and stands in signoff/pending.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: final views eco1-views
-	signoff run signoff/$(TOP)_eco1.toml --out $(ECO1_DIR)/signoff/$(TOP)_eco1 -j 4 $(SIGNOFF_FLAGS); \
-	status=$$?; $(ECO1_MAKE) -k reports handoff scan-shift reset-x || status=1; exit $$status
+ci_step = @echo "$(1): started, log in $(CI_DIR)/$(1).log"; start=$$(date +%s); \
+	$(2) > $(CI_DIR)/$(1).log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then echo "$(1): passed in $$seconds s"; \
+	else echo "$(1): FAILED with exit code $$status after $$seconds s, end of its log:"; tail -n 40 $(CI_DIR)/$(1).log; fi; \
+	exit $$status
 
-# release 1.0 alone, on its own layout
-signoff-1.0: final views
+CI_CHECKS := lock,design,bench,mutants,coverage
+
+ci-function:
+	$(call ci_step,function,signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci -j 4)
+
+ci-tests:
+	$(call ci_step,tests,python3 -m pytest -q tests)
+
+# The flow's own make runs one job at a time, as outside CI.
+ci-placed:
+	$(call ci_step,placed,$(MAKE) --no-print-directory -j 1 synth check-floorplan)
+
+ci-equiv-placed: ci-placed
+	$(call ci_step,equiv-placed,$(MAKE) --no-print-directory -j 1 equiv-placed)
+
+ci-place-early: ci-placed
+	$(call ci_step,place-early,$(MAKE) --no-print-directory -j 1 place-early)
+
+# From a clean checkout to GDS and the hand-off views, then the sign-off
+# command and the project's own checks on that layout. Every check runs, and
+# any miss fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: final views
 	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff/$(TOP) -j 4 $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) -k reports handoff scan-shift reset-x || status=1; exit $$status
 
