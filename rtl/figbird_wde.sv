@@ -168,6 +168,7 @@ module figbird_wde
   wde_desc_intake intake (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_data(desc_data),

@@ -3,6 +3,7 @@ module wde_desc_intake
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          test_mode,
 
   input  logic          desc_valid,
   output logic          desc_ready,
@@ -61,16 +62,27 @@ module wde_desc_intake
     end
   end
 
-  // head and skid entries
+  // head entry, ungated because desc_valid comes too late for a gate's enable
   always_ff @(posedge clk) begin
     if (head_free & skid_valid) begin
       head <= skid;
     end else if (head_free & take) begin
       head <= incoming;
     end
-    if (~head_free & take) begin
-      skid <= incoming;
-    end
+  end
+
+  // skid entry
+  logic skid_clk;
+
+  wde_clock_gate skid_gate (
+    .clk(clk),
+    .enable(~head_free & take),
+    .test_enable(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= incoming;
   end
 
   assign descriptor_kind = head.kind;
