@@ -185,6 +185,7 @@ module figbird_wde
   wde_ctx_pipe contexts (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .descriptor_valid(descriptor_valid),
     .descriptor_ready(descriptor_ready),
     .descriptor_kind(descriptor_kind),

@@ -3,6 +3,7 @@ module wde_ctx_pipe
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          test_mode,
 
   input  logic          descriptor_valid,
   output logic          descriptor_ready,
@@ -137,18 +138,34 @@ module wde_ctx_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_descriptor | take_window) begin
-      address_window <= take_window;
-      address_context <= ram_address;
-    end
-    if (take_descriptor) begin
-      address_kind <= descriptor_kind;
-      address_transfer_tag <= descriptor_transfer_tag;
-      address_offset <= descriptor_offset;
-      address_length <= descriptor_length;
-      address_length_error <= descriptor_length_error;
-    end
+  logic address_clk;
+  logic address_descriptor_clk;
+
+  wde_clock_gate address_gate (
+    .clk(clk),
+    .enable(take_descriptor | take_window),
+    .test_enable(test_mode),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address_window <= take_window;
+    address_context <= ram_address;
+  end
+
+  wde_clock_gate address_descriptor_gate (
+    .clk(clk),
+    .enable(take_descriptor),
+    .test_enable(test_mode),
+    .gated_clk(address_descriptor_clk)
+  );
+
+  always_ff @(posedge address_descriptor_clk) begin
+    address_kind <= descriptor_kind;
+    address_transfer_tag <= descriptor_transfer_tag;
+    address_offset <= descriptor_offset;
+    address_length <= descriptor_length;
+    address_length_error <= descriptor_length_error;
   end
 
   // the write-back of the previous descriptor lands after this read, in the cycle its data
@@ -163,20 +180,27 @@ module wde_ctx_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (address_valid) begin
-      check_window <= address_window;
-      check_context <= address_context;
-      check_kind <= address_kind;
-      check_transfer_tag <= address_transfer_tag;
-      check_offset <= address_offset;
-      check_length <= address_length;
-      check_length_error <= address_length_error;
-      check_end <= {1'b0, address_offset} + {9'd0, address_length};
-      check_word[0] <= ram_read_data[0];
-      check_word[1] <= ram_read_data[1];
-      check_word[2] <= {forward ? write_back_word[63:32] : ram_read_data[2][63:32], ram_read_data[2][31:0]};
-    end
+  logic check_clk;
+
+  wde_clock_gate check_gate (
+    .clk(clk),
+    .enable(address_valid),
+    .test_enable(test_mode),
+    .gated_clk(check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_window <= address_window;
+    check_context <= address_context;
+    check_kind <= address_kind;
+    check_transfer_tag <= address_transfer_tag;
+    check_offset <= address_offset;
+    check_length <= address_length;
+    check_length_error <= address_length_error;
+    check_end <= {1'b0, address_offset} + {9'd0, address_length};
+    check_word[0] <= ram_read_data[0];
+    check_word[1] <= ram_read_data[1];
+    check_word[2] <= {forward ? write_back_word[63:32] : ram_read_data[2][63:32], ram_read_data[2][31:0]};
   end
 
   // check stage (cycle 3)
@@ -229,11 +253,18 @@ module wde_ctx_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_valid) begin
-      write_back_context <= check_context;
-      write_back_word <= {check_end[31:0], expected_length};
-    end
+  logic write_back_clk;
+
+  wde_clock_gate write_back_gate (
+    .clk(clk),
+    .enable(grant_valid),
+    .test_enable(test_mode),
+    .gated_clk(write_back_clk)
+  );
+
+  always_ff @(posedge write_back_clk) begin
+    write_back_context <= check_context;
+    write_back_word <= {check_end[31:0], expected_length};
   end
 
   // error entries for the done queue
@@ -245,13 +276,20 @@ module wde_ctx_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (post_error) begin
-      error_entry.status <= status;
-      error_entry.port <= check_port;
-      error_entry.context_index <= check_context;
-      error_entry.transfer_tag <= check_transfer_tag;
-    end
+  logic error_clk;
+
+  wde_clock_gate error_gate (
+    .clk(clk),
+    .enable(post_error),
+    .test_enable(test_mode),
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error_entry.status <= status;
+    error_entry.port <= check_port;
+    error_entry.context_index <= check_context;
+    error_entry.transfer_tag <= check_transfer_tag;
   end
 
   // window completion
