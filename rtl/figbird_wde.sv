@@ -249,6 +249,7 @@ module figbird_wde
   wde_sge_walk walker (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .grant_valid(grant_valid),
     .grant_notice(grant_notice),
     .grant_context(grant_context),

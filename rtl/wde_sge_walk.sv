@@ -3,6 +3,7 @@ module wde_sge_walk
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_mode,
 
   input  logic             grant_valid,
   input  grant_notice_t    grant_notice,
@@ -198,17 +199,46 @@ module wde_sge_walk
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 8; port++) begin
-      if (grant_push[port] & (grant_count[port] == 2'd0 | (grant_retire[port] & grant_count[port] == 2'd1))) begin
-        grant_entry[port][0] <= incoming;
-      end else if (grant_retire[port]) begin
-        grant_entry[port][0] <= grant_entry[port][1];
-      end
-      if (grant_push[port] & (grant_count[port] == 2'd1) & ~grant_retire[port]) begin
-        grant_entry[port][1] <= incoming;
+  // queue entries
+  for (genvar p = 0; p < 8; p++) begin : grant_store
+    logic   head_load;
+    logic   tail_load;
+    logic   head_clk;
+    logic   tail_clk;
+    grant_t head_entry;
+    grant_t tail_entry;
+
+    assign head_load = grant_push[p] & (grant_count[p] == 2'd0 | (grant_retire[p] & grant_count[p] == 2'd1));
+    assign tail_load = grant_push[p] & (grant_count[p] == 2'd1) & ~grant_retire[p];
+
+    wde_clock_gate head_gate (
+      .clk(clk),
+      .enable(head_load | grant_retire[p]),
+      .test_enable(test_mode),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (head_load) begin
+        head_entry <= incoming;
+      end else begin
+        head_entry <= tail_entry;
       end
     end
+
+    wde_clock_gate tail_gate (
+      .clk(clk),
+      .enable(tail_load),
+      .test_enable(test_mode),
+      .gated_clk(tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail_entry <= incoming;
+    end
+
+    assign grant_entry[p][0] = head_entry;
+    assign grant_entry[p][1] = tail_entry;
   end
 
   always_comb begin
@@ -360,18 +390,6 @@ module wde_sge_walk
     if ((state == SEEK_TEST) & ~sge_found) begin
       seek_target <= seek_target - sge_length;
     end
-    if (state == SIZE) begin
-      held_frame_limit <= work.frame_remaining;
-      held_sge_limit <= limit_sge;
-      held_page_limit <= limit_page;
-      held_last_frame <= work.grant_remaining == {13'd0, work.frame_remaining};
-    end
-    if (state == PICK) begin
-      read_size <= size;
-      read_frame_end <= frame_first;
-      read_sge_end <= sge_first;
-      read_grant_end <= frame_first & held_last_frame;
-    end
     if (state == ADVANCE) begin
       seek_target <= 32'd0;
       seek_for_read <= 1'b1;
@@ -380,6 +398,38 @@ module wde_sge_walk
     if ((state == SEEK_ISSUE) & (work.left == 10'd0)) begin
       exhausted <= 1'b1;
     end
+  end
+
+  // read size limits
+  logic size_clk;
+  logic pick_clk;
+
+  wde_clock_gate size_gate (
+    .clk(clk),
+    .enable(state == SIZE),
+    .test_enable(test_mode),
+    .gated_clk(size_clk)
+  );
+
+  always_ff @(posedge size_clk) begin
+    held_frame_limit <= work.frame_remaining;
+    held_sge_limit <= limit_sge;
+    held_page_limit <= limit_page;
+    held_last_frame <= work.grant_remaining == {13'd0, work.frame_remaining};
+  end
+
+  wde_clock_gate pick_gate (
+    .clk(clk),
+    .enable(state == PICK),
+    .test_enable(test_mode),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    read_size <= size;
+    read_frame_end <= frame_first;
+    read_sge_end <= sge_first;
+    read_grant_end <= frame_first & held_last_frame;
   end
 
   // planned grants and port phases
@@ -420,7 +470,8 @@ module wde_sge_walk
     end
   end
 
-  // the engine works on its own copy of the port's walk and puts it back when it leaves
+  // the engine works on its own copy of the port's walk and puts it back when it leaves. The
+  // copy keeps its multiplexers, because the seek compare reaches it on the engine's worst path.
   always_ff @(posedge clk) begin
     case (state)
       DISPATCH: begin
@@ -466,10 +517,23 @@ module wde_sge_walk
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (returning) begin
-      walk[engine_port] <= work;
+  // walk of each port
+  for (genvar p = 0; p < 8; p++) begin : walk_store
+    logic  walk_clk;
+    walk_t stored;
+
+    wde_clock_gate gate (
+      .clk(clk),
+      .enable(returning & (engine_port == 3'(p))),
+      .test_enable(test_mode),
+      .gated_clk(walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+      stored <= work;
     end
+
+    assign walk[p] = stored;
   end
 
   // planner outputs
@@ -489,34 +553,52 @@ module wde_sge_walk
     if (state == IDLE) begin
       plan_read_port <= pick_port;
     end
-    if (state == ADVANCE) begin
-      plan_read_address <= work.address;
-      plan_read_length <= read_size;
-      plan_read_position <= work.frame_position[9:0];
-    end
     if (state == EMIT) begin
       plan_read_last <= emit_last;
     end
-    if ((state == EMIT) | (state == EMPTY)) begin
-      plan_frame.port <= engine_port;
-      plan_frame.slot <= 3'd0;
-      plan_frame.grant_entry <= engine_entry;
-      plan_frame.tag <= current_initiator_tag;
-      plan_frame.transfer_tag <= current_transfer_tag;
-      plan_frame.hashed_destination <= current_hashed;
-      plan_frame.context_index <= current_context;
-    end
-    if (state == EMIT) begin
-      plan_frame.last_of_grant <= grant_finished;
-      plan_frame.status <= exhausted ? STATUS_SGL_SHORT : STATUS_OK;
-      plan_frame.length <= work.frame_position;
-      plan_frame.offset <= work.offset - {21'd0, work.frame_position};
-    end
+  end
+
+  logic read_clk;
+  logic frame_clk;
+
+  wde_clock_gate read_gate (
+    .clk(clk),
+    .enable(state == ADVANCE),
+    .test_enable(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    plan_read_address <= work.address;
+    plan_read_length <= read_size;
+    plan_read_position <= work.frame_position[9:0];
+  end
+
+  wde_clock_gate frame_gate (
+    .clk(clk),
+    .enable((state == EMIT) | (state == EMPTY)),
+    .test_enable(test_mode),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    plan_frame.port <= engine_port;
+    plan_frame.slot <= 3'd0;
+    plan_frame.grant_entry <= engine_entry;
+    plan_frame.tag <= current_initiator_tag;
+    plan_frame.transfer_tag <= current_transfer_tag;
+    plan_frame.hashed_destination <= current_hashed;
+    plan_frame.context_index <= current_context;
     if (state == EMPTY) begin
       plan_frame.last_of_grant <= 1'b1;
       plan_frame.status <= STATUS_SGL_SHORT;
       plan_frame.length <= 11'd0;
       plan_frame.offset <= current_grant_offset;
+    end else begin
+      plan_frame.last_of_grant <= grant_finished;
+      plan_frame.status <= exhausted ? STATUS_SGL_SHORT : STATUS_OK;
+      plan_frame.length <= work.frame_position;
+      plan_frame.offset <= work.offset - {21'd0, work.frame_position};
     end
   end
 
@@ -555,9 +637,19 @@ module wde_sge_walk
 
   always_ff @(posedge clk) begin
     capture_bank <= window_access ? window_sge_index[0] : work.index[0];
-    if (capture_pending) begin
-      sge_data <= capture_bank ? {ram_read_data[3], ram_read_data[2]} : {ram_read_data[1], ram_read_data[0]};
-    end
+  end
+
+  logic capture_clk;
+
+  wde_clock_gate capture_gate (
+    .clk(clk),
+    .enable(capture_pending),
+    .test_enable(test_mode),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    sge_data <= capture_bank ? {ram_read_data[3], ram_read_data[2]} : {ram_read_data[1], ram_read_data[0]};
   end
 
   assign window_sge_read_data = sge_data;
