@@ -310,6 +310,7 @@ module figbird_wde
   ) prefetch (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .plan_frame_start(plan_frame_start),
     .plan_read_valid(plan_read_valid),
     .plan_read_port(plan_read_port),

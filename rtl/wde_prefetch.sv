@@ -5,6 +5,7 @@ module wde_prefetch
 ) (
   input  logic            clk,
   input  logic            reset,
+  input  logic            test_mode,
 
   input  logic            plan_frame_start,
   input  logic            plan_read_valid,
@@ -73,6 +74,7 @@ module wde_prefetch
   logic [7:0][BURST_DEPTH-1:0] burst_filled;
   logic [7:0][BURST_DEPTH-1:0] burst_kept;
   logic [7:0][BURST_DEPTH-1:0] burst_write;
+  logic [7:0][BURST_DEPTH-2:0] burst_write_in_place;
   logic [7:0]      burst_push;
   burst_t [7:0][BURST_DEPTH-1:0] burst_entry;
 
@@ -128,11 +130,18 @@ module wde_prefetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (plan_frame_valid) begin
-      frame <= plan_frame;
-      frame.slot <= slot_next[plan_frame.port];
-    end
+  logic frame_clk;
+
+  wde_clock_gate frame_gate (
+    .clk(clk),
+    .enable(plan_frame_valid),
+    .test_enable(test_mode),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame <= plan_frame;
+    frame.slot <= slot_next[plan_frame.port];
   end
 
   // burst queues, head always in entry 0
@@ -153,12 +162,19 @@ module wde_prefetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (plan_read_valid) begin
-      staged_port <= plan_read_port;
-      staged_entry <= incoming;
-      staged_length <= read_end[10:5];
-    end
+  logic staged_clk;
+
+  wde_clock_gate staged_gate (
+    .clk(clk),
+    .enable(plan_read_valid),
+    .test_enable(test_mode),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_port <= plan_read_port;
+    staged_entry <= incoming;
+    staged_length <= read_end[10:5];
   end
 
   always_comb begin
@@ -178,6 +194,13 @@ module wde_prefetch
           burst_write[port][entry] = burst_push[port] & ~burst_kept[port][entry] & burst_kept[port][entry-1];
         end
       end
+      for (int entry = 0; entry < BURST_DEPTH - 1; entry++) begin
+        if (entry == 0) begin
+          burst_write_in_place[port][entry] = burst_push[port] & ~burst_filled[port][entry];
+        end else begin
+          burst_write_in_place[port][entry] = burst_push[port] & ~burst_filled[port][entry] & burst_filled[port][entry-1];
+        end
+      end
     end
   end
 
@@ -189,15 +212,43 @@ module wde_prefetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 8; port++) begin
-      for (int entry = 0; entry < BURST_DEPTH; entry++) begin
-        if (burst_write[port][entry]) begin
-          burst_entry[port][entry] <= staged_entry;
-        end else if (burst_pop[port] & (entry != BURST_DEPTH - 1)) begin
-          burst_entry[port][entry] <= burst_entry[port][(entry+1) % BURST_DEPTH];
+  // burst queue entries
+  for (genvar p = 0; p < 8; p++) begin : burst_queue
+    for (genvar e = 0; e < BURST_DEPTH; e++) begin : entry_store
+      logic   entry_clk;
+      burst_t stored;
+
+      if (e == BURST_DEPTH - 1) begin : last
+        wde_clock_gate gate (
+          .clk(clk),
+          .enable(burst_write[p][e]),
+          .test_enable(test_mode),
+          .gated_clk(entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          stored <= staged_entry;
+        end
+      end else begin : shifting
+        // A pop loads every entry below the last, so the enable takes the write as if the
+        // queue stood still. That keeps the late pop to a single gate before the enable.
+        wde_clock_gate gate (
+          .clk(clk),
+          .enable(burst_write_in_place[p][e] | burst_pop[p]),
+          .test_enable(test_mode),
+          .gated_clk(entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          if (burst_write[p][e]) begin
+            stored <= staged_entry;
+          end else begin
+            stored <= burst_entry[p][e+1];
+          end
         end
       end
+
+      assign burst_entry[p][e] = stored;
     end
   end
 
@@ -230,13 +281,37 @@ module wde_prefetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (plan_read_valid) begin
-      address_pending[plan_read_port] <= plan_read_address;
+  // waiting address and length of each port
+  for (genvar p = 0; p < 8; p++) begin : pending_store
+    logic        address_clk;
+    logic        length_clk;
+    logic [63:0] address;
+    logic [5:0]  length;
+
+    wde_clock_gate address_gate (
+      .clk(clk),
+      .enable(plan_read_valid & (plan_read_port == 3'(p))),
+      .test_enable(test_mode),
+      .gated_clk(address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      address <= plan_read_address;
     end
-    if (staged_valid) begin
-      length_pending[staged_port] <= staged_length;
+
+    wde_clock_gate length_gate (
+      .clk(clk),
+      .enable(staged_valid & (staged_port == 3'(p))),
+      .test_enable(test_mode),
+      .gated_clk(length_clk)
+    );
+
+    always_ff @(posedge length_clk) begin
+      length <= staged_length;
     end
+
+    assign address_pending[p] = address;
+    assign length_pending[p] = length;
   end
 
   // round robin over ports, starting after the last one issued
