@@ -72,17 +72,25 @@ module wde_desc_intake
   end
 
   // skid entry
-  logic skid_clk;
+  localparam int SKID_WIDTH = $bits(descriptor_t);
+  localparam int SKID_SLICES = (SKID_WIDTH + 23) / 24;
 
-  wde_clock_gate skid_gate (
+  logic [SKID_SLICES-1:0] skid_clk;
+
+  wde_clock_gate #(.COPIES(SKID_SLICES)) skid_gate (
     .clk(clk),
     .enable(~head_free & take),
     .test_enable(test_mode),
     .gated_clk(skid_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid <= incoming;
+  for (genvar slice = 0; slice < SKID_SLICES; slice++) begin : skid_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (slice == SKID_SLICES - 1) ? SKID_WIDTH - LOW : 24;
+
+    always_ff @(posedge skid_clk[slice]) begin
+      skid[LOW +: WIDTH] <= incoming[LOW +: WIDTH];
+    end
   end
 
   assign descriptor_kind = head.kind;
