@@ -77,6 +77,8 @@ module wde_ctx_pipe
   logic                 check_length_error;
   logic [32:0]          check_end;
   logic [2:0][63:0]     check_word;
+  logic [32:0]          address_end;
+  logic [2:0][63:0]     check_word_next;
   logic [2:0]           check_port;
   logic [31:0]          expected_length;
   logic [31:0]          next_offset;
@@ -138,8 +140,8 @@ module wde_ctx_pipe
     end
   end
 
-  logic address_clk;
-  logic address_descriptor_clk;
+  logic       address_clk;
+  logic [3:0] address_descriptor_clk;
 
   wde_clock_gate address_gate (
     .clk(clk),
@@ -153,19 +155,29 @@ module wde_ctx_pipe
     address_context <= ram_address;
   end
 
-  wde_clock_gate address_descriptor_gate (
+  wde_clock_gate #(.COPIES(4)) address_descriptor_gate (
     .clk(clk),
     .enable(take_descriptor),
     .test_enable(test_mode),
     .gated_clk(address_descriptor_clk)
   );
 
-  always_ff @(posedge address_descriptor_clk) begin
+  always_ff @(posedge address_descriptor_clk[0]) begin
     address_kind <= descriptor_kind;
     address_transfer_tag <= descriptor_transfer_tag;
-    address_offset <= descriptor_offset;
-    address_length <= descriptor_length;
     address_length_error <= descriptor_length_error;
+  end
+
+  always_ff @(posedge address_descriptor_clk[1]) begin
+    address_length <= descriptor_length;
+  end
+
+  always_ff @(posedge address_descriptor_clk[2]) begin
+    address_offset[23:0] <= descriptor_offset[23:0];
+  end
+
+  always_ff @(posedge address_descriptor_clk[3]) begin
+    address_offset[31:24] <= descriptor_offset[31:24];
   end
 
   // the write-back of the previous descriptor lands after this read, in the cycle its data
@@ -180,27 +192,69 @@ module wde_ctx_pipe
     end
   end
 
-  logic check_clk;
+  assign address_end = {1'b0, address_offset} + {9'd0, address_length};
+  assign check_word_next[0] = ram_read_data[0];
+  assign check_word_next[1] = ram_read_data[1];
+  assign check_word_next[2] = {forward ? write_back_word[63:32] : ram_read_data[2][63:32], ram_read_data[2][31:0]};
 
-  wde_clock_gate check_gate (
+  logic [6:0] check_clk;
+  logic [8:0] check_word_clk;
+
+  wde_clock_gate #(.COPIES(7)) check_gate (
     .clk(clk),
     .enable(address_valid),
     .test_enable(test_mode),
     .gated_clk(check_clk)
   );
 
-  always_ff @(posedge check_clk) begin
+  always_ff @(posedge check_clk[0]) begin
     check_window <= address_window;
     check_context <= address_context;
     check_kind <= address_kind;
-    check_transfer_tag <= address_transfer_tag;
-    check_offset <= address_offset;
-    check_length <= address_length;
     check_length_error <= address_length_error;
-    check_end <= {1'b0, address_offset} + {9'd0, address_length};
-    check_word[0] <= ram_read_data[0];
-    check_word[1] <= ram_read_data[1];
-    check_word[2] <= {forward ? write_back_word[63:32] : ram_read_data[2][63:32], ram_read_data[2][31:0]};
+  end
+
+  always_ff @(posedge check_clk[1]) begin
+    check_transfer_tag <= address_transfer_tag;
+  end
+
+  always_ff @(posedge check_clk[2]) begin
+    check_length <= address_length;
+  end
+
+  always_ff @(posedge check_clk[3]) begin
+    check_offset[23:0] <= address_offset[23:0];
+  end
+
+  always_ff @(posedge check_clk[4]) begin
+    check_offset[31:24] <= address_offset[31:24];
+  end
+
+  always_ff @(posedge check_clk[5]) begin
+    check_end[23:0] <= address_end[23:0];
+  end
+
+  always_ff @(posedge check_clk[6]) begin
+    check_end[32:24] <= address_end[32:24];
+  end
+
+  // each word in slices of 24, 24 and 16 bits
+  wde_clock_gate #(.COPIES(9)) check_word_gate (
+    .clk(clk),
+    .enable(address_valid),
+    .test_enable(test_mode),
+    .gated_clk(check_word_clk)
+  );
+
+  for (genvar word = 0; word < 3; word++) begin : check_word_store
+    for (genvar slice = 0; slice < 3; slice++) begin : check_word_slice
+      localparam int LOW = slice * 24;
+      localparam int WIDTH = (slice == 2) ? 16 : 24;
+
+      always_ff @(posedge check_word_clk[word * 3 + slice]) begin
+        check_word[word][LOW +: WIDTH] <= check_word_next[word][LOW +: WIDTH];
+      end
+    end
   end
 
   // check stage (cycle 3)
@@ -253,18 +307,29 @@ module wde_ctx_pipe
     end
   end
 
-  logic write_back_clk;
+  logic [63:0] write_back_next;
+  logic [2:0]  write_back_clk;
 
-  wde_clock_gate write_back_gate (
+  assign write_back_next = {check_end[31:0], expected_length};
+
+  wde_clock_gate #(.COPIES(3)) write_back_gate (
     .clk(clk),
     .enable(grant_valid),
     .test_enable(test_mode),
     .gated_clk(write_back_clk)
   );
 
-  always_ff @(posedge write_back_clk) begin
+  always_ff @(posedge write_back_clk[0]) begin
+    write_back_word[23:0] <= write_back_next[23:0];
+  end
+
+  always_ff @(posedge write_back_clk[1]) begin
+    write_back_word[47:24] <= write_back_next[47:24];
+  end
+
+  always_ff @(posedge write_back_clk[2]) begin
+    write_back_word[63:48] <= write_back_next[63:48];
     write_back_context <= check_context;
-    write_back_word <= {check_end[31:0], expected_length};
   end
 
   // error entries for the done queue
@@ -276,20 +341,27 @@ module wde_ctx_pipe
     end
   end
 
-  logic error_clk;
+  done_t      error_next;
+  logic [1:0] error_clk;
 
-  wde_clock_gate error_gate (
+  assign error_next.status = status;
+  assign error_next.port = check_port;
+  assign error_next.context_index = check_context;
+  assign error_next.transfer_tag = check_transfer_tag;
+
+  wde_clock_gate #(.COPIES(2)) error_gate (
     .clk(clk),
     .enable(post_error),
     .test_enable(test_mode),
     .gated_clk(error_clk)
   );
 
-  always_ff @(posedge error_clk) begin
-    error_entry.status <= status;
-    error_entry.port <= check_port;
-    error_entry.context_index <= check_context;
-    error_entry.transfer_tag <= check_transfer_tag;
+  always_ff @(posedge error_clk[0]) begin
+    error_entry[23:0] <= error_next[23:0];
+  end
+
+  always_ff @(posedge error_clk[1]) begin
+    error_entry[30:24] <= error_next[30:24];
   end
 
   // window completion
