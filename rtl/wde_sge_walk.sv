@@ -200,45 +200,46 @@ module wde_sge_walk
   end
 
   // queue entries
+  localparam int GRANT_WIDTH = $bits(grant_t);
+  localparam int GRANT_SLICES = (GRANT_WIDTH + 23) / 24;
+
   for (genvar p = 0; p < 8; p++) begin : grant_store
-    logic   head_load;
-    logic   tail_load;
-    logic   head_clk;
-    logic   tail_clk;
-    grant_t head_entry;
-    grant_t tail_entry;
+    logic                    head_load;
+    logic                    tail_load;
+    grant_t                  head_next;
+    logic [GRANT_SLICES-1:0] head_clk;
+    logic [GRANT_SLICES-1:0] tail_clk;
 
     assign head_load = grant_push[p] & (grant_count[p] == 2'd0 | (grant_retire[p] & grant_count[p] == 2'd1));
     assign tail_load = grant_push[p] & (grant_count[p] == 2'd1) & ~grant_retire[p];
+    assign head_next = head_load ? incoming : grant_entry[p][1];
 
-    wde_clock_gate head_gate (
+    wde_clock_gate #(.COPIES(GRANT_SLICES)) head_gate (
       .clk(clk),
       .enable(head_load | grant_retire[p]),
       .test_enable(test_mode),
       .gated_clk(head_clk)
     );
 
-    always_ff @(posedge head_clk) begin
-      if (head_load) begin
-        head_entry <= incoming;
-      end else begin
-        head_entry <= tail_entry;
-      end
-    end
-
-    wde_clock_gate tail_gate (
+    wde_clock_gate #(.COPIES(GRANT_SLICES)) tail_gate (
       .clk(clk),
       .enable(tail_load),
       .test_enable(test_mode),
       .gated_clk(tail_clk)
     );
 
-    always_ff @(posedge tail_clk) begin
-      tail_entry <= incoming;
-    end
+    for (genvar slice = 0; slice < GRANT_SLICES; slice++) begin : grant_slice
+      localparam int LOW = slice * 24;
+      localparam int WIDTH = (slice == GRANT_SLICES - 1) ? GRANT_WIDTH - LOW : 24;
 
-    assign grant_entry[p][0] = head_entry;
-    assign grant_entry[p][1] = tail_entry;
+      always_ff @(posedge head_clk[slice]) begin
+        grant_entry[p][0][LOW +: WIDTH] <= head_next[LOW +: WIDTH];
+      end
+
+      always_ff @(posedge tail_clk[slice]) begin
+        grant_entry[p][1][LOW +: WIDTH] <= incoming[LOW +: WIDTH];
+      end
+    end
   end
 
   always_comb begin
@@ -401,19 +402,22 @@ module wde_sge_walk
   end
 
   // read size limits
-  logic size_clk;
-  logic pick_clk;
+  logic [1:0] size_clk;
+  logic       pick_clk;
 
-  wde_clock_gate size_gate (
+  wde_clock_gate #(.COPIES(2)) size_gate (
     .clk(clk),
     .enable(state == SIZE),
     .test_enable(test_mode),
     .gated_clk(size_clk)
   );
 
-  always_ff @(posedge size_clk) begin
+  always_ff @(posedge size_clk[0]) begin
     held_frame_limit <= work.frame_remaining;
     held_sge_limit <= limit_sge;
+  end
+
+  always_ff @(posedge size_clk[1]) begin
     held_page_limit <= limit_page;
     held_last_frame <= work.grant_remaining == {13'd0, work.frame_remaining};
   end
@@ -517,23 +521,12 @@ module wde_sge_walk
     endcase
   end
 
-  // walk of each port
-  for (genvar p = 0; p < 8; p++) begin : walk_store
-    logic  walk_clk;
-    walk_t stored;
-
-    wde_clock_gate gate (
-      .clk(clk),
-      .enable(returning & (engine_port == 3'(p))),
-      .test_enable(test_mode),
-      .gated_clk(walk_clk)
-    );
-
-    always_ff @(posedge walk_clk) begin
-      stored <= work;
+  // The walks keep their multiplexers. Their enable comes through the engine's state decode,
+  // and with a gate for each slice it kept too little setup slack for the gates.
+  always_ff @(posedge clk) begin
+    if (returning) begin
+      walk[engine_port] <= work;
     end
-
-    assign walk[p] = stored;
   end
 
   // planner outputs
@@ -558,47 +551,74 @@ module wde_sge_walk
     end
   end
 
-  logic read_clk;
-  logic frame_clk;
+  // read outputs
+  logic [3:0] read_clk;
 
-  wde_clock_gate read_gate (
+  wde_clock_gate #(.COPIES(4)) read_gate (
     .clk(clk),
     .enable(state == ADVANCE),
     .test_enable(test_mode),
     .gated_clk(read_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    plan_read_address <= work.address;
+  always_ff @(posedge read_clk[0]) begin
+    plan_read_address[23:0] <= work.address[23:0];
+  end
+
+  always_ff @(posedge read_clk[1]) begin
+    plan_read_address[47:24] <= work.address[47:24];
+  end
+
+  always_ff @(posedge read_clk[2]) begin
+    plan_read_address[63:48] <= work.address[63:48];
+  end
+
+  always_ff @(posedge read_clk[3]) begin
     plan_read_length <= read_size;
     plan_read_position <= work.frame_position[9:0];
   end
 
-  wde_clock_gate frame_gate (
+  // frame output
+  localparam int FRAME_WIDTH = $bits(frame_t);
+  localparam int FRAME_SLICES = (FRAME_WIDTH + 23) / 24;
+
+  frame_t                  frame_next;
+  logic [FRAME_SLICES-1:0] frame_clk;
+
+  always_comb begin
+    frame_next.port = engine_port;
+    frame_next.slot = 3'd0;
+    frame_next.grant_entry = engine_entry;
+    frame_next.tag = current_initiator_tag;
+    frame_next.transfer_tag = current_transfer_tag;
+    frame_next.hashed_destination = current_hashed;
+    frame_next.context_index = current_context;
+    if (state == EMPTY) begin
+      frame_next.last_of_grant = 1'b1;
+      frame_next.status = STATUS_SGL_SHORT;
+      frame_next.length = 11'd0;
+      frame_next.offset = current_grant_offset;
+    end else begin
+      frame_next.last_of_grant = grant_finished;
+      frame_next.status = exhausted ? STATUS_SGL_SHORT : STATUS_OK;
+      frame_next.length = work.frame_position;
+      frame_next.offset = work.offset - {21'd0, work.frame_position};
+    end
+  end
+
+  wde_clock_gate #(.COPIES(FRAME_SLICES)) frame_gate (
     .clk(clk),
     .enable((state == EMIT) | (state == EMPTY)),
     .test_enable(test_mode),
     .gated_clk(frame_clk)
   );
 
-  always_ff @(posedge frame_clk) begin
-    plan_frame.port <= engine_port;
-    plan_frame.slot <= 3'd0;
-    plan_frame.grant_entry <= engine_entry;
-    plan_frame.tag <= current_initiator_tag;
-    plan_frame.transfer_tag <= current_transfer_tag;
-    plan_frame.hashed_destination <= current_hashed;
-    plan_frame.context_index <= current_context;
-    if (state == EMPTY) begin
-      plan_frame.last_of_grant <= 1'b1;
-      plan_frame.status <= STATUS_SGL_SHORT;
-      plan_frame.length <= 11'd0;
-      plan_frame.offset <= current_grant_offset;
-    end else begin
-      plan_frame.last_of_grant <= grant_finished;
-      plan_frame.status <= exhausted ? STATUS_SGL_SHORT : STATUS_OK;
-      plan_frame.length <= work.frame_position;
-      plan_frame.offset <= work.offset - {21'd0, work.frame_position};
+  for (genvar slice = 0; slice < FRAME_SLICES; slice++) begin : frame_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (slice == FRAME_SLICES - 1) ? FRAME_WIDTH - LOW : 24;
+
+    always_ff @(posedge frame_clk[slice]) begin
+      plan_frame[LOW +: WIDTH] <= frame_next[LOW +: WIDTH];
     end
   end
 
@@ -639,17 +659,27 @@ module wde_sge_walk
     capture_bank <= window_access ? window_sge_index[0] : work.index[0];
   end
 
-  logic capture_clk;
+  localparam int CAPTURE_SLICES = (128 + 23) / 24;
 
-  wde_clock_gate capture_gate (
+  logic [127:0]              capture_data;
+  logic [CAPTURE_SLICES-1:0] capture_clk;
+
+  assign capture_data = capture_bank ? {ram_read_data[3], ram_read_data[2]} : {ram_read_data[1], ram_read_data[0]};
+
+  wde_clock_gate #(.COPIES(CAPTURE_SLICES)) capture_gate (
     .clk(clk),
     .enable(capture_pending),
     .test_enable(test_mode),
     .gated_clk(capture_clk)
   );
 
-  always_ff @(posedge capture_clk) begin
-    sge_data <= capture_bank ? {ram_read_data[3], ram_read_data[2]} : {ram_read_data[1], ram_read_data[0]};
+  for (genvar slice = 0; slice < CAPTURE_SLICES; slice++) begin : capture_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (slice == CAPTURE_SLICES - 1) ? 128 - LOW : 24;
+
+    always_ff @(posedge capture_clk[slice]) begin
+      sge_data[LOW +: WIDTH] <= capture_data[LOW +: WIDTH];
+    end
   end
 
   assign window_sge_read_data = sge_data;
