@@ -60,6 +60,8 @@ module wde_prefetch
     logic [2:0] slot;
   } burst_t;
 
+  localparam int BURST_WIDTH = $bits(burst_t);
+
   logic [TAG_BITS-1:0] tags_used;
   logic [7:0][3:0] slots_used;
   logic [7:0][2:0] slot_next;
@@ -75,6 +77,7 @@ module wde_prefetch
   logic [7:0][BURST_DEPTH-1:0] burst_kept;
   logic [7:0][BURST_DEPTH-1:0] burst_write;
   logic [7:0][BURST_DEPTH-2:0] burst_write_in_place;
+  logic [7:0][BURST_DEPTH-2:0] burst_write_after_pop;
   logic [7:0]      burst_push;
   burst_t [7:0][BURST_DEPTH-1:0] burst_entry;
 
@@ -130,18 +133,31 @@ module wde_prefetch
     end
   end
 
-  logic frame_clk;
+  localparam int FRAME_WIDTH = $bits(frame_t);
+  localparam int FRAME_SLICES = (FRAME_WIDTH + 23) / 24;
 
-  wde_clock_gate frame_gate (
+  frame_t                  frame_next;
+  logic [FRAME_SLICES-1:0] frame_clk;
+
+  always_comb begin
+    frame_next = plan_frame;
+    frame_next.slot = slot_next[plan_frame.port];
+  end
+
+  wde_clock_gate #(.COPIES(FRAME_SLICES)) frame_gate (
     .clk(clk),
     .enable(plan_frame_valid),
     .test_enable(test_mode),
     .gated_clk(frame_clk)
   );
 
-  always_ff @(posedge frame_clk) begin
-    frame <= plan_frame;
-    frame.slot <= slot_next[plan_frame.port];
+  for (genvar slice = 0; slice < FRAME_SLICES; slice++) begin : frame_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (slice == FRAME_SLICES - 1) ? FRAME_WIDTH - LOW : 24;
+
+    always_ff @(posedge frame_clk[slice]) begin
+      frame[LOW +: WIDTH] <= frame_next[LOW +: WIDTH];
+    end
   end
 
   // burst queues, head always in entry 0
@@ -162,18 +178,22 @@ module wde_prefetch
     end
   end
 
-  logic staged_clk;
+  logic [1:0] staged_clk;
 
-  wde_clock_gate staged_gate (
+  wde_clock_gate #(.COPIES(2)) staged_gate (
     .clk(clk),
     .enable(plan_read_valid),
     .test_enable(test_mode),
     .gated_clk(staged_clk)
   );
 
-  always_ff @(posedge staged_clk) begin
+  always_ff @(posedge staged_clk[0]) begin
+    staged_entry[23:0] <= incoming[23:0];
+  end
+
+  always_ff @(posedge staged_clk[1]) begin
+    staged_entry[BURST_WIDTH-1:24] <= incoming[BURST_WIDTH-1:24];
     staged_port <= plan_read_port;
-    staged_entry <= incoming;
     staged_length <= read_end[10:5];
   end
 
@@ -201,6 +221,13 @@ module wde_prefetch
           burst_write_in_place[port][entry] = burst_push[port] & ~burst_filled[port][entry] & burst_filled[port][entry-1];
         end
       end
+      for (int entry = 0; entry < BURST_DEPTH - 1; entry++) begin
+        if (entry == 0) begin
+          burst_write_after_pop[port][entry] = burst_push[port] & ~burst_filled[port][entry+1];
+        end else begin
+          burst_write_after_pop[port][entry] = burst_push[port] & ~burst_filled[port][entry+1] & burst_filled[port][entry];
+        end
+      end
     end
   end
 
@@ -215,40 +242,35 @@ module wde_prefetch
   // burst queue entries
   for (genvar p = 0; p < 8; p++) begin : burst_queue
     for (genvar e = 0; e < BURST_DEPTH; e++) begin : entry_store
-      logic   entry_clk;
-      burst_t stored;
+      logic       entry_enable;
+      burst_t     entry_next;
+      logic [1:0] entry_clk;
 
       if (e == BURST_DEPTH - 1) begin : last
-        wde_clock_gate gate (
-          .clk(clk),
-          .enable(burst_write[p][e]),
-          .test_enable(test_mode),
-          .gated_clk(entry_clk)
-        );
-
-        always_ff @(posedge entry_clk) begin
-          stored <= staged_entry;
-        end
+        assign entry_enable = burst_write[p][e];
+        assign entry_next = staged_entry;
       end else begin : shifting
         // A pop loads every entry below the last, so the enable takes the write as if the
-        // queue stood still. That keeps the late pop to a single gate before the enable.
-        wde_clock_gate gate (
-          .clk(clk),
-          .enable(burst_write_in_place[p][e] | burst_pop[p]),
-          .test_enable(test_mode),
-          .gated_clk(entry_clk)
-        );
-
-        always_ff @(posedge entry_clk) begin
-          if (burst_write[p][e]) begin
-            stored <= staged_entry;
-          end else begin
-            stored <= burst_entry[p][e+1];
-          end
-        end
+        // queue stood still, and the select takes the write as it would be after a pop. That
+        // keeps the late pop to a single gate before the enable and before the select.
+        assign entry_enable = burst_write_in_place[p][e] | burst_pop[p];
+        assign entry_next = (burst_pop[p] & ~burst_write_after_pop[p][e]) ? burst_entry[p][e+1] : staged_entry;
       end
 
-      assign burst_entry[p][e] = stored;
+      wde_clock_gate #(.COPIES(2)) gate (
+        .clk(clk),
+        .enable(entry_enable),
+        .test_enable(test_mode),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk[0]) begin
+        burst_entry[p][e][23:0] <= entry_next[23:0];
+      end
+
+      always_ff @(posedge entry_clk[1]) begin
+        burst_entry[p][e][BURST_WIDTH-1:24] <= entry_next[BURST_WIDTH-1:24];
+      end
     end
   end
 
@@ -283,20 +305,26 @@ module wde_prefetch
 
   // waiting address and length of each port
   for (genvar p = 0; p < 8; p++) begin : pending_store
-    logic        address_clk;
-    logic        length_clk;
-    logic [63:0] address;
-    logic [5:0]  length;
+    logic [2:0] address_clk;
+    logic       length_clk;
 
-    wde_clock_gate address_gate (
+    wde_clock_gate #(.COPIES(3)) address_gate (
       .clk(clk),
       .enable(plan_read_valid & (plan_read_port == 3'(p))),
       .test_enable(test_mode),
       .gated_clk(address_clk)
     );
 
-    always_ff @(posedge address_clk) begin
-      address <= plan_read_address;
+    always_ff @(posedge address_clk[0]) begin
+      address_pending[p][23:0] <= plan_read_address[23:0];
+    end
+
+    always_ff @(posedge address_clk[1]) begin
+      address_pending[p][47:24] <= plan_read_address[47:24];
+    end
+
+    always_ff @(posedge address_clk[2]) begin
+      address_pending[p][63:48] <= plan_read_address[63:48];
     end
 
     wde_clock_gate length_gate (
@@ -307,11 +335,8 @@ module wde_prefetch
     );
 
     always_ff @(posedge length_clk) begin
-      length <= staged_length;
+      length_pending[p] <= staged_length;
     end
-
-    assign address_pending[p] = address;
-    assign length_pending[p] = length;
   end
 
   // round robin over ports, starting after the last one issued
