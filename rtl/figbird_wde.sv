@@ -168,6 +168,7 @@ module figbird_wde
   wde_desc_intake intake (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_data(desc_data),
@@ -184,6 +185,7 @@ module figbird_wde
   wde_ctx_pipe contexts (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .descriptor_valid(descriptor_valid),
     .descriptor_ready(descriptor_ready),
     .descriptor_kind(descriptor_kind),
@@ -247,6 +249,7 @@ module figbird_wde
   wde_sge_walk walker (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .grant_valid(grant_valid),
     .grant_notice(grant_notice),
     .grant_context(grant_context),
@@ -307,6 +310,7 @@ module figbird_wde
   ) prefetch (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .plan_frame_start(plan_frame_start),
     .plan_read_valid(plan_read_valid),
     .plan_read_port(plan_read_port),

@@ -3,6 +3,7 @@ module wde_desc_intake
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          test_mode,
 
   input  logic          desc_valid,
   output logic          desc_ready,
@@ -61,15 +62,34 @@ module wde_desc_intake
     end
   end
 
-  // head and skid entries
+  // head entry, ungated because desc_valid comes too late for a gate's enable
   always_ff @(posedge clk) begin
     if (head_free & skid_valid) begin
       head <= skid;
     end else if (head_free & take) begin
       head <= incoming;
     end
-    if (~head_free & take) begin
-      skid <= incoming;
+  end
+
+  // skid entry
+  localparam int SKID_WIDTH = $bits(descriptor_t);
+  localparam int SKID_SLICES = (SKID_WIDTH + 23) / 24;
+
+  logic [SKID_SLICES-1:0] skid_clk;
+
+  wde_clock_gate #(.COPIES(SKID_SLICES)) skid_gate (
+    .clk(clk),
+    .enable(~head_free & take),
+    .test_enable(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  for (genvar slice = 0; slice < SKID_SLICES; slice++) begin : skid_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (slice == SKID_SLICES - 1) ? SKID_WIDTH - LOW : 24;
+
+    always_ff @(posedge skid_clk[slice]) begin
+      skid[LOW +: WIDTH] <= incoming[LOW +: WIDTH];
     end
   end
 

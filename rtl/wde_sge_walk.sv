@@ -3,6 +3,7 @@ module wde_sge_walk
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_mode,
 
   input  logic             grant_valid,
   input  grant_notice_t    grant_notice,
@@ -198,15 +199,45 @@ module wde_sge_walk
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 8; port++) begin
-      if (grant_push[port] & (grant_count[port] == 2'd0 | (grant_retire[port] & grant_count[port] == 2'd1))) begin
-        grant_entry[port][0] <= incoming;
-      end else if (grant_retire[port]) begin
-        grant_entry[port][0] <= grant_entry[port][1];
+  // queue entries
+  localparam int GRANT_WIDTH = $bits(grant_t);
+  localparam int GRANT_SLICES = (GRANT_WIDTH + 23) / 24;
+
+  for (genvar p = 0; p < 8; p++) begin : grant_store
+    logic                    head_load;
+    logic                    tail_load;
+    grant_t                  head_next;
+    logic [GRANT_SLICES-1:0] head_clk;
+    logic [GRANT_SLICES-1:0] tail_clk;
+
+    assign head_load = grant_push[p] & (grant_count[p] == 2'd0 | (grant_retire[p] & grant_count[p] == 2'd1));
+    assign tail_load = grant_push[p] & (grant_count[p] == 2'd1) & ~grant_retire[p];
+    assign head_next = head_load ? incoming : grant_entry[p][1];
+
+    wde_clock_gate #(.COPIES(GRANT_SLICES)) head_gate (
+      .clk(clk),
+      .enable(head_load | grant_retire[p]),
+      .test_enable(test_mode),
+      .gated_clk(head_clk)
+    );
+
+    wde_clock_gate #(.COPIES(GRANT_SLICES)) tail_gate (
+      .clk(clk),
+      .enable(tail_load),
+      .test_enable(test_mode),
+      .gated_clk(tail_clk)
+    );
+
+    for (genvar slice = 0; slice < GRANT_SLICES; slice++) begin : grant_slice
+      localparam int LOW = slice * 24;
+      localparam int WIDTH = (slice == GRANT_SLICES - 1) ? GRANT_WIDTH - LOW : 24;
+
+      always_ff @(posedge head_clk[slice]) begin
+        grant_entry[p][0][LOW +: WIDTH] <= head_next[LOW +: WIDTH];
       end
-      if (grant_push[port] & (grant_count[port] == 2'd1) & ~grant_retire[port]) begin
-        grant_entry[port][1] <= incoming;
+
+      always_ff @(posedge tail_clk[slice]) begin
+        grant_entry[p][1][LOW +: WIDTH] <= incoming[LOW +: WIDTH];
       end
     end
   end
@@ -360,18 +391,6 @@ module wde_sge_walk
     if ((state == SEEK_TEST) & ~sge_found) begin
       seek_target <= seek_target - sge_length;
     end
-    if (state == SIZE) begin
-      held_frame_limit <= work.frame_remaining;
-      held_sge_limit <= limit_sge;
-      held_page_limit <= limit_page;
-      held_last_frame <= work.grant_remaining == {13'd0, work.frame_remaining};
-    end
-    if (state == PICK) begin
-      read_size <= size;
-      read_frame_end <= frame_first;
-      read_sge_end <= sge_first;
-      read_grant_end <= frame_first & held_last_frame;
-    end
     if (state == ADVANCE) begin
       seek_target <= 32'd0;
       seek_for_read <= 1'b1;
@@ -380,6 +399,41 @@ module wde_sge_walk
     if ((state == SEEK_ISSUE) & (work.left == 10'd0)) begin
       exhausted <= 1'b1;
     end
+  end
+
+  // read size limits
+  logic [1:0] size_clk;
+  logic       pick_clk;
+
+  wde_clock_gate #(.COPIES(2)) size_gate (
+    .clk(clk),
+    .enable(state == SIZE),
+    .test_enable(test_mode),
+    .gated_clk(size_clk)
+  );
+
+  always_ff @(posedge size_clk[0]) begin
+    held_frame_limit <= work.frame_remaining;
+    held_sge_limit <= limit_sge;
+  end
+
+  always_ff @(posedge size_clk[1]) begin
+    held_page_limit <= limit_page;
+    held_last_frame <= work.grant_remaining == {13'd0, work.frame_remaining};
+  end
+
+  wde_clock_gate pick_gate (
+    .clk(clk),
+    .enable(state == PICK),
+    .test_enable(test_mode),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    read_size <= size;
+    read_frame_end <= frame_first;
+    read_sge_end <= sge_first;
+    read_grant_end <= frame_first & held_last_frame;
   end
 
   // planned grants and port phases
@@ -420,7 +474,8 @@ module wde_sge_walk
     end
   end
 
-  // the engine works on its own copy of the port's walk and puts it back when it leaves
+  // the engine works on its own copy of the port's walk and puts it back when it leaves. The
+  // copy keeps its multiplexers, because the seek compare reaches it on the engine's worst path.
   always_ff @(posedge clk) begin
     case (state)
       DISPATCH: begin
@@ -466,6 +521,8 @@ module wde_sge_walk
     endcase
   end
 
+  // The walks keep their multiplexers. Their enable comes through the engine's state decode,
+  // and with a gate for each slice it kept too little setup slack for the gates.
   always_ff @(posedge clk) begin
     if (returning) begin
       walk[engine_port] <= work;
@@ -489,34 +546,79 @@ module wde_sge_walk
     if (state == IDLE) begin
       plan_read_port <= pick_port;
     end
-    if (state == ADVANCE) begin
-      plan_read_address <= work.address;
-      plan_read_length <= read_size;
-      plan_read_position <= work.frame_position[9:0];
-    end
     if (state == EMIT) begin
       plan_read_last <= emit_last;
     end
-    if ((state == EMIT) | (state == EMPTY)) begin
-      plan_frame.port <= engine_port;
-      plan_frame.slot <= 3'd0;
-      plan_frame.grant_entry <= engine_entry;
-      plan_frame.tag <= current_initiator_tag;
-      plan_frame.transfer_tag <= current_transfer_tag;
-      plan_frame.hashed_destination <= current_hashed;
-      plan_frame.context_index <= current_context;
-    end
-    if (state == EMIT) begin
-      plan_frame.last_of_grant <= grant_finished;
-      plan_frame.status <= exhausted ? STATUS_SGL_SHORT : STATUS_OK;
-      plan_frame.length <= work.frame_position;
-      plan_frame.offset <= work.offset - {21'd0, work.frame_position};
-    end
+  end
+
+  // read outputs
+  logic [3:0] read_clk;
+
+  wde_clock_gate #(.COPIES(4)) read_gate (
+    .clk(clk),
+    .enable(state == ADVANCE),
+    .test_enable(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk[0]) begin
+    plan_read_address[23:0] <= work.address[23:0];
+  end
+
+  always_ff @(posedge read_clk[1]) begin
+    plan_read_address[47:24] <= work.address[47:24];
+  end
+
+  always_ff @(posedge read_clk[2]) begin
+    plan_read_address[63:48] <= work.address[63:48];
+  end
+
+  always_ff @(posedge read_clk[3]) begin
+    plan_read_length <= read_size;
+    plan_read_position <= work.frame_position[9:0];
+  end
+
+  // frame output
+  localparam int FRAME_WIDTH = $bits(frame_t);
+  localparam int FRAME_SLICES = (FRAME_WIDTH + 23) / 24;
+
+  frame_t                  frame_next;
+  logic [FRAME_SLICES-1:0] frame_clk;
+
+  always_comb begin
+    frame_next.port = engine_port;
+    frame_next.slot = 3'd0;
+    frame_next.grant_entry = engine_entry;
+    frame_next.tag = current_initiator_tag;
+    frame_next.transfer_tag = current_transfer_tag;
+    frame_next.hashed_destination = current_hashed;
+    frame_next.context_index = current_context;
     if (state == EMPTY) begin
-      plan_frame.last_of_grant <= 1'b1;
-      plan_frame.status <= STATUS_SGL_SHORT;
-      plan_frame.length <= 11'd0;
-      plan_frame.offset <= current_grant_offset;
+      frame_next.last_of_grant = 1'b1;
+      frame_next.status = STATUS_SGL_SHORT;
+      frame_next.length = 11'd0;
+      frame_next.offset = current_grant_offset;
+    end else begin
+      frame_next.last_of_grant = grant_finished;
+      frame_next.status = exhausted ? STATUS_SGL_SHORT : STATUS_OK;
+      frame_next.length = work.frame_position;
+      frame_next.offset = work.offset - {21'd0, work.frame_position};
+    end
+  end
+
+  wde_clock_gate #(.COPIES(FRAME_SLICES)) frame_gate (
+    .clk(clk),
+    .enable((state == EMIT) | (state == EMPTY)),
+    .test_enable(test_mode),
+    .gated_clk(frame_clk)
+  );
+
+  for (genvar slice = 0; slice < FRAME_SLICES; slice++) begin : frame_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (slice == FRAME_SLICES - 1) ? FRAME_WIDTH - LOW : 24;
+
+    always_ff @(posedge frame_clk[slice]) begin
+      plan_frame[LOW +: WIDTH] <= frame_next[LOW +: WIDTH];
     end
   end
 
@@ -555,8 +657,28 @@ module wde_sge_walk
 
   always_ff @(posedge clk) begin
     capture_bank <= window_access ? window_sge_index[0] : work.index[0];
-    if (capture_pending) begin
-      sge_data <= capture_bank ? {ram_read_data[3], ram_read_data[2]} : {ram_read_data[1], ram_read_data[0]};
+  end
+
+  localparam int CAPTURE_SLICES = (128 + 23) / 24;
+
+  logic [127:0]              capture_data;
+  logic [CAPTURE_SLICES-1:0] capture_clk;
+
+  assign capture_data = capture_bank ? {ram_read_data[3], ram_read_data[2]} : {ram_read_data[1], ram_read_data[0]};
+
+  wde_clock_gate #(.COPIES(CAPTURE_SLICES)) capture_gate (
+    .clk(clk),
+    .enable(capture_pending),
+    .test_enable(test_mode),
+    .gated_clk(capture_clk)
+  );
+
+  for (genvar slice = 0; slice < CAPTURE_SLICES; slice++) begin : capture_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (slice == CAPTURE_SLICES - 1) ? 128 - LOW : 24;
+
+    always_ff @(posedge capture_clk[slice]) begin
+      sge_data[LOW +: WIDTH] <= capture_data[LOW +: WIDTH];
     end
   end
 
