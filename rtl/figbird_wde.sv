@@ -352,6 +352,7 @@ module figbird_wde
   wde_align align (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
     .axi_rid(axi_rid),
@@ -510,6 +511,7 @@ module figbird_wde
   wde_write_copy copy_a (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .valid_in(merge_valid),
     .port_in(merge_port),
     .address_in(merge_address),
@@ -523,6 +525,7 @@ module figbird_wde
   wde_write_copy copy_b (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .valid_in(copy_a_valid),
     .port_in(copy_a_port),
     .address_in(copy_a_address),
@@ -536,6 +539,7 @@ module figbird_wde
   wde_write_copy copy_c (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .valid_in(copy_b_valid),
     .port_in(copy_b_port),
     .address_in(copy_b_address),

@@ -3,6 +3,7 @@ module wde_align
 (
   input  logic            clk,
   input  logic            reset,
+  input  logic            test_mode,
 
   input  logic            axi_rvalid,
   output logic            axi_rready,
@@ -137,26 +138,51 @@ module wde_align
     end
   end
 
+  // skid and beat data are read only while their valid flag is set, so they load only
+  // with a beat that sets it
+  logic skid_clk;
+  logic beat_load;
+  logic beat_clk;
+
+  assign beat_load = beat_free && (skid_valid || accept);
+
+  wde_clock_gate skid_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_port <= axi_rid;
+    skid_data <= axi_rdata;
+    skid_response <= axi_rresp;
+    skid_last <= axi_rlast;
+  end
+
   always_ff @(posedge clk) begin
-    if (read_ready) begin
-      skid_port <= axi_rid;
-      skid_data <= axi_rdata;
-      skid_response <= axi_rresp;
-      skid_last <= axi_rlast;
-    end
     if (beat_free) begin
       if (skid_valid) begin
         beat_port <= skid_port;
-        beat_data <= skid_data;
         beat_response <= skid_response;
         beat_last <= skid_last;
       end else begin
         beat_port <= axi_rid;
-        beat_data <= axi_rdata;
         beat_response <= axi_rresp;
         beat_last <= axi_rlast;
       end
     end
+  end
+
+  wde_clock_gate beat_gate (
+    .clk(clk),
+    .enable(beat_load),
+    .test_enable(test_mode),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= skid_valid ? skid_data : axi_rdata;
   end
 
   // beat decode against the port's head read
@@ -203,7 +229,6 @@ module wde_align
       stage_port <= beat_port;
       stage_slot <= burst_head_slot[beat_port];
       stage_word <= word;
-      stage_data <= coarse;
       stage_rotate <= rotate[2:0];
       stage_start <= start_lane;
       stage_end <= fill[4:0];
@@ -212,6 +237,20 @@ module wde_align
       stage_final <= beat_last & burst_head_last[beat_port];
       stage_error <= frame_error[beat_port] | beat_error;
     end
+  end
+
+  // stage data is read only while stage_valid is set
+  logic stage_clk;
+
+  wde_clock_gate stage_gate (
+    .clk(clk),
+    .enable(~hold && beat_valid),
+    .test_enable(test_mode),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= coarse;
   end
 
   // second half of the rotate, then merge with the residue word
@@ -274,11 +313,26 @@ module wde_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (act) begin
-      residue[stage_port] <= stage_spill ? fine : merged;
-      word_index[stage_port] <= stage_word + {4'd0, stage_complete};
+  // residue and word count of each port
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : residue_gate
+    logic         port_clk;
+    logic [255:0] residue_stored;
+    logic [4:0]   word_index_stored;
+
+    wde_clock_gate gate (
+      .clk(clk),
+      .enable(act && (stage_port == 3'(p))),
+      .test_enable(test_mode),
+      .gated_clk(port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      residue_stored <= stage_spill ? fine : merged;
+      word_index_stored <= stage_word + {4'd0, stage_complete};
     end
+
+    assign residue[p] = residue_stored;
+    assign word_index[p] = word_index_stored;
   end
 
   always_ff @(posedge clk) begin
@@ -289,12 +343,19 @@ module wde_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_now) begin
-      merge_port <= stage_port;
-      merge_address <= {stage_slot, stage_word + {4'd0, stage_second}};
-      merge_data <= write_data;
-    end
+  logic merge_clk;
+
+  wde_clock_gate merge_gate (
+    .clk(clk),
+    .enable(write_now),
+    .test_enable(test_mode),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_port <= stage_port;
+    merge_address <= {stage_slot, stage_word + {4'd0, stage_second}};
+    merge_data <= write_data;
   end
 
   // frame report, three cycles after its last word write
