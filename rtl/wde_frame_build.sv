@@ -216,16 +216,43 @@ module wde_frame_build
                         && ((lanes_left == 3'd0) || ((lanes_left != 3'd4) && (words_used < 7'd62)));
 
   // header table
-  always_ff @(posedge gated_clk) begin
-    if (header_load) begin
-      entry_offset[header_entry] <= header_offset;
+  for (genvar e = 0; e < GRANTS_PER_PORT; e++) begin : entry_gate
+    logic        advance;
+    logic        offset_clk;
+    logic        length_clk;
+    logic [31:0] offset_stored;
+    logic [10:0] last_length_stored;
+
+    assign advance = load_word && (header_count == 2'd2) && (entry == 1'(e));
+
+    wde_clock_gate offset_gate (
+      .clk(clk),
+      .enable((header_load && (header_entry == 1'(e))) || advance),
+      .test_enable(test_mode),
+      .gated_clk(offset_clk)
+    );
+
+    always_ff @(posedge offset_clk) begin
+      if (advance) begin
+        offset_stored <= offset_stored + 32'(FRAME_PAYLOAD_MAX);
+      end else begin
+        offset_stored <= header_offset;
+      end
     end
-    if (length_load) begin
-      entry_last_length[header_entry] <= header_length;
+
+    wde_clock_gate length_gate (
+      .clk(clk),
+      .enable(length_load && (header_entry == 1'(e))),
+      .test_enable(test_mode),
+      .gated_clk(length_clk)
+    );
+
+    always_ff @(posedge length_clk) begin
+      last_length_stored <= header_length;
     end
-    if (load_word && (header_count == 2'd2)) begin
-      entry_offset[entry] <= entry_offset[entry] + 32'(FRAME_PAYLOAD_MAX);
-    end
+
+    assign entry_offset[e] = offset_stored;
+    assign entry_last_length[e] = last_length_stored;
   end
 
   // frame state
@@ -233,7 +260,6 @@ module wde_frame_build
     if (reset || hold) begin
       busy <= 1'b0;
       header_count <= 2'd0;
-      words_to_read <= 8'd0;
       lanes_left <= 3'd0;
       buffer_read_enable <= 1'b0;
       read_capture <= 1'b0;
@@ -248,8 +274,6 @@ module wde_frame_build
       if (issue_valid) begin
         busy <= 1'b1;
         header_count <= 2'd0;
-        words_to_read <= payload_words;
-        read_index <= 5'd0;
       end else begin
         if (load_word && header_pending) begin
           header_count <= header_count + 2'd1;
@@ -258,11 +282,6 @@ module wde_frame_build
           busy <= 1'b0;
           frame_done <= 1'b1;
         end
-      end
-
-      if (read_request) begin
-        read_index <= read_index + 5'd1;
-        words_to_read <= words_to_read - 8'(read_lanes);
       end
 
       if (read_capture) begin
@@ -274,16 +293,61 @@ module wde_frame_build
     end
   end
 
+  // read progress
+  logic count_clk;
+
+  wde_clock_gate count_gate (
+    .clk(clk),
+    .enable(reset || hold || issue_valid || read_request),
+    .test_enable(test_mode),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (reset || hold) begin
+      words_to_read <= 8'd0;
+    end else begin
+      if (issue_valid) begin
+        words_to_read <= payload_words;
+        read_index <= 5'd0;
+      end
+      if (read_request) begin
+        read_index <= read_index + 5'd1;
+        words_to_read <= words_to_read - 8'(read_lanes);
+      end
+    end
+  end
+
+  // frame and read request
+  logic issue_clk;
+  logic request_clk;
+
+  wde_clock_gate issue_gate (
+    .clk(clk),
+    .enable(issue_valid),
+    .test_enable(test_mode),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    slot <= issue_slot;
+    entry <= issue_entry;
+    fill_bytes <= 2'd0 - frame_length[1:0];
+  end
+
+  wde_clock_gate request_gate (
+    .clk(clk),
+    .enable(read_request),
+    .test_enable(test_mode),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    buffer_read_address <= {slot, read_index};
+    lanes_in_flight <= read_lanes;
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (issue_valid) begin
-      slot <= issue_slot;
-      entry <= issue_entry;
-      fill_bytes <= 2'd0 - frame_length[1:0];
-    end
-    if (read_request) begin
-      buffer_read_address <= {slot, read_index};
-      lanes_in_flight <= read_lanes;
-    end
     if (read_capture) begin
       lane <= 2'd0;
     end else if (load_word && lane_ready) begin
