@@ -304,10 +304,8 @@ module wde_port_link (
         frame_read_pointer <= frame_read_pointer_next;
         frame_active <= 1'b1;
         dropping <= start_drop;
-        words_left <= start_send ? record[7:0] - 8'd1 : record[7:0];
         keep_high <= record[8];
       end else if (read_word || drop_word) begin
-        words_left <= words_left - 8'd1;
         if (word_last) begin
           frame_active <= 1'b0;
           dropping <= 1'b0;
@@ -325,6 +323,24 @@ module wde_port_link (
       end else if (drop_armed && !drop_pending) begin
         drop_armed <= 1'b0;
       end
+    end
+  end
+
+  // words left in the frame
+  logic words_clk;
+
+  wde_clock_gate words_gate (
+    .clk(clk),
+    .enable(!reset && !flush_done && running && !cancel && (start_send || start_drop || read_word || drop_word)),
+    .test_enable(test_mode),
+    .gated_clk(words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    if (start_send || start_drop) begin
+      words_left <= start_send ? record[7:0] - 8'd1 : record[7:0];
+    end else begin
+      words_left <= words_left - 8'd1;
     end
   end
 
@@ -404,13 +420,20 @@ module wde_port_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tx_load) begin
-      if (offer_word) begin
-        tx_data <= offer_data;
-      end else if (offer_abort) begin
-        tx_data <= 64'd0;
-      end
+  logic data_clk;
+
+  wde_clock_gate data_gate (
+    .clk(clk),
+    .enable(tx_load && (offer_word || offer_abort)),
+    .test_enable(test_mode),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (offer_word) begin
+      tx_data <= offer_data;
+    end else begin
+      tx_data <= 64'd0;
     end
   end
 
@@ -506,17 +529,48 @@ module wde_port_link (
 
   always_ff @(posedge clk) begin
     if (reset || flush_done) begin
-      rrdy_count <= 8'd0;
       credit_gray <= 8'd0;
-      frames_started <= 8'd0;
     end else begin
-      rrdy_count <= rrdy_count_next;
       credit_gray <= gray8(rrdy_count_next);
-      if ((connection_state == CONNECTION_OPENING) && accept_in) begin
-        frames_started <= rrdy_count;
-      end else if (start_send) begin
-        frames_started <= frames_started + 8'd1;
-      end
+    end
+  end
+
+  // credit counts
+  logic accepted;
+  logic rrdy_clk;
+  logic started_clk;
+
+  assign accepted = (connection_state == CONNECTION_OPENING) && accept_in;
+
+  wde_clock_gate rrdy_gate (
+    .clk(clk),
+    .enable(reset || flush_done || count_rrdy),
+    .test_enable(test_mode),
+    .gated_clk(rrdy_clk)
+  );
+
+  always_ff @(posedge rrdy_clk) begin
+    if (reset || flush_done) begin
+      rrdy_count <= 8'd0;
+    end else begin
+      rrdy_count <= rrdy_count + 8'd1;
+    end
+  end
+
+  wde_clock_gate started_gate (
+    .clk(clk),
+    .enable(reset || flush_done || accepted || start_send),
+    .test_enable(test_mode),
+    .gated_clk(started_clk)
+  );
+
+  always_ff @(posedge started_clk) begin
+    if (reset || flush_done) begin
+      frames_started <= 8'd0;
+    end else if (accepted) begin
+      frames_started <= rrdy_count;
+    end else begin
+      frames_started <= frames_started + 8'd1;
     end
   end
 
