@@ -35,6 +35,8 @@ module wde_align
 );
 
   localparam int REPORT_DELAY = 3;
+  localparam int SLICE_BITS = 24;
+  localparam int WORD_SLICES = (256 + SLICE_BITS - 1) / SLICE_BITS;
 
   logic           beat_valid;
   logic [2:0]     beat_port;
@@ -140,22 +142,31 @@ module wde_align
 
   // skid and beat data are read only while their valid flag is set, so they load only
   // with a beat that sets it
-  logic skid_clk;
+  logic [WORD_SLICES-1:0] skid_clk;
   logic beat_load;
-  logic beat_clk;
+  logic [WORD_SLICES-1:0] beat_clk;
 
   assign beat_load = beat_free && (skid_valid || accept);
 
-  wde_clock_gate skid_gate (
+  wde_clock_gate #(.COPIES(WORD_SLICES)) skid_gate (
     .clk(clk),
     .enable(accept),
     .test_enable(test_mode),
     .gated_clk(skid_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : skid_slice
+    localparam int LOW = slice * SLICE_BITS;
+    localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+    always_ff @(posedge skid_clk[slice]) begin
+      skid_data[LOW +: WIDTH] <= axi_rdata[LOW +: WIDTH];
+    end
+  end
+
+  // the beat's fields share the narrow last slice
+  always_ff @(posedge skid_clk[WORD_SLICES-1]) begin
     skid_port <= axi_rid;
-    skid_data <= axi_rdata;
     skid_response <= axi_rresp;
     skid_last <= axi_rlast;
   end
@@ -174,15 +185,20 @@ module wde_align
     end
   end
 
-  wde_clock_gate beat_gate (
+  wde_clock_gate #(.COPIES(WORD_SLICES)) beat_gate (
     .clk(clk),
     .enable(beat_load),
     .test_enable(test_mode),
     .gated_clk(beat_clk)
   );
 
-  always_ff @(posedge beat_clk) begin
-    beat_data <= skid_valid ? skid_data : axi_rdata;
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : beat_slice
+    localparam int LOW = slice * SLICE_BITS;
+    localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+    always_ff @(posedge beat_clk[slice]) begin
+      beat_data[LOW +: WIDTH] <= skid_valid ? skid_data[LOW +: WIDTH] : axi_rdata[LOW +: WIDTH];
+    end
   end
 
   // beat decode against the port's head read
@@ -240,17 +256,22 @@ module wde_align
   end
 
   // stage data is read only while stage_valid is set
-  logic stage_clk;
+  logic [WORD_SLICES-1:0] stage_clk;
 
-  wde_clock_gate stage_gate (
+  wde_clock_gate #(.COPIES(WORD_SLICES)) stage_gate (
     .clk(clk),
     .enable(~hold && beat_valid),
     .test_enable(test_mode),
     .gated_clk(stage_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
-    stage_data <= coarse;
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : stage_slice
+    localparam int LOW = slice * SLICE_BITS;
+    localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+    always_ff @(posedge stage_clk[slice]) begin
+      stage_data[LOW +: WIDTH] <= coarse[LOW +: WIDTH];
+    end
   end
 
   // second half of the rotate, then merge with the residue word
@@ -315,24 +336,28 @@ module wde_align
 
   // residue and word count of each port
   for (genvar p = 0; p < NUM_PORTS; p++) begin : residue_gate
-    logic         port_clk;
-    logic [255:0] residue_stored;
-    logic [4:0]   word_index_stored;
+    logic [WORD_SLICES-1:0] port_clk;
 
-    wde_clock_gate gate (
+    wde_clock_gate #(.COPIES(WORD_SLICES)) gate (
       .clk(clk),
       .enable(act && (stage_port == 3'(p))),
       .test_enable(test_mode),
       .gated_clk(port_clk)
     );
 
-    always_ff @(posedge port_clk) begin
-      residue_stored <= stage_spill ? fine : merged;
-      word_index_stored <= stage_word + {4'd0, stage_complete};
+    for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : residue_slice
+      localparam int LOW = slice * SLICE_BITS;
+      localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+      always_ff @(posedge port_clk[slice]) begin
+        residue[p][LOW +: WIDTH] <= stage_spill ? fine[LOW +: WIDTH] : merged[LOW +: WIDTH];
+      end
     end
 
-    assign residue[p] = residue_stored;
-    assign word_index[p] = word_index_stored;
+    // the word count shares the narrow last slice
+    always_ff @(posedge port_clk[WORD_SLICES-1]) begin
+      word_index[p] <= stage_word + {4'd0, stage_complete};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -343,19 +368,28 @@ module wde_align
     end
   end
 
-  logic merge_clk;
+  // one more copy for the port and address
+  logic [WORD_SLICES:0] merge_clk;
 
-  wde_clock_gate merge_gate (
+  wde_clock_gate #(.COPIES(WORD_SLICES + 1)) merge_gate (
     .clk(clk),
     .enable(write_now),
     .test_enable(test_mode),
     .gated_clk(merge_clk)
   );
 
-  always_ff @(posedge merge_clk) begin
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : merge_slice
+    localparam int LOW = slice * SLICE_BITS;
+    localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+    always_ff @(posedge merge_clk[slice]) begin
+      merge_data[LOW +: WIDTH] <= write_data[LOW +: WIDTH];
+    end
+  end
+
+  always_ff @(posedge merge_clk[WORD_SLICES]) begin
     merge_port <= stage_port;
     merge_address <= {stage_slot, stage_word + {4'd0, stage_second}};
-    merge_data <= write_data;
   end
 
   // frame report, three cycles after its last word write

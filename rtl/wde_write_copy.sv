@@ -22,19 +22,31 @@ module wde_write_copy (
 
   // the word is used only with valid_out, and the stage before changes it only with
   // valid_in, so a load on valid_in alone writes the same buffer words
-  logic word_clk;
+  localparam int SLICE_BITS = 24;
+  localparam int DATA_SLICES = (256 + SLICE_BITS - 1) / SLICE_BITS;
 
-  wde_clock_gate word_gate (
+  // one more copy for the port and address
+  logic [DATA_SLICES:0] word_clk;
+
+  wde_clock_gate #(.COPIES(DATA_SLICES + 1)) word_gate (
     .clk(clk),
     .enable(valid_in),
     .test_enable(test_mode),
     .gated_clk(word_clk)
   );
 
-  always_ff @(posedge word_clk) begin
+  for (genvar slice = 0; slice < DATA_SLICES; slice++) begin : data_slice
+    localparam int LOW = slice * SLICE_BITS;
+    localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+    always_ff @(posedge word_clk[slice]) begin
+      data_out[LOW +: WIDTH] <= data_in[LOW +: WIDTH];
+    end
+  end
+
+  always_ff @(posedge word_clk[DATA_SLICES]) begin
     port_out <= port_in;
     address_out <= address_in;
-    data_out <= data_in;
   end
 
 endmodule
