@@ -559,7 +559,6 @@ module figbird_wde
     logic         buffer_read_enable;
     logic [7:0]   buffer_read_address;
     logic [255:0] buffer_read_data;
-    logic         write_clock;
     logic         fifo_write_enable;
     logic [5:0]   fifo_write_address;
     logic [63:0]  fifo_write_data;
@@ -631,7 +630,6 @@ module figbird_wde
       .buffer_read_enable(buffer_read_enable),
       .buffer_read_address(buffer_read_address),
       .buffer_read_data(buffer_read_data),
-      .write_clock(write_clock),
       .fifo_write_enable(fifo_write_enable),
       .fifo_write_address(fifo_write_address),
       .fifo_write_data(fifo_write_data),
@@ -643,7 +641,7 @@ module figbird_wde
     );
 
     wde_fifo_ram_64x64 fifo (
-      .write_clock(write_clock),
+      .write_clock(core_clk),
       .write_enable(fifo_write_enable),
       .write_address(fifo_write_address),
       .write_data(fifo_write_data),

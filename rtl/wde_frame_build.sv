@@ -34,7 +34,6 @@ module wde_frame_build
   output logic [7:0]      buffer_read_address,
   input  logic [255:0]    buffer_read_data,
 
-  output logic            write_clock,
   output logic            fifo_write_enable,
   output logic [5:0]      fifo_write_address,
   output logic [63:0]     fifo_write_data,
@@ -48,6 +47,17 @@ module wde_frame_build
 
   localparam logic [1:0] REQUEST_PHASE = buffer_read_phase(PORT) - 2'd1;
 
+  // register slices behind the builder's gate
+  localparam int SLICE_BITS = 24;
+  localparam int WORD_SLICES = (256 + SLICE_BITS - 1) / SLICE_BITS;
+  localparam int OFFSET_SLICES = (32 + SLICE_BITS - 1) / SLICE_BITS;
+
+  localparam int STATE_SLICE = 0;
+  localparam int POINTER_SLICE = 1;
+  localparam int RECORD_SLICE = 2;
+  localparam int OFFSET_SLICE = 4;
+  localparam int BUILDER_SLICES = OFFSET_SLICE + GRANTS_PER_PORT * OFFSET_SLICES;
+
   function automatic logic [6:0] gray7(input logic [6:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -56,10 +66,9 @@ module wde_frame_build
     return value ^ (value >> 1);
   endfunction
 
-  logic        gated_clk;
+  logic [BUILDER_SLICES-1:0] gated_clk;
   logic        clock_enable;
-  logic        data_clk;
-  logic [GRANTS_PER_PORT-1:0] header_clk;
+  logic [WORD_SLICES-1:0] data_clk;
 
   logic [15:0] entry_tag [GRANTS_PER_PORT];
   logic [15:0] entry_transfer_tag [GRANTS_PER_PORT];
@@ -111,17 +120,15 @@ module wde_frame_build
   assign clock_enable = reset || clear || issue_valid || header_load || length_load || busy
                         || buffer_read_enable || read_capture || slot_done || frame_done;
 
-  wde_clock_gate gate (
+  wde_clock_gate #(.COPIES(BUILDER_SLICES)) gate (
     .clk(clk),
     .enable(clock_enable),
     .test_enable(test_mode),
     .gated_clk(gated_clk)
   );
 
-  assign write_clock = gated_clk;
-
   // the read word and each header entry load on one condition, so a gate replaces their hold
-  wde_clock_gate data_gate (
+  wde_clock_gate #(.COPIES(WORD_SLICES)) data_gate (
     .clk(clk),
     .enable(read_capture),
     .test_enable(test_mode),
@@ -132,17 +139,24 @@ module wde_frame_build
     logic [15:0] tag_stored;
     logic [15:0] transfer_tag_stored;
     logic [23:0] hashed_destination_stored;
+    logic [2:0]  header_clk;
 
-    wde_clock_gate gate (
+    wde_clock_gate #(.COPIES(3)) gate (
       .clk(clk),
       .enable(header_load && (header_entry == 1'(e))),
       .test_enable(test_mode),
-      .gated_clk(header_clk[e])
+      .gated_clk(header_clk)
     );
 
-    always_ff @(posedge header_clk[e]) begin
+    always_ff @(posedge header_clk[0]) begin
       tag_stored <= header_tag;
+    end
+
+    always_ff @(posedge header_clk[1]) begin
       transfer_tag_stored <= header_transfer_tag;
+    end
+
+    always_ff @(posedge header_clk[2]) begin
       hashed_destination_stored <= header_hashed_destination;
     end
 
@@ -151,8 +165,13 @@ module wde_frame_build
     assign entry_hashed_destination[e] = hashed_destination_stored;
   end
 
-  always_ff @(posedge data_clk) begin
-    read_data <= buffer_read_data;
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : data_slice
+    localparam int LOW = slice * SLICE_BITS;
+    localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+    always_ff @(posedge data_clk[slice]) begin
+      read_data[LOW +: WIDTH] <= buffer_read_data[LOW +: WIDTH];
+    end
   end
 
   // link-side pointers
@@ -218,25 +237,24 @@ module wde_frame_build
   // header table
   for (genvar e = 0; e < GRANTS_PER_PORT; e++) begin : entry_gate
     logic        advance;
-    logic        offset_clk;
+    logic [31:0] advanced_offset;
     logic        length_clk;
-    logic [31:0] offset_stored;
-    logic [10:0] last_length_stored;
 
     assign advance = load_word && (header_count == 2'd2) && (entry == 1'(e));
+    assign advanced_offset = entry_offset[e] + 32'(FRAME_PAYLOAD_MAX);
 
-    wde_clock_gate offset_gate (
-      .clk(clk),
-      .enable((header_load && (header_entry == 1'(e))) || advance),
-      .test_enable(test_mode),
-      .gated_clk(offset_clk)
-    );
+    // the offset keeps its multiplexer on the builder's gate, because an own gate's enable
+    // would carry the fifo space check and load_word, which leave too little setup for it
+    for (genvar slice = 0; slice < OFFSET_SLICES; slice++) begin : offset_slice
+      localparam int LOW = slice * SLICE_BITS;
+      localparam int WIDTH = (32 - LOW < SLICE_BITS) ? 32 - LOW : SLICE_BITS;
 
-    always_ff @(posedge offset_clk) begin
-      if (advance) begin
-        offset_stored <= offset_stored + 32'(FRAME_PAYLOAD_MAX);
-      end else begin
-        offset_stored <= header_offset;
+      always_ff @(posedge gated_clk[OFFSET_SLICE + e * OFFSET_SLICES + slice]) begin
+        if (advance) begin
+          entry_offset[e][LOW +: WIDTH] <= advanced_offset[LOW +: WIDTH];
+        end else if (header_load && (header_entry == 1'(e))) begin
+          entry_offset[e][LOW +: WIDTH] <= header_offset[LOW +: WIDTH];
+        end
       end
     end
 
@@ -248,15 +266,12 @@ module wde_frame_build
     );
 
     always_ff @(posedge length_clk) begin
-      last_length_stored <= header_length;
+      entry_last_length[e] <= header_length;
     end
-
-    assign entry_offset[e] = offset_stored;
-    assign entry_last_length[e] = last_length_stored;
   end
 
   // frame state
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge gated_clk[STATE_SLICE]) begin
     if (reset || hold) begin
       busy <= 1'b0;
       header_count <= 2'd0;
@@ -347,7 +362,7 @@ module wde_frame_build
     lanes_in_flight <= read_lanes;
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge gated_clk[STATE_SLICE]) begin
     if (read_capture) begin
       lane <= 2'd0;
     end else if (load_word && lane_ready) begin
@@ -357,7 +372,7 @@ module wde_frame_build
 
   // pointers are cleared by the flush handshake, never by the core reset, so that a
   // link half still reading never sees them jump
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge gated_clk[POINTER_SLICE]) begin
     if (clear) begin
       write_pointer <= 7'd0;
       write_pointer_gray <= 7'd0;
@@ -375,9 +390,12 @@ module wde_frame_build
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (issue_valid) begin
-      frame_records[frame_pointer[1:0]] <= frame_record;
+  // two records on each slice
+  for (genvar r = 0; r < 4; r++) begin : record_slot
+    always_ff @(posedge gated_clk[RECORD_SLICE + r / 2]) begin
+      if (issue_valid && (frame_pointer[1:0] == 2'(r))) begin
+        frame_records[r] <= frame_record;
+      end
     end
   end
 
