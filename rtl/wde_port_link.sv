@@ -362,17 +362,28 @@ module wde_port_link (
   end
 
   // every read moves the fifo output into the hold register, so both load behind one gate
-  logic read_clk;
+  localparam int WORD_SLICES = (64 + 23) / 24;
 
-  wde_clock_gate read_gate (
+  logic [WORD_SLICES-1:0] read_clk;
+
+  wde_clock_gate #(.COPIES(WORD_SLICES)) read_gate (
     .clk(clk),
     .enable(read_word),
     .test_enable(test_mode),
     .gated_clk(read_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    hold_data <= fifo_read_data;
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : hold_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (64 - LOW < 24) ? 64 - LOW : 24;
+
+    always_ff @(posedge read_clk[slice]) begin
+      hold_data[LOW +: WIDTH] <= fifo_read_data[LOW +: WIDTH];
+    end
+  end
+
+  // the frame flags share the narrow last slice
+  always_ff @(posedge read_clk[WORD_SLICES-1]) begin
     hold_sof <= read_sof;
     hold_eof <= read_eof;
     hold_keep_high <= read_keep_high;
@@ -420,20 +431,25 @@ module wde_port_link (
     end
   end
 
-  logic data_clk;
+  logic [WORD_SLICES-1:0] data_clk;
 
-  wde_clock_gate data_gate (
+  wde_clock_gate #(.COPIES(WORD_SLICES)) data_gate (
     .clk(clk),
     .enable(tx_load && (offer_word || offer_abort)),
     .test_enable(test_mode),
     .gated_clk(data_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    if (offer_word) begin
-      tx_data <= offer_data;
-    end else begin
-      tx_data <= 64'd0;
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : data_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (64 - LOW < 24) ? 64 - LOW : 24;
+
+    always_ff @(posedge data_clk[slice]) begin
+      if (offer_word) begin
+        tx_data[LOW +: WIDTH] <= offer_data[LOW +: WIDTH];
+      end else begin
+        tx_data[LOW +: WIDTH] <= '0;
+      end
     end
   end
 
@@ -484,17 +500,22 @@ module wde_port_link (
     end
   end
 
-  logic address_clk;
+  logic [WORD_SLICES-1:0] address_clk;
 
-  wde_clock_gate address_gate (
+  wde_clock_gate #(.COPIES(WORD_SLICES)) address_gate (
     .clk(clk),
     .enable((connection_state == CONNECTION_IDLE) && (connection_next == CONNECTION_OPENING)),
     .test_enable(test_mode),
     .gated_clk(address_clk)
   );
 
-  always_ff @(posedge address_clk) begin
-    open_addr <= open_destination;
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : address_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (64 - LOW < 24) ? 64 - LOW : 24;
+
+    always_ff @(posedge address_clk[slice]) begin
+      open_addr[LOW +: WIDTH] <= open_destination[LOW +: WIDTH];
+    end
   end
 
   // the result is stable a cycle before the acknowledge rises
