@@ -356,6 +356,7 @@ module figbird_wde
   wde_align align (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
     .axi_rid(axi_rid),
@@ -514,6 +515,7 @@ module figbird_wde
   wde_write_copy copy_a (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .valid_in(merge_valid),
     .port_in(merge_port),
     .address_in(merge_address),
@@ -527,6 +529,7 @@ module figbird_wde
   wde_write_copy copy_b (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .valid_in(copy_a_valid),
     .port_in(copy_a_port),
     .address_in(copy_a_address),
@@ -540,6 +543,7 @@ module figbird_wde
   wde_write_copy copy_c (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .valid_in(copy_b_valid),
     .port_in(copy_b_port),
     .address_in(copy_b_address),
@@ -559,7 +563,6 @@ module figbird_wde
     logic         buffer_read_enable;
     logic [7:0]   buffer_read_address;
     logic [255:0] buffer_read_data;
-    logic         write_clock;
     logic         fifo_write_enable;
     logic [5:0]   fifo_write_address;
     logic [63:0]  fifo_write_data;
@@ -631,7 +634,6 @@ module figbird_wde
       .buffer_read_enable(buffer_read_enable),
       .buffer_read_address(buffer_read_address),
       .buffer_read_data(buffer_read_data),
-      .write_clock(write_clock),
       .fifo_write_enable(fifo_write_enable),
       .fifo_write_address(fifo_write_address),
       .fifo_write_data(fifo_write_data),
@@ -643,7 +645,7 @@ module figbird_wde
     );
 
     wde_fifo_ram_64x64 fifo (
-      .write_clock(write_clock),
+      .write_clock(core_clk),
       .write_enable(fifo_write_enable),
       .write_address(fifo_write_address),
       .write_data(fifo_write_data),

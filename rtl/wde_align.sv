@@ -3,6 +3,7 @@ module wde_align
 (
   input  logic            clk,
   input  logic            reset,
+  input  logic            test_mode,
 
   input  logic            axi_rvalid,
   output logic            axi_rready,
@@ -34,6 +35,8 @@ module wde_align
 );
 
   localparam int REPORT_DELAY = 3;
+  localparam int SLICE_BITS = 24;
+  localparam int WORD_SLICES = (256 + SLICE_BITS - 1) / SLICE_BITS;
 
   logic           beat_valid;
   logic [2:0]     beat_port;
@@ -137,25 +140,64 @@ module wde_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_ready) begin
-      skid_port <= axi_rid;
-      skid_data <= axi_rdata;
-      skid_response <= axi_rresp;
-      skid_last <= axi_rlast;
+  // skid and beat data are read only while their valid flag is set, so they load only
+  // with a beat that sets it
+  logic [WORD_SLICES-1:0] skid_clk;
+  logic beat_load;
+  logic [WORD_SLICES-1:0] beat_clk;
+
+  assign beat_load = beat_free && (skid_valid || accept);
+
+  wde_clock_gate #(.COPIES(WORD_SLICES)) skid_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : skid_slice
+    localparam int LOW = slice * SLICE_BITS;
+    localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+    always_ff @(posedge skid_clk[slice]) begin
+      skid_data[LOW +: WIDTH] <= axi_rdata[LOW +: WIDTH];
     end
+  end
+
+  // the beat's fields share the narrow last slice
+  always_ff @(posedge skid_clk[WORD_SLICES-1]) begin
+    skid_port <= axi_rid;
+    skid_response <= axi_rresp;
+    skid_last <= axi_rlast;
+  end
+
+  always_ff @(posedge clk) begin
     if (beat_free) begin
       if (skid_valid) begin
         beat_port <= skid_port;
-        beat_data <= skid_data;
         beat_response <= skid_response;
         beat_last <= skid_last;
       end else begin
         beat_port <= axi_rid;
-        beat_data <= axi_rdata;
         beat_response <= axi_rresp;
         beat_last <= axi_rlast;
       end
+    end
+  end
+
+  wde_clock_gate #(.COPIES(WORD_SLICES)) beat_gate (
+    .clk(clk),
+    .enable(beat_load),
+    .test_enable(test_mode),
+    .gated_clk(beat_clk)
+  );
+
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : beat_slice
+    localparam int LOW = slice * SLICE_BITS;
+    localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+    always_ff @(posedge beat_clk[slice]) begin
+      beat_data[LOW +: WIDTH] <= skid_valid ? skid_data[LOW +: WIDTH] : axi_rdata[LOW +: WIDTH];
     end
   end
 
@@ -203,7 +245,6 @@ module wde_align
       stage_port <= beat_port;
       stage_slot <= burst_head_slot[beat_port];
       stage_word <= word;
-      stage_data <= coarse;
       stage_rotate <= rotate[2:0];
       stage_start <= start_lane;
       stage_end <= fill[4:0];
@@ -211,6 +252,25 @@ module wde_align
       stage_spill <= fill[5] & (fill[4:0] != 5'd0);
       stage_final <= beat_last & burst_head_last[beat_port];
       stage_error <= frame_error[beat_port] | beat_error;
+    end
+  end
+
+  // stage data is read only while stage_valid is set
+  logic [WORD_SLICES-1:0] stage_clk;
+
+  wde_clock_gate #(.COPIES(WORD_SLICES)) stage_gate (
+    .clk(clk),
+    .enable(~hold && beat_valid),
+    .test_enable(test_mode),
+    .gated_clk(stage_clk)
+  );
+
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : stage_slice
+    localparam int LOW = slice * SLICE_BITS;
+    localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+    always_ff @(posedge stage_clk[slice]) begin
+      stage_data[LOW +: WIDTH] <= coarse[LOW +: WIDTH];
     end
   end
 
@@ -274,10 +334,29 @@ module wde_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (act) begin
-      residue[stage_port] <= stage_spill ? fine : merged;
-      word_index[stage_port] <= stage_word + {4'd0, stage_complete};
+  // residue and word count of each port
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : residue_gate
+    logic [WORD_SLICES-1:0] port_clk;
+
+    wde_clock_gate #(.COPIES(WORD_SLICES)) gate (
+      .clk(clk),
+      .enable(act && (stage_port == 3'(p))),
+      .test_enable(test_mode),
+      .gated_clk(port_clk)
+    );
+
+    for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : residue_slice
+      localparam int LOW = slice * SLICE_BITS;
+      localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+      always_ff @(posedge port_clk[slice]) begin
+        residue[p][LOW +: WIDTH] <= stage_spill ? fine[LOW +: WIDTH] : merged[LOW +: WIDTH];
+      end
+    end
+
+    // the word count shares the narrow last slice
+    always_ff @(posedge port_clk[WORD_SLICES-1]) begin
+      word_index[p] <= stage_word + {4'd0, stage_complete};
     end
   end
 
@@ -289,12 +368,28 @@ module wde_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_now) begin
-      merge_port <= stage_port;
-      merge_address <= {stage_slot, stage_word + {4'd0, stage_second}};
-      merge_data <= write_data;
+  // one more copy for the port and address
+  logic [WORD_SLICES:0] merge_clk;
+
+  wde_clock_gate #(.COPIES(WORD_SLICES + 1)) merge_gate (
+    .clk(clk),
+    .enable(write_now),
+    .test_enable(test_mode),
+    .gated_clk(merge_clk)
+  );
+
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : merge_slice
+    localparam int LOW = slice * SLICE_BITS;
+    localparam int WIDTH = (256 - LOW < SLICE_BITS) ? 256 - LOW : SLICE_BITS;
+
+    always_ff @(posedge merge_clk[slice]) begin
+      merge_data[LOW +: WIDTH] <= write_data[LOW +: WIDTH];
     end
+  end
+
+  always_ff @(posedge merge_clk[WORD_SLICES]) begin
+    merge_port <= stage_port;
+    merge_address <= {stage_slot, stage_word + {4'd0, stage_second}};
   end
 
   // frame report, three cycles after its last word write

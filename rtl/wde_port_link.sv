@@ -304,10 +304,8 @@ module wde_port_link (
         frame_read_pointer <= frame_read_pointer_next;
         frame_active <= 1'b1;
         dropping <= start_drop;
-        words_left <= start_send ? record[7:0] - 8'd1 : record[7:0];
         keep_high <= record[8];
       end else if (read_word || drop_word) begin
-        words_left <= words_left - 8'd1;
         if (word_last) begin
           frame_active <= 1'b0;
           dropping <= 1'b0;
@@ -325,6 +323,24 @@ module wde_port_link (
       end else if (drop_armed && !drop_pending) begin
         drop_armed <= 1'b0;
       end
+    end
+  end
+
+  // words left in the frame
+  logic words_clk;
+
+  wde_clock_gate words_gate (
+    .clk(clk),
+    .enable(!reset && !flush_done && running && !cancel && (start_send || start_drop || read_word || drop_word)),
+    .test_enable(test_mode),
+    .gated_clk(words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    if (start_send || start_drop) begin
+      words_left <= start_send ? record[7:0] - 8'd1 : record[7:0];
+    end else begin
+      words_left <= words_left - 8'd1;
     end
   end
 
@@ -346,17 +362,28 @@ module wde_port_link (
   end
 
   // every read moves the fifo output into the hold register, so both load behind one gate
-  logic read_clk;
+  localparam int WORD_SLICES = (64 + 23) / 24;
 
-  wde_clock_gate read_gate (
+  logic [WORD_SLICES-1:0] read_clk;
+
+  wde_clock_gate #(.COPIES(WORD_SLICES)) read_gate (
     .clk(clk),
     .enable(read_word),
     .test_enable(test_mode),
     .gated_clk(read_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    hold_data <= fifo_read_data;
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : hold_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (64 - LOW < 24) ? 64 - LOW : 24;
+
+    always_ff @(posedge read_clk[slice]) begin
+      hold_data[LOW +: WIDTH] <= fifo_read_data[LOW +: WIDTH];
+    end
+  end
+
+  // the frame flags share the narrow last slice
+  always_ff @(posedge read_clk[WORD_SLICES-1]) begin
     hold_sof <= read_sof;
     hold_eof <= read_eof;
     hold_keep_high <= read_keep_high;
@@ -404,12 +431,24 @@ module wde_port_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tx_load) begin
+  logic [WORD_SLICES-1:0] data_clk;
+
+  wde_clock_gate #(.COPIES(WORD_SLICES)) data_gate (
+    .clk(clk),
+    .enable(tx_load && (offer_word || offer_abort)),
+    .test_enable(test_mode),
+    .gated_clk(data_clk)
+  );
+
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : data_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (64 - LOW < 24) ? 64 - LOW : 24;
+
+    always_ff @(posedge data_clk[slice]) begin
       if (offer_word) begin
-        tx_data <= offer_data;
-      end else if (offer_abort) begin
-        tx_data <= 64'd0;
+        tx_data[LOW +: WIDTH] <= offer_data[LOW +: WIDTH];
+      end else begin
+        tx_data[LOW +: WIDTH] <= '0;
       end
     end
   end
@@ -461,17 +500,22 @@ module wde_port_link (
     end
   end
 
-  logic address_clk;
+  logic [WORD_SLICES-1:0] address_clk;
 
-  wde_clock_gate address_gate (
+  wde_clock_gate #(.COPIES(WORD_SLICES)) address_gate (
     .clk(clk),
     .enable((connection_state == CONNECTION_IDLE) && (connection_next == CONNECTION_OPENING)),
     .test_enable(test_mode),
     .gated_clk(address_clk)
   );
 
-  always_ff @(posedge address_clk) begin
-    open_addr <= open_destination;
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : address_slice
+    localparam int LOW = slice * 24;
+    localparam int WIDTH = (64 - LOW < 24) ? 64 - LOW : 24;
+
+    always_ff @(posedge address_clk[slice]) begin
+      open_addr[LOW +: WIDTH] <= open_destination[LOW +: WIDTH];
+    end
   end
 
   // the result is stable a cycle before the acknowledge rises
@@ -506,17 +550,48 @@ module wde_port_link (
 
   always_ff @(posedge clk) begin
     if (reset || flush_done) begin
-      rrdy_count <= 8'd0;
       credit_gray <= 8'd0;
-      frames_started <= 8'd0;
     end else begin
-      rrdy_count <= rrdy_count_next;
       credit_gray <= gray8(rrdy_count_next);
-      if ((connection_state == CONNECTION_OPENING) && accept_in) begin
-        frames_started <= rrdy_count;
-      end else if (start_send) begin
-        frames_started <= frames_started + 8'd1;
-      end
+    end
+  end
+
+  // credit counts
+  logic accepted;
+  logic rrdy_clk;
+  logic started_clk;
+
+  assign accepted = (connection_state == CONNECTION_OPENING) && accept_in;
+
+  wde_clock_gate rrdy_gate (
+    .clk(clk),
+    .enable(reset || flush_done || count_rrdy),
+    .test_enable(test_mode),
+    .gated_clk(rrdy_clk)
+  );
+
+  always_ff @(posedge rrdy_clk) begin
+    if (reset || flush_done) begin
+      rrdy_count <= 8'd0;
+    end else begin
+      rrdy_count <= rrdy_count + 8'd1;
+    end
+  end
+
+  wde_clock_gate started_gate (
+    .clk(clk),
+    .enable(reset || flush_done || accepted || start_send),
+    .test_enable(test_mode),
+    .gated_clk(started_clk)
+  );
+
+  always_ff @(posedge started_clk) begin
+    if (reset || flush_done) begin
+      frames_started <= 8'd0;
+    end else if (accepted) begin
+      frames_started <= rrdy_count;
+    end else begin
+      frames_started <= frames_started + 8'd1;
     end
   end
 
