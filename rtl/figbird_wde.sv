@@ -184,6 +184,7 @@ module figbird_wde
   wde_ctx_pipe contexts (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .descriptor_valid(descriptor_valid),
     .descriptor_ready(descriptor_ready),
     .descriptor_kind(descriptor_kind),
@@ -247,6 +248,7 @@ module figbird_wde
   wde_sge_walk walker (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .grant_valid(grant_valid),
     .grant_notice(grant_notice),
     .grant_context(grant_context),
@@ -590,6 +592,7 @@ module figbird_wde
     ) buffer (
       .clk(core_clk),
       .reset(reset),
+      .test_mode(test_mode),
       .write_valid(write_valid),
       .write_port(write_port),
       .write_address(write_address),
@@ -639,7 +642,8 @@ module figbird_wde
     );
 
     wde_fifo_ram_64x64 fifo (
-      .write_clock(write_clock),
+      .test_mode(test_mode),
+      .write_clock(core_clk),
       .write_enable(fifo_write_enable),
       .write_address(fifo_write_address),
       .write_data(fifo_write_data),

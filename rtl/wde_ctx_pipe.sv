@@ -3,6 +3,7 @@ module wde_ctx_pipe
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          test_mode,
 
   input  logic          descriptor_valid,
   output logic          descriptor_ready,
@@ -120,6 +121,7 @@ module wde_ctx_pipe
   for (genvar word = 0; word < 3; word++) begin : store
     wde_sram_256x64 context_ram (
       .clk(clk),
+      .test_mode(test_mode),
       .enable(ram_enable[word]),
       .write_enable(ram_write),
       .address(ram_address),

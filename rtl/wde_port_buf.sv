@@ -3,6 +3,7 @@ module wde_port_buf #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_mode,
   input  logic         write_valid,
   input  logic [2:0]   write_port,
   input  logic [7:0]   write_address,
@@ -31,6 +32,7 @@ module wde_port_buf #(
 
   wde_sram_256x256 memory (
     .clk(clk),
+    .test_mode(test_mode),
     .enable(write_hit || read_enable),
     .write_enable(write_hit),
     .address(write_hit ? write_address : read_address),

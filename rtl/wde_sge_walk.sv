@@ -3,6 +3,7 @@ module wde_sge_walk
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_mode,
 
   input  logic             grant_valid,
   input  grant_notice_t    grant_notice,
@@ -531,6 +532,7 @@ module wde_sge_walk
   for (genvar ram = 0; ram < 4; ram++) begin : store
     wde_sram_256x64 sge_ram (
       .clk(clk),
+      .test_mode(test_mode),
       .enable(ram / 2 == 0 ? ram_enable_bank0 : ram_enable_bank1),
       .write_enable(ram_write),
       .address(ram_address),

@@ -1,5 +1,6 @@
 module wde_sram_256x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -7,8 +8,18 @@ module wde_sram_256x64 (
   output logic [63:0] read_data
 );
 
-  fakeram_256x64 macro (
+  logic macro_clk;
+
+  // the clock is gated by ce_in, since the macro draws its clock power on every edge whatever ce_in
+  wde_clock_gate gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_mode),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x64 macro (
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write_enable),
     .addr_in(address),
