@@ -402,6 +402,7 @@ module figbird_wde
     .ahb_hrdata(ahb_hrdata),
     .core_clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .source_hash(source_hash),
     .port_connected(port_connected),
     .port_link_reset(port_link_reset),

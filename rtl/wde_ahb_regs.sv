@@ -19,6 +19,7 @@ module wde_ahb_regs
 
   input  logic                 core_clk,
   input  logic                 reset,
+  input  logic                 test_mode,
   output logic [23:0]          source_hash,
   input  logic [NUM_PORTS-1:0] port_connected,
   input  logic [NUM_PORTS-1:0] port_link_reset,
@@ -84,6 +85,17 @@ module wde_ahb_regs
   logic [5:0][31:0] window_data;
   logic [23:0]      hash_data;
 
+  logic             address_clk;
+  logic             read_data_load;
+  logic             read_data_clk;
+  logic             command_load;
+  logic             command_clk;
+  logic             hash_load;
+  logic             hash_clk;
+  logic [5:0]       window_write;
+  logic [5:0]       window_fill;
+  logic [5:0]       window_clk;
+
   logic             core_acknowledge;
   logic             core_acknowledge_sequence;
   logic             core_busy;
@@ -97,11 +109,16 @@ module wde_ahb_regs
   assign start = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign size_error = ahb_hsize != SIZE_WORD;
 
-  always_ff @(posedge fab_clk) begin
-    if ((phase == PHASE_IDLE) & start) begin
-      address <= ahb_haddr[15:2];
-      write <= ahb_hwrite;
-    end
+  wde_clock_gate address_gate (
+    .clk(fab_clk),
+    .enable((phase == PHASE_IDLE) & start),
+    .test_enable(test_mode),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address <= ahb_haddr[15:2];
+    write <= ahb_hwrite;
   end
 
   // register decode
@@ -144,7 +161,6 @@ module wde_ahb_regs
       phase <= PHASE_IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
-      ahb_hrdata <= 32'd0;
       request <= 1'b0;
       request_sequence <= 1'b0;
       hold <= 1'b1;
@@ -176,9 +192,6 @@ module wde_ahb_regs
             ahb_hreadyout <= 1'b1;
             phase <= PHASE_IDLE;
           end
-          if (local_finish & ~write) begin
-            ahb_hrdata <= local_value;
-          end
         end
         default: begin
           if (response) begin
@@ -186,35 +199,80 @@ module wde_ahb_regs
             ahb_hreadyout <= 1'b1;
             phase <= PHASE_IDLE;
           end
-          if (response & ~write) begin
-            ahb_hrdata <= core_response[31:0];
-          end
         end
       endcase
     end
   end
 
+  // read data
+  assign read_data_load = (local_finish | response) & ~write;
+
+  wde_clock_gate read_data_gate (
+    .clk(fab_clk),
+    .enable(~ahb_hresetn | read_data_load),
+    .test_enable(test_mode),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (!ahb_hresetn) begin
+      ahb_hrdata <= 32'd0;
+    end else if (local_finish) begin
+      ahb_hrdata <= local_value;
+    end else begin
+      ahb_hrdata <= core_response[31:0];
+    end
+  end
+
   // staging registers, kept through an AHB reset
-  always_ff @(posedge fab_clk) begin
-    if (ahb_hresetn & request_start & select_command) begin
-      command_write <= ahb_hwdata[0];
-      command_sge <= ahb_hwdata[1];
-      command_index <= ahb_hwdata[17:8];
+  assign command_load = ahb_hresetn & request_start & select_command;
+  assign hash_load = ahb_hresetn & request_start & select_hash;
+
+  wde_clock_gate command_gate (
+    .clk(fab_clk),
+    .enable(command_load),
+    .test_enable(test_mode),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_write <= ahb_hwdata[0];
+    command_sge <= ahb_hwdata[1];
+    command_index <= ahb_hwdata[17:8];
+  end
+
+  wde_clock_gate hash_gate (
+    .clk(fab_clk),
+    .enable(hash_load),
+    .test_enable(test_mode),
+    .gated_clk(hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
+    hash_data <= ahb_hwdata[23:0];
+  end
+
+  // window data, one gate a word
+  for (genvar n = 0; n < 6; n++) begin : window_word
+    assign window_write[n] = ahb_hresetn & local_finish & write & select_data[n];
+
+    if (n < 4) begin : context_and_sge
+      assign window_fill[n] = ahb_hresetn & response & window_read;
+    end else begin : context_only
+      assign window_fill[n] = ahb_hresetn & response & window_read & ~command_sge;
     end
-    if (ahb_hresetn & request_start & select_hash) begin
-      hash_data <= ahb_hwdata[23:0];
-    end
-    for (int n = 0; n < 4; n++) begin
-      if (ahb_hresetn & local_finish & write & select_data[n]) begin
+
+    wde_clock_gate gate (
+      .clk(fab_clk),
+      .enable(window_write[n] | window_fill[n]),
+      .test_enable(test_mode),
+      .gated_clk(window_clk[n])
+    );
+
+    always_ff @(posedge window_clk[n]) begin
+      if (window_write[n]) begin
         window_data[n] <= ahb_hwdata;
-      end else if (ahb_hresetn & response & window_read) begin
-        window_data[n] <= core_response[32*n +: 32];
-      end
-    end
-    for (int n = 4; n < 6; n++) begin
-      if (ahb_hresetn & local_finish & write & select_data[n]) begin
-        window_data[n] <= ahb_hwdata;
-      end else if (ahb_hresetn & response & window_read & ~command_sge) begin
+      end else begin
         window_data[n] <= core_response[32*n +: 32];
       end
     end
@@ -223,6 +281,7 @@ module wde_ahb_regs
   wde_core_regs core (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .request(request),
     .request_sequence(request_sequence),
     .request_register(address[2:0]),
@@ -262,6 +321,7 @@ module wde_ahb_regs
   wde_done_queue done_queue (
     .clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .done_valid(done_valid),
     .done_entry(done_entry),
     .done_ready(done_ready),

@@ -3,6 +3,7 @@ module wde_core_regs
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 test_mode,
 
   input  logic                 request,
   input  logic                 request_sequence,
@@ -59,6 +60,9 @@ module wde_core_regs
   logic        sge_finish;
   logic        window_finish;
   logic [31:0] register_value;
+  logic        hash_write;
+  logic        hash_clk;
+  logic        command_clk;
 
   // request taken and register answer
   assign accept = ~reset & request & ~busy & ~acknowledge;
@@ -94,28 +98,50 @@ module wde_core_regs
       acknowledge <= 1'b0;
       window_context_valid <= 1'b0;
       window_sge_valid <= 1'b0;
-      source_hash <= 24'd0;
     end else begin
       busy <= window_start | (busy & ~window_finish);
       acknowledge <= (accept & ~window_start) | window_finish | (acknowledge & request);
       window_context_valid <= (window_start & ~command_sge) | (window_context_valid & ~window_context_ready);
       window_sge_valid <= (window_start & command_sge) | (window_sge_valid & ~window_sge_ready);
-      if (accept & (request_register == REGISTER_SOURCE_HASH) & request_write) begin
-        source_hash <= request_hash;
-      end
+    end
+  end
+
+  // source hash
+  assign hash_write = accept & (request_register == REGISTER_SOURCE_HASH) & request_write;
+
+  wde_clock_gate hash_gate (
+    .clk(clk),
+    .enable(reset | hash_write),
+    .test_enable(test_mode),
+    .gated_clk(hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
+    if (reset) begin
+      source_hash <= 24'd0;
+    end else begin
+      source_hash <= request_hash;
     end
   end
 
   // copy the command and data when the request is taken, since an AHB reset
   // may come while the window access still waits for the RAM
+  wde_clock_gate command_gate (
+    .clk(clk),
+    .enable(window_start),
+    .test_enable(test_mode),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    window_write <= command_write;
+    window_sge <= command_sge;
+    window_index <= command_index;
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
       acknowledge_sequence <= request_sequence;
-    end
-    if (window_start) begin
-      window_write <= command_write;
-      window_sge <= command_sge;
-      window_index <= command_index;
     end
     if (window_start) begin
       response_data <= command_data;

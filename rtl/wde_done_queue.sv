@@ -3,6 +3,7 @@ module wde_done_queue
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_mode,
 
   input  logic        done_valid,
   input  done_t       done_entry,
@@ -40,12 +41,28 @@ module wde_done_queue
   // scheduler entry first when both arrive
   assign error_pointer = write_pointer + 4'(take_done);
 
-  always_ff @(posedge clk) begin
-    if (take_done) begin
-      entries[write_pointer] <= done_entry;
-    end
-    if (take_error) begin
-      entries[error_pointer] <= error_entry;
+  // one gate an entry
+  for (genvar e = 0; e < DEPTH; e++) begin : entry
+    logic done_write;
+    logic error_write;
+    logic entry_clk;
+
+    assign done_write = take_done & (write_pointer == 4'(e));
+    assign error_write = take_error & (error_pointer == 4'(e));
+
+    wde_clock_gate gate (
+      .clk(clk),
+      .enable(done_write | error_write),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (error_write) begin
+        entries[e] <= error_entry;
+      end else begin
+        entries[e] <= done_entry;
+      end
     end
   end
 
