@@ -129,6 +129,7 @@ module wde_sched
     logic [7:0]  credit_held;
     logic [1:0]  closed_count;
     logic        connection_failed;
+    logic        open_rejected;
 
     logic [11:0] status_sync;
     logic        flush_ack_view;
@@ -378,15 +379,32 @@ module wde_sched
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic credit_clk;
+
+    wde_clock_gate credit_gate (
+      .clk(clk),
+      .enable(reset || (connection_state == CONNECTION_CLOSED) || issue_grant[p]),
+      .test_enable(test_mode),
+      .gated_clk(credit_clk)
+    );
+
+    always_ff @(posedge credit_clk) begin
       if (reset) begin
         credit_used <= 8'd0;
-        credit_used_gray <= 8'd0;
       end else if (connection_state == CONNECTION_CLOSED) begin
         credit_used <= credit_held;
+      end else begin
+        credit_used <= credit_used + 8'd1;
+      end
+    end
+
+    // the gray count launches a crossing, so it keeps the ungated clock
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        credit_used_gray <= 8'd0;
+      end else if (connection_state == CONNECTION_CLOSED) begin
         credit_used_gray <= gray8(credit_held);
       end else if (issue_grant[p]) begin
-        credit_used <= credit_used + 8'd1;
         credit_used_gray <= gray8(credit_used + 8'd1);
       end
     end
@@ -424,42 +442,81 @@ module wde_sched
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (my_frame && !entry_loaded[frame.grant_entry]) begin
-        entry_context[frame.grant_entry] <= frame.context_index;
-        entry_transfer_tag[frame.grant_entry] <= frame.transfer_tag;
-      end
-      if (my_frame && (frame.status != STATUS_OK)) begin
-        entry_frame_status[frame.grant_entry] <= frame.status;
-      end
-    end
-
     // a rejected OPEN or a link reset outranks a frame's failure, and otherwise the first
     // failure of a grant is the one reported
     assign connection_failed = (entry_status[head_entry] == STATUS_OPEN_REJECTED)
                                || (entry_status[head_entry] == STATUS_LINK_RESET);
 
-    always_ff @(posedge clk) begin
-      if (my_grant) begin
-        entry_status[push_entry] <= (link_reset_seen || from_link_reset) ? STATUS_LINK_RESET : STATUS_OK;
+    assign open_rejected = (connection_state == CONNECTION_OPENING) && ack_view && rejected_view && !link_reset_seen
+                           && head_valid && head_fresh && head_same && !done_flag && !connection_failed;
+
+    // grant entries, each behind its own gates
+    for (genvar e = 0; e < GRANTS_PER_PORT; e++) begin : entry
+      logic header_write;
+      logic header_clk;
+      logic frame_status_write;
+      logic frame_status_clk;
+      logic status_push;
+      logic status_discard;
+      logic status_empty;
+      logic status_rejected;
+      logic status_link_reset;
+      logic status_clk;
+
+      assign header_write = my_frame && (frame.grant_entry == 1'(e)) && !entry_loaded[e];
+      assign frame_status_write = my_frame && (frame.grant_entry == 1'(e)) && (frame.status != STATUS_OK);
+
+      wde_clock_gate header_gate (
+        .clk(clk),
+        .enable(header_write),
+        .test_enable(test_mode),
+        .gated_clk(header_clk)
+      );
+
+      always_ff @(posedge header_clk) begin
+        entry_context[e] <= frame.context_index;
+        entry_transfer_tag[e] <= frame.transfer_tag;
       end
-      if (discard) begin
-        entry_status[current_entry] <= discard_status;
+
+      wde_clock_gate frame_status_gate (
+        .clk(clk),
+        .enable(frame_status_write),
+        .test_enable(test_mode),
+        .gated_clk(frame_status_clk)
+      );
+
+      always_ff @(posedge frame_status_clk) begin
+        entry_frame_status[e] <= frame.status;
       end
-      if (empty_finish && (entry_status[current_entry] == STATUS_OK)) begin
-        entry_status[current_entry] <= entry_frame_status[current_entry];
-      end
-      if ((connection_state == CONNECTION_OPENING) && ack_view && rejected_view && !link_reset_seen
-          && head_valid && head_fresh && head_same && !done_flag && !connection_failed) begin
-        entry_status[head_entry] <= STATUS_OPEN_REJECTED;
-      end
-      if (link_reset_seen) begin
-        for (int e = 0; e < GRANTS_PER_PORT; e++) begin
-          if (((grant_count == 2'd2) || (head_valid && (e == 32'(head_entry))))
-              && !(done_flag && (e == 32'(head_entry)))
-              && (entry_status[e] != STATUS_OPEN_REJECTED) && (entry_status[e] != STATUS_LINK_RESET)) begin
-            entry_status[e] <= STATUS_LINK_RESET;
-          end
+
+      // status writers, the later ones taking precedence
+      assign status_push = my_grant && (push_entry == 1'(e));
+      assign status_discard = discard && (current_entry == 1'(e));
+      assign status_empty = empty_finish && (current_entry == 1'(e)) && (entry_status[e] == STATUS_OK);
+      assign status_rejected = open_rejected && (head_entry == 1'(e));
+      assign status_link_reset = link_reset_seen
+                                 && ((grant_count == 2'd2) || (head_valid && (head_entry == 1'(e))))
+                                 && !(done_flag && (head_entry == 1'(e)))
+                                 && (entry_status[e] != STATUS_OPEN_REJECTED) && (entry_status[e] != STATUS_LINK_RESET);
+
+      wde_clock_gate status_gate (
+        .clk(clk),
+        .enable(status_push || status_discard || status_empty || status_rejected || status_link_reset),
+        .test_enable(test_mode),
+        .gated_clk(status_clk)
+      );
+
+      always_ff @(posedge status_clk) begin
+        if (status_link_reset) begin
+          entry_status[e] <= STATUS_LINK_RESET;
+        end else if (status_rejected) begin
+          entry_status[e] <= STATUS_OPEN_REJECTED;
+        end else if (status_empty) begin
+          entry_status[e] <= entry_frame_status[e];
+        end else if (status_discard) begin
+          entry_status[e] <= discard_status;
+        end else begin
+          entry_status[e] <= (link_reset_seen || from_link_reset) ? STATUS_LINK_RESET : STATUS_OK;
         end
       end
     end
@@ -489,17 +546,35 @@ module wde_sched
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (my_frame && (frame.length != 11'd0)) begin
-        slot_buffered[frame.slot] <= 1'b0;
-        slot_error[frame.slot] <= 1'b0;
-        slot_flagged[frame.slot] <= frame.status != STATUS_OK;
-        slot_last[frame.slot] <= frame.last_of_grant;
-        slot_entry[frame.slot] <= frame.grant_entry;
-      end
-      if (my_buffered) begin
-        slot_buffered[buffered_slot] <= 1'b1;
-        slot_error[buffered_slot] <= buffered_error;
+    // one gate a slot, for a new frame or its arrival in the buffer
+    for (genvar s = 0; s < SLOTS_PER_PORT; s++) begin : slot
+      logic frame_write;
+      logic buffered_write;
+      logic slot_clk;
+
+      assign frame_write = my_frame && (frame.length != 11'd0) && (frame.slot == 3'(s));
+      assign buffered_write = my_buffered && (buffered_slot == 3'(s));
+
+      wde_clock_gate gate (
+        .clk(clk),
+        .enable(frame_write || buffered_write),
+        .test_enable(test_mode),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        if (frame_write) begin
+          slot_flagged[s] <= frame.status != STATUS_OK;
+          slot_last[s] <= frame.last_of_grant;
+          slot_entry[s] <= frame.grant_entry;
+        end
+        if (buffered_write) begin
+          slot_buffered[s] <= 1'b1;
+          slot_error[s] <= buffered_error;
+        end else begin
+          slot_buffered[s] <= 1'b0;
+          slot_error[s] <= 1'b0;
+        end
       end
     end
 
@@ -615,6 +690,8 @@ module wde_sched
   logic [2:0]           done_port;
   logic [NUM_PORTS-1:0] done_waiting;
   logic [NUM_PORTS-1:0] done_choice;
+  logic [2:0]           done_chosen_port;
+  logic                 done_clk;
 
   always_comb begin
     done_waiting = done_pending;
@@ -640,18 +717,28 @@ module wde_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!done_valid || done_ready) begin
-      for (int i = 0; i < NUM_PORTS; i++) begin
-        if (done_choice[i]) begin
-          done_port <= 3'(i);
-          done_entry.status <= head_status[i];
-          done_entry.port <= 3'(i);
-          done_entry.context_index <= head_context[i];
-          done_entry.transfer_tag <= head_transfer_tag[i];
-        end
+  always_comb begin
+    done_chosen_port = 3'd0;
+    for (int i = NUM_PORTS - 1; i >= 0; i--) begin
+      if (done_choice[i]) begin
+        done_chosen_port = 3'(i);
       end
     end
+  end
+
+  wde_clock_gate done_gate (
+    .clk(clk),
+    .enable((!done_valid || done_ready) && (done_waiting != '0)),
+    .test_enable(test_mode),
+    .gated_clk(done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    done_port <= done_chosen_port;
+    done_entry.status <= head_status[done_chosen_port];
+    done_entry.port <= done_chosen_port;
+    done_entry.context_index <= head_context[done_chosen_port];
+    done_entry.transfer_tag <= head_transfer_tag[done_chosen_port];
   end
 
   assign port_link_reset = link_reset_active;
