@@ -55,6 +55,9 @@ module wde_ahb_regs
   localparam logic [1:0] PHASE_CORE = 2'd2;
   localparam logic [1:0] PHASE_ERROR = 2'd3;
 
+  localparam int SLICE_WIDTH = 24;
+  localparam int WORD_SLICES = (32 + SLICE_WIDTH - 1) / SLICE_WIDTH;
+
   logic [1:0]       phase;
   logic [13:0]      address;
   logic             write;
@@ -87,14 +90,14 @@ module wde_ahb_regs
 
   logic             address_clk;
   logic             read_data_load;
-  logic             read_data_clk;
+  logic [31:0]      read_data_next;
+  logic [WORD_SLICES-1:0] read_data_clk;
   logic             command_load;
   logic             command_clk;
   logic             hash_load;
   logic             hash_clk;
   logic [5:0]       window_write;
   logic [5:0]       window_fill;
-  logic [5:0]       window_clk;
 
   logic             core_acknowledge;
   logic             core_acknowledge_sequence;
@@ -207,20 +210,29 @@ module wde_ahb_regs
   // read data
   assign read_data_load = (local_finish | response) & ~write;
 
-  wde_clock_gate read_data_gate (
+  always_comb begin
+    if (!ahb_hresetn) begin
+      read_data_next = 32'd0;
+    end else if (local_finish) begin
+      read_data_next = local_value;
+    end else begin
+      read_data_next = core_response[31:0];
+    end
+  end
+
+  wde_clock_gate #(.COPIES(WORD_SLICES)) read_data_gate (
     .clk(fab_clk),
     .enable(~ahb_hresetn | read_data_load),
     .test_enable(test_mode),
     .gated_clk(read_data_clk)
   );
 
-  always_ff @(posedge read_data_clk) begin
-    if (!ahb_hresetn) begin
-      ahb_hrdata <= 32'd0;
-    end else if (local_finish) begin
-      ahb_hrdata <= local_value;
-    end else begin
-      ahb_hrdata <= core_response[31:0];
+  for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : read_data_slice
+    localparam int LOW = slice * SLICE_WIDTH;
+    localparam int SIZE = (32 - LOW < SLICE_WIDTH) ? 32 - LOW : SLICE_WIDTH;
+
+    always_ff @(posedge read_data_clk[slice]) begin
+      ahb_hrdata[LOW +: SIZE] <= read_data_next[LOW +: SIZE];
     end
   end
 
@@ -252,8 +264,11 @@ module wde_ahb_regs
     hash_data <= ahb_hwdata[23:0];
   end
 
-  // window data, one gate a word
+  // window data, one gate a word in slices of at most 24 registers
   for (genvar n = 0; n < 6; n++) begin : window_word
+    logic [31:0]            word_next;
+    logic [WORD_SLICES-1:0] word_clk;
+
     assign window_write[n] = ahb_hresetn & local_finish & write & select_data[n];
 
     if (n < 4) begin : context_and_sge
@@ -262,18 +277,21 @@ module wde_ahb_regs
       assign window_fill[n] = ahb_hresetn & response & window_read & ~command_sge;
     end
 
-    wde_clock_gate gate (
+    assign word_next = window_write[n] ? ahb_hwdata : core_response[32*n +: 32];
+
+    wde_clock_gate #(.COPIES(WORD_SLICES)) gate (
       .clk(fab_clk),
       .enable(window_write[n] | window_fill[n]),
       .test_enable(test_mode),
-      .gated_clk(window_clk[n])
+      .gated_clk(word_clk)
     );
 
-    always_ff @(posedge window_clk[n]) begin
-      if (window_write[n]) begin
-        window_data[n] <= ahb_hwdata;
-      end else begin
-        window_data[n] <= core_response[32*n +: 32];
+    for (genvar slice = 0; slice < WORD_SLICES; slice++) begin : word_slice
+      localparam int LOW = slice * SLICE_WIDTH;
+      localparam int SIZE = (32 - LOW < SLICE_WIDTH) ? 32 - LOW : SLICE_WIDTH;
+
+      always_ff @(posedge word_clk[slice]) begin
+        window_data[n][LOW +: SIZE] <= word_next[LOW +: SIZE];
       end
     end
   end

@@ -19,6 +19,9 @@ module wde_done_queue
 );
 
   localparam int DEPTH = 16;
+  localparam int SLICE_WIDTH = 24;
+  localparam int ENTRY_WIDTH = $bits(done_t);
+  localparam int ENTRY_SLICES = (ENTRY_WIDTH + SLICE_WIDTH - 1) / SLICE_WIDTH;
 
   done_t [DEPTH-1:0] entries;
   logic [3:0]        write_pointer;
@@ -41,27 +44,30 @@ module wde_done_queue
   // scheduler entry first when both arrive
   assign error_pointer = write_pointer + 4'(take_done);
 
-  // one gate an entry
+  // one gate an entry, in slices of at most 24 registers
   for (genvar e = 0; e < DEPTH; e++) begin : entry
-    logic done_write;
-    logic error_write;
-    logic entry_clk;
+    logic                    done_write;
+    logic                    error_write;
+    done_t                   entry_next;
+    logic [ENTRY_SLICES-1:0] entry_clk;
 
     assign done_write = take_done & (write_pointer == 4'(e));
     assign error_write = take_error & (error_pointer == 4'(e));
+    assign entry_next = error_write ? error_entry : done_entry;
 
-    wde_clock_gate gate (
+    wde_clock_gate #(.COPIES(ENTRY_SLICES)) gate (
       .clk(clk),
       .enable(done_write | error_write),
       .test_enable(test_mode),
       .gated_clk(entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      if (error_write) begin
-        entries[e] <= error_entry;
-      end else begin
-        entries[e] <= done_entry;
+    for (genvar slice = 0; slice < ENTRY_SLICES; slice++) begin : entry_slice
+      localparam int LOW = slice * SLICE_WIDTH;
+      localparam int SIZE = (ENTRY_WIDTH - LOW < SLICE_WIDTH) ? ENTRY_WIDTH - LOW : SLICE_WIDTH;
+
+      always_ff @(posedge entry_clk[slice]) begin
+        entries[e][LOW +: SIZE] <= entry_next[LOW +: SIZE];
       end
     end
   end
