@@ -67,6 +67,9 @@ module wde_sched
   localparam logic [1:0] CONNECTION_OPEN = 2'd2;
   localparam logic [1:0] CONNECTION_CLOSING = 2'd3;
 
+  localparam int SLICE_WIDTH = 24;
+  localparam int DESTINATION_SLICES = (64 + SLICE_WIDTH - 1) / SLICE_WIDTH;
+
   function automatic logic [7:0] gray8(input logic [7:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -348,18 +351,26 @@ module wde_sched
     end
 
     // frames still in the fifo go back to their own destination after a lost connection
-    logic        destination_clk;
-    logic [63:0] destination;
+    logic [63:0]                   destination;
+    logic [63:0]                   destination_next;
+    logic [DESTINATION_SLICES-1:0] destination_clk;
 
-    wde_clock_gate destination_gate (
+    assign destination_next = fast_open ? grant_notice.destination : queue_head_destination[p];
+
+    wde_clock_gate #(.COPIES(DESTINATION_SLICES)) destination_gate (
       .clk(clk),
       .enable((connection_state == CONNECTION_CLOSED) && (fast_open || (normal_open && fifo_idle))),
       .test_enable(test_mode),
       .gated_clk(destination_clk)
     );
 
-    always_ff @(posedge destination_clk) begin
-      destination <= fast_open ? grant_notice.destination : queue_head_destination[p];
+    for (genvar slice = 0; slice < DESTINATION_SLICES; slice++) begin : destination_slice
+      localparam int LOW = slice * SLICE_WIDTH;
+      localparam int SIZE = (64 - LOW < SLICE_WIDTH) ? 64 - LOW : SLICE_WIDTH;
+
+      always_ff @(posedge destination_clk[slice]) begin
+        destination[LOW +: SIZE] <= destination_next[LOW +: SIZE];
+      end
     end
 
     assign open_destination[p] = destination;
@@ -379,32 +390,16 @@ module wde_sched
       end
     end
 
-    logic credit_clk;
-
-    wde_clock_gate credit_gate (
-      .clk(clk),
-      .enable(reset || (connection_state == CONNECTION_CLOSED) || issue_grant[p]),
-      .test_enable(test_mode),
-      .gated_clk(credit_clk)
-    );
-
-    always_ff @(posedge credit_clk) begin
-      if (reset) begin
-        credit_used <= 8'd0;
-      end else if (connection_state == CONNECTION_CLOSED) begin
-        credit_used <= credit_held;
-      end else begin
-        credit_used <= credit_used + 8'd1;
-      end
-    end
-
-    // the gray count launches a crossing, so it keeps the ungated clock
+    // no gate here, because issue_grant comes out of the arbiter too late for a gate's enable
     always_ff @(posedge clk) begin
       if (reset) begin
+        credit_used <= 8'd0;
         credit_used_gray <= 8'd0;
       end else if (connection_state == CONNECTION_CLOSED) begin
+        credit_used <= credit_held;
         credit_used_gray <= gray8(credit_held);
       end else if (issue_grant[p]) begin
+        credit_used <= credit_used + 8'd1;
         credit_used_gray <= gray8(credit_used + 8'd1);
       end
     end
@@ -461,7 +456,6 @@ module wde_sched
       logic status_empty;
       logic status_rejected;
       logic status_link_reset;
-      logic status_clk;
 
       assign header_write = my_frame && (frame.grant_entry == 1'(e)) && !entry_loaded[e];
       assign frame_status_write = my_frame && (frame.grant_entry == 1'(e)) && (frame.status != STATUS_OK);
@@ -499,14 +493,8 @@ module wde_sched
                                  && !(done_flag && (head_entry == 1'(e)))
                                  && (entry_status[e] != STATUS_OPEN_REJECTED) && (entry_status[e] != STATUS_LINK_RESET);
 
-      wde_clock_gate status_gate (
-        .clk(clk),
-        .enable(status_push || status_discard || status_empty || status_rejected || status_link_reset),
-        .test_enable(test_mode),
-        .gated_clk(status_clk)
-      );
-
-      always_ff @(posedge status_clk) begin
+      // no gate here either, because the discard term comes through the look-up of the current slot too late
+      always_ff @(posedge clk) begin
         if (status_link_reset) begin
           entry_status[e] <= STATUS_LINK_RESET;
         end else if (status_rejected) begin
@@ -515,7 +503,7 @@ module wde_sched
           entry_status[e] <= entry_frame_status[e];
         end else if (status_discard) begin
           entry_status[e] <= discard_status;
-        end else begin
+        end else if (status_push) begin
           entry_status[e] <= (link_reset_seen || from_link_reset) ? STATUS_LINK_RESET : STATUS_OK;
         end
       end
@@ -546,14 +534,28 @@ module wde_sched
       end
     end
 
-    // one gate a slot, for a new frame or its arrival in the buffer
+    // two gates a slot, one for a new frame and one for the frame or its arrival in the buffer
     for (genvar s = 0; s < SLOTS_PER_PORT; s++) begin : slot
       logic frame_write;
       logic buffered_write;
+      logic frame_clk;
       logic slot_clk;
 
       assign frame_write = my_frame && (frame.length != 11'd0) && (frame.slot == 3'(s));
       assign buffered_write = my_buffered && (buffered_slot == 3'(s));
+
+      wde_clock_gate frame_gate (
+        .clk(clk),
+        .enable(frame_write),
+        .test_enable(test_mode),
+        .gated_clk(frame_clk)
+      );
+
+      always_ff @(posedge frame_clk) begin
+        slot_flagged[s] <= frame.status != STATUS_OK;
+        slot_last[s] <= frame.last_of_grant;
+        slot_entry[s] <= frame.grant_entry;
+      end
 
       wde_clock_gate gate (
         .clk(clk),
@@ -563,11 +565,6 @@ module wde_sched
       );
 
       always_ff @(posedge slot_clk) begin
-        if (frame_write) begin
-          slot_flagged[s] <= frame.status != STATUS_OK;
-          slot_last[s] <= frame.last_of_grant;
-          slot_entry[s] <= frame.grant_entry;
-        end
         if (buffered_write) begin
           slot_buffered[s] <= 1'b1;
           slot_error[s] <= buffered_error;
@@ -687,11 +684,15 @@ module wde_sched
   assign length_load = last_frame;
 
   // done posting, lowest port first (a port has at most one finished grant)
-  logic [2:0]           done_port;
-  logic [NUM_PORTS-1:0] done_waiting;
-  logic [NUM_PORTS-1:0] done_choice;
-  logic [2:0]           done_chosen_port;
-  logic                 done_clk;
+  localparam int DONE_WIDTH = $bits(done_t);
+  localparam int DONE_SLICES = (DONE_WIDTH + SLICE_WIDTH - 1) / SLICE_WIDTH;
+
+  logic [2:0]             done_port;
+  logic [NUM_PORTS-1:0]   done_waiting;
+  logic [NUM_PORTS-1:0]   done_choice;
+  logic [2:0]             done_chosen_port;
+  done_t                  done_next;
+  logic [DONE_SLICES-1:0] done_clk;
 
   always_comb begin
     done_waiting = done_pending;
@@ -726,19 +727,30 @@ module wde_sched
     end
   end
 
-  wde_clock_gate done_gate (
+  assign done_next.status = head_status[done_chosen_port];
+  assign done_next.port = done_chosen_port;
+  assign done_next.context_index = head_context[done_chosen_port];
+  assign done_next.transfer_tag = head_transfer_tag[done_chosen_port];
+
+  wde_clock_gate #(.COPIES(DONE_SLICES)) done_gate (
     .clk(clk),
     .enable((!done_valid || done_ready) && (done_waiting != '0)),
     .test_enable(test_mode),
     .gated_clk(done_clk)
   );
 
-  always_ff @(posedge done_clk) begin
+  for (genvar slice = 0; slice < DONE_SLICES; slice++) begin : done_slice
+    localparam int LOW = slice * SLICE_WIDTH;
+    localparam int SIZE = (DONE_WIDTH - LOW < SLICE_WIDTH) ? DONE_WIDTH - LOW : SLICE_WIDTH;
+
+    always_ff @(posedge done_clk[slice]) begin
+      done_entry[LOW +: SIZE] <= done_next[LOW +: SIZE];
+    end
+  end
+
+  // the narrow last slice also carries done_port
+  always_ff @(posedge done_clk[DONE_SLICES-1]) begin
     done_port <= done_chosen_port;
-    done_entry.status <= head_status[done_chosen_port];
-    done_entry.port <= done_chosen_port;
-    done_entry.context_index <= head_context[done_chosen_port];
-    done_entry.transfer_tag <= head_transfer_tag[done_chosen_port];
   end
 
   assign port_link_reset = link_reset_active;
