@@ -405,6 +405,7 @@ module figbird_wde
     .ahb_hrdata(ahb_hrdata),
     .core_clk(core_clk),
     .reset(reset),
+    .test_mode(test_mode),
     .source_hash(source_hash),
     .port_connected(port_connected),
     .port_link_reset(port_link_reset),
@@ -597,6 +598,7 @@ module figbird_wde
     ) buffer (
       .clk(core_clk),
       .reset(reset),
+      .test_mode(test_mode),
       .write_valid(write_valid),
       .write_port(write_port),
       .write_address(write_address),
@@ -645,6 +647,7 @@ module figbird_wde
     );
 
     wde_fifo_ram_64x64 fifo (
+      .test_mode(test_mode),
       .write_clock(core_clk),
       .write_enable(fifo_write_enable),
       .write_address(fifo_write_address),

@@ -123,6 +123,7 @@ module wde_ctx_pipe
   for (genvar word = 0; word < 3; word++) begin : store
     wde_sram_256x64 context_ram (
       .clk(clk),
+      .test_mode(test_mode),
       .enable(ram_enable[word]),
       .write_enable(ram_write),
       .address(ram_address),

@@ -3,6 +3,7 @@ module wde_done_queue
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_mode,
 
   input  logic        done_valid,
   input  done_t       done_entry,
@@ -18,6 +19,9 @@ module wde_done_queue
 );
 
   localparam int DEPTH = 16;
+  localparam int SLICE_WIDTH = 24;
+  localparam int ENTRY_WIDTH = $bits(done_t);
+  localparam int ENTRY_SLICES = (ENTRY_WIDTH + SLICE_WIDTH - 1) / SLICE_WIDTH;
 
   done_t [DEPTH-1:0] entries;
   logic [3:0]        write_pointer;
@@ -40,12 +44,31 @@ module wde_done_queue
   // scheduler entry first when both arrive
   assign error_pointer = write_pointer + 4'(take_done);
 
-  always_ff @(posedge clk) begin
-    if (take_done) begin
-      entries[write_pointer] <= done_entry;
-    end
-    if (take_error) begin
-      entries[error_pointer] <= error_entry;
+  // one gate an entry, in slices of at most 24 registers
+  for (genvar e = 0; e < DEPTH; e++) begin : entry
+    logic                    done_write;
+    logic                    error_write;
+    done_t                   entry_next;
+    logic [ENTRY_SLICES-1:0] entry_clk;
+
+    assign done_write = take_done & (write_pointer == 4'(e));
+    assign error_write = take_error & (error_pointer == 4'(e));
+    assign entry_next = error_write ? error_entry : done_entry;
+
+    wde_clock_gate #(.COPIES(ENTRY_SLICES)) gate (
+      .clk(clk),
+      .enable(done_write | error_write),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    for (genvar slice = 0; slice < ENTRY_SLICES; slice++) begin : entry_slice
+      localparam int LOW = slice * SLICE_WIDTH;
+      localparam int SIZE = (ENTRY_WIDTH - LOW < SLICE_WIDTH) ? ENTRY_WIDTH - LOW : SLICE_WIDTH;
+
+      always_ff @(posedge entry_clk[slice]) begin
+        entries[e][LOW +: SIZE] <= entry_next[LOW +: SIZE];
+      end
     end
   end
 

@@ -633,6 +633,7 @@ module wde_sge_walk
   for (genvar ram = 0; ram < 4; ram++) begin : store
     wde_sram_256x64 sge_ram (
       .clk(clk),
+      .test_mode(test_mode),
       .enable(ram / 2 == 0 ? ram_enable_bank0 : ram_enable_bank1),
       .write_enable(ram_write),
       .address(ram_address),
