@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[], help="output left out of a copy of the netlist, repeated")
     parser.add_argument("--budget", type=int, default=600, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--clock-gates-as-enables", action="store_true",
+                        help="a clock gate of the netlist may stand for a register enable of the reference")
     args = parser.parse_args()
 
     design = json.loads(pathlib.Path(args.design).read_text())
@@ -93,6 +95,8 @@ def main():
         lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
+    if args.clock_gates_as_enables:
+        lines.append("clock_gates: as_enables")
     # the stages of synthesis only guide the search
     if (inputs / "stages").is_dir():
         lines.append("hints: ['in/stages']")

@@ -64,6 +64,27 @@ equiv-placed:
 	  $(addprefix --lib ,$(STDCELL_LIBS) $(MACRO_LIBS)) --constant scan_en=0 --remove-port scan_out --budget 600 --threads 4
 	cd -P $(EQUIV_PLACED_DIR) && $(EQCHECK) --config job.yaml
 
+# Equivalence of the synthesized netlist with an earlier release's RTL, each
+# clock gate taken as the enable of the registers behind it. The earlier RTL
+# is taken from its commit, so the check needs the repository's history.
+PREVIOUS_RTL_COMMIT ?= eae3a7a
+EQUIV_PREVIOUS_DIR := $(BUILD_DIR)/equiv_previous
+
+equiv-previous: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_PREVIOUS_DIR)
+	mkdir -p $(EQUIV_PREVIOUS_DIR)/in $(EQUIV_PREVIOUS_DIR)/previous
+	git archive $(PREVIOUS_RTL_COMMIT) rtl design.json | tar -x -C $(EQUIV_PREVIOUS_DIR)/previous
+	cd $(EQUIV_PREVIOUS_DIR)/previous && $(GATESYN) ref --top $(TOP) \
+	  $(addprefix --lib ,$(STDCELL_LIBS) $(MACRO_LIBS)) --threads 4 --findings ../in/ref.findings -o ../in/ref.v \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+	cp $(SYNTH_NETLIST) $(EQUIV_PREVIOUS_DIR)/in/
+	python3 tools/equiv_job.py --design design.json --folder $(EQUIV_PREVIOUS_DIR) --netlist $(notdir $(SYNTH_NETLIST)) \
+	  $(addprefix --lib ,$(STDCELL_LIBS) $(MACRO_LIBS)) --constant scan_en=0 --constant test_mode=0 \
+	  --clock-gates-as-enables --budget $(EQUIV_PREVIOUS_BUDGET) --threads 4
+	cd -P $(EQUIV_PREVIOUS_DIR) && $(EQCHECK) --config job.yaml
+
+EQUIV_PREVIOUS_BUDGET ?= 1800
+
 # installed versions against those above
 tools-check:
 	$(call tool_version,$(GATESYN) --version,$(GATESYN_VERSION))
@@ -73,5 +94,5 @@ tools-check:
 
 tool_version = @$(1) 2>&1 | head -n 1 | grep -qw -- '$(2)' || { echo "$(firstword $(1)) $(2) expected, found: $$($(1) 2>&1 | head -n 1)"; exit 1; }
 
-.PHONY: equiv equiv-placed tools-check
+.PHONY: equiv equiv-placed equiv-previous tools-check
 include tools/netlist_sim.mk
