@@ -420,6 +420,13 @@ The FIFO macro must hold its read data while its read enable is low, because
 the link half relies on it. The project's own model of ``fakeregfile_64x64``
 does so, and every simulation of the netlist uses that model.
 
+Each macro's clock pin is driven through a clock gate in its wrapper, enabled
+by the macro's own enable: ``ce_in`` for the SRAMs, ``wen_in`` and ``ren_in``
+for the FIFO's two clocks. The macros' timing views charge every clock edge,
+whatever the enables hold, so an SRAM that is not accessed still drew its
+clock power until release 2.0. The FIFO's write clock is core_clk through the
+wrapper's gate.
+
 The macros total 29,132 um2. Their pins stand on one vertical edge on M4, and
 they obstruct M1 to M4. SRAM contents are never reset. The macros have a
 single typical timing view, so they carry a 10% derate, and every figure that
@@ -844,13 +851,13 @@ branches of BUFx12f with a fanout of 4, and a repeater every 50 um. The tree
 is kept from later timing repair, which had grown ``scan_en`` into chains of
 x1 inverters that broke the slew limit.
 
-Each frame builder has its own clock gate (``ICGx1`` in the RTL), enabled
-while the builder has work and during reset and flush. The gated clock also
-drives the write clock of the port's FIFO macro. ``test_mode`` drives the
-gate's test enable, so in the ``shift`` mode every gated register is
-clocked. The layout sizes every gate up to ``ICGx3`` before the clock tree is
-built, because a gate drives a subtree of up to 256 registers (see Clock
-plan).
+Each frame builder has its own clock gate, enabled while the builder has
+work and during reset and flush, and from release 2.0 most register groups
+that load under one condition have gates of their own (see Gated clocks).
+``test_mode`` drives every gate's test enable, so in the ``shift`` mode every
+gated register is clocked. A gate drives at most 24 registers, and the
+layout sizes it before the clock tree is built, from ``ICGx1`` for up to six
+loads to ``ICGx3`` above twelve, and ``ICGx5`` for a memory clock pin.
 
 From release 2.0 the chains follow the clock tree. They are stitched after
 global placement gate net by gate net and by location within each, and
@@ -987,9 +994,18 @@ grid.
      - 84,032 um2
      - 877 rows of 0.27 um by 6,572 sites of 0.054 um, 354.888 x
        236.79 um, 84,034 um2, ratio 1.499
+   * - Release 2.0, frozen RTL (pass_2)
+     - 13,609.6 um2
+     - 42,741.9 um2
+     - 82,196 um2
+     - 867 rows by 6,502 sites, 351.108 x 234.09 um, 82,191 um2, ratio
+       1.500
 
-The die is 357.048 x 238.95 um, with the core inset by 1.08 um on every side.
-At the floorplan (floorplan_1) the first full synthesis takes 14,699 um2 of
+Release 2.0's die is 353.268 x 236.25 um (83,459 um2, ratio 1.495), from the
+synthesis of its frozen RTL with the clock gates. The macros keep their
+arrangement, placed by the floorplan script from the smaller outline.
+Release 1.0's die is 357.048 x 238.95 um. Both cores are inset by 1.08 um on
+every side. At release 1.0's floorplan (floorplan_1) the first full synthesis takes 14,699 um2 of
 standard cells with its scan flops, and with the macros it fills the core to
 52.2%, or 52.4% with the tap cells. After placement (place_5) the cells,
 taps and macros fill 54.1%. Coordinates below are in the core, from its
@@ -1278,8 +1294,8 @@ Clock plan
      - Targets
    * - core_clk
      - centre of the bank's west edge (x 162, y 118)
-     - every core register, the SRAM clocks, and the FIFO write clocks
-       through the builders' clock gates
+     - every core register, the SRAM clocks and the FIFO write clocks,
+       many of them through clock gates
      - insertion at most 350 ps, skew at most 80 ps, macro pins included
    * - fab_clk
      - delayed at its root
@@ -1463,6 +1479,63 @@ the AXI read data). Such groups are still gated where the area saved exceeds
 the hold cells that they then need, and those cells are counted in the hold
 record with the input ends apart.
 
+.. list-table:: Clock gates of release 2.0 by unit (synthesis of the frozen RTL)
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Groups that keep their multiplexers, and why
+   * - Frame builders and link halves (8 ports)
+     - 360
+     - the frame records, pointers and read index, small or loaded through
+       the builder's own gate
+   * - Walker
+     - 238
+     - ``work`` and ``seek_target``, on release 1.1's worst core path; the
+       engine's port and entry, loaded in every idle cycle
+   * - Scheduler
+     - 186
+     - ``credit_used`` (enable -51 ps through the issue arbiter) and the
+       entries' ``status`` (80 ps), below the 90 ps rule
+   * - Prefetcher
+     - 167
+     - the AXI read address register, loaded whenever it is empty (97% of
+       cycles at full rate)
+   * - Alignment path and write copies
+     - 169
+     - small control fields loaded in nearly every cycle
+   * - Register slave, core registers, done queue
+     - 51
+     - the core's response registers, at the end of the core reset
+       synchronizer's worst path
+   * - Context pipeline and intake
+     - 33
+     - the intake head, on the ``desc_valid`` input path
+
+The 1,204 gates include the 31 memory gates and the frame builders' own
+gates, which are sliced like the rest. 2,024 registers keep an enable
+multiplexer, against 15,744 in release 1.1. Two enables were made fast
+enough to gate by registering their state decode one cycle early, so that
+the gates' enables start at registers: each port's stored walk loads from
+one-hot copies of the walker's SIZE, EMIT and EMPTY states for that port,
+and each header entry's offset advance is a register loaded with the old
+decode's next value. Both equal the decode they replace in every cycle.
+
+Four groups load under a narrower condition than their multiplexers did,
+in cycles where the old content was never used: the alignment path's skid
+register on an accepted beat instead of ``read_ready``, its beat and stage
+registers only when their valid flag will be set, and the three write
+copies only with ``valid_in``, where they loaded in every cycle. Their
+valid flags are low in every cycle in which the content differs, so no
+output changes.
+
+The equivalence tool proves each netlist of release 2.0 against its own RTL.
+Against release 1.1's RTL it cannot, because it compares the memories at
+their pins and every memory clock pin now carries a gated clock, and because
+the narrowed groups above hold other values in unused cycles
+(``make equiv-previous`` reports both). The locked bench and the mutants
+stand for the comparison.
+
 Timing is flat
 --------------
 
@@ -1474,25 +1547,28 @@ block. No separate flat timing run across a hierarchy is needed.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6acf341, which is the RTL of the first routed
-layouts. From then on an RTL change needs a reason from a report, a review
-finding or a failing test, and each change is recorded in the runs with its
-reason. Coverage runs in CI from the freeze on.
+Release 2.0's RTL is frozen at commit 2c54bb5. It is release 1.1's RTL with
+the clock gates of the Gated clocks section, and the outline at 52% of its
+synthesis is 353.268 x 236.25 um (see Size and outline). An RTL change after
+it needs a reason from a report, a review finding or a failing test, and is
+recorded in the runs with its reason. Two changes followed the first full
+layout of release 2.0 (pass_1), whose placed cell area missed the goal of
+16,500 um2 by 507 um2: the walker's stored walks and the frame builders'
+header offsets, 2,120 registers that had kept their multiplexers because
+their enables missed the 90 ps rule, got enables that start at registers
+(see Gated clocks and runs/pass_1.rst).
 
-One change followed, in the link half (``rtl/wde_port_link.sv``): a frame
-started in the cycle of an unsolicited ``port_closed`` or in the cycle before
-was lost while its grant ended OK, which the bench's close-race cases of
-``test=errors`` showed (runs/close_race.rst). The fix is described under
-Connections above.
-
-Release 1.1 changes the walker, the prefetcher's slot count output and the
-scheduler's failure output so that a failed grant gets no further frame
-(see Walker and Errors and completion). The change is kept as a patch,
-``eco/rtl.patch``, and reaches the layout as an ECO on the routed database
-of release 1.0, so ``rtl/`` holds release 1.0's RTL and ``make`` still
-builds its layout. Its reason is the bench case of runs/failed_grant_1.rst,
-in which a 64 KB grant rejected at its first OPEN read all 64,512 bytes of
-its remaining data.
+Release 1.0's RTL was frozen at commit 6acf341, the RTL of its first routed
+layouts. One change followed, in the link half (``rtl/wde_port_link.sv``): a
+frame started in the cycle of an unsolicited ``port_closed`` or in the cycle
+before was lost while its grant ended OK, which the bench's close-race cases
+of ``test=errors`` showed (runs/close_race.rst). The fix is described under
+Connections above. Release 1.1 changed the walker, the prefetcher's slot
+count output and the scheduler's failure output so that a failed grant gets
+no further frame (see Walker and Errors and completion), as an ECO on
+release 1.0's routed database (runs/failed_grant_1.rst and
+runs/eco1_1.rst). Release 2.0 starts from release 1.1's RTL, with that
+change in ``rtl/``. Coverage runs in CI from the first freeze on.
 
 
 Closure
@@ -1792,9 +1868,14 @@ Known weaknesses
 * The core skew of 77.3 ps and the latest core register at 346.9 ps leave
   2.7 and 3.1 ps to their limits, and the tree moves by 10 to 30 ps with any
   change of the placement (see Clock plan).
-* The scan chains are cut from one location order without regard to the
-  clock tree's leaves, so 5,682 hold cells (2.65% of the cell area) sit on
-  shift paths. A chain order that follows the leaves would need fewer.
+* The enables of the clock gates are not testable by scan. ``test_mode``
+  holds every gate open in test, so a stuck enable changes no captured bit
+  (review G7). The project has no capture mode or fault coverage target.
+* A gate's enable that is stuck on changes no output of the bench, since an
+  extra edge loads a register with the value it holds or clocks a memory
+  whose enable is low. The mutant check draws such mutants (the read enable
+  of a port buffer's gate, the reset term of a link half's gate) and counts
+  them as survivors unless its proof ends in time.
 * The project's hold record names the domain pair of a hold cell by the
   functional mode's worst path through it, so the 1,016 cells on shift-mode
   paths that the functional mode does not time for hold count there as on
