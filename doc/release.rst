@@ -1,6 +1,10 @@
 Figbird-WDE releases
 ====================
 
+Each release is described as it stands at its own commit. Release 1.1 is
+the current release. The main line has moved on to release 2.0, which is in
+work and not released (see the README).
+
 Release 1.1
 -----------
 
@@ -155,8 +159,8 @@ specification gives the reason why that position is never used.
 Rebuilding
 ~~~~~~~~~~
 
-From a clean checkout, ``make signoff`` builds release 1.0's layout and
-views, applies the ECO, builds the views of release 1.1 and signs off the
+From a clean checkout of 8eea267, ``make signoff`` builds release 1.0's
+layout and views, applies the ECO, builds the views of release 1.1 and signs off the
 ECO layout with the project's checks. ``make signoff-1.0`` signs off release
 1.0 alone on its own layout from the same checkout.
 

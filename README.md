@@ -9,24 +9,27 @@ phy. It also carries the host bridge's 288-bit completion bus through two
 register stages. The block is closed flat in ASAP7 as the single level
 `figbird_wde`, at 1.0625 GHz, with 23 SRAM macros.
 
-This is release 1.1, commit 8eea267 (later commits add only the records
-of its release run): release 1.0 with one change of
-behaviour made as an ECO on its routed layout, so that a grant that has
-failed gets no further host read. `make signoff` from a clean checkout of
-that commit, with an empty HOME and the release bars of the sign-off
-command, builds release 1.0's layout route_9, applies the ECO, builds the
-views of both releases and runs the sign-off command on the ECO
-configuration in both modes at SS, TT and FF (release_5): `SIGNOFF PASS
-figbird_wde_eco1: 31 passed`, the [frozen] check against release 1.0's
-routed database among them, and every project check on the ECO layout
-passed. `make signoff-1.0` from the same checkout signs off release 1.0
-alone on its own layout with SIGNOFF PASS (release_5b). The
-release notes are in [doc/release.rst](doc/release.rst), and the notes for
-the adapter's team in [doc/integration.rst](doc/integration.rst).
+The current release is release 1.1, commit 8eea267: release 1.0 with one
+change of behaviour made as an ECO on its routed layout, so that a grant
+that has failed gets no further host read. `make signoff` from a clean
+checkout of that commit, with an empty HOME and the release bars of the
+sign-off command, builds release 1.0's layout route_9, applies the ECO and
+runs the sign-off command on the ECO configuration in both modes at SS, TT
+and FF (release_5): `SIGNOFF PASS figbird_wde_eco1: 31 passed`, and every
+project check on the ECO layout passed. The table below gives its figures.
 
-![Routed layout of route_9, signal and clock wiring (make final-picture, release_1); release 1.1 adds 85 cells in the walker's logic (runs/eco1_layout.png)](runs/layout.png)
+This main line carries release 2.0, which is in work and not signed off. It
+keeps release 1.1's function and replaces most enable multiplexers by clock
+gates, gates every memory clock by its enable, orders the scan chains by
+clock leaf, and is laid out again on a smaller outline. Its RTL is frozen at
+2c54bb5, and `make signoff` here builds and checks release 2.0 (see Release
+2.0 below). The release notes, with how releases 1.0 and 1.1 are rebuilt
+from their commits, are in [doc/release.rst](doc/release.rst), and the notes
+for the adapter's team in [doc/integration.rst](doc/integration.rst).
 
-## Targets and measured results
+![Routed layout of release 2.0's frozen RTL on its outline, pass_2, signal and clock wiring (make final-picture)](runs/pass_2_layout.png)
+
+## Release 1.1: targets and measured results
 
 Every figure comes from release_5, the release run of release 1.1, unless its row says otherwise. Where release 1.0 differs, its figure from release_1 follows in parentheses.
 
@@ -52,7 +55,7 @@ Every figure comes from release_5, the release run of release 1.1, unless its ro
 | Routing | no violation, signals on M1 to M7 | 0 router violations, top signal layer M7 | routing check, release_5 |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.3% branches (98.9%) | coverage check, release_5 |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 90.0% (96.7%, 85.0%) | mutants check, release_5 |
-| Committed views equal the rebuilt ones | LEF, Liberty and SDC | 6 of 6 equal (`views/eco1`) | rebuilt check, release_5 |
+| Committed views equal the rebuilt ones | LEF, Liberty and SDC | 6 of 6 equal (`views/eco1` at 8eea267) | rebuilt check, release_5 |
 | ECO on release 1.0's layout | nothing of the [frozen] table changed; at most 100 cells added and 550 nets routed again | pins, pin order, outline, clock tree and placement unchanged; 85 cells added, 24 removed, 0 moved, 0 resized, 299 nets routed again | frozen check and goals, release_5; runs/eco1_1.rst |
 | Liberty views against the flat netlist | within the stated bound of 2 ps | 60 of 60 group figures, every port within 1.10 ps | `make views-compare`, release_5 |
 | LEF abstract against the DEF and GDS | pins in place and on their layer, supply only on M8 and M9, M1 to M7 covered | 7 checks, 0 misses | `make lef-check`, release_5 |
@@ -165,22 +168,22 @@ means for the adapter in the integration notes.
   never used.
 - The hold table differs from the sign-off slack by up to 2.5 ps, 2.1 ps of
   it on one AHB input path at TT whose cause was not found.
-- `make ci` runs its steps one after another, the sign-off command's mutant
-  check the longest (about ten minutes): 18 minutes alone on a5ead4d
-  (ci_12), and 25.5 minutes on 40791da with a release run beside it
-  (ci_14), against an aim of 20 minutes that it meets only on an idle
-  machine.
+- `make ci` ran its steps one after another at 8eea267: 18 minutes alone on
+  a5ead4d (ci_12), and 25.5 minutes on 40791da with a release run beside it
+  (ci_14), against an aim of 20 minutes. The main line now runs them side
+  by side (see Using the repository).
 
-To rebuild, check out the commit, make `build/` a link to a scratch folder
-if wanted, and run `make signoff` (release 1.1) or `make signoff-1.0`.
-Everything is rebuilt from the committed files.
+To rebuild, check out 8eea267, make `build/` a link to a scratch folder if
+wanted, and run `make signoff` (release 1.1) or `make signoff-1.0` (release
+1.0 alone). Everything is rebuilt from the committed files.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6acf341. An RTL change after it needs a reason
-from a report, a review finding or a failing test, recorded in `runs/`. One
-change followed: the link half keeps a frame that an unsolicited close would
-have lost while its grant reported OK (`runs/close_race.rst`).
+Release 2.0's RTL is frozen at commit 2c54bb5, and its outline, 353.268 x
+236.25 um, is 52% of the synthesis of that RTL. An RTL change after it needs
+a reason from a report, a review finding or a failing test, recorded in
+`runs/`. Release 1.0's RTL was frozen at 6acf341, with one later change to
+the link half (`runs/close_race.rst`), and release 1.1 changed it by an ECO.
 
 ## Using the repository
 
@@ -188,38 +191,38 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutants and coverage
-checks, the ECO configuration's lock, design and bench checks on the
-patched copy, the Python tests (the reference model, the netlist difference
-of the ECO, and the project's report scripts on good and bad inputs in
-`tests/cases/`), synthesis, floorplan and
-placement with the floorplan check, the equivalence of the placed netlist
-with the RTL, and the early constraint check on the placed design.
+It runs three branches side by side, each step into its own log under
+`build/ci`: the sign-off command's lock, design, bench, mutants and coverage
+checks; the Python tests (the reference model, the netlist difference of
+the ECO stage, and the project's report scripts on good and bad inputs in
+`tests/cases/`); and synthesis, floorplan and placement with the floorplan
+check, after which the equivalence of the placed netlist with the RTL and
+the early constraint check on the placed design run together. A step that
+fails prints the end of its log and fails the target.
 
 `make signoff` builds everything from a clean checkout and then checks it.
 The flow runs synthesis, floorplan, placement, clock trees, routing, the
-fixes and hold repair on the routed database, and the final database of
-release 1.0. Its DEF, GDS and netlist land in `build/flow/final`. The ECO
-of release 1.1 then patches a copy of the RTL and the bench in
-`build/eco1/src`, synthesizes it, finds the netlist difference, makes the
-change on release 1.0's routed database and writes the ECO layout to
-`build/eco1/flow/final` and its views to `build/eco1/views` (about five
-minutes). The sign-off command runs on the ECO configuration, and the
-project's own checks on the ECO layout. The hand-off views (LEF
-abstract, Liberty and SPEF of each corner, the final netlist and both
-modes' SDC) land in `build/views`, and the LEF, Liberty and SDC must equal
-the committed copies in `views/`. The flow takes about seven minutes and the
-views two, with four to eight threads. The sign-off command's full run then
-takes 85 to 150 minutes with four jobs (150 in release_5, with release_5b
-beside it on the same machine), and the project's own checks about five. The target fails if any of them fails.
+fixes and hold repair on the routed database, and the final database. Its
+DEF, GDS and netlist land in `build/flow/final`, and the hand-off views (LEF
+abstract, Liberty and SPEF of each corner, the final netlist and both modes'
+SDC) in `build/views`, where the LEF, Liberty and SDC must equal the
+committed copies in `views/`. The sign-off command then runs in both modes
+at SS, TT and FF, and the project's own checks after it. The flow takes
+about 15 minutes and the views a few, with four to eight threads, and the
+sign-off command's full run 85 to 150 minutes with four jobs. The target
+fails if any of them fails. The ECO stage (`flow/eco.mk`) is kept for the
+next change on a released layout: it takes the change's name, its patches,
+its design file and sign-off configuration and the layout it starts from as
+make variables.
 
 | Target | What it builds or checks |
 | --- | --- |
 | `make ci` | the test command above |
-| `make signoff` | the whole build with the ECO of release 1.1, the sign-off command's full run on the ECO configuration, then `reports`, `handoff`, `scan-shift` and `reset-x` on the ECO layout |
-| `make signoff-1.0` | the same for release 1.0 alone, on its own layout |
-| `make eco1-src`, `make eco1`, `make eco1-views`, `make eco1-picture` | the patched copy, the ECO layout, its views, and its picture with the new cells marked |
+| `make signoff` | the whole build, the sign-off command's full run, then `reports`, `handoff`, `scan-shift` and `reset-x` |
+| `make eco-src` ... `make eco-signoff` | the ECO stage for a named change (`ECO_NAME`, `ECO_PATCHES`, `ECO_DESIGN`, `ECO_SIGNOFF`, `ECO_BASE`): patched copy, synthesis, netlist difference, layout, views and sign-off |
 | `make synth`, `make equiv`, `make equiv-placed` | synthesis, and the proofs of the synthesized and the placed netlist against the RTL |
+| `make equiv-previous` | the synthesized netlist against an earlier release's RTL, clock gates taken as enables (release 1.1's by default; it finds the gated memory clock pins different) |
+| `make enable-baseline` | release 1.1's power split and register enables, the baseline of release 2.0 (`runs/baseline_2_0.rst`) |
 | `make floorplan` ... `make final` | the layout stages (`floorplan`, `place`, `cts`, `route`, `eco`, `final`); each is redone when the content of its inputs changes |
 | `make check-floorplan`, `make place-early` | the floorplan against the specification, and the early constraint check on the placed design |
 | `make views` | the hand-off views, read back at each corner, each corner's clock-to-output faster than the slower corner's |
@@ -244,8 +247,8 @@ beside it on the same machine), and the project's own checks about five. The tar
 The project needs the machine's `signoff` command (the project's sign-off,
 configured in `signoff/`), OpenROAD-flow-scripts with the ASAP7 platform,
 OpenROAD and KLayout for the pictures and the GDS merge, Verilator,
-Python 3, GNU patch for the ECO's copy and the Z3 solver for the proof of
-its netlist difference (both installed by CI from Debian packages). The synthesis, layout, simulation and equivalence tools and their
+Python 3, the Z3 solver for the proof of an ECO's netlist difference
+(installed by CI from Debian's packages) and GNU patch for an ECO's copy. The synthesis, layout, simulation and equivalence tools and their
 versions are listed in [tools/README.rst](tools/README.rst).
 
 | Folder | Contents |
@@ -257,8 +260,7 @@ versions are listed in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, routed-database fixes and view scripts |
 | `scripts/` | floorplan check, measurement, report and view-check scripts, scan chain trace, netlist fault copies |
-| `eco/` | the RTL and bench patches of release 1.1 and the design file of the patched copy |
 | `tools/` | tool-specific scripts and settings |
 | `signoff/` | sign-off configuration, limits and the pending list |
-| `views/` | the hand-off views: LEF abstract, Liberty at SS, TT and FF, SDC of both modes (release 1.1 in `views/eco1`) |
+| `views/` | the hand-off views of release 1.0: LEF abstract, Liberty at SS, TT and FF, SDC of both modes (release 2.0's come with its release) |
 | `runs/` | run table and records |
