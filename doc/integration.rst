@@ -419,18 +419,23 @@ cells replace 24, and their nets are routed.
        reset between a bad beat and the done entry can be reported instead
        of HOST_ERROR, as it could in release 1.0.
    * - LEF abstract and SDC
-     - Unchanged but for the commit in their headers (``views/eco1``).
+     - Unchanged but for the commit in their headers (``views/eco1`` at
+       8eea267).
    * - Liberty views
-     - Rebuilt from the ECO layout (``views/eco1``). The arcs of the
+     - Rebuilt from the ECO layout (``views/eco1`` at 8eea267). The arcs of the
        functional ports differ from release 1.0's by at most 0.22 ps at SS,
        0.14 ps at TT and 0.09 ps at FF, and those of the scan outputs by at
        most 1.87 ps (``scan_out[7]`` at SS).
    * - Netlist, GDS and SPEF
-     - Rebuilt by ``make signoff`` in ``build/eco1/flow/final`` and
-       ``build/eco1/views``.
+     - Rebuilt by ``make signoff`` at 8eea267 in ``build/eco1/flow/final``
+       and ``build/eco1/views``.
 
 Release 1.0 remains buildable from the same checkout, and ``make
-signoff-1.0`` signs it off alone.
+signoff-1.0`` there signs it off alone. Release 2.0, in work on the main
+line, keeps release 1.1's function at every port. It clocks most register
+groups and every memory through clock gates and is laid out again on a
+smaller outline, so its views, pin positions and clock latencies will
+differ, and its notes follow with its release.
 
 
 Known weaknesses
