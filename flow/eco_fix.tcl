@@ -139,10 +139,21 @@ foreach clock {core_clk link_clk} {
     set arrival [get_property $pin arrival_max_rise]
     set count [expr {min(int(ceil(($latest - $aim - $arrival) / $step)),
       int(floor(($mean - 2.0 - $arrival) / $longest_step)))}]
+    # A memory pin behind a clock gate of its own is delayed at the gate's
+    # clock pin, since a delay cell between the gate and the 25 fF memory pin
+    # adds twice its planned step.
+    set target $pin
+    set driver [get_pins -quiet -of_objects [get_property $pin net] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set gate [get_property $driver instance]
+      if {[string match ICG* [get_property $gate ref_name]]} {
+        set target [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+      }
+    }
     for {set n 0} {$n < $count} {incr n} {
-      set net [get_property $pin net]
+      set net [get_property $target net]
       dict set touched [get_full_name $net] [$block findNet [get_full_name $net]]
-      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list [get_full_name $pin]] \
+      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list [get_full_name $target]] \
         -buffer_name memory_clock_delay -net_name memory_clock_delayed]
       set_dont_touch $buffer
       lappend added $buffer
