@@ -140,7 +140,11 @@ module wde_sge_walk
   logic [8:0]       current_first_sge;
   logic [9:0]       current_sge_count;
   logic             resume;
-  logic             returning;
+  engine_t          state_next;
+  logic [7:0]       sizing_port;
+  logic [7:0]       emitting_port;
+  logic [7:0]       emptying_port;
+  logic [7:0]       walk_load;
 
   logic [10:0]      limit_sge;
   logic [10:0]      limit_page;
@@ -301,77 +305,101 @@ module wde_sge_walk
   assign emit_go = (state == EMIT) & address_free[engine_port];
   assign emit_last = read_frame_end | exhausted;
   assign grant_finished = read_grant_end | exhausted;
-  assign returning = ((state == SIZE) & ~burst_space[engine_port]) | (emit_go & emit_last) | (state == EMPTY);
+
+  // engine next state
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (pick_found & ~plan_frame_valid & ~plan_read_valid & ~plan_frame_start) begin
+          state_next = DISPATCH;
+        end
+      end
+      DISPATCH: begin
+        case (phase[engine_port])
+          PHASE_GRANT: state_next = current_failed ? failed_next : GRANT_LOAD;
+          PHASE_FRAME: state_next = current_failed ? failed_next : FRAME_BEGIN;
+          default: state_next = SIZE;
+        endcase
+      end
+      GRANT_LOAD: begin
+        state_next = GRANT_CHECK;
+      end
+      GRANT_CHECK: begin
+        state_next = (resume & (work.remaining != 32'd0)) ? FRAME_BEGIN : SEEK_ISSUE;
+      end
+      SEEK_ISSUE: begin
+        if (work.left != 10'd0) begin
+          state_next = SEEK_WAIT;
+        end else begin
+          state_next = seek_for_read ? EMIT : EMPTY;
+        end
+      end
+      SEEK_WAIT: begin
+        state_next = SEEK_TEST;
+      end
+      SEEK_TEST: begin
+        if (~sge_found) begin
+          state_next = SEEK_ISSUE;
+        end else begin
+          state_next = seek_for_read ? EMIT : FRAME_BEGIN;
+        end
+      end
+      FRAME_BEGIN: begin
+        state_next = SIZE;
+      end
+      SIZE: begin
+        state_next = burst_space[engine_port] ? PICK : IDLE;
+      end
+      PICK: begin
+        state_next = ADVANCE;
+      end
+      ADVANCE: begin
+        state_next = (read_sge_end & ~read_grant_end) ? SEEK_ISSUE : EMIT;
+      end
+      EMIT: begin
+        if (emit_go) begin
+          state_next = emit_last ? IDLE : SETTLE;
+        end
+      end
+      SETTLE: begin
+        state_next = SIZE;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+    // a grant that fails while its first byte is sought gets no frame
+    if (current_failed & ((state == GRANT_CHECK) | (((state == SEEK_ISSUE) | (state == SEEK_TEST)) & ~seek_for_read))) begin
+      state_next = EMPTY;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
       pick_last <= 3'd7;
     end else begin
-      case (state)
-        IDLE: begin
-          if (pick_found & ~plan_frame_valid & ~plan_read_valid & ~plan_frame_start) begin
-            state <= DISPATCH;
-            pick_last <= pick_port;
-          end
-        end
-        DISPATCH: begin
-          case (phase[engine_port])
-            PHASE_GRANT: state <= current_failed ? failed_next : GRANT_LOAD;
-            PHASE_FRAME: state <= current_failed ? failed_next : FRAME_BEGIN;
-            default: state <= SIZE;
-          endcase
-        end
-        GRANT_LOAD: begin
-          state <= GRANT_CHECK;
-        end
-        GRANT_CHECK: begin
-          state <= (resume & (work.remaining != 32'd0)) ? FRAME_BEGIN : SEEK_ISSUE;
-        end
-        SEEK_ISSUE: begin
-          if (work.left != 10'd0) begin
-            state <= SEEK_WAIT;
-          end else begin
-            state <= seek_for_read ? EMIT : EMPTY;
-          end
-        end
-        SEEK_WAIT: begin
-          state <= SEEK_TEST;
-        end
-        SEEK_TEST: begin
-          if (~sge_found) begin
-            state <= SEEK_ISSUE;
-          end else begin
-            state <= seek_for_read ? EMIT : FRAME_BEGIN;
-          end
-        end
-        FRAME_BEGIN: begin
-          state <= SIZE;
-        end
-        SIZE: begin
-          state <= burst_space[engine_port] ? PICK : IDLE;
-        end
-        PICK: begin
-          state <= ADVANCE;
-        end
-        ADVANCE: begin
-          state <= (read_sge_end & ~read_grant_end) ? SEEK_ISSUE : EMIT;
-        end
-        EMIT: begin
-          if (emit_go) begin
-            state <= emit_last ? IDLE : SETTLE;
-          end
-        end
-        SETTLE: begin
-          state <= SIZE;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
-      // a grant that fails while its first byte is sought gets no frame
-      if (current_failed & ((state == GRANT_CHECK) | (((state == SEEK_ISSUE) | (state == SEEK_TEST)) & ~seek_for_read))) begin
-        state <= EMPTY;
+      state <= state_next;
+      if ((state == IDLE) & pick_found & ~plan_frame_valid & ~plan_read_valid & ~plan_frame_start) begin
+        pick_last <= pick_port;
+      end
+    end
+  end
+
+  // The walk gates are enabled from flops loaded a cycle ahead from the next state, which keeps
+  // the engine's state decode away from the gate latches. SIZE, EMIT and EMPTY are never entered
+  // from IDLE, so engine_port does not change on the edge into them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sizing_port <= '0;
+      emitting_port <= '0;
+      emptying_port <= '0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        sizing_port[port] <= (state_next == SIZE) & (engine_port == 3'(port));
+        emitting_port[port] <= (state_next == EMIT) & (engine_port == 3'(port));
+        emptying_port[port] <= (state_next == EMPTY) & (engine_port == 3'(port));
       end
     end
   end
@@ -521,11 +549,33 @@ module wde_sge_walk
     endcase
   end
 
-  // The walks keep their multiplexers. Their enable comes through the engine's state decode,
-  // and with a gate for each slice it kept too little setup slack for the gates.
-  always_ff @(posedge clk) begin
-    if (returning) begin
-      walk[engine_port] <= work;
+  // walks, put back when the engine leaves a port
+  localparam int WALK_WIDTH = $bits(walk_t);
+  localparam int WALK_SLICES = (WALK_WIDTH + 23) / 24;
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      walk_load[port] = (sizing_port[port] & ~burst_space[port]) | (emitting_port[port] & emit_last & address_free[port]) | emptying_port[port];
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : walk_store
+    logic [WALK_SLICES-1:0] walk_clk;
+
+    wde_clock_gate #(.COPIES(WALK_SLICES)) walk_gate (
+      .clk(clk),
+      .enable(walk_load[p]),
+      .test_enable(test_mode),
+      .gated_clk(walk_clk)
+    );
+
+    for (genvar slice = 0; slice < WALK_SLICES; slice++) begin : walk_slice
+      localparam int LOW = slice * 24;
+      localparam int WIDTH = (slice == WALK_SLICES - 1) ? WALK_WIDTH - LOW : 24;
+
+      always_ff @(posedge walk_clk[slice]) begin
+        walk[p][LOW +: WIDTH] <= work[LOW +: WIDTH];
+      end
     end
   end
 
