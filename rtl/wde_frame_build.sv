@@ -55,8 +55,7 @@ module wde_frame_build
   localparam int STATE_SLICE = 0;
   localparam int POINTER_SLICE = 1;
   localparam int RECORD_SLICE = 2;
-  localparam int OFFSET_SLICE = 4;
-  localparam int BUILDER_SLICES = OFFSET_SLICE + GRANTS_PER_PORT * OFFSET_SLICES;
+  localparam int BUILDER_SLICES = 4;
 
   function automatic logic [6:0] gray7(input logic [6:0] value);
     return value ^ (value >> 1);
@@ -98,6 +97,11 @@ module wde_frame_build
   logic [2:0]  taken_binary;
   logic [6:0]  words_used;
   logic        space;
+  logic [6:0]  used_after_hold;
+  logic [6:0]  used_after_load;
+  logic [6:0]  used_after_clear;
+  logic        next_space;
+  logic [GRANTS_PER_PORT-1:0] offset_advance;
 
   logic [10:0] frame_length;
   logic [7:0]  payload_words;
@@ -234,25 +238,56 @@ module wde_frame_build
                         && !buffer_read_enable && !read_capture
                         && ((lanes_left == 3'd0) || ((lanes_left != 3'd4) && (words_used < 7'd62)));
 
+  // offset advance, decoded a cycle ahead
+  // offset_advance[e] must equal load_word && header_count == 2 && entry == e in every cycle.
+  // It is built from the next values of busy, header_count, entry, write_pointer and read_view,
+  // so that the offset gates are driven from a register rather than through the space check.
+  assign used_after_hold = write_pointer - read_binary;
+  assign used_after_load = write_pointer + 7'd1 - read_binary;
+  assign used_after_clear = 7'd0 - read_binary;
+
+  always_comb begin
+    if (clear) begin
+      next_space = !used_after_clear[6];
+    end else if (load_word) begin
+      next_space = !used_after_load[6];
+    end else begin
+      next_space = !used_after_hold[6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < GRANTS_PER_PORT; e++) begin
+      offset_advance[e] <= !reset && !hold && !issue_valid && busy && (entry == 1'(e)) && next_space
+                           && (((header_count == 2'd2) && !space) || ((header_count == 2'd1) && space));
+    end
+  end
+
   // header table
   for (genvar e = 0; e < GRANTS_PER_PORT; e++) begin : entry_gate
-    logic        advance;
+    logic        offset_load;
     logic [31:0] advanced_offset;
+    logic [OFFSET_SLICES-1:0] offset_clk;
     logic        length_clk;
 
-    assign advance = load_word && (header_count == 2'd2) && (entry == 1'(e));
+    assign offset_load = header_load && (header_entry == 1'(e));
     assign advanced_offset = entry_offset[e] + 32'(FRAME_PAYLOAD_MAX);
 
-    // the offset keeps its multiplexer on the builder's gate, because an own gate's enable
-    // would carry the fifo space check and load_word, which leave too little setup for it
+    wde_clock_gate #(.COPIES(OFFSET_SLICES)) offset_gate (
+      .clk(clk),
+      .enable(offset_advance[e] || offset_load),
+      .test_enable(test_mode),
+      .gated_clk(offset_clk)
+    );
+
     for (genvar slice = 0; slice < OFFSET_SLICES; slice++) begin : offset_slice
       localparam int LOW = slice * SLICE_BITS;
       localparam int WIDTH = (32 - LOW < SLICE_BITS) ? 32 - LOW : SLICE_BITS;
 
-      always_ff @(posedge gated_clk[OFFSET_SLICE + e * OFFSET_SLICES + slice]) begin
-        if (advance) begin
+      always_ff @(posedge offset_clk[slice]) begin
+        if (offset_advance[e]) begin
           entry_offset[e][LOW +: WIDTH] <= advanced_offset[LOW +: WIDTH];
-        end else if (header_load && (header_entry == 1'(e))) begin
+        end else begin
           entry_offset[e][LOW +: WIDTH] <= header_offset[LOW +: WIDTH];
         end
       end
