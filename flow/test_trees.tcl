@@ -89,7 +89,7 @@ foreach port $ports {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)x} [[$inst getMaster] getName] -> kind]} {
+      if {[regexp {^(?:CK)?(BUF|INV)[xD]} [[$inst getMaster] getName] -> kind]} {
         lappend old_cells $inst
         lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind eq "INV")}]]
         continue
