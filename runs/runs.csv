@@ -32,3 +32,7 @@ eco1_e,GDS,17.3,0,TT +9.5 (stage check),0,0,18374,56.8,eco1_1.rst
 ci_12,detailed placement,64.0,0,,,,,,eco1_1.rst
 ci_13,detailed placement,64.0,0,,,,,,release_5.rst
 ci_14,detailed placement,64.0,0,,,,,,release_5.rst
+gates_1,GDS,19.8,0,,0,0,16607,56.1,pass_1.rst
+pass_1,GDS,28.4,0,TT +12.1 (project record),0,0,17008,56.0,pass_1.rst
+pass_2,GDS,44.9,0,FF +3.2 (stage check),0,0,16736,56.1,pass_1.rst
+ci_15,detailed placement,57.3,0,,,,,,pass_1.rst
