@@ -177,6 +177,65 @@ To rebuild, check out 8eea267, make `build/` a link to a scratch folder if
 wanted, and run `make signoff` (release 1.1) or `make signoff-1.0` (release
 1.0 alone). Everything is rebuilt from the committed files.
 
+## Release 2.0 (in work)
+
+Release 2.0 keeps release 1.1's function at every port and recovers area and
+power: 1,204 clock gates, at most 24 registers each, take the place of
+enable multiplexers on 13,720 registers, every memory clock pin is gated by
+the memory's own enable, and the scan chains follow the clock leaves. The
+plan is in the specification's clock plan (Gated clocks), its review in the
+design review (G1 to G9), the baseline in `runs/baseline_2_0.rst` and the
+passes in `runs/pass_1.rst`. pass_1 is the gated RTL before the last two
+RTL changes, on its own outline, through the sign-off command (`make
+signoff`, commit ddd3a55); pass_2 is the frozen RTL (2c54bb5) on the frozen
+outline, through the flow to GDS and the project's clock report, with the
+sign-off command's slack, clock, power and goal checks (commit 7e956e4,
+merged to this line as a1961a9).
+
+| Figure | Release 1.1 (release_5) | pass_1 | pass_2 |
+| --- | --- | --- | --- |
+| Synthesized cells, area with the macros | 89,931, 41,793.6 um2 | 75,566, 40,759.4 um2 | 71,847, 40,495.4 um2 |
+| Placed standard cells, area (goal at most 16,500 um2) | 125,790, 18,373.6 um2 | 107,301, 17,007.5 um2 | 103,196, 16,735.7 um2 |
+| Die | 357.048 x 238.95 um, 85,317 um2 | 354.24 x 237.06 um, 83,976 um2 | 353.268 x 236.25 um, 83,459 um2 |
+| Power at the workload, TT (goal at most 170 mW) | 185.2 mW | 112.4 mW | 109.1 mW |
+| clock network, sequential, combinational | 11.7, 26.5, 12.4 mW | 8.5, 11.7, 12.6 mW | 8.0, 9.0, 12.6 mW (summed from the per-instance power) |
+| memories, Liberty and table parts | 72.6 and 62.0 mW | 17.5 and 62.0 mW | 17.5 and 62.0 mW |
+| internal, switching, leakage | 102.6, 17.4, 3.2 mW | 32.7, 14.4, 3.2 mW | 30.0, 13.9, 3.2 mW |
+| Registers on enable multiplexers (synthesis) | 15,744 | 3,918 | 2,024 |
+| Clock gates | 56 | 1,132 | 1,204 |
+| Hold cells at FF, func and shift mode pairs | 13,870 cells, 1,134.3 um2 (shift core to core 6,960) | 10,352 cells, 856.4 um2 (shift core to core 3,374) | 9,546 cells, 797.7 um2 (flow) |
+| Core skew, latest sink (SS, memory pins included) | 77.3, 346.9 ps | 67.3, 325.2 ps | 72.3, 333.7 ps |
+| fab and link skew, latest sink | 18.4, 320.5 ps; 59.6, 260.5 ps | 27.3, 324.4 ps; 67.1, 270.9 ps | 29.2, 322.9 ps; 49.2, 258.0 ps |
+| Setup, func, SS / TT / FF | +23.2 / +177.5 / +248.4 ps | +32.2 / +179.4 / +249.7 ps | +47.3 / +190.0 / +254.5 ps |
+| Hold, func, SS / TT / FF | +19.3 / +11.6 / +1.2 ps | +16.9 / +12.8 / +1.7 ps | +20.5 / +14.7 / +2.0 ps |
+| Setup, shift, SS / TT / FF | +4139.1 / +4312.2 / +4410.3 ps | +4377.5 / +4462.0 / +4509.2 ps | +4363.3 / +4446.5 / +4493.8 ps |
+| Hold, shift, SS / TT / FF | +11.8 / +11.1 / +1.2 ps | +16.2 / +12.8 / +1.7 ps | +20.5 / +14.7 / +2.0 ps |
+| Static IR drop, worst rail | 0.81% | 0.90% | not run |
+| SLVT share | 2.06% | 2.54% | 1.94% |
+
+Closed: the locked bench of release 1.1 passes unchanged on the frozen RTL
+(17 of 17, 19.202 GB/s, latency 4, 1,024 failed-read bytes), in the
+simulator's four states too, with coverage of 99.7% and 99.2% and the
+mutant bars met (ci_15); the gated clock plan, reviewed before the RTL
+change; the RTL freeze and the outline at 52% of the frozen RTL's synthesis
+(make outline, 52.0%, ratio 1.495); the power goal (112.4 mW on pass_1);
+pass_1's sign-off run, in which every check but `rebuilt`, `goals` and
+`record` passed, LVS, DRC, equivalence and both modes' timing at every
+corner among them; setup and hold at every corner in both modes and the
+clock limits with the memory band on pass_2 (slack 36 of 36, make
+clock-report 50 of 50); `make ci` in 17.2 minutes with its steps side by
+side (ci_15, beside a sign-off run).
+
+Open, each in `tb/pending` where the sign-off command judges it: the placed
+cell area, 16,735.7 um2 against 16,500 on pass_2, where the 24,088 scan
+flops take 8,780 um2 and repair buffers and hold cells 2,193 um2; release
+2.0's views and `runs/signoff.csv`, which come with its closed layout; the
+input buffer of `link_rst_n`, which pass_2 lost after its tree stage
+(electrical check); the core skew aim of 70 ps (72.3 ps on pass_2, limit
+80); seven mutants that only new bench cases could kill; the enables of the
+clock gates, which scan cannot test (review G7). The full sign-off run of
+pass_2 and the closure of release 2.0 follow.
+
 ## RTL freeze
 
 Release 2.0's RTL is frozen at commit 2c54bb5, and its outline, 353.268 x
