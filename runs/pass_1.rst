@@ -137,7 +137,12 @@ inverters as well.
 pass_2
 ------
 
-The frozen RTL (2c54bb5) synthesized to 71,847 cells and 40,495.4 um2, 1,204
+On the frozen RTL (2c54bb5) the locked bench passes 17 of 17 in Verilator
+(19.202 GB/s, latency 4, 1,024 failed-read bytes), its core_reset,
+link_reset, ahb_reset and workload runs pass in the simulator's four states
+(``make bench-four-state``), coverage is 99.7% of lines and 99.2% of
+branches and the mutants catch 27 of 30 and 16 of 20 (ci_15). It
+synthesized to 71,847 cells and 40,495.4 um2, 1,204
 gates and 2,024 registers on multiplexers. Its cells with scan flops take
 13,609.6 um2 at the floorplan, and the outline at 52% is 353.268 x 236.25 um
 (core 351.108 x 234.09 um, 52.0%). The flow gave placement +57.3 ps, global
