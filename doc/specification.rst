@@ -1532,9 +1532,11 @@ output changes.
 The equivalence tool proves each netlist of release 2.0 against its own RTL.
 Against release 1.1's RTL it cannot, because it compares the memories at
 their pins and every memory clock pin now carries a gated clock, and because
-the narrowed groups above hold other values in unused cycles
-(``make equiv-previous`` reports both). The locked bench and the mutants
-stand for the comparison.
+the narrowed groups above hold other values in unused cycles. On the
+frozen RTL, ``make equiv-previous`` ends NOT-EQUIVALENT in about a minute,
+first at the FIFOs' clock pins, with 1,650 points that differ and the 40
+registers of the two registered enables without a partner. The locked bench
+and the mutants stand for the comparison.
 
 Timing is flat
 --------------
