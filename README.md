@@ -142,7 +142,7 @@ configuration from the same checkout (release_5b); the hand-off views of
 both releases, committed and equal to the rebuilt ones; the view
 comparison, the abstract check and the hold table on the ECO layout; the
 review findings of the change (F1 fixed, F2 stated in the specification).
-Nothing is pending in `signoff/pending`.
+Nothing was pending in `signoff/pending` at its commit.
 
 Open: what the specification lists as known weaknesses, with what each
 means for the adapter in the integration notes.
