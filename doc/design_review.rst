@@ -467,13 +467,19 @@ was 0.81% against 2%.
        cannot be detected by scan, and release 2.0 makes the same true of
        every new group.
      - moderate
-     - None in release 2.0. ``test_mode`` drives every gate's test enable,
+     - None in release 2.0, and the untestable enables stay listed among
+       the known weaknesses. ``test_mode`` drives every gate's test enable,
        so that every register is clocked in the ``shift`` mode whatever the
-       enables hold, as release 2.0 requires. The project has no capture
-       mode or fault coverage target, and the untestable enables are listed
-       among the known weaknesses.
-     - make scan-shift, and a check that every gate's ``SE`` is on the
-       ``scan_en`` tree
+       enables hold, as the gated clock plan requires, and the RTL was
+       frozen that way. Moving the test enable to ``scan_en`` at scan
+       insertion would change the test pins of 1,204 gates after the
+       freeze, reopen the ``scan_en`` tree (24,088 loads already) and the
+       shift-mode timing of every gate, and leave the netlist different
+       from the RTL in test mode. The project has no capture mode or fault
+       coverage target.
+     - make scan-shift, and make gate-test-pins, which requires every
+       gate's ``SE`` in the final netlist to be on the ``test_mode`` tree
+       with an even number of inversions
    * - G8
      - Removing a multiplexer also removes hold delay from every short
        path into its group. In release 1.1 at FF, 139 enable-register D

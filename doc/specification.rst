@@ -1873,6 +1873,15 @@ Known weaknesses
 * The enables of the clock gates are not testable by scan. ``test_mode``
   holds every gate open in test, so a stuck enable changes no captured bit
   (review G7). The project has no capture mode or fault coverage target.
+  The test enable stays on ``test_mode`` because the RTL is frozen with it
+  there. Moving it to ``scan_en`` at scan insertion would change the test
+  pin of every gate, the ``scan_en`` tree and the shift-mode timing of every
+  gate after the freeze, and the netlist would then differ from the RTL in
+  test mode. ``make gate-test-pins`` requires every gate's ``SE`` in the
+  final netlist to be driven from the ``test_mode`` port through the
+  buffers and inverters of that port's tree alone, with an even number of
+  inversions, and lists any other load of the tree. On pass_2 all 1,204
+  gates pass, through 10 to 13 buffers, and the tree has no other load.
 * A gate's enable that is stuck on changes no output of the bench, since an
   extra edge loads a register with the value it holds or clocks a memory
   whose enable is low. The mutant check draws such mutants (the read enable
@@ -1916,8 +1925,8 @@ scan chain, a four-state simulation in which no control output is unknown
 after reset, the clock skew and insertion of each domain with the macro pins
 included, the hold-repair area of each domain pair with the TT hold result,
 the hold of every mode, corner and clock pair, the SLVT share of the cells,
-the starting utilization and outline ratio, the Liberty views against the
-flat netlist, and the LEF abstract against the DEF and the GDS. Each of these scripts must be seen to fail once on a bad input
+the starting utilization and outline ratio, the test enable of every clock
+gate, the Liberty views against the flat netlist, and the LEF abstract against the DEF and the GDS. Each of these scripts must be seen to fail once on a bad input
 before its result is trusted. The sign-off command runs the testbench on the
 RTL and the netlists, coverage, mutants, equivalence, crossings, timing in
 both modes and the layout checks.

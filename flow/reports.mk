@@ -28,7 +28,7 @@ OUTLINE_DEF ?= $(FLOW_WORK)/figbird_wde_floorplan.def
 
 .PHONY: reports clock-report hold-record cell-mix outline static-nets
 
-reports: clock-report hold-record hold-table cell-mix outline path-groups
+reports: clock-report hold-record hold-table cell-mix outline path-groups gate-test-pins
 
 # skew and insertion at SS, macro pins included
 clock-report:
@@ -106,6 +106,17 @@ path-groups:
 	    > $(REPORT_DIR)/path_groups_$$mode.rpt || status=1; \
 	  cat $(REPORT_DIR)/path_groups_$$mode.rpt; \
 	done; exit $$status
+
+# every clock gate's SE on test_mode in the final netlist
+CLOCK_GATE_COUNT ?= 1204
+GATE_NETLIST ?= $(FLOW_FINAL)/$(TOP).v
+
+.PHONY: gate-test-pins
+
+gate-test-pins:
+	mkdir -p $(REPORT_DIR)
+	$(PYTHON_EXE) scripts/gate_test_pins.py $(GATE_NETLIST) --gates $(CLOCK_GATE_COUNT) \
+		> $(REPORT_DIR)/gate_test_pins.rpt; status=$$?; cat $(REPORT_DIR)/gate_test_pins.rpt; exit $$status
 
 # static drop of a sign-off run by layer, and a map of it, from the run folder IR_RUN
 IR_RUN ?= $(BUILD_DIR)/signoff/$(TOP)
