@@ -1538,6 +1538,72 @@ first at the FIFOs' clock pins, with 1,650 points that differ and the 40
 registers of the two registered enables without a partner. The locked bench
 and the mutants stand for the comparison.
 
+On the routed layout every gate's ``ENA`` is timed at SS in the functional
+mode with extracted parasitics, propagated clocks and the 5% derate
+(``make gate-enables``). A negative slack fails the report, and a gate under
+90 ps is listed. On pass_2 every one of the 1,204 gates meets setup, and one
+is under 90 ps:
+
+.. list-table:: Enable setup slack of the clock gates, pass_2 (SS)
+   :header-rows: 1
+
+   * - Slack (ps)
+     - core_clk
+     - fab_clk
+     - link_clk
+     - All
+   * - below 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 0 to 90
+     - 1
+     - 0
+     - 0
+     - 1
+   * - 90 to 120
+     - 16
+     - 0
+     - 0
+     - 16
+   * - 120 to 150
+     - 37
+     - 0
+     - 0
+     - 37
+   * - 150 to 200
+     - 90
+     - 0
+     - 0
+     - 90
+   * - 200 to 300
+     - 220
+     - 0
+     - 0
+     - 220
+   * - 300 and more
+     - 719
+     - 17
+     - 104
+     - 840
+
+The scheduler's OPEN destination gates
+(``scheduler.port[N].destination_gate``, three for each port) kept only
+60.9 to 84.9 ps in synthesis. On the layout they keep 107.8 to 209.8 ps, with
+their clock pins at 185.5 to 225.0 ps, and meet the rule.
+
+The gate under 90 ps is an exception. ``port[4].fifo.write_gate`` keeps
+88.5 ps. It gates the FIFO's write clock, and the rule does not choose the
+memory gates, since every memory clock pin has one. The clock plan places
+it early in the tree, so that the memory pin leads its registers. In its
+worst path the gate's clock pin sees the edge at 156.8 ps and the builder's
+write pointer that starts the enable at 284.6 ps, 127.8 ps later. The
+enable is the builder's word load, whose FIFO space check subtracts the read
+pointer from the write pointer in the same cycle. The next gates are the
+FIFO write gate of port 6 (95.9 ps) and the gate of context memory 2
+(102.1 ps), both memory gates as well.
+
 Timing is flat
 --------------
 
@@ -1925,8 +1991,9 @@ scan chain, a four-state simulation in which no control output is unknown
 after reset, the clock skew and insertion of each domain with the macro pins
 included, the hold-repair area of each domain pair with the TT hold result,
 the hold of every mode, corner and clock pair, the SLVT share of the cells,
-the starting utilization and outline ratio, the test enable of every clock
-gate, the Liberty views against the flat netlist, and the LEF abstract against the DEF and the GDS. Each of these scripts must be seen to fail once on a bad input
+the starting utilization and outline ratio, the test enable and the enable
+setup slack of every clock gate, the Liberty views against the flat
+netlist, and the LEF abstract against the DEF and the GDS. Each of these scripts must be seen to fail once on a bad input
 before its result is trusted. The sign-off command runs the testbench on the
 RTL and the netlists, coverage, mutants, equivalence, crossings, timing in
 both modes and the layout checks.

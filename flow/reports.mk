@@ -28,7 +28,7 @@ OUTLINE_DEF ?= $(FLOW_WORK)/figbird_wde_floorplan.def
 
 .PHONY: reports clock-report hold-record cell-mix outline static-nets
 
-reports: clock-report hold-record hold-table cell-mix outline path-groups gate-test-pins
+reports: clock-report hold-record hold-table cell-mix outline path-groups gate-test-pins gate-enables
 
 # skew and insertion at SS, macro pins included
 clock-report:
@@ -117,6 +117,27 @@ gate-test-pins:
 	mkdir -p $(REPORT_DIR)
 	$(PYTHON_EXE) scripts/gate_test_pins.py $(GATE_NETLIST) --gates $(CLOCK_GATE_COUNT) \
 		> $(REPORT_DIR)/gate_test_pins.rpt; status=$$?; cat $(REPORT_DIR)/gate_test_pins.rpt; exit $$status
+
+# Enable setup slack of every clock gate at SS in the functional mode. A gate
+# under the 90 ps rule is listed, and only a negative slack fails. The
+# scheduler's OPEN destination gates are shown as a group, because synthesis
+# left them under the rule.
+ENABLES_DB ?= $(FLOW_RESULTS)/6_final.odb
+ENABLES_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+
+.PHONY: gate-enables
+
+gate-enables:
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/gate_enables.tsv $(REPORT_DIR)/gate_enables.rpt
+	ENABLES_LIBS="$(strip $(call report_libs,SS))" ENABLES_DB=$(ENABLES_DB) ENABLES_SPEF=$(ENABLES_SPEF) \
+	ENABLES_SDC=constraints/func.sdc ENABLES_CORNER=SS ENABLES_OUT=$(REPORT_DIR)/gate_enables.tsv \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(OPENROAD_EXE) -exit -no_init -threads 4 scripts/gate_enables.tcl > $(REPORT_DIR)/gate_enables.log 2>&1 \
+		|| { tail -n 5 $(REPORT_DIR)/gate_enables.log; exit 1; }
+	$(PYTHON_EXE) scripts/gate_enables.py $(REPORT_DIR)/gate_enables.tsv --rule 90 --count $(CLOCK_GATE_COUNT) \
+		--group destination_gate > $(REPORT_DIR)/gate_enables.rpt; status=$$?; cat $(REPORT_DIR)/gate_enables.rpt; \
+		exit $$status
 
 # static drop of a sign-off run by layer, and a map of it, from the run folder IR_RUN
 IR_RUN ?= $(BUILD_DIR)/signoff/$(TOP)

@@ -290,13 +290,14 @@ make variables.
 | `make views-compare-bad` | must see the comparison fail on a view with 20 ps more setup on one AXI pin |
 | `make lef-check` | the LEF abstract against the DEF and the GDS: pins, layers, supply pins on M8 and M9 only, obstructions over M1 to M7 |
 | `make port-latency`, `make pin-map` | the clock latency of each interface's registers at each corner, and the pins by edge, for the integration notes |
-| `make reports` | `clock-report`, `hold-record`, `hold-table`, `cell-mix`, `outline`, `path-groups` and `gate-test-pins` |
+| `make reports` | `clock-report`, `hold-record`, `hold-table`, `cell-mix`, `outline`, `path-groups`, `gate-test-pins` and `gate-enables` |
 | `make clock-report` | skew and insertion of each clock at SS, memory clock pins included |
 | `make hold-table` | worst hold, endpoints within 10 ps and hold-repair area of every mode, corner and clock pair, against 10% of the cell area |
 | `make hold-record` | hold-repair area by domain pair in the functional mode, and hold at TT |
 | `make cell-mix`, `make outline` | the SLVT share, and the starting utilization and outline |
 | `make path-groups` | the five worst paths of each path group in both modes, and the memory clock pins against their registers |
 | `make gate-test-pins` | every clock gate's `SE` driven from `test_mode` through its buffer tree with an even number of inversions, in the final netlist |
+| `make gate-enables` | the `ENA` setup slack of every clock gate at SS, the gates under the 90 ps rule listed, a negative slack failing |
 | `make static-nets` | the routed slew of `scan_en`, `test_mode` and the reset synchronizer outputs in both modes |
 | `make scan-shift`, `make reset-x` | a shift through every scan chain of the final netlist, and no control output unknown after reset in four states; `scan-shift-broken` and `reset-x-broken` must fail |
 | `make ir-breakdown`, `make ir-picture` | a sign-off run's static drop split by layer, and its map |
