@@ -12,3 +12,13 @@ export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP
 # buffers in for two misses, so there only the ends under the margin get
 # cells.
 export ECO_HOLD_ARGS = -hold_missed_only
+
+# the router's own repair settings, sourced after the floorplan
+export LAYOUT_OPTIONS_TCL = $(CURDIR)/tools/layout_options.tcl
+
+# Setup repair right after the tree changes a few cells at a time. Its
+# default steps resized over 11,000 cells and added 9,000 to 13,500 buffers
+# there, 2.3 to 2.9% of the area, for about a hundred ends that missed on
+# estimated wires, while the repair at global route closed the same ends
+# with 0.1%.
+export TREE_SETUP_ARGS = -few_cells
