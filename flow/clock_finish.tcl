@@ -145,9 +145,12 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper -setup
+orfs_write_db [file join $::env(RESULTS_DIR) 4_1_pre_setup.odb]
+repair_timing_helper -setup {*}$::env(TREE_SETUP_ARGS)
 orfs_write_db [file join $::env(RESULTS_DIR) 4_1_pre_hold.odb]
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing_helper -hold
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 estimate_parasitics -placement
 

@@ -24,3 +24,6 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
+
+# hold repair at global route with the delay cells
+export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/global_route_hold.tcl

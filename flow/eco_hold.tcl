@@ -69,6 +69,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $margin {*}$::env(ECO_HOLD_ARGS)
 
 set changed {}

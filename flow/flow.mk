@@ -9,6 +9,12 @@ FLOW_NETLIST := $(or $(SYNTH_NETLIST),$(CURDIR)/build/synth/figbird_wde.v)
 FLOW_SDC := $(CURDIR)/constraints/func.sdc
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
+# Hold repair alone may take the delay cells, which give about twice the
+# delay of BUFx2 for the same area at FF. Other repairs took them for
+# buffers once allowed, and SS setup at the routed stage fell from +44.9 to
+# +5.3 ps.
+export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # threads: placement as recorded in its runs, the later stages on more cores
 PLACE_CORES := 4
 ROUTE_CORES := 8
@@ -24,13 +30,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 # A stage is redone when the content of its inputs changes, not their dates:
 # each depends on a checksum list that is rewritten only when a sum differs.
 FLOW_STAMPS := $(FLOW_WORK)/stamps
-STAGE_INPUTS_floorplan := $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,config.mk floorplan.py \
-	scan_swap.tcl tapcell.tcl pdn.tcl layer_rc.tcl)
+STAGE_INPUTS_floorplan := $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(CURDIR)/flow/,flow.mk config.mk floorplan.py \
+	scan_swap.tcl tapcell.tcl pdn.tcl layer_rc.tcl) $(CURDIR)/tools/layout_options.tcl
 STAGE_INPUTS_place := $(addprefix $(CURDIR)/flow/,scan_stitch.tcl repair_place.tcl place_finish.tcl report_place.tcl)
 STAGE_INPUTS_cts := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc \
 	$(addprefix $(CURDIR)/flow/,config_route.mk macro_liberty.py clock_gates.tcl scan_reorder.tcl test_trees.tcl \
 	clock_finish.tcl shift_hold.tcl) $(CURDIR)/tools/layout.mk
-STAGE_INPUTS_route := $(CURDIR)/flow/config_route.mk $(CURDIR)/tools/layout.mk
+STAGE_INPUTS_route := $(CURDIR)/flow/config_route.mk $(CURDIR)/flow/global_route_hold.tcl $(CURDIR)/tools/layout.mk
 STAGE_INPUTS_eco := $(FLOW_SDC) $(CURDIR)/constraints/shift.sdc $(CURDIR)/flow/eco_fix.tcl $(CURDIR)/flow/eco_hold.tcl \
 	$(CURDIR)/flow/pin_metal.tcl \
 	$(CURDIR)/tools/layout.mk

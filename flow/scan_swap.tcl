@@ -1,3 +1,6 @@
+# repair settings, kept in the database for every later stage
+source $::env(LAYOUT_OPTIONS_TCL)
+
 # Each flop becomes its scan twin with the same D, CLK and QN. SI stays open
 # until the chains are stitched after the first global placement.
 set block [ord::get_db_block]

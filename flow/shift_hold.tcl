@@ -22,6 +22,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_worst_slack -min
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 estimate_parasitics -placement

@@ -12,9 +12,12 @@ set ports {scan_en test_mode}
 # A net of the tree may be routed on M2 or M3, since nothing times it, so
 # no load sits further than the reach from its driver. The hooks are
 # sourced inside a proc, hence the globals.
-set leaf_size 24
-set leaf_span [expr {20 * $micron}]
-set branch_size 4
+# Leaves of 48 loads within 30 um and branches of eight gave scan_en 716
+# buffers (90 um2) and 217 ps of slew at SS, against the 320 ps limit.
+# Leaves of 24 and branches of four took 1,441 buffers (221 um2) for 129 ps.
+set leaf_size 48
+set leaf_span [expr {30 * $micron}]
+set branch_size 8
 set ::reach [expr {50 * $micron}]
 set leaf_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set ::branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
@@ -89,7 +92,7 @@ foreach port $ports {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(?:CK)?(BUF|INV)[xD]} [[$inst getMaster] getName] -> kind]} {
+      if {[regexp {^(?:CK)?(BUF|INV|HB)[xD0-9]} [[$inst getMaster] getName] -> kind]} {
         lappend old_cells $inst
         lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind eq "INV")}]]
         continue
