@@ -86,4 +86,4 @@ signoff: final views
 # of the integration notes
 .PHONY: handoff
 
-handoff: views-compare views-compare-bad lef-check port-latency pin-map
+handoff: views-compare views-compare-bad lef-check lef-check-bad port-latency pin-map

@@ -98,7 +98,25 @@ def number(text, where):
         where.fail("%s is not a number" % text)
 
 
-# routing layers and pitches of the tech LEF
+# routing layers of the tech LEF, with the rules that size a pin channel
+
+def read_spacing_table(words, tokens):
+    """Run lengths and (width, spacings) rows of a PARALLELRUNLENGTH table."""
+    if "WIDTH" not in words:
+        tokens.fail("SPACINGTABLE PARALLELRUNLENGTH without a WIDTH row")
+    first = words.index("WIDTH")
+    lengths = [number(value, tokens) for value in words[2:first]]
+    rows = []
+    for word in words[first:]:
+        if word == "WIDTH":
+            rows.append([])
+        else:
+            rows[-1].append(number(word, tokens))
+    for row in rows:
+        if len(row) != len(lengths) + 1:
+            tokens.fail("SPACINGTABLE row with %d values for %d run lengths" % (len(row) - 1, len(lengths)))
+    return lengths, [(row[0], row[1:]) for row in rows]
+
 
 def read_tech_lef(path):
     tokens = Tokens(path)
@@ -110,7 +128,7 @@ def read_tech_lef(path):
             if word != "LAYER":
                 tokens.skip_block(name)
                 continue
-            layer = {"type": None, "pitch": None}
+            layer = {"type": None, "direction": None, "pitch": None, "width": None, "spacing": None, "table": None}
             while True:
                 if tokens.peek() == "END":
                     tokens.next()
@@ -120,8 +138,17 @@ def read_tech_lef(path):
                 words = tokens.statement()
                 if words[0] == "TYPE":
                     layer["type"] = words[1]
+                elif words[0] == "DIRECTION":
+                    layer["direction"] = words[1]
                 elif words[0] == "PITCH" and layer["pitch"] is None:
-                    layer["pitch"] = number(words[1], tokens)
+                    layer["pitch"] = [number(value, tokens) for value in words[1:]]
+                elif words[0] == "WIDTH" and len(words) == 2 and layer["width"] is None:
+                    layer["width"] = number(words[1], tokens)
+                elif words[0] == "SPACING" and len(words) == 2:
+                    value = number(words[1], tokens)
+                    layer["spacing"] = value if layer["spacing"] is None else min(layer["spacing"], value)
+                elif words[:2] == ["SPACINGTABLE", "PARALLELRUNLENGTH"]:
+                    layer["table"] = read_spacing_table(words, tokens)
             layers[name] = layer
         elif word in ("UNITS", "PROPERTYDEFINITIONS"):
             tokens.skip_block(word)
@@ -132,6 +159,27 @@ def read_tech_lef(path):
     if not any(layer["type"] == "ROUTING" for layer in layers.values()):
         raise Unreadable("%s has no routing layers" % path)
     return layers
+
+
+def channel_growth(layer, name, length):
+    """Room between a signal pin of this length and the obstruction on its layer, in um.
+
+    The least of it is the track pitch or the minimum spacing plus the minimum
+    width. The obstruction is wide metal to a router, so the spacing that the
+    layer's table gives its widest row at the pin's length as parallel run
+    applies as well (72 nm on the M4 and M5 of ASAP7, against a pitch of 48).
+    """
+    if layer["pitch"] is None or layer["width"] is None or layer["spacing"] is None:
+        raise Unreadable("routing layer %s lacks a PITCH, WIDTH or SPACING, so its pin channels are unknown" % name)
+    pitch = layer["pitch"][0]
+    if len(layer["pitch"]) > 1 and layer["direction"] == "HORIZONTAL":
+        pitch = layer["pitch"][1]
+    growth = max(pitch, layer["spacing"] + layer["width"])
+    if layer["table"]:
+        lengths, rows = layer["table"]
+        column = max([index for index, run in enumerate(lengths) if run <= length] or [0])
+        growth = max(growth, rows[-1][1][column])
+    return growth
 
 
 # LEF abstract
@@ -839,7 +887,39 @@ def check_abstract(args):
         if not labelled:
             check.miss("supply %s has no GDS label %s inside any of its shapes" % (name, name))
 
-    # obstructions over the core
+    # pin channels, each out to the nearest die edge
+    check = Check("pin channels: no obstruction on a signal pin's layer within its channel")
+    checks.append(check)
+    channels = {}
+    growths = {}
+    blocked = {}
+    for name, pin in sorted(lef_pins.items()):
+        if is_supply(pin):
+            continue
+        for layer, region in sorted(pin["regions"].items()):
+            if layer not in args.signal_layers:
+                continue
+            for polygon in region.each_merged():
+                box = polygon.bbox()
+                length = Fraction(max(box.width(), box.height()), scale)
+                growth = lef_value(channel_growth(layers[layer], layer, length))
+                growths.setdefault(layer, set()).add(growth)
+                channel = box.enlarged(growth, growth) & die
+                gaps = [(box.left - die.left, 0), (box.bottom - die.bottom, 1), (die.right - box.right, 2),
+                        (die.top - box.top, 3)]
+                edges = [channel.left, channel.bottom, channel.right, channel.top]
+                side = min(gaps)[1]
+                edges[side] = [die.left, die.bottom, die.right, die.top][side]
+                channel = db.Box(*edges)
+                channels.setdefault(layer, db.Region()).insert(channel)
+                check.count += 1
+                inside = obstructions.get(layer, db.Region()) & db.Region(channel)
+                if not inside.is_empty():
+                    blocked[layer] = blocked.get(layer, 0) + 1
+                    check.miss("%s on %s: %.4f um2 of its channel %s under an obstruction"
+                               % (name, layer, inside.area() / scale ** 2, format_box(channel, scale)))
+
+    # obstructions over the die
     rows = design["rows"]
     heights = sorted({y for _, y, *_ in rows})
     if len(heights) < 2:
@@ -848,26 +928,21 @@ def check_abstract(args):
     core = db.Box(min(x for x, *_ in rows) * def_scale, heights[0] * def_scale,
                   max(x + columns * step for x, _, columns, _, step, _ in rows) * def_scale,
                   (heights[-1] + row_height) * def_scale)
-    check = Check("obstructions: %s to %s cover the core except around pins"
+    check = Check("obstructions: %s to %s cover the die except the pin channels"
                   % (args.signal_layers[0], args.signal_layers[-1]))
     checks.append(check)
     coverage = []
-    overlapped = {}
     for layer in args.signal_layers:
         check.count += 1
         covered = obstructions.get(layer, db.Region())
-        pin_region = db.Region()
-        for pin in lef_pins.values():
-            pin_region += pin["regions"].get(layer, db.Region())
-        halo = round(float(layers[layer]["pitch"] or 0) * args.pin_halo * scale)
-        open_area = db.Region(core) - covered
-        excess = open_area - pin_region.sized(halo)
-        overlapped[layer] = (pin_region & covered).count()
-        coverage.append((layer, (db.Region(core) & covered).area() / scale ** 2, open_area.area() / scale ** 2,
-                         excess.area() / scale ** 2, halo / scale))
+        open_area = db.Region(die) - covered
+        excess = open_area - channels.get(layer, db.Region())
+        sizes = ", ".join("%g" % (size / scale) for size in sorted(growths.get(layer, ())))
+        coverage.append((layer, (db.Region(die) & covered).area() / scale ** 2, open_area.area() / scale ** 2,
+                         excess.area() / scale ** 2, sizes))
         if not excess.is_empty():
-            check.miss("%s: %.3f um2 of the core open beyond %.3f um around pins, at %s"
-                       % (layer, excess.area() / scale ** 2, halo / scale,
+            check.miss("%s: %.3f um2 of the die open outside the pin channels, at %s"
+                       % (layer, excess.area() / scale ** 2,
                           " ".join(format_box(p.bbox(), scale) for p in list(excess.each_merged())[:3])))
 
     # report
@@ -882,10 +957,12 @@ def check_abstract(args):
     for check in checks:
         print("%-76s %7d %7d" % (check.name, check.count, len(check.misses)))
     print()
-    print("%-6s %12s %12s %16s %8s %18s" % ("layer", "covered um2", "open um2", "beyond pins um2", "halo um",
-                                              "pins under OBS"))
-    for layer, covered, open_area, excess, halo in coverage:
-        print("%-6s %12.3f %12.3f %16.3f %8.3f %18d" % (layer, covered, open_area, excess, halo, overlapped[layer]))
+    print("%-6s %12s %12s %20s %10s %10s %16s" % ("layer", "covered um2", "open um2", "outside channels um2",
+                                                  "channels", "blocked", "grown by um"))
+    for layer, covered, open_area, excess, widths in coverage:
+        print("%-6s %12.3f %12.3f %20.3f %10d %10d %16s" % (layer, covered, open_area, excess,
+                                                          channels.get(layer, db.Region()).count(),
+                                                          blocked.get(layer, 0), widths or "-"))
     print()
     print("LEF pins by layer: %s" % ", ".join("%s %s %d" % (kind, layer, count)
                                               for (kind, layer), count in sorted(used.items())))
@@ -907,11 +984,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
     parser.add_argument("--gds", required=True, help="final GDS of the block")
     parser.add_argument("--layermap", required=True, help="platform .lyt or map of layer names to GDS numbers")
-    parser.add_argument("--tech-lef", required=True, help="technology LEF, for layer types and pitches")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for layer types and the channel rules")
     parser.add_argument("--signal-layers", nargs="+", default=SIGNAL_LAYERS)
     parser.add_argument("--supply-layers", nargs="+", default=SUPPLY_LAYERS)
-    parser.add_argument("--pin-halo", type=float, default=1.0,
-                        help="routing pitches around a pin that the obstructions may leave open")
     args = parser.parse_args()
     try:
         return check_abstract(args)

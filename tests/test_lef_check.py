@@ -51,14 +51,21 @@ def changed(name, old, new):
     return text.replace(old, new)
 
 
-def run_check(tmp_path, lef=None, def_text=None, layermap=CASES / "layers.lyt", **gds):
+def run_check(tmp_path, lef=None, def_text=None, tech=None, layermap=CASES / "layers.lyt", **gds):
     (tmp_path / "block.lef").write_text(lef or (CASES / "block.lef").read_text())
     (tmp_path / "block.def").write_text(def_text or (CASES / "block.def").read_text())
+    (tmp_path / "tech.lef").write_text(tech or (CASES / "tech.lef").read_text())
     write_gds(tmp_path / "block.gds", **gds)
     return subprocess.run([sys.executable, str(SCRIPT), "--lef", str(tmp_path / "block.lef"),
                            "--def", str(tmp_path / "block.def"), "--gds", str(tmp_path / "block.gds"),
-                           "--layermap", str(layermap), "--tech-lef", str(CASES / "tech.lef")],
+                           "--layermap", str(layermap), "--tech-lef", str(tmp_path / "tech.lef")],
                           capture_output=True, text=True, timeout=60)
+
+
+def misses(stdout, check):
+    """Items and misses of one check in the report's table."""
+    line = next(line for line in stdout.splitlines() if line.startswith(check))
+    return [int(value) for value in line.split()[-2:]]
 
 
 def test_good_block_passes(tmp_path):
@@ -69,6 +76,21 @@ def test_good_block_passes(tmp_path):
     assert any(line.startswith("signal pins: name, direction and shapes") and line.split()[-2:] == ["4", "0"]
                for line in lines)
     assert any(line.startswith("supply pins:") and line.split()[-2:] == ["2", "0"] for line in lines)
+    assert misses(result.stdout, "pin channels:") == [4, 0]
+
+
+def test_covered_block_fails_on_the_channels(tmp_path):
+    result = run_check(tmp_path, lef=(CASES / "block_covered.lef").read_text())
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert misses(result.stdout, "pin channels:") == [4, 4]
+    table = result.stdout.split("\n\n")[1].splitlines()[1:]
+    assert [line for line in table if not line.startswith("pin channels:") and not line.endswith(" 0")] == []
+    for pin, layer, channel in [("axi_rdata[0]", "M4", "(0 4.92 0.156 5.088)"),
+                                ("core_clk", "M5", "(9.924 9.844 10.092 10)"),
+                                ("desc_valid", "M5", "(4.92 0 5.088 0.156)"),
+                                ("port_tx_valid[0]", "M4", "(19.844 6.924 20 7.092)")]:
+        expected = "%s on %s: 0.0262 um2 of its channel %s under an obstruction" % (pin, layer, channel)
+        assert expected in result.stdout
 
 
 LEF_FAULTS = [
@@ -77,9 +99,12 @@ LEF_FAULTS = [
     ("pin_on_wrong_layer", "LAYER M4 ;\n        RECT  0 4.992", "LAYER M6 ;\n        RECT  0 4.992",
      "axi_rdata[0] on M4: LEF none, DEF (0 4.992 0.084 5.016)"),
     ("m3_obstruction_removed", "    LAYER M3 ;\n     RECT  0 0 20 10 ;\n", "",
-     "M3: 199.600 um2 of the core open beyond 0.036 um around pins"),
-    ("cut_out_too_wide", "RECT  4.944 0.132 5.064 10 ;", "RECT  4.944 0.5 5.064 10 ;",
-     "M5: 0.044 um2 of the core open beyond 0.048 um around pins"),
+     "M3: 200.000 um2 of the die open outside the pin channels"),
+    ("cut_out_too_wide", "RECT  4.92 0.156 5.088 10 ;", "RECT  4.92 0.5 5.088 10 ;",
+     "M5: 0.058 um2 of the die open outside the pin channels"),
+    ("channel_of_one_pitch", "RECT  0 0 4.92 10 ;\n     RECT  4.92 0.156 5.088 10 ;\n     RECT  5.088 0 9.924 10 ;",
+     "RECT  0 0 4.944 10 ;\n     RECT  4.944 0.132 5.064 10 ;\n     RECT  5.064 0 9.924 10 ;",
+     "desc_valid on M5: 0.0104 um2 of its channel (4.92 0 5.088 0.156) under an obstruction"),
     ("supply_pin_on_m7", "LAYER M9 ;\n        RECT  3.2 1 4.8 9", "LAYER M7 ;\n        RECT  3.2 1 4.8 9",
      "LEF supply pin VDD on M7"),
     ("signal_pin_on_m8", "LAYER M5 ;\n        RECT  4.992", "LAYER M8 ;\n        RECT  4.992",
@@ -151,6 +176,14 @@ def test_missing_section_fails(tmp_path):
     result = run_check(tmp_path, def_text=text[:start] + text[end:])
     assert result.returncode == 2, result.stdout + result.stderr
     assert "has no SPECIALNETS" in result.stdout
+
+
+def test_tech_without_spacing_fails(tmp_path):
+    tech = changed("tech.lef", "  WIDTH 0.024 ;\n  SPACING 0.024 ;\n  SPACINGTABLE\n    PARALLELRUNLENGTH 0.0\n"
+                   "    WIDTH 0.0 0.024\n    WIDTH 0.025 0.072 ;\nEND M5", "  WIDTH 0.024 ;\nEND M5")
+    result = run_check(tmp_path, tech=tech)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "routing layer M5 lacks a PITCH, WIDTH or SPACING" in result.stdout
 
 
 def test_gds_without_the_cell_fails(tmp_path):

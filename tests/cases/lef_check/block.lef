@@ -65,17 +65,17 @@ MACRO block
     LAYER M3 ;
      RECT  0 0 20 10 ;
     LAYER M4 ;
-     RECT  0 0 20 4.944 ;
-     RECT  0.132 4.944 20 5.064 ;
-     RECT  0 5.064 20 6.948 ;
-     RECT  0 6.948 19.868 7.068 ;
-     RECT  0 7.068 20 10 ;
+     RECT  0 0 20 4.92 ;
+     RECT  0.156 4.92 20 5.088 ;
+     RECT  0 5.088 20 6.924 ;
+     RECT  0 6.924 19.844 7.092 ;
+     RECT  0 7.092 20 10 ;
     LAYER M5 ;
-     RECT  0 0 4.944 10 ;
-     RECT  4.944 0.132 5.064 10 ;
-     RECT  5.064 0 9.948 10 ;
-     RECT  9.948 0 10.068 9.868 ;
-     RECT  10.068 0 20 10 ;
+     RECT  0 0 4.92 10 ;
+     RECT  4.92 0.156 5.088 10 ;
+     RECT  5.088 0 9.924 10 ;
+     RECT  9.924 0 10.092 9.844 ;
+     RECT  10.092 0 20 10 ;
     LAYER M6 ;
      RECT  0 0 20 10 ;
     LAYER M7 ;

@@ -11,6 +11,7 @@ LAYER M1
   DIRECTION VERTICAL ;
   PITCH 0.036 ;
   WIDTH 0.018 ;
+  SPACING 0.018 ;
 END M1
 
 LAYER V1
@@ -22,6 +23,7 @@ LAYER M2
   DIRECTION HORIZONTAL ;
   PITCH 0.036 ;
   WIDTH 0.018 ;
+  SPACING 0.018 ;
 END M2
 
 LAYER V2
@@ -33,6 +35,7 @@ LAYER M3
   DIRECTION VERTICAL ;
   PITCH 0.036 ;
   WIDTH 0.018 ;
+  SPACING 0.018 ;
 END M3
 
 LAYER V3
@@ -44,6 +47,11 @@ LAYER M4
   DIRECTION HORIZONTAL ;
   PITCH 0.048 ;
   WIDTH 0.024 ;
+  SPACING 0.024 ;
+  SPACINGTABLE
+    PARALLELRUNLENGTH 0.0
+    WIDTH 0.0 0.024
+    WIDTH 0.025 0.072 ;
 END M4
 
 LAYER V4
@@ -55,6 +63,11 @@ LAYER M5
   DIRECTION VERTICAL ;
   PITCH 0.048 ;
   WIDTH 0.024 ;
+  SPACING 0.024 ;
+  SPACINGTABLE
+    PARALLELRUNLENGTH 0.0
+    WIDTH 0.0 0.024
+    WIDTH 0.025 0.072 ;
 END M5
 
 LAYER V5
@@ -66,6 +79,11 @@ LAYER M6
   DIRECTION HORIZONTAL ;
   PITCH 0.064 ;
   WIDTH 0.032 ;
+  SPACING 0.032 ;
+  SPACINGTABLE
+    PARALLELRUNLENGTH 0.0
+    WIDTH 0.0 0.032
+    WIDTH 0.033 0.072 ;
 END M6
 
 LAYER V6
@@ -77,6 +95,11 @@ LAYER M7
   DIRECTION VERTICAL ;
   PITCH 0.064 ;
   WIDTH 0.032 ;
+  SPACING 0.032 ;
+  SPACINGTABLE
+    PARALLELRUNLENGTH 0.0
+    WIDTH 0.0 0.032
+    WIDTH 0.033 0.072 ;
 END M7
 
 LAYER V7
@@ -88,6 +111,7 @@ LAYER M8
   DIRECTION HORIZONTAL ;
   PITCH 0.08 ;
   WIDTH 0.04 ;
+  SPACING 0.04 ;
 END M8
 
 LAYER V8
@@ -99,6 +123,7 @@ LAYER M9
   DIRECTION VERTICAL ;
   PITCH 0.08 ;
   WIDTH 0.04 ;
+  SPACING 0.04 ;
 END M9
 
 END LIBRARY

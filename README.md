@@ -285,10 +285,11 @@ make variables.
 | `make floorplan` ... `make final` | the layout stages (`floorplan`, `place`, `cts`, `route`, `eco`, `final`); each is redone when the content of its inputs changes |
 | `make check-floorplan`, `make place-early` | the floorplan against the specification, and the early constraint check on the placed design |
 | `make views` | the hand-off views, read back at each corner, each corner's clock-to-output faster than the slower corner's |
-| `make handoff` | `views-compare`, `views-compare-bad`, `lef-check`, `port-latency` and `pin-map` |
+| `make handoff` | `views-compare`, `views-compare-bad`, `lef-check`, `lef-check-bad`, `port-latency` and `pin-map` |
 | `make views-compare` | the worst setup and hold slack of every port in the Liberty views against the flat netlist and its SPEF, port group by port group, at SS, TT and FF, within 2 ps |
 | `make views-compare-bad` | must see the comparison fail on a view with 20 ps more setup on one AXI pin |
-| `make lef-check` | the LEF abstract against the DEF and the GDS: pins, layers, supply pins on M8 and M9 only, obstructions over M1 to M7 |
+| `make lef-check` | the LEF abstract against the DEF and the GDS: pins, layers, supply pins on M8 and M9 only, obstructions over M1 to M7 but for a channel from each signal pin to the die edge |
+| `make lef-check-bad` | must see the abstract check fail on its pin channels, and on nothing else, once M4 and M5 are covered again |
 | `make port-latency`, `make pin-map` | the clock latency of each interface's registers at each corner, and the pins by edge, for the integration notes |
 | `make reports` | `clock-report`, `hold-record`, `hold-table`, `cell-mix`, `outline` and `path-groups` |
 | `make clock-report` | skew and insertion of each clock at SS, memory clock pins included |
