@@ -891,6 +891,7 @@ def check_abstract(args):
     check = Check("pin channels: no obstruction on a signal pin's layer within its channel")
     checks.append(check)
     channels = {}
+    channel_boxes = {}
     growths = {}
     blocked = {}
     for name, pin in sorted(lef_pins.items()):
@@ -912,12 +913,27 @@ def check_abstract(args):
                 edges[side] = [die.left, die.bottom, die.right, die.top][side]
                 channel = db.Box(*edges)
                 channels.setdefault(layer, db.Region()).insert(channel)
+                channel_boxes.setdefault(layer, []).append(channel)
                 check.count += 1
                 inside = obstructions.get(layer, db.Region()) & db.Region(channel)
                 if not inside.is_empty():
                     blocked[layer] = blocked.get(layer, 0) + 1
                     check.miss("%s on %s: %.4f um2 of its channel %s under an obstruction"
                                % (name, layer, inside.area() / scale ** 2, format_box(channel, scale)))
+
+    # The block's own wiring inside the channels, which the abstract does not
+    # show, is counted for the integration notes and not judged.
+    hidden = {}
+    for layer, boxes in sorted(channel_boxes.items()):
+        metal = db.Region()
+        for box in boxes:
+            metal += gds_region(layer, box, True)
+        pin_region = db.Region()
+        for pin in lef_pins.values():
+            if not is_supply(pin):
+                pin_region += pin["regions"].get(layer, db.Region())
+        wires = ((metal & channels[layer]) - pin_region).merged()
+        hidden[layer] = (wires.interacting(pin_region).count(), wires.not_interacting(pin_region).count())
 
     # obstructions over the die
     rows = design["rows"]
@@ -964,6 +980,9 @@ def check_abstract(args):
                                                           channels.get(layer, db.Region()).count(),
                                                           blocked.get(layer, 0), widths or "-"))
     print()
+    print("block wiring in the channels, not in the abstract: %s" % (", ".join(
+        "%s %d pieces joined to a pin and %d apart" % (layer, joined, apart)
+        for layer, (joined, apart) in sorted(hidden.items())) or "no channels"))
     print("LEF pins by layer: %s" % ", ".join("%s %s %d" % (kind, layer, count)
                                               for (kind, layer), count in sorted(used.items())))
     for check in checks:
