@@ -11,7 +11,8 @@ document. The figures in these notes come from release_1, the release run
 of ``make signoff`` on release 1.0 (layout route_9), and each names the
 check or make target that gives it. Release 1.1 changes one behaviour by an
 ECO on that layout, and the section Release 1.1 below says what changed for
-the adapter.
+the adapter. Release 2.0, which is in work, has a section of its own with
+figures from its layout pass_2.
 
 
 Pin map
@@ -387,7 +388,8 @@ The views have these limits:
   on M4 and M5 included. A trial route of a small parent with OpenROAD
   reached pins on the west, east and south edges without violation, but a
   router that takes an obstruction over a pin strictly would find no access.
-  The trial is not among the project's checks.
+  The trial is not among the project's checks. Release 2.0's abstract leaves
+  a channel at every pin (see Pin access in the abstract).
 
 
 Release 1.1
@@ -431,11 +433,233 @@ cells replace 24, and their nets are routed.
        and ``build/eco1/views``.
 
 Release 1.0 remains buildable from the same checkout, and ``make
-signoff-1.0`` there signs it off alone. Release 2.0, in work on the main
-line, keeps release 1.1's function at every port. It clocks most register
-groups and every memory through clock gates and is laid out again on a
-smaller outline, so its views, pin positions and clock latencies will
-differ, and its notes follow with its release.
+signoff-1.0`` there signs it off alone.
+
+
+Release 2.0
+-----------
+
+Release 2.0 keeps release 1.1's function at every port. Inside, 1,204 clock
+gates take the place of most enable multiplexers, every memory clock pin is
+gated by its memory's enable, and the scan chains follow the clock tree's
+leaves. The block is laid out again on a smaller outline. Release 2.0 is in
+work and not signed off. The figures in this section come from pass_2, the
+routed layout of the frozen RTL (commit 7e956e4), and from the views that
+``make views`` builds from its database. They will be replaced by those of
+the release's sign-off run.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 353.268 x 236.25 um (83,459 um2), and the core is inset by
+1.08 um on every side. Pins are on M4 on the west and east edges and on M5
+on the north and south edges, as before. Spans are pin centres, measured as
+in the pin map above (``make pin-map``, pass_2). The shape of every pin is
+in the LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 22 18
+
+   * - Edge
+     - Ports
+     - Span
+     - Layer
+   * - West
+     - ``axi_*``, 353 pins
+     - 69.1 to 187.1 um
+     - M4
+   * - East
+     - ``port_*``, 1,128 pins in eight bands, from north to south ports 0,
+       2, 4, 6, 1, 3, 5 and 7
+     - 1.6 to 220.9 um
+     - M4
+   * - East
+     - ``link_rst_n``, ``link_clk``
+     - 115.3, 115.4 um
+     - M4
+   * - North
+     - ``scan_in[15:0]``, ``scan_en``, ``test_mode``
+     - 109.0 to 117.6 um
+     - M5
+   * - North
+     - ``pt_in[287:0]``, bit 0 at the west end
+     - 121.5 to 231.8 um
+     - M5
+   * - North
+     - ``scan_out[15:0]``
+     - 241.2 to 346.2 um
+     - M5
+   * - South
+     - ``ahb_*``, 98 pins, and ``desc_*``, 130 pins
+     - 7.1 to 105.0 um
+     - M5
+   * - South
+     - ``core_rst_n``, ``fab_clk``, ``core_clk``
+     - 13.7, 106.2, 115.9 um
+     - M5
+   * - South
+     - ``pt_out[287:0]``, bit 0 at the west end
+     - 121.5 to 231.8 um
+     - M5
+
+The bands of the east edge span these heights:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - 0
+     - 2
+     - 4
+     - 6
+     - 1
+     - 3
+     - 5
+     - 7
+   * - From, um
+     - 207.5
+     - 179.2
+     - 151.0
+     - 122.8
+     - 86.5
+     - 58.2
+     - 29.9
+     - 1.6
+   * - To, um
+     - 220.9
+     - 206.4
+     - 164.5
+     - 150.0
+     - 99.9
+     - 78.9
+     - 43.3
+     - 28.8
+
+The middle third of the north and south edges runs from 117.8 to 235.5 um,
+so both pass-through buses lie inside it. Each bit has its ``pt_in`` and
+``pt_out`` pins at the same x, and the bits are 0.384 um apart.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The port budgets count from the block's mean clock arrival at its own
+registers, as described under Clock latency at the ports. The table gives
+that mean (``make port-latency`` on the views, with the derates and each
+latency midway between early and late) and the clock tree path arcs of the
+Liberty views, which give the earliest and the latest arrival of each clock
+at the block's sequential cells for a rising edge of zero slew at the port,
+without derates.
+
+.. list-table:: Clock latency in ps, pass_2
+   :header-rows: 1
+   :widths: 14 34 17 17 18
+
+   * - Clock
+     - Figure
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - mean at the registers
+     - 270.2
+     - 210.4
+     - 178.6
+   * - core_clk
+     - Liberty clock tree path
+     - 219.2 to 296.0
+     - 174.5 to 240.9
+     - 150.9 to 212.4
+   * - fab_clk
+     - mean at the registers
+     - 278.0
+     - 214.6
+     - 180.9
+   * - fab_clk
+     - Liberty clock tree path
+     - 265.0 to 280.6
+     - 204.5 to 217.1
+     - 171.8 to 183.9
+   * - link_clk
+     - mean at the registers
+     - 218.4
+     - 169.4
+     - 143.6
+   * - link_clk
+     - Liberty clock tree path
+     - 166.8 to 218.9
+     - 131.2 to 179.5
+     - 111.2 to 158.8
+
+Every interface register lies within 17.4 ps of its clock's mean at every
+corner (the ``port_*`` registers at FF are the farthest), inside the 30 ps
+of the edge budgets. The fab_clk mean lies within 8 ps of the core_clk mean
+at every corner.
+
+Pin access in the abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract covers M1 to M7 with obstructions over the whole die except a
+channel at each signal pin, on the pin's own layer. The channel is the
+pin's shape grown by 72 nm on the sides that face the inside and carried
+out to the die edge, so that a wire from outside lands on the pin without
+touching an obstruction of that layer. On M4 and M5 the pitch is 48 nm and
+the minimum spacing plus the minimum width is 24 + 24 nm, but the kit's
+spacing table asks 72 nm next to metal wider than 25 nm, and a router
+spaces its wires from an obstruction as from wide metal. Where neighbouring
+pins stand less than 144 nm apart, their channels join into one open strip
+along the edge, 0.156 um deep (0.456 um at the pass-through pins, which are
+0.384 um long). M8 and M9 are covered as before and carry the supply straps
+as pins. ``make lef-check`` checks the channels and the coverage outside
+them (pass_2: 2,324 channels, none blocked), and ``make lef-check-bad``
+sees the check fail on every pin once M4 and M5 are covered again, as the
+abstract writer leaves them.
+
+The channels also hold the block's own wiring next to the pins, which the
+abstract does not show: the pins' own wires (1,858 pieces), and 95 short
+pieces of wire that touch no pin, 88 of them on M4 (``make lef-check``,
+pass_2). A wire must therefore enter on the pin's own track and end on the
+pin.
+
+Changes for the adapter
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change against release 1.1
+   * - Outline
+     - 353.268 x 236.25 um, from 357.048 x 238.95 um. The pins keep their
+       edges and layers, and the east bands and the pass-through bits keep
+       their order.
+   * - Pin positions
+     - Every band moved with the outline. The west band now spans 69.1 to
+       187.1 um (139.5 to 189.8 um), ``core_rst_n`` moved from 91.8 to
+       13.7 um on the south edge, and the east bands end at 220.9 um
+       (223.3 um).
+   * - Clock gates inside
+     - The gates sit inside the trees, and ``test_mode`` turns every one of
+       them on, so the shift mode clocks every register as before. Scan
+       cannot test the gates' enables. The clock ports' loads in the SS
+       view are 10.8 fF on ``core_clk`` (2.6 fF), 1.1 fF on ``fab_clk``
+       (1.2 fF) and 15.7 fF on ``link_clk`` (15.0 fF).
+   * - Clock latency
+     - The means at SS, TT and FF fall by 10.9, 13.0 and 14.7 ps on
+       core_clk, by 6.8 and 2.2 ps on fab_clk at SS and TT (0.5 ps higher
+       at FF), and by 6.0, 4.4 and 3.8 ps on link_clk, so the adapter's
+       trees must be balanced to the new means.
+   * - Pin access
+     - The abstract leaves a channel at every signal pin (above). Release
+       1.1's abstract covered the pins.
+   * - Scan chains
+     - The flops of each chain are in a new order, by clock leaf, which
+       the final netlist gives.
+   * - Power
+     - 109.1 mW at the sign-off workload at TT (185.2 mW), fed over M9
+       straps of the same width and pitch, now 32 for VDD and 33 for VSS
+       (33 each). The static drop was not run on pass_2.
 
 
 Known weaknesses

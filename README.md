@@ -224,7 +224,9 @@ pass_1's sign-off run, in which every check but `rebuilt`, `goals` and
 corner among them; setup and hold at every corner in both modes and the
 clock limits with the memory band on pass_2 (slack 36 of 36, make
 clock-report 50 of 50); `make ci` with its steps side by side in 17.2 minutes
-(ci_15, beside a sign-off run) and 16.4 minutes (ci_16, on b3507a0).
+(ci_15, beside a sign-off run) and 16.4 minutes (ci_16, on b3507a0); the
+abstract's channel to every signal pin, checked on views built from pass_2's
+database (`make lef-check`, 2,324 channels, none blocked).
 
 Open, each in `tb/pending` where the sign-off command judges it: the placed
 cell area, 16,735.7 um2 against 16,500 on pass_2, where the 24,088 scan
