@@ -224,7 +224,9 @@ pass_1's sign-off run, in which every check but `rebuilt`, `goals` and
 corner among them; setup and hold at every corner in both modes and the
 clock limits with the memory band on pass_2 (slack 36 of 36, make
 clock-report 50 of 50); `make ci` with its steps side by side in 17.2 minutes
-(ci_15, beside a sign-off run) and 16.4 minutes (ci_16, on b3507a0).
+(ci_15, beside a sign-off run) and 16.4 minutes (ci_16, on b3507a0); the
+abstract's channel to every signal pin, checked on views built from pass_2's
+database (`make lef-check`, 2,324 channels, none blocked).
 
 Open, each in `tb/pending` where the sign-off command judges it: the placed
 cell area, 16,735.7 um2 against 16,500 on pass_2, where the 24,088 scan
@@ -285,10 +287,11 @@ make variables.
 | `make floorplan` ... `make final` | the layout stages (`floorplan`, `place`, `cts`, `route`, `eco`, `final`); each is redone when the content of its inputs changes |
 | `make check-floorplan`, `make place-early` | the floorplan against the specification, and the early constraint check on the placed design |
 | `make views` | the hand-off views, read back at each corner, each corner's clock-to-output faster than the slower corner's |
-| `make handoff` | `views-compare`, `views-compare-bad`, `lef-check`, `port-latency` and `pin-map` |
+| `make handoff` | `views-compare`, `views-compare-bad`, `lef-check`, `lef-check-bad`, `port-latency` and `pin-map` |
 | `make views-compare` | the worst setup and hold slack of every port in the Liberty views against the flat netlist and its SPEF, port group by port group, at SS, TT and FF, within 2 ps |
 | `make views-compare-bad` | must see the comparison fail on a view with 20 ps more setup on one AXI pin |
-| `make lef-check` | the LEF abstract against the DEF and the GDS: pins, layers, supply pins on M8 and M9 only, obstructions over M1 to M7 |
+| `make lef-check` | the LEF abstract against the DEF and the GDS: pins, layers, supply pins on M8 and M9 only, obstructions over M1 to M7 but for a channel from each signal pin to the die edge |
+| `make lef-check-bad` | must see the abstract check fail on its pin channels, and on nothing else, once M4 and M5 are covered again |
 | `make port-latency`, `make pin-map` | the clock latency of each interface's registers at each corner, and the pins by edge, for the integration notes |
 | `make reports` | `clock-report`, `hold-record`, `hold-table`, `cell-mix`, `outline`, `path-groups`, `gate-test-pins` and `gate-enables` |
 | `make clock-report` | skew and insertion of each clock at SS, memory clock pins included |
