@@ -846,10 +846,13 @@ inserted.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both sign-off
 modes, so only the slew limit binds them. Each gets a buffer tree of its
-own after the clock tree: leaves of BUFx4f with up to 24 loads within 20 um,
-branches of BUFx12f with a fanout of 4, and a repeater every 50 um. The tree
+own after the clock tree: leaves of BUFx4f with up to 48 loads within 30 um,
+branches of BUFx12f with a fanout of 8, and a repeater every 50 um. The tree
 is kept from later timing repair, which had grown ``scan_en`` into chains of
-x1 inverters that broke the slew limit.
+x1 inverters that broke the slew limit. Release 2.0 doubled the leaves and
+branches of release 1.0's trees (24 loads within 20 um, fanout 4), which
+took ``scan_en`` from 1,441 buffers (221 um2, 129 ps of slew at SS) to 716
+(90 um2, 211 to 217 ps), against the 320 ps limit.
 
 Each frame builder has its own clock gate, enabled while the builder has
 work and during reset and flush, and from release 2.0 most register groups
@@ -878,6 +881,14 @@ after the functional hold repair. Between the tree and the routed layout the
 slack of port-started shift paths moves by -28 to +25 ps, so hold is
 repaired once more on the routed database, in each mode at FF with
 extracted parasitics, for the ends under 3 ps alone.
+
+Every hold repair may take the kit's delay cells ``HB1xp67`` to ``HB4xp67``
+(LVT), which give about twice the delay of ``BUFx2`` for the same area at
+FF (``HB4xp67`` 39 ps for 0.102 um2 against 13.5 ps for 0.073 um2). No
+other repair may take them: allowed everywhere, placement and setup repair
+used them for buffers and the routed setup slack at SS fell by about 40 ps.
+At global route the stock repair is split into its setup half and its hold
+half for that.
 
 
 Throughput and tag sizing
