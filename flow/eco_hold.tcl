@@ -24,27 +24,47 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 set side $::env(ECO_SIDE)
-set check [expr {$side eq "min" ? "hold" : "setup"}]
-set worst [worst_slack -$side]
-set failing [llength [find_timing_paths -path_delay $side -slack_max 0 \
-  -group_path_count 100000 -endpoint_path_count 1]]
-utl::info FLW 970 "$::env(ECO_MODE) $check: worst [format %.2f $worst] ps, $failing endpoints below 0"
-report_checks -path_delay $side -format full_clock_expanded -fields {slew cap} -digits 2
 
-# a check alone
-if {![info exists ::env(ECO_OUT)]} {
-  if {[info exists ::env(ECO_LIMIT)] && $worst < $::env(ECO_LIMIT)} {
-    utl::error FLW 974 "$::env(ECO_MODE) $check slack [format %.2f $worst] ps after the hold repair,\
-      below $::env(ECO_LIMIT) ps"
+# Slew at SS. Hold repair at FF sees the delay cells' weak drive only at
+# FF, and at SS one of them drove a memory pin at 336 ps against 320.
+if {$side eq "slew"} {
+  set over [sta::max_slew_violation_count]
+  utl::info FLW 975 "$::env(ECO_MODE) slew: $over pins over their limit"
+  if {$over == 0} {
+    if {[info exists ::env(ECO_OUT)]} {
+      file copy -force $::env(ECO_DB) $::env(ECO_OUT)
+      utl::info FLW 971 "no slew over its limit, database passed on unchanged"
+    }
+    exit
   }
-  exit
+  if {![info exists ::env(ECO_OUT)]} {
+    utl::error FLW 976 "$over pins over their slew limit after the repair"
+  }
 }
 
 set margin 3
-if {$worst >= $margin} {
-  file copy -force $::env(ECO_DB) $::env(ECO_OUT)
-  utl::info FLW 971 "no hold slack under $margin ps, database passed on unchanged"
-  exit
+if {$side ne "slew"} {
+  set check [expr {$side eq "min" ? "hold" : "setup"}]
+  set worst [worst_slack -$side]
+  set failing [llength [find_timing_paths -path_delay $side -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+  utl::info FLW 970 "$::env(ECO_MODE) $check: worst [format %.2f $worst] ps, $failing endpoints below 0"
+  report_checks -path_delay $side -format full_clock_expanded -fields {slew cap} -digits 2
+
+  # a check alone
+  if {![info exists ::env(ECO_OUT)]} {
+    if {[info exists ::env(ECO_LIMIT)] && $worst < $::env(ECO_LIMIT)} {
+      utl::error FLW 974 "$::env(ECO_MODE) $check slack [format %.2f $worst] ps after the repairs,\
+        below $::env(ECO_LIMIT) ps"
+    }
+    exit
+  }
+
+  if {$worst >= $margin} {
+    file copy -force $::env(ECO_DB) $::env(ECO_OUT)
+    utl::info FLW 971 "no hold slack under $margin ps, database passed on unchanged"
+    exit
+  }
 }
 
 # the routed database's own filler and decap cells
@@ -69,8 +89,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $margin {*}$::env(ECO_HOLD_ARGS)
+if {$side eq "slew"} {
+  repair_design
+} else {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $margin {*}$::env(ECO_HOLD_ARGS)
+}
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -115,4 +139,5 @@ filler_placement [dict keys $fillers]
 check_placement
 global_connect
 write_db $::env(ECO_OUT)
-utl::info FLW 973 "$::env(ECO_MODE) hold repair on the routed database: [expr {[clock seconds] - $started}] s"
+set repair [expr {$side eq "slew" ? "slew" : "hold"}]
+utl::info FLW 973 "$::env(ECO_MODE) $repair repair on the routed database: [expr {[clock seconds] - $started}] s"

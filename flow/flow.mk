@@ -138,9 +138,10 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # On the routed database: the scan chain ends and the memory clock pins
-# (flow/eco_fix.tcl), then hold repair at FF in a session for each mode, and
-# setup at SS checked where they changed the layout, and last a wire under
-# the pins of unconnected inputs. The final stage reads
+# (flow/eco_fix.tcl), then hold repair at FF in a session for each mode,
+# slew repair at SS, and where these changed the layout setup and slew at SS
+# and hold at FF checked, and last a wire under the pins of unconnected
+# inputs. The final stage reads
 # its result as the routed database.
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/figbird_wde/base
 ECO_WORK := $(FLOW_WORK)/eco
@@ -159,16 +160,21 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 		ECO_DB=$(FLOW_RESULTS)/5_4_eco_fix.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_func.odb,5_4_eco_func)
 	$(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_MODE=shift ECO_SIDE=min \
 		ECO_DB=$(FLOW_RESULTS)/5_4_eco_func.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_shift.odb,5_4_eco_shift)
-	if ! cmp -s $< $(FLOW_RESULTS)/5_4_eco_shift.odb; then \
+	$(call eco_session,ECO_LIBS="$(call report_libs,SS)" ECO_SDC=$(FLOW_SDC) ECO_MODE=func ECO_SIDE=slew \
+		ECO_DB=$(FLOW_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_slew.odb,5_4_eco_slew)
+	if ! cmp -s $< $(FLOW_RESULTS)/5_4_eco_slew.odb; then \
 	  $(call eco_session,ECO_LIBS="$(call report_libs,SS)" ECO_SDC=$(FLOW_SDC) ECO_MODE=func ECO_SIDE=max ECO_LIMIT=0 \
-		ECO_DB=$(FLOW_RESULTS)/5_4_eco_shift.odb,5_4_eco_setup_func) && \
-	  $(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(FLOW_SDC) ECO_MODE=func ECO_SIDE=min \
-		ECO_DB=$(FLOW_RESULTS)/5_4_eco_shift.odb,5_4_eco_hold_func) && \
+		ECO_DB=$(FLOW_RESULTS)/5_4_eco_slew.odb,5_4_eco_setup_func) && \
+	  $(call eco_session,ECO_LIBS="$(call report_libs,SS)" ECO_SDC=$(FLOW_SDC) ECO_MODE=func ECO_SIDE=slew \
+		ECO_DB=$(FLOW_RESULTS)/5_4_eco_slew.odb,5_4_eco_slew_func) && \
+	  $(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(FLOW_SDC) ECO_MODE=func ECO_SIDE=min ECO_LIMIT=0 \
+		ECO_DB=$(FLOW_RESULTS)/5_4_eco_slew.odb,5_4_eco_hold_func) && \
 	  $(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_MODE=shift ECO_SIDE=min \
-		ECO_DB=$(FLOW_RESULTS)/5_4_eco_shift.odb,5_4_eco_hold_shift); \
+		ECO_LIMIT=0 ECO_DB=$(FLOW_RESULTS)/5_4_eco_slew.odb,5_4_eco_hold_shift); \
 	fi
-	$(call eco_session,ECO_DB=$(FLOW_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_pins.odb,5_4_eco_pins,pin_metal)
-	rm -f $(ECO_WORK)/*.spef $(FLOW_RESULTS)/5_4_eco_fix.odb $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_4_eco_shift.odb
+	$(call eco_session,ECO_DB=$(FLOW_RESULTS)/5_4_eco_slew.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_pins.odb,5_4_eco_pins,pin_metal)
+	rm -f $(ECO_WORK)/*.spef $(FLOW_RESULTS)/5_4_eco_fix.odb $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_4_eco_shift.odb \
+		$(FLOW_RESULTS)/5_4_eco_slew.odb
 	grep -h 'FLW-09[78]\|FLW-0932' $(ECO_LOGS)/5_4_eco_*.log
 	mv $(FLOW_RESULTS)/5_4_eco_pins.odb $@
 	touch $@
