@@ -326,5 +326,5 @@ versions are listed in [tools/README.rst](tools/README.rst).
 | `scripts/` | floorplan check, measurement, report and view-check scripts, scan chain trace, netlist fault copies |
 | `tools/` | tool-specific scripts and settings |
 | `signoff/` | sign-off configuration, limits and the pending list |
-| `views/` | the hand-off views of release 1.0: LEF abstract, Liberty at SS, TT and FF, SDC of both modes (release 2.0's come with its release) |
+| `views/` | the hand-off views of release 2.0: LEF abstract with pin channels, Liberty at SS, TT and FF, SDC of both modes, written by `make views` from pass_4 (421520f) |
 | `runs/` | run table and records |
