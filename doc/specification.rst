@@ -1552,10 +1552,10 @@ and the mutants stand for the comparison.
 On the routed layout every gate's ``ENA`` is timed at SS in the functional
 mode with extracted parasitics, propagated clocks and the 5% derate
 (``make gate-enables``). A negative slack fails the report, and a gate under
-90 ps is listed. On pass_2 every one of the 1,204 gates meets setup, and one
-is under 90 ps:
+90 ps is listed. On pass_4, the closed layout of release 2.0, every one of
+the 1,204 gates meets setup, and one is under 90 ps:
 
-.. list-table:: Enable setup slack of the clock gates, pass_2 (SS)
+.. list-table:: Enable setup slack of the clock gates, pass_4 (SS)
    :header-rows: 1
 
    * - Slack (ps)
@@ -1574,46 +1574,45 @@ is under 90 ps:
      - 0
      - 1
    * - 90 to 120
-     - 16
+     - 30
      - 0
      - 0
-     - 16
+     - 30
    * - 120 to 150
-     - 37
+     - 39
      - 0
      - 0
-     - 37
+     - 39
    * - 150 to 200
-     - 90
+     - 81
      - 0
      - 0
-     - 90
+     - 81
    * - 200 to 300
-     - 220
+     - 168
      - 0
      - 0
-     - 220
+     - 168
    * - 300 and more
-     - 719
+     - 764
      - 17
      - 104
-     - 840
+     - 885
 
 The scheduler's OPEN destination gates
 (``scheduler.port[N].destination_gate``, three for each port) kept only
-60.9 to 84.9 ps in synthesis. On the layout they keep 107.8 to 209.8 ps, with
-their clock pins at 185.5 to 225.0 ps, and meet the rule.
+60.9 to 84.9 ps in synthesis. On pass_4 they keep 78.5 to 215.6 ps, with
+their clock pins at 198.4 to 235.2 ps (pass_2: 107.8 to 209.8 ps).
 
-The gate under 90 ps is an exception. ``port[4].fifo.write_gate`` keeps
-88.5 ps. It gates the FIFO's write clock, and the rule does not choose the
-memory gates, since every memory clock pin has one. The clock plan places
-it early in the tree, so that the memory pin leads its registers. In its
-worst path the gate's clock pin sees the edge at 156.8 ps and the builder's
-write pointer that starts the enable at 284.6 ps, 127.8 ps later. The
-enable is the builder's word load, whose FIFO space check subtracts the read
-pointer from the write pointer in the same cycle. The next gates are the
-FIFO write gate of port 6 (95.9 ps) and the gate of context memory 2
-(102.1 ps), both memory gates as well.
+One of them is an exception to the rule. ``scheduler.port[1].destination_gate``
+copy 0 keeps 78.5 ps, from the port's issued-frame count. Its enable is the
+destination decode of one cycle, and its clock pin sees the edge at 209.1
+ps, about 100 ps before the core registers' mean of 308.7 ps, as every gate
+of the tree does. The next
+gates are port 0's destination gate (91.6 ps), port 1's other two (98.2 and
+98.6 ps) and a walker tail gate (98.8 ps). The memory gates, which the rule
+does not choose since every memory clock pin has one, keep 105.4 ps and
+more (port 4's FIFO write gate, 88.5 ps on pass_2).
 
 Timing is flat
 --------------
