@@ -25,7 +25,7 @@ SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*\Z")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 LATCH = re.compile(r"^D[HL]Lx\d+_")
-BUFFER = re.compile(r"^(BUF|HB)\w*x\d")
+BUFFER = re.compile(r"^(BUF\w*x\d|HB\dxp)")
 INVERTER = re.compile(r"^(INV|CKINV)\w*x\d")
 
 
