@@ -240,7 +240,7 @@ module wde_tb_extra;
   bit close_answered [PORTS] = '{default: 0};
   int closing_pulses [PORTS] = '{default: 0};
 
-  // A pulse in the cycle of port_closed still counts, so pulses stop only once the
+  // a pulse in the cycle of port_closed still counts, so pulses stop only once the
   // answer has been seen, and never start again before close_req has fallen.
   always @(posedge link_clk) begin
     for (int p = 0; p < PORTS; p++) begin
@@ -549,7 +549,7 @@ module wde_tb_extra;
     $finish;
   endtask
 
-  // Four grants a port from reset fill grant entries 0, 1, 0, 1, so each entry
+  // four grants a port from reset fill grant entries 0, 1, 0, 1, so each entry
   // carries a value and then its complement in every header field. Last frames of
   // 513 to 1,023 bytes take the buffer read index past 16 in both frames.
   function automatic bit [15:0] tag_value(input bit [15:0] base, input int port, input int grant);
@@ -602,7 +602,7 @@ module wde_tb_extra;
              frames);
   endtask
 
-  // A window write changes the SGL of a context between two of its grants, and a
+  // a window write changes the SGL of a context between two of its grants, and a
   // grant of another context with no SGL comes in between, so the walk position left
   // by the first grant must not be resumed. Even ports rewrite the SGE, odd ports
   // point the context at another one. Every window write clears the positions of all
@@ -657,7 +657,7 @@ module wde_tb_extra;
     $display("resume: each port read its third grant from the rewritten SGL");
   endtask
 
-  // Credits never pass from one connection to the next. The link layer closes
+  // credits never pass from one connection to the next. The link layer closes
   // during frame 0 of a grant that got two credits, so frame 1 waits in the FIFO for
   // the next connection, whose credit is held back for 300 link cycles. Then RRDY
   // pulses are added while the engine's own close is pending, and the connection
