@@ -1958,11 +1958,25 @@ Known weaknesses
   buffers and inverters of that port's tree alone, with an even number of
   inversions, and lists any other load of the tree. On pass_2 all 1,204
   gates pass, through 10 to 13 buffers, and the tree has no other load.
-* A gate's enable that is stuck on changes no output of the bench, since an
-  extra edge loads a register with the value it holds or clocks a memory
-  whose enable is low. The mutant check draws such mutants (the read enable
-  of a port buffer's gate, the reset term of a link half's gate) and counts
-  them as survivors unless its proof ends in time.
+* The locked bench lets 7 of the 50 mutants that the sign-off check draws
+  through on the frozen RTL (27 of 30 and 16 of 20 caught, within the bars).
+  A second testbench, ``wde_tb_extra`` (``[[extra_bench]]``, runs
+  ``header``, ``resume`` and ``credit``), kills three of them and one more
+  that a scratch copy found, each case first seen to fail with its mutant
+  (runs/extra_bench.rst): a header tag bit stuck at 0 that the locked
+  bench's tags never set, a link half's gate enable stuck on (its count of
+  started frames then runs in every link cycle, seen when a frame is held
+  over a close), and the walker's walk enable without its EMPTY term. With
+  it the check catches 28 of 30 and 17 of 20. At a release the bars are
+  judged on the locked bench alone. Four of the rest change nothing at any
+  port. A stuck-on read enable in a port buffer's gate clocks a memory whose
+  read data the builder has already taken, and an inverted ``length_load``
+  in a builder gate's enable adds or removes edges only where nothing
+  behind the gate changes (power only). A stuck bit of a builder's read
+  index matters only in cycles where the index register's gate is closed
+  (equivalent), and the link half's RRDY count in the closing state is
+  never read, since both credit counts restart at the next open. The two
+  scheduler mutants below are release 1.1's.
 * The project's hold record names the domain pair of a hold cell by the
   functional mode's worst path through it, so the 1,016 cells on shift-mode
   paths that the functional mode does not time for hold count there as on
