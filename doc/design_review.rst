@@ -454,9 +454,12 @@ was 0.81% against 2%.
        of port 1 got three levels).
      - moderate
      - Chains are stitched gate net by gate net and then by location, and
-       the plan claims no leaf order. If the shift hold count is to fall
-       further, the chains are re-stitched by leaf on the routed database,
-       with the scan nets routed again.
+       the plan claims no leaf order. The chains are reordered by leaf
+       after the tree (flow/scan_reorder.tcl). On pass_4 the shift mode's
+       core-to-core pairs took 3,117 hold cells (203.7 um2) at FF, against
+       3,374 on pass_1 and 6,960 in release 1.0, and the cells on shift
+       paths alone came to 498 (44.7 um2), so a re-stitch on the routed
+       database, which would route every scan net again, does not pay.
      - make scan-shift and the hold record of the shift mode
    * - G7
      - ``test_enable`` is ``test_mode``, which is 1 in every test mode, so
