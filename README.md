@@ -18,16 +18,21 @@ runs the sign-off command on the ECO configuration in both modes at SS, TT
 and FF (release_5): `SIGNOFF PASS figbird_wde_eco1: 31 passed`, and every
 project check on the ECO layout passed. The table below gives its figures.
 
-This main line carries release 2.0, which is in work and not signed off. It
-keeps release 1.1's function and replaces most enable multiplexers by clock
-gates, gates every memory clock by its enable, orders the scan chains by
-clock leaf, and is laid out again on a smaller outline. Its RTL is frozen at
-2c54bb5, and `make signoff` here builds and checks release 2.0 (see Release
-2.0 below). The release notes, with how releases 1.0 and 1.1 are rebuilt
-from their commits, are in [doc/release.rst](doc/release.rst), and the notes
-for the adapter's team in [doc/integration.rst](doc/integration.rst).
+This main line carries release 2.0, which is closed but not yet released.
+It keeps release 1.1's function and replaces most enable multiplexers by
+clock gates, gates every memory clock by its enable, orders the scan chains
+by clock leaf, and is laid out again on a smaller outline. Its RTL is frozen
+at 2c54bb5. `make signoff` in the working checkout at a1066f3 built its
+closed layout pass_4 and ended `SIGNOFF PASS figbird_wde: 29 passed`, with
+every project check passing once the scan chain tracer knew the hold delay
+cells (43efe0f), and renewed `runs/signoff.csv`. The release run, `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been made
+yet, so release 1.1 stays the current release (see Release 2.0 below). The
+release notes, with how releases 1.0 and 1.1 are rebuilt from their
+commits, are in [doc/release.rst](doc/release.rst), and the notes for the
+adapter's team in [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of release 2.0's frozen RTL on its outline, pass_2, signal and clock wiring (make final-picture)](runs/pass_2_layout.png)
+![Routed layout of release 2.0, pass_4, signal and clock wiring (make final-picture)](runs/pass_4_layout.png)
 
 ## Release 1.1: targets and measured results
 
@@ -177,66 +182,72 @@ To rebuild, check out 8eea267, make `build/` a link to a scratch folder if
 wanted, and run `make signoff` (release 1.1) or `make signoff-1.0` (release
 1.0 alone). Everything is rebuilt from the committed files.
 
-## Release 2.0 (in work)
+## Release 2.0 (closed, release run to come)
 
 Release 2.0 keeps release 1.1's function at every port and recovers area and
 power: 1,204 clock gates, at most 24 registers each, take the place of
 enable multiplexers on 13,720 registers, every memory clock pin is gated by
 the memory's own enable, and the scan chains follow the clock leaves. The
 plan is in the specification's clock plan (Gated clocks), its review in the
-design review (G1 to G9), the baseline in `runs/baseline_2_0.rst` and the
-passes in `runs/pass_1.rst`. pass_1 is the gated RTL before the last two
-RTL changes, on its own outline, through the sign-off command (`make
-signoff`, commit ddd3a55); pass_2 is the frozen RTL (2c54bb5) on the frozen
-outline, through the flow to GDS and the project's clock report, with the
-sign-off command's slack, clock, power and goal checks (commit 7e956e4,
-merged to this line as a1961a9).
+design review (G1 to G9), the baseline in `runs/baseline_2_0.rst`, the first
+passes in `runs/pass_1.rst` and the closure in `runs/closure_2_0.rst`.
+pass_2 is the frozen RTL (2c54bb5) on the frozen outline through GDS (commit
+7e956e4). pass_4 is the closed layout: the same RTL and outline with hold
+repair on the kit's delay cells, the setup repair after the tree left to
+global route, smaller test-signal trees, every port's buffer kept and a slew
+repair at SS on the routed database, signed off by `make signoff` at a1066f3
+(sign-off command 134 minutes, four jobs).
 
-| Figure | Release 1.1 (release_5) | pass_1 | pass_2 |
+| Figure | Release 1.1 (release_5) | pass_2 | pass_4 |
 | --- | --- | --- | --- |
-| Synthesized cells, area with the macros | 89,931, 41,793.6 um2 | 75,566, 40,759.4 um2 | 71,847, 40,495.4 um2 |
-| Placed standard cells, area (goal at most 16,500 um2) | 125,790, 18,373.6 um2 | 107,301, 17,007.5 um2 | 103,196, 16,735.7 um2 |
-| Die | 357.048 x 238.95 um, 85,317 um2 | 354.24 x 237.06 um, 83,976 um2 | 353.268 x 236.25 um, 83,459 um2 |
-| Power at the workload, TT (goal at most 170 mW) | 185.2 mW | 112.4 mW | 109.1 mW |
-| clock network, sequential, combinational | 11.7, 26.5, 12.4 mW | 8.5, 11.7, 12.6 mW | 8.0, 9.0, 12.6 mW (summed from the per-instance power) |
-| memories, Liberty and table parts | 72.6 and 62.0 mW | 17.5 and 62.0 mW | 17.5 and 62.0 mW |
-| internal, switching, leakage | 102.6, 17.4, 3.2 mW | 32.7, 14.4, 3.2 mW | 30.0, 13.9, 3.2 mW |
-| Registers on enable multiplexers (synthesis) | 15,744 | 3,918 | 2,024 |
-| Clock gates | 56 | 1,132 | 1,204 |
-| Hold cells at FF, func and shift mode pairs | 13,870 cells, 1,134.3 um2 (shift core to core 6,960) | 10,352 cells, 856.4 um2 (shift core to core 3,374) | 9,546 cells, 797.7 um2 (flow) |
-| Core skew, latest sink (SS, memory pins included) | 77.3, 346.9 ps | 67.3, 325.2 ps | 72.3, 333.7 ps |
-| fab and link skew, latest sink | 18.4, 320.5 ps; 59.6, 260.5 ps | 27.3, 324.4 ps; 67.1, 270.9 ps | 29.2, 322.9 ps; 49.2, 258.0 ps |
-| Setup, func, SS / TT / FF | +23.2 / +177.5 / +248.4 ps | +32.2 / +179.4 / +249.7 ps | +47.3 / +190.0 / +254.5 ps |
-| Hold, func, SS / TT / FF | +19.3 / +11.6 / +1.2 ps | +16.9 / +12.8 / +1.7 ps | +20.5 / +14.7 / +2.0 ps |
-| Setup, shift, SS / TT / FF | +4139.1 / +4312.2 / +4410.3 ps | +4377.5 / +4462.0 / +4509.2 ps | +4363.3 / +4446.5 / +4493.8 ps |
-| Hold, shift, SS / TT / FF | +11.8 / +11.1 / +1.2 ps | +16.2 / +12.8 / +1.7 ps | +20.5 / +14.7 / +2.0 ps |
-| Static IR drop, worst rail | 0.81% | 0.90% | not run |
-| SLVT share | 2.06% | 2.54% | 1.94% |
+| Sign-off command | SIGNOFF PASS (ECO configuration, 31 passed) | slack, power, electrical only (electrical failed on `link_rst_n`) | SIGNOFF PASS, 29 passed |
+| Synthesized cells, area with the macros | 89,931, 41,793.6 um2 | 71,847, 40,495.4 um2 | 71,824 (size check), 40,495.4 um2 |
+| Placed standard cells, area (goal at most 16,500 um2) | 18,373.6 um2 | 16,735.7 um2 | 15,348.1 um2 |
+| repair buffers, hold cells, `scan_en` tree | | 1,395.7, 797.7, 221.2 um2 | 543.2, 507.5, 90.1 um2 |
+| Die | 357.048 x 238.95 um, 85,317 um2 | 353.268 x 236.25 um, 83,460 um2 | 353.268 x 236.25 um, 83,460 um2 |
+| Power at the workload, TT (goal at most 170 mW) | 185.2 mW | 109.1 mW | 105.7 mW |
+| clock network, sequential, combinational, memories | 11.7, 26.5, 12.4, 134.6 mW | 8.0, 9.0, 12.6, 79.5 mW (summed from the per-instance power) | 7.9, 9.4, 8.9, 79.5 mW |
+| internal, switching, leakage (standard cells) | 102.6, 17.4, 3.2 mW | 30.0, 13.9, 3.2 mW | 27.7, 12.9, 3.2 mW |
+| Hold cells, share of the cell area (limit 10%) | 13,870 cells, 6.55% | 9,546 cells, 797.7 um2 (flow) | 7,101 cells, 507.5 um2, 3.42% |
+| shift mode core-to-core hold cells at FF | 6,960 | not run (pass_1: 3,374) | 3,117 (203.7 um2) |
+| Core skew, latest sink (SS, memory pins included; aims 70 and 335 ps, limits 80 and 350) | 77.3, 346.9 ps | 72.3, 333.7 ps | 64.0, 339.3 ps |
+| fab and link skew, latest sink | 18.4, 320.5 ps; 59.6, 260.5 ps | 29.2, 322.9 ps; 49.2, 258.0 ps | 30.9, 338.3 ps; 48.7, 252.6 ps |
+| Setup, func, SS / TT / FF | +23.2 / +177.5 / +248.4 ps | +47.3 / +190.0 / +254.5 ps | +44.2 / +169.3 / +227.5 ps |
+| Hold, func, SS / TT / FF | +19.3 / +11.6 / +1.2 ps | +20.5 / +14.7 / +2.0 ps | +17.1 / +10.4 / +7.3 ps |
+| Setup, shift, SS / TT / FF | +4139.1 / +4312.2 / +4410.3 ps | +4363.3 / +4446.5 / +4493.8 ps | +4369.4 / +4450.8 / +4498.0 ps |
+| Hold, shift, SS / TT / FF | +11.8 / +11.1 / +1.2 ps | +20.5 / +14.7 / +2.0 ps | +5.3 / +4.4 / +5.4 ps |
+| Static IR drop, VDD and VSS | 0.75%, 0.81% | not run | 0.68%, 0.74% |
+| SLVT share | 2.06% | 1.94% | 2.49% (2,293 cells) |
+| Clock gate enables at SS (90 ps rule) | | worst +88.5 ps, 1 under the rule | worst +78.5 ps, 1 under the rule (stated as an exception) |
 
-Closed: the locked bench of release 1.1 passes unchanged on the frozen RTL
-(17 of 17, 19.202 GB/s, latency 4, 1,024 failed-read bytes), in the
-simulator's four states too, with coverage of 99.7% and 99.2% and the
-mutant bars met (ci_15); the gated clock plan, reviewed before the RTL
-change; the RTL freeze and the outline at 52% of the frozen RTL's synthesis
-(make outline, 52.0%, ratio 1.495); the power goal (112.4 mW on pass_1);
-pass_1's sign-off run, in which every check but `rebuilt`, `goals` and
-`record` passed, LVS, DRC, equivalence and both modes' timing at every
-corner among them; setup and hold at every corner in both modes and the
-clock limits with the memory band on pass_2 (slack 36 of 36, make
-clock-report 50 of 50); `make ci` with its steps side by side in 17.2 minutes
-(ci_15, beside a sign-off run) and 16.4 minutes (ci_16, on b3507a0); the
-abstract's channel to every signal pin, checked on views built from pass_2's
-database (`make lef-check`, 2,324 channels, none blocked).
+The figures of pass_4 come from its sign-off run and from `make reports`,
+`make handoff`, `make scan-shift`, `make reset-x` and `make static-nets` on
+the same layout. The latest core sink over the 335 ps aim is a scan lockup
+latch (`scan_lockup_14_1`); every register lies at 334.4 ps or earlier.
 
-Open, each in `tb/pending` where the sign-off command judges it: the placed
-cell area, 16,735.7 um2 against 16,500 on pass_2, where the 24,088 scan
-flops take 8,780 um2 and repair buffers and hold cells 2,193 um2; release
-2.0's views and `runs/signoff.csv`, which come with its closed layout; the
-input buffer of `link_rst_n`, which pass_2 lost after its tree stage
-(electrical check); the core skew aim of 70 ps (72.3 ps on pass_2, limit
-80); seven mutants that only new bench cases could kill; the enables of the
-clock gates, which scan cannot test (review G7). The full sign-off run of
-pass_2 and the closure of release 2.0 follow.
+Closed: the placed cell area, 15,348.1 um2 against 16,500, from three
+attempts each read from pass_2's reports (`runs/closure_2_0.rst`); the input
+buffer of `link_rst_n`, which the router's setup repair after the tree took
+out and now keeps (electrical 13 of 13); release 2.0's views, committed in
+`views/` and equal to the rebuilt ones (rebuilt 6 of 6), with a channel
+around every signal pin in the abstract (`make lef-check`, 2,324 channels,
+none blocked); `runs/signoff.csv`, renewed by pass_4's run; LVS, DRC, static
+drop on the grid, equivalence, gate-level simulation, crossings, coverage
+(99.7% and 99.2%) and mutants (locked bench 27 of 30 and 16 of 20, with the
+extra bench 28 and 17); every project check, clock-report 50 of 50,
+hold-table 144 of 144, hold-record, path-groups with 31 of 31 memory pins in
+their band, cell-mix, outline, static-nets (`scan_en` 211.3 ps against 320),
+gate-test-pins (1,204 of 1,204 on `test_mode`), gate-enables, views-compare,
+lef-check, port-latency, pin-map, scan-shift (16 chains) and reset-x; `make
+ci` with the extra bench in 20.5 minutes beside the sign-off run (ci_17).
+
+Open: the release run from a clean checkout; the enables of the clock gates,
+which scan cannot test (review G7, kept as a known weakness, with `make
+gate-test-pins` showing every test pin on `test_mode`); the latest core sink
+at 339.3 ps against the 335 ps aim (a lockup latch, limit 350); five drawn
+mutants that survive both benches, three that change nothing at any port
+(two only add or remove clock edges, one is equivalent) and release 1.1's
+two scheduler mutants (specification, Known weaknesses).
 
 ## RTL freeze
 
@@ -319,12 +330,12 @@ versions are listed in [tools/README.rst](tools/README.rst).
 | --- | --- |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level testbench, and the netlist benches for scan and reset |
+| `tb/` | self-checking top-level testbench, the extra bench `wde_tb_extra`, the netlist benches for scan and reset, and the pending list `tb/pending` (empty) |
 | `model/` | Python reference model and Murphi protocol models |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, routed-database fixes and view scripts |
 | `scripts/` | floorplan check, measurement, report and view-check scripts, scan chain trace, netlist fault copies |
 | `tools/` | tool-specific scripts and settings |
-| `signoff/` | sign-off configuration, limits and the pending list |
+| `signoff/` | sign-off configuration and limits |
 | `views/` | the hand-off views of release 2.0: LEF abstract with pin channels, Liberty at SS, TT and FF, SDC of both modes, written by `make views` from pass_4 (421520f) |
 | `runs/` | run table and records |
