@@ -175,3 +175,80 @@ pins in their band, cell-mix, outline, static-nets, gate-test-pins (1,204
 of 1,204) and gate-enables (every gate meets setup, the worst an OPEN
 destination gate at +78.5 ps), views-compare, lef-check, port-latency and
 pin-map.
+
+pass_4
+------
+
+pass_4 is pass_3 with the slew repair at SS on the routed database
+(421520f). The flow repeats pass_3 cell for cell up to that step, which put
+one buffer behind ``hold23935`` and routed two nets again:
+
+.. code-block:: text
+
+   [INFO FLW-0975] func slew: 1 pins over their limit
+   [INFO FLW-0972] 1 cells new or resized, 2 nets to route again
+   [INFO FLW-0975] func slew: 0 pins over their limit
+   [INFO FLW-0970] func setup: worst 36.52 ps, 0 endpoints below 0
+   [INFO FLW-0970] func hold: worst 7.54 ps, 0 endpoints below 0
+   [INFO FLW-0970] shift hold: worst 4.28 ps, 0 endpoints below 0
+
+``make signoff SIGNOFF_FLAGS=--record`` at a1066f3, with release 2.0's views
+committed (5675f69) and the pending list down to the mutant row, which no
+check judges, ran the sign-off command for 134 minutes with four jobs:
+
+.. code-block:: text
+
+   SIGNOFF PASS figbird_wde: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: synth_cells=71824 die_area_um2=83460 core_area_um2=82191 cell_area_um2=15348
+     power_mw=105.74 setup_slack_ns=0.044229 hold_slack_ns=0.004406
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass_2
+     - pass_4
+   * - Placed standard cells
+     - 16,735.7 um2
+     - 15,348.1 um2
+   * - Setup, func, SS / TT / FF
+     - +47.3 / +190.0 / +254.5 ps
+     - +44.2 / +169.3 / +227.5 ps
+   * - Hold, func, SS / TT / FF
+     - +20.5 / +14.7 / +2.0 ps
+     - +17.1 / +10.4 / +7.3 ps
+   * - Hold, shift, SS / TT / FF
+     - +20.5 / +14.7 / +2.0 ps
+     - +5.3 / +4.4 / +5.4 ps
+   * - Power at the workload (TT)
+     - 109.1 mW
+     - 105.7 mW
+   * - Hold cells
+     - 9,546, 797.7 um2
+     - 7,101, 507.5 um2 (3.42%)
+   * - Core skew, latest sink
+     - 72.3, 333.7 ps
+     - 64.0, 339.3 ps
+
+The project's checks that ``make signoff`` runs after the command all passed
+but one: ``make scan-shift`` could not trace the chains, because its tracer
+took only names with an x-digit drive for buffers and the hold delay cells
+(``HB1xp67`` and kin) on the scan paths stopped 17 of the traces. With the
+tracer mended (43efe0f) the 16 chains of 1,505 flops pass, and
+``scan-shift-broken`` still fails one chain. The latest core sink is the
+lockup latch ``scan_lockup_14_1`` at 339.3 ps, over the plan's 335 ps aim;
+every register lies at 334.4 ps or earlier, and the limit is 350 ps.
+The record renewed ``runs/signoff.csv`` (c57dc6b).
+
+What did not run on pass_4: the release run from a clean checkout with an
+empty build folder, which is to come.
+
+CI
+--
+
+ci_17 is ``.ci/run`` on a clean clone of 76d5180 (the extra bench and the
+flow changes in) with an empty HOME, beside the sign-off run: passed in
+1,228 s, the function step (lock, design, bench, mutants and coverage with
+the extra bench) taking 1,221 s of it. Detailed placement there reported
++67.9 ps. The mutant check caught 28 of 30 and 17 of 20, 27 and 16 by the
+locked bench alone.

@@ -37,3 +37,4 @@ pass_1,GDS,28.4,0,TT +12.1 (project record),0,0,17008,56.0,pass_1.rst
 pass_2,GDS,44.9,0,FF +3.2 (stage check),0,0,16736,56.1,pass_1.rst
 ci_15,detailed placement,57.3,0,,,,,,pass_1.rst
 ci_16,detailed placement,57.3,0,,,,,,pass_1.rst
+pass_4,GDS,44.2,0,FF +7.3 (sign-off),0,0,15348,54.4,closure_2_0.rst
