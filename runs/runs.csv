@@ -37,4 +37,10 @@ pass_1,GDS,28.4,0,TT +12.1 (project record),0,0,17008,56.0,pass_1.rst
 pass_2,GDS,44.9,0,FF +3.2 (stage check),0,0,16736,56.1,pass_1.rst
 ci_15,detailed placement,57.3,0,,,,,,pass_1.rst
 ci_16,detailed placement,57.3,0,,,,,,pass_1.rst
+area_1a,GDS,5.3,0,,,,16652,56.0,closure_2_0.rst
+area_1,GDS,25.2,0,FF +7.8 (stage check),,,16558,55.8,closure_2_0.rst
+area_2,GDS,,,FF +5.7 (stage check),,,15497,54.5,closure_2_0.rst
+area_3,GDS,20.8,0,FF +8.2 (stage check),,,16268,55.5,closure_2_0.rst
+pass_3,GDS,44.2,0,FF +7.3 (sign-off),,,15348,54.4,closure_2_0.rst
+ci_17,detailed placement,67.9,0,,,,,,closure_2_0.rst
 pass_4,GDS,44.2,0,FF +7.3 (sign-off),0,0,15348,54.4,closure_2_0.rst
