@@ -11,8 +11,8 @@ document. The figures in these notes come from release_1, the release run
 of ``make signoff`` on release 1.0 (layout route_9), and each names the
 check or make target that gives it. Release 1.1 changes one behaviour by an
 ECO on that layout, and the section Release 1.1 below says what changed for
-the adapter. Release 2.0, which is in work, has a section of its own with
-figures from its layout pass_2.
+the adapter. Release 2.0, which is closed but not yet released, has a
+section of its own with figures from its layout pass_4.
 
 
 Pin map
@@ -442,11 +442,11 @@ Release 2.0
 Release 2.0 keeps release 1.1's function at every port. Inside, 1,204 clock
 gates take the place of most enable multiplexers, every memory clock pin is
 gated by its memory's enable, and the scan chains follow the clock tree's
-leaves. The block is laid out again on a smaller outline. Release 2.0 is in
-work and not signed off. The figures in this section come from pass_2, the
-routed layout of the frozen RTL (commit 7e956e4), and from the views that
-``make views`` builds from its database. They will be replaced by those of
-the release's sign-off run.
+leaves. The block is laid out again on a smaller outline. Release 2.0 is
+closed but not yet released. The figures in this section come from pass_4,
+its closed layout (commit a1066f3, sign-off run with ``SIGNOFF PASS``), and
+from the views that ``make views`` builds from its database, which are
+committed in ``views/``. The pins are where pass_2 put them.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -454,7 +454,7 @@ Outline and pins
 The die is 353.268 x 236.25 um (83,459 um2), and the core is inset by
 1.08 um on every side. Pins are on M4 on the west and east edges and on M5
 on the north and south edges, as before. Spans are pin centres, measured as
-in the pin map above (``make pin-map``, pass_2). The shape of every pin is
+in the pin map above (``make pin-map``, pass_4). The shape of every pin is
 in the LEF abstract.
 
 .. list-table::
@@ -551,7 +551,7 @@ Liberty views, which give the earliest and the latest arrival of each clock
 at the block's sequential cells for a rising edge of zero slew at the port,
 without derates.
 
-.. list-table:: Clock latency in ps, pass_2
+.. list-table:: Clock latency in ps, pass_4
    :header-rows: 1
    :widths: 14 34 17 17 18
 
@@ -562,39 +562,39 @@ without derates.
      - FF
    * - core_clk
      - mean at the registers
-     - 270.2
-     - 210.4
-     - 178.6
+     - 286.9
+     - 224.9
+     - 192.3
    * - core_clk
      - Liberty clock tree path
-     - 219.2 to 296.0
-     - 174.5 to 240.9
-     - 150.9 to 212.4
+     - 233.5 to 297.3
+     - 184.1 to 239.4
+     - 158.1 to 210.1
    * - fab_clk
      - mean at the registers
-     - 278.0
-     - 214.6
-     - 180.9
+     - 292.0
+     - 225.1
+     - 189.5
    * - fab_clk
      - Liberty clock tree path
-     - 265.0 to 280.6
-     - 204.5 to 217.1
-     - 171.8 to 183.9
+     - 277.6 to 294.7
+     - 215.6 to 227.8
+     - 182.4 to 192.4
    * - link_clk
      - mean at the registers
-     - 218.4
-     - 169.4
-     - 143.6
+     - 222.1
+     - 171.8
+     - 145.2
    * - link_clk
      - Liberty clock tree path
-     - 166.8 to 218.9
-     - 131.2 to 179.5
-     - 111.2 to 158.8
+     - 165.5 to 217.2
+     - 134.0 to 176.7
+     - 114.8 to 156.2
 
-Every interface register lies within 17.4 ps of its clock's mean at every
-corner (the ``port_*`` registers at FF are the farthest), inside the 30 ps
-of the edge budgets. The fab_clk mean lies within 8 ps of the core_clk mean
-at every corner.
+Every interface register lies within 15.7 ps of its clock's mean at every
+corner (the ``port_*`` inputs at FF are the farthest), inside the 30 ps of
+the edge budgets. The fab_clk mean lies within 6 ps of the core_clk mean at
+every corner.
 
 Pin access in the abstract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -611,14 +611,14 @@ pins stand less than 144 nm apart, their channels join into one open strip
 along the edge, 0.156 um deep (0.456 um at the pass-through pins, which are
 0.384 um long). M8 and M9 are covered as before and carry the supply straps
 as pins. ``make lef-check`` checks the channels and the coverage outside
-them (pass_2: 2,324 channels, none blocked), and ``make lef-check-bad``
+them (pass_4: 2,324 channels, none blocked), and ``make lef-check-bad``
 sees the check fail on every pin once M4 and M5 are covered again, as the
 abstract writer leaves them.
 
 The channels also hold the block's own wiring next to the pins, which the
-abstract does not show: the pins' own wires (1,858 pieces), and 95 short
-pieces of wire that touch no pin, 88 of them on M4 (``make lef-check``,
-pass_2). A wire must therefore enter on the pin's own track and end on the
+abstract does not show: the pins' own wires (1,665 pieces), and 60 short
+pieces of wire that touch no pin, 47 of them on M4 (``make lef-check``,
+pass_4). A wire must therefore enter on the pin's own track and end on the
 pin.
 
 Changes for the adapter
@@ -643,13 +643,13 @@ Changes for the adapter
      - The gates sit inside the trees, and ``test_mode`` turns every one of
        them on, so the shift mode clocks every register as before. Scan
        cannot test the gates' enables. The clock ports' loads in the SS
-       view are 10.8 fF on ``core_clk`` (2.6 fF), 1.1 fF on ``fab_clk``
-       (1.2 fF) and 15.7 fF on ``link_clk`` (15.0 fF).
+       view are 9.9 fF on ``core_clk`` (2.6 fF), 1.2 fF on ``fab_clk``
+       (1.2 fF) and 13.3 fF on ``link_clk`` (15.0 fF).
    * - Clock latency
-     - The means at SS, TT and FF fall by 10.9, 13.0 and 14.7 ps on
-       core_clk, by 6.8 and 2.2 ps on fab_clk at SS and TT (0.5 ps higher
-       at FF), and by 6.0, 4.4 and 3.8 ps on link_clk, so the adapter's
-       trees must be balanced to the new means.
+     - The means at SS, TT and FF rise by 5.8 and 1.5 ps on core_clk at
+       SS and TT (1.0 ps lower at FF), rise by 7.2, 8.3 and 9.1 ps on
+       fab_clk, and fall by 2.3, 2.0 and 2.2 ps on link_clk, so the
+       adapter's trees must be balanced to the new means.
    * - Pin access
      - The abstract leaves a channel at every signal pin (above). Release
        1.1's abstract covered the pins.
@@ -657,9 +657,10 @@ Changes for the adapter
      - The flops of each chain are in a new order, by clock leaf, which
        the final netlist gives.
    * - Power
-     - 109.1 mW at the sign-off workload at TT (185.2 mW), fed over M9
+     - 105.7 mW at the sign-off workload at TT (185.2 mW), fed over M9
        straps of the same width and pitch, now 32 for VDD and 33 for VSS
-       (33 each). The static drop was not run on pass_2.
+       (33 each). The static drop is 0.68% on VDD and 0.74% on VSS
+       (0.75% and 0.81%).
 
 
 Known weaknesses
