@@ -2,8 +2,82 @@ Figbird-WDE releases
 ====================
 
 Each release is described as it stands at its own commit. Release 1.1 is
-the current release. The main line has moved on to release 2.0, which is in
-work and not released (see the README).
+the current release. The main line carries release 2.0, which is closed and
+signed off in the working checkout but has had no release run yet.
+
+Release 2.0 (closed, not yet released)
+--------------------------------------
+
+Release 2.0 keeps release 1.1's function at every port, the locked bench of
+release 1.1 passing unchanged, and recovers area and power. 1,204 clock
+gates of at most 24 registers take the place of enable multiplexers on
+13,720 registers, every memory clock pin is gated by its memory's enable,
+the scan chains follow the clock leaves, and the block is laid out on a
+smaller outline, 353.268 x 236.25 um. Its RTL is frozen at 2c54bb5. The
+closed layout is pass_4 (runs/closure_2_0.rst). ``make signoff
+SIGNOFF_FLAGS=--record`` in the working checkout at a1066f3 ended::
+
+   SIGNOFF PASS figbird_wde: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and renewed ``runs/signoff.csv`` (c57dc6b). The project's checks passed on
+the same layout, ``make scan-shift`` once its chain tracer knew the hold
+delay cells (43efe0f). The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build folder,
+is still to be made, and this section will then give its figures.
+
+.. list-table:: Release 2.0 (pass_4) against release 1.1 (release_5)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0, pass_4
+   * - Placed standard cells (goal at most 16,500 um2)
+     - 18,373.6 um2
+     - 15,348.1 um2
+   * - Die
+     - 85,317 um2
+     - 83,460 um2
+   * - Power at the workload, TT (goal at most 170 mW)
+     - 185.2 mW
+     - 105.7 mW
+   * - Setup, func, SS / TT / FF
+     - +23.2 / +177.5 / +248.4 ps
+     - +44.2 / +169.3 / +227.5 ps
+   * - Hold, func, SS / TT / FF
+     - +19.3 / +11.6 / +1.2 ps
+     - +17.1 / +10.4 / +7.3 ps
+   * - Hold, shift, SS / TT / FF
+     - +11.8 / +11.1 / +1.2 ps
+     - +5.3 / +4.4 / +5.4 ps
+   * - Hold cells, share of the cell area
+     - 6.55%
+     - 3.42%
+   * - Core skew, latest sink
+     - 77.3, 346.9 ps
+     - 64.0, 339.3 ps
+   * - Static IR drop, VDD and VSS
+     - 0.75%, 0.81%
+     - 0.68%, 0.74%
+   * - Mutants, locked bench (bars 85% and 70%)
+     - 100%, 90.0%
+     - 90.0%, 80.0% (93.3% and 85.0% with the extra bench)
+
+Known weaknesses of release 2.0, as the specification states them: the
+gates' enables cannot be tested by scan, since ``test_mode`` drives every
+test enable (review G7, checked by ``make gate-test-pins``); five drawn
+mutants survive both benches, a stuck-on read enable in a port buffer's
+gate and an inverted ``length_load`` in a builder gate's enable (power
+only), a stuck bit of a builder's read index (equivalent) and release 1.1's
+two scheduler mutants, and the link half's RRDY count in the closing state
+is never read; equivalence with release 1.1's RTL cannot be proved by the
+tool, which compares the gated memory clock pins as outputs and finds 40
+new enable registers without a partner (the locked bench and the mutants
+stand for it); one OPEN destination gate keeps 78.5 ps of enable slack,
+under the 90 ps rule; the latest core sink, a scan lockup latch, lies at
+339.3 ps against the plan's 335 ps aim; and release 1.1's items stay as
+they were: the walker's resume position, review case S2 in part, and the
+failed-grant rules (the frame of length 0 that ends a failed grant, and a
+reject or link reset after a bad beat).
 
 Release 1.1
 -----------
