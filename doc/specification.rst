@@ -1956,8 +1956,9 @@ Known weaknesses
   test mode. ``make gate-test-pins`` requires every gate's ``SE`` in the
   final netlist to be driven from the ``test_mode`` port through the
   buffers and inverters of that port's tree alone, with an even number of
-  inversions, and lists any other load of the tree. On pass_2 all 1,204
-  gates pass, through 10 to 13 buffers, and the tree has no other load.
+  inversions, and lists any other load of the tree. On pass_4 all 1,204
+  gates pass, through 7 to 13 buffers, and the tree has no other load
+  (pass_2: 10 to 13).
 * The locked bench lets 7 of the 50 mutants that the sign-off check draws
   through on the frozen RTL (27 of 30 and 16 of 20 caught, within the bars).
   A second testbench, ``wde_tb_extra`` (``[[extra_bench]]``, runs
