@@ -252,3 +252,7 @@ flow changes in) with an empty HOME, beside the sign-off run: passed in
 the extra bench) taking 1,221 s of it. Detailed placement there reported
 +67.9 ps. The mutant check caught 28 of 30 and 17 of 20, 27 and 16 by the
 locked bench alone.
+
+ci_18 is ``.ci/run`` on a clean clone of 8c57d35 with an empty HOME, with
+the machine otherwise idle: passed in 1,056 s, the function step taking
+1,052 s and placement 248 s.

@@ -239,7 +239,7 @@ hold-table 144 of 144, hold-record, path-groups with 31 of 31 memory pins in
 their band, cell-mix, outline, static-nets (`scan_en` 211.3 ps against 320),
 gate-test-pins (1,204 of 1,204 on `test_mode`), gate-enables, views-compare,
 lef-check, port-latency, pin-map, scan-shift (16 chains) and reset-x; `make
-ci` with the extra bench in 20.5 minutes beside the sign-off run (ci_17).
+ci` with the extra bench in 17.6 minutes (ci_18, on 8c57d35) and 20.5 minutes beside the sign-off run (ci_17).
 
 Open: the release run from a clean checkout; the enables of the clock gates,
 which scan cannot test (review G7, kept as a known weakness, with `make
