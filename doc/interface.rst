@@ -438,7 +438,10 @@ that fails gives the status:
 #. A length of 0 or above 16,777,215, or an offset plus length (without
    overflow) above the expected data transfer length, gives LENGTH_ERROR.
 #. A port whose link half is in reset, or has not finished its flush after
-   a link reset, gives LINK_RESET.
+   a link reset, gives LINK_RESET. The check applies in the cycle in which
+   the descriptor leaves the check stage, so a descriptor held there when
+   the link reset is seen fails, and later descriptors of its context that
+   continue from it fail OFFSET_MISMATCH.
 
 A descriptor that passes writes next offset = offset + length back to the
 context and becomes a grant. A descriptor that fails changes nothing in the
@@ -599,7 +602,9 @@ register. A core reset loses the entries of the grants in flight.
      - Meaning
    * - 0
      - OK
-     - Every frame sent
+     - Every frame but the last sent, and the last started on the port. A
+       link reset after the entry is posted leaves it OK, although the link
+       layer drops the frame that it holds.
    * - 1
      - CONTEXT_INVALID
      - Context not valid
@@ -632,7 +637,8 @@ planned when it failed are never planned, so they are neither read (see AXI
 read rules) nor sent. Its status is OPEN_REJECTED or LINK_RESET, whichever
 came first, if either reached the grant before all its planned frames had
 been sent or discarded, otherwise the status of its first discarded frame in
-frame order, and otherwise OK.
+frame order, and otherwise OK. A short frame that also has a bad beat gives
+HOST_ERROR.
 
 A reject or link reset can therefore replace an earlier HOST_ERROR or
 SGL_SHORT. The grant's planned frames are discarded inside the block, and
@@ -790,13 +796,14 @@ the port opens again.
    * - Reset
      - Seen at ``port_*``
    * - ``core_rst_n``
-     - During the core reset a link half raises no new OPEN and no close,
-       may complete frames that are whole in its FIFO, and ends a frame
-       whose words stop arriving with an abort word. After it the flush
-       keeps an outstanding OPEN up until it is answered, closes an open or
-       just-accepted connection with ``port_close_req`` and ends a frame in
-       progress with an abort word. The port then opens only for a new
-       grant.
+     - During the core reset a link half raises only an OPEN or close that
+       the core requested before it saw the reset, which can still rise up
+       to about 15 ns after ``core_rst_n`` falls. It may complete frames
+       that are whole in its FIFO, and ends a frame whose words stop
+       arriving with an abort word. After it the flush keeps an outstanding
+       OPEN up until it is answered, closes an open or just-accepted
+       connection with ``port_close_req`` and ends a frame in progress with
+       an abort word. The port then opens only for a new grant.
    * - ``link_rst_n``
      - ``port_tx_valid``, ``port_open_req`` and ``port_close_req`` are low
        from the third link_clk edge after ``link_rst_n`` falls until the
@@ -812,6 +819,7 @@ Register map
 The AHB-Lite slave takes 32-bit word transfers at byte offsets in
 ``ahb_haddr``. Unmapped offsets read 0 and ignore writes, with an OKAY
 response, and writes to read-only registers are ignored and do not pop DONE.
+Bits that the table does not name read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -979,6 +987,9 @@ Conflicts and ordering
        descriptors already in the pipeline for that context have left the
        check stage, and every descriptor that arrives meanwhile waits
        behind the window access.
+   * - Window write of a context with queued grants
+     - Those grants keep the values read at their check, and the write
+       applies to descriptors checked after it.
    * - Write-back and a read of the same context
      - The write-back has the RAM. A descriptor that read the context
        before the write-back landed takes the written value by forwarding,

@@ -702,7 +702,9 @@ and the other two clocks is a crossing, and every crossing goes through
    * - Frame words
      - core to link
      - Two-clock FIFO macro, 64 words. The write pointer crosses as a 7-bit
-       Gray code, the read pointer back as another.
+       Gray code, the read pointer back as another. The read pointer shows
+       a frame's first word until that word is in the output register, and
+       then moves two words on at one edge.
    * - Frame word counts and keeps
      - core to link
      - Four-entry register FIFO, each entry written at issue, before the
@@ -710,7 +712,8 @@ and the other two clocks is a crossing, and every crossing goes through
        pointer crosses back as a Gray code.
    * - Flush, OPEN and close requests
      - core to link
-     - Levels, held until the link half answers.
+     - Levels, held until the link half answers. A core reset drops them
+       at once.
    * - OPEN destination
      - core to link
      - 64 bits held stable by the core while the OPEN request is up. The
@@ -731,11 +734,15 @@ and the other two clocks is a crossing, and every crossing goes through
 The flush and OPEN exchanges are four-phase handshakes, so each level
 changes only after the other side has seen the one before. Every multi-bit
 value crosses as a Gray code or is held stable for the whole time that its
-qualifying level takes to cross. The bits of one synchronizer can resolve a
-cycle apart, so the core takes each report only in the state that expects
-it. A credit that reaches the core before the accept of its connection is
-still counted for that connection, because the link half counts credits only
-inside a connection.
+qualifying level takes to cross. The two bits that change in the read
+pointer's move of two reach the core within one core period, so a mixed
+value lasts one core cycle and allows the builder one write. That write
+lands in a word already read, since the builder was bounded by the earlier
+pointer. The bits of one synchronizer can resolve a cycle apart, so the
+core takes each report only in the state that expects it. A credit that
+reaches the core before the accept of its connection is still counted for
+that connection, because the link half counts credits only inside a
+connection.
 
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
 941 ps with ``set_false_path -hold``. Clock groups are not used, and there is
