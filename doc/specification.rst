@@ -732,7 +732,9 @@ and the other two clocks is a crossing, and every crossing goes through
        the core.
 
 The flush and OPEN exchanges are four-phase handshakes, so each level
-changes only after the other side has seen the one before. Every multi-bit
+changes only after the other side has seen the one before, except that a
+core reset drops the core's levels at once and the flush after it answers
+the link half. Every multi-bit
 value crosses as a Gray code or is held stable for the whole time that its
 qualifying level takes to cross. The two bits that change in the read
 pointer's move of two reach the core within one core period, so a mixed
@@ -807,10 +809,11 @@ Each domain alone
        seen is dropped. A window request in flight is carried out again
        after the reset from the staging registers, which the core reset
        does not touch. The link halves are not reset. While the core is in
-       reset they start no connection, may finish frames that are whole in
-       their FIFO, and end a frame whose words stop arriving with an abort
-       word. After the reset every port is flushed. Context and SGE RAM
-       contents are kept.
+       reset they start no connection but one that the core requested
+       before the reset, may finish frames that are whole in their FIFO,
+       and end a frame whose words stop arriving with an abort word. After
+       the reset every port is flushed. Context and SGE RAM contents are
+       kept.
    * - ``ahb_hresetn``
      - The AHB-Lite HRESETn, asserted and released on fab_clk edges and
        used directly. It resets only the slave's protocol state. The

@@ -106,7 +106,7 @@ reason = "Gray-coded FIFO pointers and credit counts, one bit changing at a time
 [[crossing]]
 scheme = "synchroniser"
 from = ["port[*].link.connected", "port[*].link.flush_ack", "port[*].link.open_ack", "port[*].link.open_rejected", "scheduler.close_request", "scheduler.flush_request", "scheduler.open_request"]
-reason = "level request and acknowledge signals of the connection handshake, each held until the other side answers"
+reason = "level request and acknowledge signals of the connection handshake, each held until the other side answers, except that a core reset drops the core-side requests at once and the flush after it closes what the link half had taken up"
 
 [[crossing]]
 scheme = "qualified"
