@@ -1,36 +1,40 @@
 Figbird-WDE releases
 ====================
 
-Each release is described as it stands at its own commit. Release 1.1 is
-the current release. The main line carries release 2.0, which is closed and
-signed off in the working checkout but has had no release run yet.
+Each release is described as it stands at its own commit. Release 2.0 is
+the current release.
 
-Release 2.0 (closed, not yet released)
---------------------------------------
+Release 2.0
+-----------
 
-Release 2.0 keeps release 1.1's function at every port, the locked bench of
-release 1.1 passing unchanged, and recovers area and power. 1,204 clock
-gates of at most 24 registers take the place of enable multiplexers on
-13,720 registers, every memory clock pin is gated by its memory's enable,
-the scan chains follow the clock leaves, and the block is laid out on a
-smaller outline, 353.268 x 236.25 um. Its RTL is frozen at 2c54bb5. The
-closed layout is pass_4 (runs/closure_2_0.rst). ``make signoff
-SIGNOFF_FLAGS=--record`` in the working checkout at a1066f3 ended::
+Release 2.0 of ``figbird_wde`` is commit bd2430a. It keeps release 1.1's
+function at every port, the locked bench of release 1.1 passing unchanged,
+and recovers area and power. 1,204 clock gates of at most 24 registers take
+the place of enable multiplexers on 13,720 registers, every memory clock pin
+is gated by its memory's enable, the scan chains follow the clock leaves,
+and the block is laid out on a smaller outline, 353.268 x 236.25 um. Its RTL
+is frozen at 2c54bb5. The closed layout is pass_4 (runs/closure_2_0.rst),
+signed off by ``make signoff SIGNOFF_FLAGS=--record`` in the working
+checkout at a1066f3, which renewed ``runs/signoff.csv`` (c57dc6b).
 
-   SIGNOFF PASS figbird_wde: 29 passed; not applicable: frozen, antenna, levels, faults, record
+The release run, release_7 (runs/release_7.rst), is ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of bd2430a beside the
+locked limits, with an empty HOME and an empty build folder. It rebuilt
+pass_4's layout and views, equal to the committed ones, in 77 minutes and
+ended::
 
-and renewed ``runs/signoff.csv`` (c57dc6b). The project's checks passed on
-the same layout, ``make scan-shift`` once its chain tracer knew the hold
-delay cells (43efe0f). The release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build folder,
-is still to be made, and this section will then give its figures.
+   SIGNOFF PASS figbird_wde: 30 passed; not applicable: frozen, antenna, levels, faults
 
-.. list-table:: Release 2.0 (pass_4) against release 1.1 (release_5)
+with ``release: true``, no check unrun, the record check 18 of 18 against
+pass_4, and every project check passing on the layout. Its figures equal
+pass_4's. To rebuild, check out bd2430a and run ``make signoff``.
+
+.. list-table:: Release 2.0 (release_7) against release 1.1 (release_5)
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Release 2.0, pass_4
+     - Release 2.0
    * - Placed standard cells (goal at most 16,500 um2)
      - 18,373.6 um2
      - 15,348.1 um2

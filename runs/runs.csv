@@ -45,3 +45,4 @@ pass_3,GDS,44.2,0,FF +7.3 (sign-off),,,15348,54.4,closure_2_0.rst
 ci_17,detailed placement,67.9,0,,,,,,closure_2_0.rst
 pass_4,GDS,44.2,0,FF +7.3 (sign-off),0,0,15348,54.4,closure_2_0.rst
 ci_18,detailed placement,67.9,0,,,,,,closure_2_0.rst
+release_7,GDS,44.2,0,FF +7.3 (sign-off),0,0,15348,54.4,release_7.rst

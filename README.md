@@ -9,28 +9,20 @@ phy. It also carries the host bridge's 288-bit completion bus through two
 register stages. The block is closed flat in ASAP7 as the single level
 `figbird_wde`, at 1.0625 GHz, with 23 SRAM macros.
 
-The current release is release 1.1, commit 8eea267: release 1.0 with one
-change of behaviour made as an ECO on its routed layout, so that a grant
-that has failed gets no further host read. `make signoff` from a clean
-checkout of that commit, with an empty HOME and the release bars of the
-sign-off command, builds release 1.0's layout route_9, applies the ECO and
-runs the sign-off command on the ECO configuration in both modes at SS, TT
-and FF (release_5): `SIGNOFF PASS figbird_wde_eco1: 31 passed`, and every
-project check on the ECO layout passed. The table below gives its figures.
-
-This main line carries release 2.0, which is closed but not yet released.
-It keeps release 1.1's function and replaces most enable multiplexers by
-clock gates, gates every memory clock by its enable, orders the scan chains
-by clock leaf, and is laid out again on a smaller outline. Its RTL is frozen
-at 2c54bb5. `make signoff` in the working checkout at a1066f3 built its
-closed layout pass_4 and ended `SIGNOFF PASS figbird_wde: 29 passed`, with
-every project check passing once the scan chain tracer knew the hold delay
-cells (43efe0f), and renewed `runs/signoff.csv`. The release run, `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been made
-yet, so release 1.1 stays the current release (see Release 2.0 below). The
-release notes, with how releases 1.0 and 1.1 are rebuilt from their
-commits, are in [doc/release.rst](doc/release.rst), and the notes for the
-adapter's team in [doc/integration.rst](doc/integration.rst).
+The current release is release 2.0, commit bd2430a. It keeps release 1.1's
+function at every port, replaces most enable multiplexers by clock gates,
+gates every memory clock by its enable, orders the scan chains by clock
+leaf, and is laid out again on a smaller outline. Its RTL is frozen at
+2c54bb5. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+that commit, beside the locked limits, with an empty HOME and an empty build
+folder, rebuilt its layout pass_4 and ended `SIGNOFF PASS figbird_wde: 30
+passed; not applicable: frozen, antenna, levels, faults`, with every project
+check passing (release_7, 77 minutes, `runs/release_7.rst`). Its figures
+are in Release 2.0 below; the table that follows is release 1.1's, kept as
+the record of that release. The release notes, with how releases 1.0, 1.1
+and 2.0 are rebuilt from their commits, are in
+[doc/release.rst](doc/release.rst), and the notes for the adapter's team in
+[doc/integration.rst](doc/integration.rst).
 
 ![Routed layout of release 2.0, pass_4, signal and clock wiring (make final-picture)](runs/pass_4_layout.png)
 
@@ -182,7 +174,7 @@ To rebuild, check out 8eea267, make `build/` a link to a scratch folder if
 wanted, and run `make signoff` (release 1.1) or `make signoff-1.0` (release
 1.0 alone). Everything is rebuilt from the committed files.
 
-## Release 2.0 (closed, release run to come)
+## Release 2.0
 
 Release 2.0 keeps release 1.1's function at every port and recovers area and
 power: 1,204 clock gates, at most 24 registers each, take the place of
@@ -196,11 +188,13 @@ pass_2 is the frozen RTL (2c54bb5) on the frozen outline through GDS (commit
 repair on the kit's delay cells, the setup repair after the tree left to
 global route, smaller test-signal trees, every port's buffer kept and a slew
 repair at SS on the routed database, signed off by `make signoff` at a1066f3
-(sign-off command 134 minutes, four jobs).
+(sign-off command 134 minutes, four jobs). release_7, the release run of
+bd2430a, rebuilt the same layout and gave the same figures (sign-off command
+71 minutes on this machine).
 
-| Figure | Release 1.1 (release_5) | pass_2 | pass_4 |
+| Figure | Release 1.1 (release_5) | pass_2 | pass_4 and release_7 |
 | --- | --- | --- | --- |
-| Sign-off command | SIGNOFF PASS (ECO configuration, 31 passed) | slack, power, electrical only (electrical failed on `link_rst_n`) | SIGNOFF PASS, 29 passed |
+| Sign-off command | SIGNOFF PASS (ECO configuration, 31 passed) | slack, power, electrical only (electrical failed on `link_rst_n`) | SIGNOFF PASS, 29 passed (pass_4); 30 passed with the release bars (release_7) |
 | Synthesized cells, area with the macros | 89,931, 41,793.6 um2 | 71,847, 40,495.4 um2 | 71,824 (size check), 40,495.4 um2 |
 | Placed standard cells, area (goal at most 16,500 um2) | 18,373.6 um2 | 16,735.7 um2 | 15,348.1 um2 |
 | repair buffers, hold cells, `scan_en` tree | | 1,395.7, 797.7, 221.2 um2 | 543.2, 507.5, 90.1 um2 |
@@ -241,7 +235,11 @@ gate-test-pins (1,204 of 1,204 on `test_mode`), gate-enables, views-compare,
 lef-check, port-latency, pin-map, scan-shift (16 chains) and reset-x; `make
 ci` with the extra bench in 17.6 minutes (ci_18, on 8c57d35) and 20.5 minutes beside the sign-off run (ci_17).
 
-Open: the release run from a clean checkout; the enables of the clock gates,
+Released: release_7, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of bd2430a, `SIGNOFF PASS figbird_wde: 30 passed`, the record
+check 18 of 18 against pass_4, mutants of the locked bench 90.0% and 80.0%.
+
+Open: the enables of the clock gates,
 which scan cannot test (review G7, kept as a known weakness, with `make
 gate-test-pins` showing every test pin on `test_mode`); the latest core sink
 at 339.3 ps against the 335 ps aim (a lockup latch, limit 350); five drawn
