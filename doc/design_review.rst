@@ -7,7 +7,7 @@ the plan and reported only faults that they could show. A second review later
 added five cases (S1 to S5). W1 is a fault of the link half that the
 specification listed as a known weakness after the RTL freeze, and it is
 kept here with the findings since it changed the design. The specification
-carries the fix of each finding, S2 only in part, and R12 gives the reason
+carries the fix of each finding, S2 up to three grants a port, and R12 gives the reason
 why it has none.
 
 .. list-table::
@@ -120,14 +120,15 @@ why it has none.
        other seven ports run dry. A port that transmits normally also
        limits the walker to one port's rate.
      - serious
-     - Partly fixed. Grants wait in per-port queues of two after the
-       context check, and the walker takes one frame at a time, round robin
-       over the ports that have a free slot and tag. A third descriptor for
-       a port with two queued grants still holds the check stage, and with
-       it every later descriptor, until that port retires a grant.
+     - Grants wait in per-port queues of two after the context check, and a
+       third waits in its port's park, so descriptors for other ports go on.
+       The walker takes one frame at a time, round robin over the ports that
+       have a free slot and tag. A fourth descriptor for a port whose three
+       grants all wait still holds the check stage (a known weakness).
      - ``test=errors``, which holds the seven other ports to 98% of their
        full rate beside a port whose OPENs are rejected and beside a port
-       without credit
+       without credit; ``test=port_stall`` of the extra bench, three
+       descriptors a port beside a port without credit
    * - S3
      - A core reset withdraws an OPEN that the link layer already sent, and
        the late accept is taken for the next target.
@@ -220,9 +221,10 @@ checkout of the release commit), and the project's reports in the same run.
    * - S1
      - Passes: ``test=ahb_reset``, release_1.
    * - S2
-     - Open in part, as listed in the specification's known weaknesses: a
-       third descriptor for a port with two queued grants still holds the
-       check stage. ``test=errors`` passes for the cases it covers.
+     - Passes for up to three grants a port: ``test=port_stall`` and
+       ``test=errors``. A fourth descriptor for a port whose three grants all
+       wait still holds the check stage, as listed in the specification's
+       known weaknesses.
    * - S3
      - Passes: ``test=core_reset``, release_1.
    * - S4

@@ -438,10 +438,10 @@ that fails gives the status:
 #. A length of 0 or above 16,777,215, or an offset plus length (without
    overflow) above the expected data transfer length, gives LENGTH_ERROR.
 #. A port whose link half is in reset, or has not finished its flush after
-   a link reset, gives LINK_RESET. The check applies in the cycle in which
-   the descriptor leaves the check stage, so a descriptor held there when
-   the link reset is seen fails, and later descriptors of its context that
-   continue from it fail OFFSET_MISMATCH.
+   a link reset, gives LINK_RESET. Like the other checks it applies in the
+   descriptor's first cycle in the check stage. A passing descriptor that
+   then waits for grant space when the link reset is seen becomes a grant
+   with status LINK_RESET, as the queued grants of its port do.
 
 A descriptor that passes writes next offset = offset + length back to the
 context and becomes a grant. A descriptor that fails changes nothing in the
@@ -901,8 +901,9 @@ and acknowledge handshake. Back-to-back transfers run without idle cycles.
      - ERROR response
 
 The figures hold when the window access is taken at once. A window access
-waits longer for a locked context or for the walker, and a core transfer
-waits through a core reset. An ERROR response is two cycles, ``ahb_hresp``
+waits longer for a locked context (at most three core cycles) or for the
+walker, and a core transfer waits through a core reset. It never waits for a
+grant queue, the done queue or a port's credit. An ERROR response is two cycles, ``ahb_hresp``
 high with ``ahb_hreadyout`` low and then both high, and the transfer has no
 effect. ``ahb_hreadyout`` is high whenever no transfer of this slave is in
 its data phase.
@@ -984,10 +985,10 @@ Conflicts and ordering
      - Ordered by arrival at the context pipeline arbiter. In the same
        cycle a write-back goes first, then the window access, then the
        descriptor. A window access to a locked context waits until the
-       descriptors already in the pipeline for that context have left the
-       check stage, and every descriptor that arrives meanwhile waits
-       behind the window access.
-   * - Window write of a context with queued grants
+       checks of the descriptors already in the pipeline for that context
+       are decided and their next offsets written back, and every
+       descriptor that arrives meanwhile waits behind the window access.
+   * - Window write of a context with queued or parked grants
      - Those grants keep the values read at their check, and the write
        applies to descriptors checked after it.
    * - Write-back and a read of the same context
@@ -1002,10 +1003,12 @@ Conflicts and ordering
        differ, the first grant's frames are all sent before the connection
        is closed and the second opens.
    * - Grant queue full (2 grants a port)
-     - The check stage holds a passing descriptor for that port until a
-       grant of the port retires. Descriptors behind it wait, whatever their
-       port, and ``desc_ready`` falls when the intake is full. A descriptor
-       that fails its check does not wait for grant queue space.
+     - A passing descriptor for that port moves to the port's park, which
+       holds one grant, and descriptors for other ports go on. The check
+       stage holds a passing descriptor only while its port's grant queue
+       and park are both full, and descriptors behind it then wait, whatever
+       their port. A descriptor that fails its check does not wait for
+       grant queue space.
    * - Port buffer read and write
      - The frame builder's read wins. The write waits one cycle in the
        alignment path, and ``axi_rready`` falls only if the skid buffer

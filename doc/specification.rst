@@ -141,35 +141,44 @@ Context pipeline
        write-back for the same context in this cycle is forwarded into
        word 2, and the words are registered at edge 2.
    * - 3
-     - Check stage. The checks run. At edge 3 a passing descriptor is
-       written to the port's grant queue as a grant, ``grant_valid``
-       reaches the scheduler, and the port's core-side OPEN request flag is
-       set when the fast path applies (see Connections). A failing
-       descriptor loads the error register for the done queue instead.
+     - Check stage. The checks run and their outcome is decided. At edge 3
+       a passing descriptor is written to the port's grant queue as a
+       grant, ``grant_valid`` reaches the scheduler, and the port's
+       core-side OPEN request flag is set when the fast path applies (see
+       Connections). When the queue is full, the grant goes to the port's
+       park instead. A failing descriptor loads the error register for the
+       done queue.
    * - 4
      - The write-back of a passing descriptor has the arbiter and writes
        word 2 (next offset) at edge 4.
 
-A descriptor or a window read enters the pipeline only when the address
-stage is empty and the check stage will not hold, so a descriptor can enter
-at most every second cycle. The write-back of one descriptor then falls in
+A descriptor enters the pipeline only when the address stage is empty and
+the check stage will not hold, so a descriptor can enter at most every
+second cycle. The write-back of one descriptor then falls in
 the address stage of the next, where it is forwarded, and each descriptor
 sees the next offset of the one before. While the check stage holds, no read
 enters, so no write-back can be missed.
 
 A window write is written into the three RAMs in the cycle in which it wins
 the arbiter, and ``window_context_done`` is high in the next cycle. A window
-read passes through the address stage, and its data come with
-``window_context_done`` two cycles after it wins the arbiter. A context is
-locked while a descriptor for it is in the address or check stage, and a
-window access to a locked context waits. The write-back that follows the
+read enters when the address stage is empty, and its data return through a
+register of their own with ``window_context_done`` two cycles after it wins
+the arbiter, so a held check stage never delays it. A context is locked
+while a descriptor for it is in the address stage or in its first cycle in
+the check stage, in which the check is decided, and a window access to a
+locked context waits. A descriptor that then holds the check stage keeps its
+decided outcome and no longer locks its context. The write-back that follows the
 check has the arbiter ahead of any window access, so a window access that
 comes after a descriptor sees that descriptor's next offset. While a window
 access waits, no descriptor enters the pipeline, so no descriptor passes an
 earlier window access and a stream of descriptors cannot lock it out.
 
-A passing descriptor holds the check stage while its port's grant queue is
-full. A failing descriptor goes to a one-entry error register, and holds the
+A passing descriptor whose port's grant queue is full goes to the port's
+park, a one-grant register that passes it to the queue when the port has
+space, so descriptors for other ports go on. Parks pass their grants round
+robin and ahead of the check stage. A passing descriptor holds the check
+stage only while its port's queue and park are both full, and its
+next offset is written back at once. A failing descriptor goes to a one-entry error register, and holds the
 check stage only while that register is occupied and the done queue does not
 take its entry. The intake then fills, and ``desc_ready`` falls. The error
 register passes its entry to the done queue at once, so a failed check can
@@ -178,7 +187,10 @@ pass earlier grants of its port.
 A descriptor for a port whose link half is in reset, or has not finished its
 flush after a link reset, passes the other checks first and then fails with
 LINK_RESET. Like every failed check it changes nothing in the context, so
-its offset is still the context's next offset when the port is back.
+its offset is still the context's next offset when the port is back. A
+grant that waits in a park, or in the check stage for a full park, while its
+port's link half is in reset enters the grant queue with status LINK_RESET,
+as the grants already queued get it.
 
 Walker
 ~~~~~~
@@ -446,10 +458,14 @@ Queues and tables
      - 2 descriptors
      - ``desc_ready`` low
    * - Context locks
-     - the contexts in the address and check stages
+     - the contexts in the address stage and in the first cycle of the
+       check stage
      - a window access waits, and descriptors wait behind it
    * - Grant queues
      - 2 a port
+     - the grant waits in the port's park
+   * - Parks
+     - 1 grant a port
      - the check stage holds, and later descriptors wait
    * - Check error register
      - 1 entry
@@ -1934,14 +1950,13 @@ progress at a close by the link layer, SGE window writes during a grant
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* The fix of review case S2 is partial. With two grant entries a port and the
-  stall at the check stage, a third descriptor for a port whose two grants
-  are both still queued holds back every descriptor, whatever its port, until
-  that port retires a grant. The other ports then run dry once their queued
-  grants are sent. ``test=errors`` measures the seven other ports beside a
-  port whose OPENs are rejected, whose grants retire as their data arrive,
-  and beside a port without credit that has a single grant. A port without
-  credit and with three descriptors is not covered.
+* A port holds at most three grants past the check, two in its queue and
+  one in its park. A fourth descriptor for a port whose three grants all
+  wait holds the check stage, and every later descriptor with it, until that
+  port retires a grant. The descriptor stream is in order and a descriptor's
+  port is known only from its context, so some such bound remains.
+  ``test=port_stall`` of the extra bench runs three descriptors a port
+  beside a port without credit.
 * The frame of length 0 that ends a failed grant waits until the port holds
   no slot and a tag is free. With every tag in use on other ports, the
   failed grant's done entry waits for a tag.
@@ -1950,7 +1965,8 @@ Known weaknesses
   ports do not show which one will be reported.
 * A failed grant's done entry waits until the reads of its planned frames
   have returned and the frames are discarded, about one host round trip
-  after the failure. An S2 stall on its port lasts as long.
+  after the failure, and a fourth descriptor held for its port waits as
+  long.
 * A frame whose bytes are all in the SGL is discarded as the short frame when
   the SGL ends exactly at its end before the grant ends.
 * The core skew of 77.3 ps and the latest core register at 346.9 ps leave

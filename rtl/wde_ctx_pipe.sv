@@ -68,7 +68,9 @@ module wde_ctx_pipe
 
   // check stage
   logic                 check_valid;
-  logic                 check_window;
+  logic                 check_decided;
+  logic [3:0]           check_status_held;
+  logic                 check_link_reset;
   logic [7:0]           check_context;
   logic [1:0]           check_kind;
   logic [15:0]          check_transfer_tag;
@@ -83,21 +85,37 @@ module wde_ctx_pipe
   logic [31:0]          expected_length;
   logic [31:0]          next_offset;
   logic [3:0]           status;
+  logic [3:0]           check_status;
+  logic                 check_first;
   logic                 check_ok;
   logic                 check_may_stall;
   logic                 error_free;
   logic                 post_error;
+  logic                 check_direct;
+  logic                 check_park;
   logic                 check_leave;
+  logic                 address_descriptor;
 
-  assign locked = (address_valid & ~address_window & (address_context == window_context_index))
-                | (check_valid & ~check_window & (check_context == window_context_index));
+  // parked grants, one a port
+  logic [7:0]           park_valid;
+  logic [7:0]           park_link_reset;
+  logic [7:0]           park_ready;
+  logic [7:0]           park_deliver;
+  logic                 park_any;
+  logic [2:0]           park_port;
+  logic [2:0]           park_turn;
 
-  // a read may start only when its data can move into the check stage at the next edge
+  // a descriptor locks its context until its check has been decided, since the write-back
+  // follows at once and has the arbiter ahead of any window access
+  assign locked = (address_descriptor & (address_context == window_context_index))
+                | (check_first & (check_context == window_context_index));
+
+  // a descriptor may start only when it can move into the check stage at the next edge
   assign pipe_free = ~address_valid & ~check_may_stall;
 
   // write-back first, then a window access, then a descriptor, and a waiting window access
   // holds descriptors back so that a stream for its context cannot lock it out
-  assign take_window = ~write_back_valid & window_context_valid & ~locked & (window_context_write | pipe_free);
+  assign take_window = ~write_back_valid & window_context_valid & ~locked & (window_context_write | ~address_valid);
   assign take_descriptor = ~write_back_valid & ~window_context_valid & descriptor_valid & pipe_free;
   assign window_context_ready = take_window;
   assign descriptor_ready = take_descriptor;
@@ -184,12 +202,15 @@ module wde_ctx_pipe
   // the write-back of the previous descriptor lands after this read, in the cycle its data
   // arrives, so its next offset is taken over here
   assign forward = write_back_valid & (write_back_context == address_context);
+  assign address_descriptor = address_valid & ~address_window;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       check_valid <= 1'b0;
+      check_decided <= 1'b0;
     end else begin
-      check_valid <= address_valid | (check_valid & ~check_leave);
+      check_valid <= address_descriptor | (check_valid & ~check_leave);
+      check_decided <= check_valid & ~check_leave;
     end
   end
 
@@ -203,13 +224,12 @@ module wde_ctx_pipe
 
   wde_clock_gate #(.COPIES(7)) check_gate (
     .clk(clk),
-    .enable(address_valid),
+    .enable(address_descriptor),
     .test_enable(test_mode),
     .gated_clk(check_clk)
   );
 
   always_ff @(posedge check_clk[0]) begin
-    check_window <= address_window;
     check_context <= address_context;
     check_kind <= address_kind;
     check_length_error <= address_length_error;
@@ -242,7 +262,7 @@ module wde_ctx_pipe
   // each word in slices of 24, 24 and 16 bits
   wde_clock_gate #(.COPIES(9)) check_word_gate (
     .clk(clk),
-    .enable(address_valid),
+    .enable(address_descriptor),
     .test_enable(test_mode),
     .gated_clk(check_word_clk)
   );
@@ -281,30 +301,147 @@ module wde_ctx_pipe
     end
   end
 
-  assign check_ok = status == STATUS_OK;
-  assign error_free = ~error_valid | error_ready;
-  assign check_may_stall = check_valid & ~check_window & (~grant_space[check_port] | ~error_free);
-  assign grant_valid = check_valid & ~check_window & check_ok & grant_space[check_port];
-  assign post_error = check_valid & ~check_window & ~check_ok & error_free;
-  assign check_leave = check_window | grant_valid | post_error;
+  // the check is decided in the first cycle, and a descriptor that cannot leave then keeps
+  // that outcome, so that its lock ends and a window access never waits for a queue
+  assign check_first = check_valid & ~check_decided;
+  assign check_status = check_decided ? check_status_held : status;
+  assign check_ok = check_status == STATUS_OK;
 
-  assign grant_notice.port = check_port;
-  assign grant_notice.destination = check_word[0];
-  assign grant_context = check_context;
-  assign grant_transfer_tag = check_transfer_tag;
-  assign grant_initiator_tag = check_word[1][15:0];
-  assign grant_hashed_destination = check_word[1][63:40];
-  assign grant_offset = check_offset;
-  assign grant_length = check_length;
-  assign grant_first_sge = check_word[1][29:21];
-  assign grant_sge_count = check_word[1][39:30];
+  always_ff @(posedge clk) begin
+    if (check_first) begin
+      check_status_held <= status;
+    end
+  end
+
+  // a decided grant that waits for its port's park is failed by a link reset, as a queued one is
+  always_ff @(posedge clk) begin
+    if (check_first) begin
+      check_link_reset <= 1'b0;
+    end else if (check_valid) begin
+      check_link_reset <= check_link_reset | link_reset_active[check_port];
+    end
+  end
+
+  // a passing descriptor goes to the grant queue, or to its port's park while the queue is
+  // full or the park still holds an older grant, and holds the check stage only while the
+  // park is full
+  assign error_free = ~error_valid | error_ready;
+  assign check_direct = check_first & check_ok & ~park_valid[check_port] & grant_space[check_port] & ~park_any;
+  assign check_park = check_valid & check_ok & ~check_direct & (~park_valid[check_port] | park_deliver[check_port]);
+  assign post_error = check_valid & ~check_ok & error_free;
+  assign check_leave = check_direct | check_park | post_error;
+  assign check_may_stall = check_valid & ~check_leave;
+
+  // grant fields as the walker takes them
+  typedef struct packed {
+    logic [7:0]  context_index;
+    logic [15:0] transfer_tag;
+    logic [31:0] offset;
+    logic [23:0] length;
+    logic [63:0] destination;
+    logic [15:0] initiator_tag;
+    logic [23:0] hashed_destination;
+    logic [8:0]  first_sge;
+    logic [9:0]  sge_count;
+  } parked_t;
+
+  localparam int PARK_WIDTH = $bits(parked_t);
+  localparam int PARK_SLICES = (PARK_WIDTH + 23) / 24;
+
+  parked_t            check_grant;
+  parked_t [7:0]      park_grant;
+  parked_t            grant_out;
+
+  assign check_grant.context_index = check_context;
+  assign check_grant.transfer_tag = check_transfer_tag;
+  assign check_grant.offset = check_offset;
+  assign check_grant.length = check_length;
+  assign check_grant.destination = check_word[0];
+  assign check_grant.initiator_tag = check_word[1][15:0];
+  assign check_grant.hashed_destination = check_word[1][63:40];
+  assign check_grant.first_sge = check_word[1][29:21];
+  assign check_grant.sge_count = check_word[1][39:30];
+
+  // parks deliver round robin and ahead of the check stage
+  always_comb begin
+    park_ready = park_valid & grant_space;
+    park_deliver = '0;
+    park_port = 3'd0;
+    for (int step = 7; step >= 0; step--) begin
+      if (park_ready[3'(park_turn + 3'(step))]) begin
+        park_port = 3'(park_turn + 3'(step));
+      end
+    end
+    park_any = |park_ready;
+    park_deliver[park_port] = park_any;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      park_valid <= '0;
+      park_turn <= 3'd0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        park_valid[port] <= (park_valid[port] & ~park_deliver[port]) | (check_park & (check_port == 3'(port)));
+      end
+      if (park_any) begin
+        park_turn <= park_port + 3'd1;
+      end
+    end
+  end
+
+  for (genvar port = 0; port < 8; port++) begin : park
+    logic                   load;
+    logic [PARK_SLICES-1:0] park_clk;
+
+    assign load = check_park & (check_port == 3'(port));
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        park_link_reset[port] <= (check_decided & check_link_reset) | link_reset_active[port];
+      end else begin
+        park_link_reset[port] <= park_link_reset[port] | link_reset_active[port];
+      end
+    end
+
+    wde_clock_gate #(.COPIES(PARK_SLICES)) park_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(test_mode),
+      .gated_clk(park_clk)
+    );
+
+    for (genvar slice = 0; slice < PARK_SLICES; slice++) begin : slice_store
+      localparam int LOW = slice * 24;
+      localparam int WIDTH = (LOW + 24 > PARK_WIDTH) ? PARK_WIDTH - LOW : 24;
+
+      always_ff @(posedge park_clk[slice]) begin
+        park_grant[port][LOW +: WIDTH] <= check_grant[LOW +: WIDTH];
+      end
+    end
+  end
+
+  assign grant_out = park_any ? park_grant[park_port] : check_grant;
+  assign grant_valid = park_any | check_direct;
+
+  assign grant_notice.port = park_any ? park_port : check_port;
+  assign grant_notice.destination = grant_out.destination;
+  assign grant_notice.link_reset = park_any & park_link_reset[park_port];
+  assign grant_context = grant_out.context_index;
+  assign grant_transfer_tag = grant_out.transfer_tag;
+  assign grant_initiator_tag = grant_out.initiator_tag;
+  assign grant_hashed_destination = grant_out.hashed_destination;
+  assign grant_offset = grant_out.offset;
+  assign grant_length = grant_out.length;
+  assign grant_first_sge = grant_out.first_sge;
+  assign grant_sge_count = grant_out.sge_count;
 
   // write-back of the next offset (cycle 4)
   always_ff @(posedge clk) begin
     if (reset) begin
       write_back_valid <= 1'b0;
     end else begin
-      write_back_valid <= grant_valid;
+      write_back_valid <= check_first & check_ok;
     end
   end
 
@@ -315,7 +452,7 @@ module wde_ctx_pipe
 
   wde_clock_gate #(.COPIES(3)) write_back_gate (
     .clk(clk),
-    .enable(grant_valid),
+    .enable(check_first & check_ok),
     .test_enable(test_mode),
     .gated_clk(write_back_clk)
   );
@@ -345,7 +482,7 @@ module wde_ctx_pipe
   done_t      error_next;
   logic [1:0] error_clk;
 
-  assign error_next.status = status;
+  assign error_next.status = check_status;
   assign error_next.port = check_port;
   assign error_next.context_index = check_context;
   assign error_next.transfer_tag = check_transfer_tag;
@@ -376,7 +513,24 @@ module wde_ctx_pipe
     end
   end
 
-  assign window_context_read_data = {check_word[2], check_word[1], check_word[0]};
+  // a window read returns through its own register, so it never waits for the check stage
+  logic [191:0] window_read_next;
+  logic [7:0]   window_read_clk;
+
+  assign window_read_next = {check_word_next[2], check_word_next[1], check_word_next[0]};
+
+  wde_clock_gate #(.COPIES(8)) window_read_gate (
+    .clk(clk),
+    .enable(address_valid & address_window),
+    .test_enable(test_mode),
+    .gated_clk(window_read_clk)
+  );
+
+  for (genvar slice = 0; slice < 8; slice++) begin : window_read_store
+    always_ff @(posedge window_read_clk[slice]) begin
+      window_context_read_data[slice * 24 +: 24] <= window_read_next[slice * 24 +: 24];
+    end
+  end
 
   // checks start once a reset has been applied, because reset can read low before its
   // synchronizer has filled, and the flag has two bits because all zeros or all ones must read as none
@@ -389,7 +543,7 @@ module wde_ctx_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (~reset & (reset_applied == 2'b01) & address_valid) begin
+    if (~reset & (reset_applied == 2'b01) & address_descriptor) begin
       assert (~check_valid | check_leave);
     end
   end

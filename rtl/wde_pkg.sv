@@ -41,6 +41,7 @@ package wde_pkg;
   typedef struct packed {
     logic [2:0]  port;
     logic [63:0] destination;
+    logic        link_reset;
   } grant_notice_t;
 
   typedef struct packed {

@@ -237,7 +237,7 @@ module wde_sched
     // connection decisions
     assign open_allowed = (link_state == LINK_RUN) && (connection_state == CONNECTION_CLOSED)
                           && (closed_count == 2'd3) && !ack_view && !connected_view;
-    assign fast_open = open_allowed && !dropping_frames && my_grant && !head_valid && fifo_idle && !builder_busy;
+    assign fast_open = open_allowed && !dropping_frames && my_grant && !grant_notice.link_reset && !head_valid && fifo_idle && !builder_busy;
     assign normal_open = open_allowed && !dropping_frames && (!fifo_idle || (head_active && head_fresh));
     assign close_now = fifo_idle && !builder_busy && head_fresh && !done_flag && !keep_open;
 
@@ -504,7 +504,7 @@ module wde_sched
         end else if (status_discard) begin
           entry_status[e] <= discard_status;
         end else if (status_push) begin
-          entry_status[e] <= (link_reset_seen || from_link_reset) ? STATUS_LINK_RESET : STATUS_OK;
+          entry_status[e] <= (link_reset_seen || from_link_reset || grant_notice.link_reset) ? STATUS_LINK_RESET : STATUS_OK;
         end
       end
     end
