@@ -44,12 +44,13 @@ name = "fakeram7_256x256"
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
-# cases for mutants that the locked bench lets through, each run a few seconds
+# cases for mutants that the locked bench lets through, and for the window
+# access, port stall and core reset rules at the ports, each run a few seconds
 [[extra_bench]]
 top = "wde_tb_extra"
 files = ["tb/wde_tb_pkg.sv", "tb/wde_host_axi.sv", "tb/wde_link_model.sv", "tb/wde_ahb_master.sv", "tb/wde_desc_source.sv", "tb/wde_tb_extra.sv"]
 timescale = "1ns/100fs"
-plusargs = ["+test=header", "+test=resume", "+test=credit"]
+plusargs = ["+test=header", "+test=resume", "+test=credit", "+test=window_hold", "+test=port_stall", "+test=core_reset_ok"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -770,6 +770,385 @@ module wde_tb_extra;
     end
   endtask
 
+  // data phase of the last WINDOW_COMMAND write, in fab cycles from the edge that
+  // takes the address to the edge at which ahb_hreadyout is high
+  bit phase_open = 1'b0;
+  bit phase_command = 1'b0;
+  int phase_cycles = 0;
+  int command_cycles = -1;
+
+  always @(posedge fab_clk) begin
+    if (phase_open) begin
+      phase_cycles++;
+      if (ahb_hreadyout === 1'b1) begin
+        phase_open = 1'b0;
+        if (phase_command) begin
+          command_cycles = phase_cycles;
+        end
+      end
+    end
+    if (ahb_hresetn === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) begin
+      phase_open = 1'b1;
+      phase_cycles = 0;
+      phase_command = ahb_haddr == REG_WINDOW_COMMAND && ahb_hwrite === 1'b1;
+    end
+  end
+
+  // a run whose register bus stays hung cannot drain, so it ends here
+  task automatic end_hung_run(input string text);
+    check_failed(text);
+    $display("%s: the register bus is hung, the run ends without draining", test_name);
+    $display("BENCH FAIL %0d errors", errors);
+    $error("%s failed with %0d errors, listed in the ERROR lines above; the first of this run's own checks: %s", test_name,
+           errors, first_error);
+    $finish;
+  endtask
+
+  task automatic wait_done_count(input int count, input string what);
+    bit [31:0] value;
+    realtime deadline;
+    deadline = $realtime + 10000.0;
+    value = 32'h0;
+    while (int'(value[20:16]) != count && $realtime < deadline) begin
+      repeat (64) @(posedge core_clk);
+      ahb_read(REG_STATUS, value);
+    end
+    if (int'(value[20:16]) != count) begin
+      check_failed($sformatf("%s: STATUS 0x%08h, expected a done queue count of %0d", what, value, count));
+    end
+  endtask
+
+  // a context read through the window must complete in 5 fab cycles, whatever
+  // the grant queues, the done queue or the credit of a port hold. Its data
+  // phase is watched for 2,000 fab cycles.
+  localparam int WINDOW_READ_CYCLES = 5;
+  localparam int WINDOW_HUNG_CYCLES = 2000;
+
+  task automatic timed_context_read(input int index, input string what, output bit hung);
+    int id;
+    int waited;
+    bit [31:0] word;
+    bit [191:0] value;
+
+    id = ahb_post(1'b1, REG_WINDOW_COMMAND, window_command(index, 1'b0, 1'b0));
+    waited = 0;
+    while (!ahb_done[id] && waited < WINDOW_HUNG_CYCLES) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    hung = !ahb_done[id];
+    if (hung) begin
+      return;
+    end
+    @(negedge fab_clk);
+    if (ahb_error[id]) begin
+      check_failed($sformatf("%s: window read of context %0d ended with an ERROR response", what, index));
+    end
+    $display("%s: window read of context %0d, data phase of %0d fab cycles", what, index, command_cycles);
+    if (command_cycles > WINDOW_READ_CYCLES) begin
+      check_failed($sformatf("%s: window read of context %0d took %0d fab cycles of data phase, at most %0d", what, index,
+                             command_cycles, WINDOW_READ_CYCLES));
+    end
+    for (int i = 0; i < 6; i++) begin
+      ahb_read(REG_WINDOW_DATA + 16'(4 * i), word);
+      value[32*i +: 32] = word;
+    end
+    if (value !== context_image[index]) begin
+      check_failed($sformatf("%s: context %0d reads 0x%048h, expected 0x%048h", what, index, value, context_image[index]));
+    end
+  endtask
+
+  // port 0 accepts the OPEN and sends no RRDY, so its third grant is held at the check stage
+  task automatic window_without_credit();
+    bit hung;
+
+    credit_hold[0] = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      void'(send(1, FRAME_BYTES));
+    end
+    wait_accepted();
+    while (!port_connected[0]) begin
+      @(negedge link_clk);
+    end
+    repeat (400) @(posedge core_clk);
+
+    timed_context_read(3, "port 0 without credit", hung);
+    if (hung) begin
+      check_failed($sformatf("port 0 without credit: window read of context 3 still in its data phase after %0d fab cycles",
+                             WINDOW_HUNG_CYCLES));
+      credit_hold[0] = 1'b0;
+      while (phase_open) begin
+        @(posedge fab_clk);
+      end
+      @(negedge fab_clk);
+      $display("port 0 without credit: the read of context 3 ended after %0d fab cycles, once port 0 had credit",
+               command_cycles);
+    end
+    credit_hold[0] = 1'b0;
+    wait_settled(20000.0, "port 0 without credit");
+  endtask
+
+  // fifteen BAD_KIND entries and one completion fill the done queue, then three
+  // grants of context 1 fill port 0's grant queue and the check stage
+  task automatic window_done_queue_full();
+    int sent;
+    bit hung;
+
+    write_context(1, make_context(destination_of(0), 16'h4001, 0, 1'b1, 1'b0, 501, 1, hash_of(destination_of(0)),
+                                  32'h0010_0000, 32'h0));
+    pause_polling();
+    for (int i = 0; i < 15; i++) begin
+      void'(queue_descriptor(2'd2, 2, context_next_offset(2), 64));
+    end
+    wait_accepted();
+    wait_done_count(15, "done queue");
+    sent = frames_sent[0];
+    void'(send(1, 64));
+    wait_done_count(16, "done queue");
+    for (int i = 0; i < 3; i++) begin
+      void'(send(1, 64));
+    end
+    wait_accepted();
+    while (frames_sent[0] < sent + 2) begin
+      @(negedge link_clk);
+    end
+    repeat (400) @(posedge core_clk);
+
+    timed_context_read(3, "done queue full", hung);
+    if (hung) begin
+      end_hung_run($sformatf("done queue full: window read of context 3 still in its data phase after %0d fab cycles",
+                             WINDOW_HUNG_CYCLES));
+    end
+    timed_context_read(1, "done queue full", hung);
+    if (hung) begin
+      end_hung_run($sformatf("done queue full: window read of context 1 still in its data phase after %0d fab cycles",
+                             WINDOW_HUNG_CYCLES));
+    end
+    poll_enable = 1'b1;
+  endtask
+
+  task automatic run_window_hold();
+    bit hung;
+
+    setup_context(1, 0, 501, buffer_of(1), 32'h0010_0000);
+    setup_context(2, 5, 502, buffer_of(2), 32'h0010_0000);
+    setup_context(3, 6, 503, buffer_of(3), 32'h0010_0000);
+    timed_context_read(3, "idle", hung);
+    if (hung) begin
+      end_hung_run("idle: window read of context 3 never ended");
+    end
+    window_without_credit();
+    window_done_queue_full();
+  endtask
+
+  // ports 1 to 7 must each send their twelve frames of 131 words in 5,240 ns of
+  // link time while port 0 has no credit. The bound of 6,500 ns from the first
+  // descriptor leaves 1,260 ns for the OPEN, the first reads and the credit, and
+  // from its first word each port must keep 98% of the link rate.
+  localparam realtime STALL_BOUND_NS = 6500.0;
+  localparam int STALL_FRAMES = 12;
+  localparam int STALL_WORDS = STALL_FRAMES * 131;
+
+  task automatic run_port_stall();
+    realtime start;
+    realtime began [PORTS];
+    realtime finished [PORTS];
+    realtime span;
+    int left;
+
+    for (int p = 0; p < PORTS; p++) begin
+      setup_context(p, p, 200 + p, buffer_of(p), 32'h0100_0000);
+      began[p] = -1.0;
+      finished[p] = -1.0;
+    end
+    credit_hold[0] = 1'b1;
+
+    start = $realtime;
+    for (int i = 0; i < 3; i++) begin
+      void'(send(0, 4096));
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 1; p < PORTS; p++) begin
+        void'(send(p, 4096));
+      end
+    end
+
+    left = PORTS - 1;
+    while (left > 0 && $realtime < start + STALL_BOUND_NS) begin
+      @(negedge link_clk);
+      for (int p = 1; p < PORTS; p++) begin
+        if (began[p] < 0.0 && tx_words[p] > 0) begin
+          began[p] = $realtime - link_period / 2.0;
+        end
+        if (finished[p] < 0.0 && frames_sent[p] >= STALL_FRAMES) begin
+          finished[p] = $realtime;
+          left--;
+        end
+      end
+    end
+
+    for (int p = 1; p < PORTS; p++) begin
+      if (finished[p] < 0.0) begin
+        check_failed($sformatf("port stall: port %0d sent %0d of %0d frames in %0.0f ns while port 0 had no credit", p,
+                               frames_sent[p], STALL_FRAMES, STALL_BOUND_NS), p);
+        continue;
+      end
+      span = finished[p] - began[p];
+      $display("port stall: port %0d sent %0d frames by %0.1f ns, %0.1f ns from its first word (%0.1f%% of the link rate)",
+               p, STALL_FRAMES, finished[p] - start, span, 100.0 * real'(STALL_WORDS) * link_period / span);
+      if (real'(STALL_WORDS) * link_period < 0.98 * span) begin
+        check_failed($sformatf("port stall: port %0d took %0.1f ns for %0d words, under 98%% of the link rate", p, span,
+                               STALL_WORDS), p);
+      end
+    end
+    if (frames_sent[0] != 0) begin
+      check_failed($sformatf("port stall: port 0 sent %0d frames without credit", frames_sent[0]), 0);
+    end
+
+    credit_hold[0] = 1'b0;
+    wait_settled(30000.0, "port stall");
+  endtask
+
+  // core reset of a few cycles with polling stopped. Grants not yet reported are
+  // dropped at the first edge that samples the reset.
+  task automatic pulse_core_reset(input int cycles);
+    pause_polling();
+    core_reset_window = 1'b1;
+    core_reset_request = cycles;
+    @(posedge core_clk);
+    while (core_rst_n !== 1'b0) begin
+      @(posedge core_clk);
+    end
+    forget_grants_in_flight();
+
+    // the receive transport block is reset too and drops the descriptors it still holds
+    foreach (descriptor_queue[i]) begin
+      drop_offered(descriptor_queue[i].grant);
+    end
+    descriptor_queue.delete();
+    while (core_reset_request > 0 || core_rst_n !== 1'b1) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // after the flush the configuration is written again, and the contexts start
+  // anew, since a grant lost in flight may or may not have moved its next offset
+  task automatic recover_core_reset(input string what);
+    realtime deadline;
+    bit idle;
+
+    deadline = $realtime + 8000.0;
+    idle = 1'b0;
+    while (!idle && $realtime < deadline) begin
+      repeat (32) @(posedge core_clk);
+      idle = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        idle &= !port_connected[p] && !port_busy[p];
+      end
+    end
+    if (!idle) begin
+      check_failed($sformatf("%s: the ports never went idle after the core reset", what));
+    end
+    repeat (200) @(posedge core_clk);
+    ahb_write(REG_SOURCE_HASH, {8'h0, source_hash});
+    for (int c = 0; c < 256; c++) begin
+      if (context_used[c]) begin
+        bit [191:0] value;
+        value = context_image[c];
+        value[191:160] = 32'h0;
+        write_context(c, value);
+      end
+    end
+    close_stale_frames();
+    core_reset_window = 1'b0;
+    poll_enable = 1'b1;
+  endtask
+
+  // every grant reported OK must have sent every frame to its end
+  function automatic int reported_ok_incomplete(input int first, input string what);
+    int incomplete;
+    incomplete = 0;
+    for (int g = first; g < grant_count; g++) begin
+      if (grants[g].done_seen && grants[g].done_status == STATUS_OK && !grants[g].frames_closed) begin
+        if (grants[g].frames_seen != grants[g].frames) begin
+          check_failed($sformatf("%s: transfer tag 0x%0h on port %0d was reported OK, and %0d of its %0d frames were sent",
+                                 what, grants[g].transfer_tag, grants[g].port, grants[g].frames_seen, grants[g].frames),
+                       grants[g].port);
+          incomplete++;
+        end
+        grants[g].frames_closed = 1'b1;
+      end
+    end
+    return incomplete;
+  endfunction
+
+  // the DONE entry of a 3,000-byte grant (1,024, 1,024 and 952 bytes) is read OK,
+  // and 20 to 120 core cycles later the core is reset for 4 cycles.
+  task automatic reset_after_ok(input int delay);
+    int g;
+    int aborted;
+    int position;
+    realtime deadline;
+
+    aborted = frames_aborted[4];
+    g = send(60, 3000);
+    deadline = $realtime + 10000.0;
+    while (!grants[g].done_seen && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (!grants[g].done_seen) begin
+      check_failed($sformatf("reset after OK, %0d cycles: no done entry for transfer tag 0x%0h", delay,
+                             grants[g].transfer_tag), 4);
+      return;
+    end
+    position = (port_busy[4] && grants[g].frames_seen == 2) ? frame_words[4].size() : -1;
+    repeat (delay) @(posedge core_clk);
+    pulse_core_reset(4);
+    recover_core_reset("reset after OK");
+    $display("reset after OK, %0d cycles (frame 2 at word %0d when read %s): %0d of 3 frames sent, %0d abort words",
+             delay, position, status_name(grants[g].done_status), grants[g].frames_seen, frames_aborted[4] - aborted);
+    void'(reported_ok_incomplete(g, $sformatf("reset %0d cycles after OK", delay)));
+  endtask
+
+  // resets at random times in traffic on every port
+  task automatic reset_in_traffic(input int round);
+    int first;
+    int wait_ns;
+    int incomplete;
+    int reported;
+
+    first = grant_count;
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(send(70 + p, random_range(1000, 5000)));
+      end
+    end
+    wait_ns = random_range(1500, 4500);
+    #(real'(wait_ns));
+    pulse_core_reset(4);
+    recover_core_reset("reset in traffic");
+    reported = 0;
+    for (int g = first; g < grant_count; g++) begin
+      reported += grants[g].done_seen;
+    end
+    incomplete = reported_ok_incomplete(first, $sformatf("reset in traffic %0d", round));
+    $display("reset in traffic %0d at %0d ns: %0d of %0d grants reported, %0d of them incomplete", round, wait_ns,
+             reported, grant_count - first, incomplete);
+  endtask
+
+  task automatic run_core_reset_ok();
+    setup_context(60, 4, 260, buffer_of(60), 32'h0010_0000);
+    for (int delay = 20; delay <= 120; delay += 10) begin
+      reset_after_ok(delay);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      setup_context(70 + p, p, 270 + p, buffer_of(70 + p) + 64'(8 * p), 32'h0010_0000);
+    end
+    for (int round = 0; round < 4; round++) begin
+      reset_in_traffic(round);
+    end
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -781,11 +1160,21 @@ module wde_tb_extra;
     void'($urandom(seed));
     host_seed = {32'($urandom), 32'($urandom)};
 
+    case (test_name)
+      "window_hold": watchdog_ns = 60000.0;
+      "port_stall": watchdog_ns = 60000.0;
+      "core_reset_ok": watchdog_ns = 150000.0;
+      default: watchdog_ns = 40000.0;
+    endcase
+
     start_up();
     case (test_name)
       "header": run_header();
       "resume": run_resume();
       "credit": run_credit();
+      "window_hold": run_window_hold();
+      "port_stall": run_port_stall();
+      "core_reset_ok": run_core_reset_ok();
       default: check_failed($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
