@@ -64,22 +64,58 @@ BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('$(BENCH_DESIG
 BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('$(BENCH_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
 BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])")
 
-# The kit's memory models OR the written word into the old one, so the run
-# takes copies that write it plainly. The simulator exits 0 on BENCH FAIL,
-# so the verdict is the bench's own last line.
+# The kit's memory models OR the written word into the old one, so a bench
+# run takes copies that write it plainly, here into folder $(1).
+define bench_memories
+	for macro in fakeram_256x64 fakeram7_256x256; do \
+	  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(ASAP7_VERILOG_DIR)/$$macro.v > $(1)/$$macro.v; \
+	  grep -q 'mem\[addr_in\] <= wd_in;' $(1)/$$macro.v || exit 1; \
+	done
+endef
+
+# The simulator exits 0 on BENCH FAIL, so the verdict is the bench's own last
+# line.
 bench-four-state: $(NETLIST_SIM_CELLS)
 	rm -rf $(BENCH_SIM_DIR)/$(TEST)
 	mkdir -p $(BENCH_SIM_DIR)/$(TEST)
-	for macro in fakeram_256x64 fakeram7_256x256; do \
-	  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(ASAP7_VERILOG_DIR)/$$macro.v > $(BENCH_SIM_DIR)/$(TEST)/$$macro.v; \
-	  grep -q 'mem\[addr_in\] <= wd_in;' $(BENCH_SIM_DIR)/$(TEST)/$$macro.v || exit 1; \
-	done
+	$(call bench_memories,$(BENCH_SIM_DIR)/$(TEST))
 	cd $(BENCH_SIM_DIR)/$(TEST) && timeout $(NETLIST_SIM_TIMEOUT) $(POPPY) sim $(addprefix $(CURDIR)/,$(BENCH_SOURCES)) \
 	  fakeram_256x64.v fakeram7_256x256.v $(CURDIR)/models/fakeregfile_64x64.v -v $(NETLIST_SIM_CELLS) \
 	  --top $(BENCH_TOP) --timescale 1ns/100fs -nospecify --threads 4 --seed $(NETLIST_SIM_SEED) \
 	  +test=$(TEST) +seed=$(NETLIST_SIM_SEED) +period_ns=$(BENCH_PERIOD) > sim.log 2>&1; \
 	status=$$?; grep -v 'warning' sim.log | tail -n 40; \
 	[ $$status -eq 0 ] && grep -q '^BENCH PASS' sim.log && ! grep -q '^BENCH FAIL' sim.log
+
+# test=round_trip of the testbench with the design built at each tag count of
+# ROUND_TRIP_TAGS. The bench takes the design's parameter defaults, so each
+# run has a copy of the top module with its own NUM_TAGS default. Every count
+# is run, and the target fails if any run fails.
+ROUND_TRIP_TAGS ?= 24 32
+ROUND_TRIP_DIR := $(BUILD_DIR)/round_trip_tags
+ROUND_TRIP_SOURCES = $(foreach file,$(BENCH_SOURCES),$(if $(filter rtl/$(TOP).sv,$(file)),$(TOP).sv,$(CURDIR)/$(file)))
+
+round-trip-tags: $(NETLIST_SIM_CELLS)
+	@status=0; \
+	for tags in $(ROUND_TRIP_TAGS); do \
+	  folder=$(ROUND_TRIP_DIR)/tags_$$tags; \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder; \
+	  sed "s/parameter int NUM_TAGS = [0-9]*/parameter int NUM_TAGS = $$tags/" rtl/$(TOP).sv > $$folder/$(TOP).sv; \
+	  grep -q "parameter int NUM_TAGS = $$tags\$$" $$folder/$(TOP).sv || exit 1; \
+	  $(call bench_memories,$$folder); \
+	  (cd $$folder && timeout $(NETLIST_SIM_TIMEOUT) $(POPPY) sim $(ROUND_TRIP_SOURCES) \
+	    fakeram_256x64.v fakeram7_256x256.v $(CURDIR)/models/fakeregfile_64x64.v -v $(NETLIST_SIM_CELLS) \
+	    --top $(BENCH_TOP) --timescale 1ns/100fs -nospecify --threads 4 --seed $(NETLIST_SIM_SEED) \
+	    +test=round_trip +seed=$(NETLIST_SIM_SEED) +period_ns=$(BENCH_PERIOD) > sim.log 2>&1); \
+	  grep '^round trip\|^ERROR\|^BENCH' $$folder/sim.log; \
+	  if grep -q '^BENCH PASS' $$folder/sim.log && ! grep -q '^BENCH FAIL' $$folder/sim.log; then \
+	    echo "round trip with NUM_TAGS $$tags: passed, log in $$folder/sim.log"; \
+	  else \
+	    echo "round trip with NUM_TAGS $$tags: FAILED, log in $$folder/sim.log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # netlist of a copy of the placed database, for use before routing
 placed-netlist-sim:
@@ -88,4 +124,4 @@ placed-netlist-sim:
 	PLACED_DB=$(NETLIST_SIM_DIR)/3_place.odb PLACED_NETLIST=$(NETLIST_SIM_DIR)/$(TOP)_placed.v \
 	  $(LAYPNR) -exit -no_init -threads 4 tools/placed_netlist.tcl
 
-.PHONY: scan-shift reset-x scan-shift-broken reset-x-broken placed-netlist-sim bench-four-state
+.PHONY: scan-shift reset-x scan-shift-broken reset-x-broken placed-netlist-sim bench-four-state round-trip-tags
