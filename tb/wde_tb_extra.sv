@@ -1149,6 +1149,102 @@ module wde_tb_extra;
     end
   endtask
 
+  // a window write of a context meets a descriptor for it, the descriptor moved one
+  // core cycle at a time past the write. The first to reach the arbiter goes first,
+  // so either the descriptor passes and the window's next offset overwrites its
+  // write-back, or it fails OFFSET_MISMATCH against the window's. The context must
+  // read the window's next offset either way.
+  localparam int ORDER_POINTS = 40;
+  localparam int ORDER_COMMAND_DELAY = 16;
+  localparam int ORDER_CONTEXT = 150;
+
+  task automatic window_order_point(input int point, output byte outcome);
+    bit [191:0] old_context;
+    bit [191:0] new_context;
+    bit [191:0] value;
+    int command;
+    int g;
+    string what;
+
+    if (point < ORDER_COMMAND_DELAY) begin
+      what = $sformatf("window order, descriptor %0d core cycles before the command", ORDER_COMMAND_DELAY - point);
+    end else begin
+      what = $sformatf("window order, descriptor %0d core cycles after the command", point - ORDER_COMMAND_DELAY);
+    end
+    old_context = context_image[ORDER_CONTEXT];
+    old_context[191:160] = 32'h0001_0000 + 32'(256 * point);
+    new_context = old_context;
+    new_context[191:160] = old_context[191:160] + 32'h0040_0000;
+    write_context(ORDER_CONTEXT, old_context);
+    pause_polling();
+    stage_window(new_context, 6);
+
+    @(posedge fab_clk);
+    @(negedge core_clk);
+    fork
+      begin
+        repeat (ORDER_COMMAND_DELAY) @(negedge core_clk);
+        command = ahb_post(1'b1, REG_WINDOW_COMMAND, window_command(ORDER_CONTEXT, 1'b0, 1'b1));
+      end
+      begin
+        repeat (point) @(negedge core_clk);
+        g = send(ORDER_CONTEXT, 64);
+        allow_status(g, STATUS_OFFSET_MISMATCH);
+      end
+    join
+    while (!ahb_done[command]) begin
+      @(posedge fab_clk);
+    end
+    if (ahb_error[command]) begin
+      check_failed($sformatf("%s: window write ended with an ERROR response", what));
+    end
+    poll_enable = 1'b1;
+    wait_grant(g, 10000.0, what);
+    pause_polling();
+
+    read_context(ORDER_CONTEXT, value);
+    context_image[ORDER_CONTEXT] = new_context;
+    poll_enable = 1'b1;
+
+    if (!grants[g].done_seen) begin
+      outcome = "-";
+      return;
+    end
+    case (grants[g].done_status)
+      STATUS_OK: outcome = "d";
+      STATUS_OFFSET_MISMATCH: outcome = "w";
+      default: begin
+        outcome = "x";
+        check_failed($sformatf("%s: descriptor ended %s, expected OK or OFFSET_MISMATCH", what,
+                               status_name(grants[g].done_status)));
+      end
+    endcase
+    if (value[191:160] !== new_context[191:160]) begin
+      check_failed($sformatf("%s: descriptor ended %s, and the next offset reads 0x%08h, expected the window's 0x%08h (0x%08h before it)",
+                             what, status_name(grants[g].done_status), value[191:160], new_context[191:160],
+                             old_context[191:160]));
+    end else if (value !== new_context) begin
+      check_failed($sformatf("%s: context reads 0x%048h, expected 0x%048h", what, value, new_context));
+    end
+  endtask
+
+  task automatic run_window_order();
+    string pattern;
+    byte outcome;
+
+    setup_context(ORDER_CONTEXT, 3, 450, buffer_of(ORDER_CONTEXT), 32'h0100_0000);
+    pattern = "";
+    for (int point = 0; point < ORDER_POINTS; point++) begin
+      window_order_point(point, outcome);
+      pattern = $sformatf("%s%c", pattern, outcome);
+    end
+    $display("window order: %s, from the descriptor %0d core cycles before the command to %0d after (d where the descriptor went first, w where the window did)",
+             pattern, ORDER_COMMAND_DELAY, ORDER_POINTS - 1 - ORDER_COMMAND_DELAY);
+    if (pattern[0] != "d" || pattern[ORDER_POINTS - 1] != "w") begin
+      check_failed("window order: the sweep must start with the descriptor first and end with the window first");
+    end
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1175,6 +1271,7 @@ module wde_tb_extra;
       "window_hold": run_window_hold();
       "port_stall": run_port_stall();
       "core_reset_ok": run_core_reset_ok();
+      "window_order": run_window_order();
       default: check_failed($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
