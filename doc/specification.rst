@@ -1961,9 +1961,9 @@ Known weaknesses
   (pass_2: 10 to 13).
 * The locked bench lets 7 of the 50 mutants that the sign-off check draws
   through on the frozen RTL (27 of 30 and 16 of 20 caught, within the bars).
-  A second testbench, ``wde_tb_extra`` (``[[extra_bench]]``, runs
-  ``header``, ``resume`` and ``credit``), kills three of them and one more
-  that a scratch copy found, each case first seen to fail with its mutant
+  A second testbench, ``wde_tb_extra`` (``[[extra_bench]]``), kills three
+  of them and one more that a scratch copy found with its runs ``header``,
+  ``resume`` and ``credit``, each case first seen to fail with its mutant
   (runs/extra_bench.rst): a header tag bit stuck at 0 that the locked
   bench's tags never set, a link half's gate enable stuck on (its count of
   started frames then runs in every link cycle, seen when a frame is held
@@ -1977,7 +1977,20 @@ Known weaknesses
   index matters only in cycles where the index register's gate is closed
   (equivalent), and the link half's RRDY count in the closing state is
   never read, since both credit counts restart at the next open. The two
-  scheduler mutants below are release 1.1's.
+  scheduler mutants below are release 1.1's. The extra bench's other four
+  runs hold rules at the ports:
+
+  * ``window_hold`` needs a context read through the window to end its data
+    phase within 5 fab cycles while port 0 has no credit and while the done
+    queue is full.
+  * ``port_stall`` needs ports 1 to 7 to send their 12 frames within
+    6,500 ns, at 98% of the link rate, while port 0 has no credit.
+  * ``core_reset_ok`` resets the core after a grant's OK done entry and in
+    traffic, and fails any grant reported OK that did not send every frame.
+  * ``window_order`` moves a descriptor one core cycle at a time across a
+    window write of its context, over 40 points, and the context must then
+    hold the window's next offset whether the descriptor ended OK or
+    OFFSET_MISMATCH.
 * The project's hold record names the domain pair of a hold cell by the
   functional mode's worst path through it, so the 1,016 cells on shift-mode
   paths that the functional mode does not time for hold count there as on

@@ -314,6 +314,7 @@ make variables.
 | `make gate-enables` | the `ENA` setup slack of every clock gate at SS, the gates under the 90 ps rule listed, a negative slack failing |
 | `make static-nets` | the routed slew of `scan_en`, `test_mode` and the reset synchronizer outputs in both modes |
 | `make scan-shift`, `make reset-x` | a shift through every scan chain of the final netlist, and no control output unknown after reset in four states; `scan-shift-broken` and `reset-x-broken` must fail |
+| `make round-trip-tags` | the bench's `test=round_trip` in the simulator with the design built at each tag count of `ROUND_TRIP_TAGS` (24 and 32), failing if any count fails |
 | `make ir-breakdown`, `make ir-picture` | a sign-off run's static drop split by layer, and its map |
 | `make final-picture` | the layout picture |
 | `make model` | the protocol models (outside CI) |
