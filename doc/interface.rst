@@ -625,8 +625,9 @@ register. A core reset loses the entries of the grants in flight.
      - LINK_RESET
      - The port's link half was reset, or was in reset
 
-A successful grant's entry is posted when the link half has taken its last
-frame out of the FIFO. A grant that fails after the check is posted when all
+A successful grant's entry is posted after the last word of its last frame
+has moved on the port. Until then the grant is in flight, and a core reset
+loses its entry. A grant that fails after the check is posted when all
 its planned frames have been sent or discarded. The frames that were not yet
 planned when it failed are never planned, so they are neither read (see AXI
 read rules) nor sent. Its status is OPEN_REJECTED or LINK_RESET, whichever
@@ -1011,8 +1012,10 @@ Conflicts and ordering
    * - Done queue full (16 entries)
      - A completion or a failed check waits until software pops an entry.
        A failed check needs two free entries, so the last one is kept for
-       a completion. No entry is lost. A waiting grant keeps its place in
-       the grant queue, and descriptors behind it may then wait too.
+       a completion. No entry is lost. Each port holds up to two finished
+       grants outside its grant queue. A further waiting grant keeps its
+       place in the grant queue, and descriptors behind it may then wait
+       too.
    * - Completion and failed check in the same cycle
      - Both are taken when there is room, the completion first.
    * - DONE read and a new entry in the same cycle

@@ -478,6 +478,9 @@ Queues and tables
    * - Credit counts
      - 8 bits a port, at most 127 credits ahead of the frames sent
      - further ``port_rrdy`` pulses are ignored
+   * - Finished grants
+     - 2 a port
+     - the next finished grant stays at the head of its grant queue
    * - Done queue
      - 16 entries, the last one kept for a completion
      - completions and check failures wait
@@ -635,12 +638,30 @@ grant finishes only after its planned frames have been discarded, which the
 ports do not show, so a reject or link reset that comes between the bad beat
 and the done entry can give either status.
 
-A grant that passes the check is retired after its done entry has been taken
-by the done queue. When several ports have a finished grant, the lowest port
-is posted first, and each port has at most one finished grant waiting. The
-grants of a port therefore complete in order. A descriptor that fails the
-check is posted at once and may pass earlier grants of its port, and the
-order across ports is free.
+A grant that passes the check retires from its grant queue into one of its
+port's two finished entries, which hold its done entry. A failed grant
+retires once its planned frames have been discarded, and its entry can be
+posted at once. A successful grant retires once its last frame has been taken
+out of the FIFO, but it finishes, and its entry is posted, only when the link
+half reports that the frame's last word has moved on the port. Up to 67 of
+the frame's 131 words can still be in the port buffer when its first word
+goes out, because the FIFO holds 64, and a core reset stops the builder,
+after which the link half ends the frame with an abort word. Until it
+finishes, the grant is in flight and a core reset loses its entry. The link
+half counts the frames that have ended, each once its last word has moved or
+once it has been dropped after a rejected OPEN, and the count crosses to the
+core as a 3-bit Gray code. A moved word is counted one link cycle late, so a
+last word that moves at the first edge of a link reset, which the link layer
+drops, is never counted, since the link half's own reset comes first. The
+next grants of the port issue their frames meanwhile and never wait for the
+entry.
+
+A port with both finished entries full keeps its next finished grant at the
+head of the grant queue. When several ports have an entry ready, the lowest
+port is posted first, and the entries of a port are posted in order, so the
+grants of a port complete in order. A descriptor that fails the check is
+posted at once and may pass earlier grants of its port, and the order across
+ports is free.
 
 
 Clocks and crossings
@@ -723,6 +744,10 @@ and the other two clocks is a crossing, and every crossing goes through
    * - RRDY credits
      - link to core
      - The count of credits taken crosses as an 8-bit Gray code.
+   * - Frames ended
+     - link to core
+     - The count of frames whose last word has moved on the port, or that
+       were dropped after a rejected OPEN, crosses as a 3-bit Gray code.
    * - Link reset
      - link to core
      - ``link_rst_n`` is synchronized in link_clk, and that level crosses to
@@ -823,10 +848,11 @@ Each domain alone
        it through a further synchronizer, takes every connection as closed
        with its credit at zero, ends each queued grant with LINK_RESET and
        discards the frames not yet sent, whose reads in flight complete and
-       are dropped. A grant whose last frame was issued but not yet taken
-       also ends with LINK_RESET. STATUS shows the ports in reset from then
-       until their flush is complete, and a grant checked in that time ends
-       with LINK_RESET. When the link reset ends, every port is flushed.
+       are dropped. A grant whose last frame was issued but has not ended on
+       the port also ends with LINK_RESET. STATUS shows the ports in reset
+       from then until their flush is complete, and a grant checked in that
+       time ends with LINK_RESET. When the link reset ends, every port is
+       flushed.
 
 No port takes a transfer while the logic behind it is in reset. The first
 cycle after a reset ends is an ordinary cycle, and a transfer offered in it

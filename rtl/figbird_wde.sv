@@ -437,6 +437,7 @@ module figbird_wde
   logic [NUM_PORTS-1:0]       link_open_ack;
   logic [NUM_PORTS-1:0]       link_open_rejected;
   logic [NUM_PORTS-1:0][7:0]  link_credit_gray;
+  logic [NUM_PORTS-1:0][2:0]  link_frame_end_gray;
   logic [NUM_PORTS-1:0]       flush_request;
   logic [NUM_PORTS-1:0]       open_request;
   logic [NUM_PORTS-1:0]       close_request;
@@ -482,6 +483,7 @@ module figbird_wde
     .link_open_ack(link_open_ack),
     .link_open_rejected(link_open_rejected),
     .link_credit_gray(link_credit_gray),
+    .link_frame_end_gray(link_frame_end_gray),
     .flush_request(flush_request),
     .open_request(open_request),
     .close_request(close_request),
@@ -676,6 +678,7 @@ module figbird_wde
       .credit_gray(link_credit_gray[p]),
       .read_pointer_gray(read_pointer_gray),
       .frame_read_pointer_gray(frame_read_pointer_gray),
+      .frame_end_pointer_gray(link_frame_end_gray[p]),
       .fifo_read_enable(fifo_read_enable),
       .fifo_read_address(fifo_read_address),
       .fifo_read_data(fifo_read_data),

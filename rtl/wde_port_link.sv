@@ -18,6 +18,7 @@ module wde_port_link (
   output logic [7:0]      credit_gray,
   output logic [6:0]      read_pointer_gray,
   output logic [2:0]      frame_read_pointer_gray,
+  output logic [2:0]      frame_end_pointer_gray,
 
   output logic            fifo_read_enable,
   output logic [5:0]      fifo_read_address,
@@ -279,6 +280,38 @@ module wde_port_link (
       frame_start_pointer <= frame_start_next;
       read_pointer_gray <= gray7(sof_waiting_next ? frame_start_next : read_pointer_next);
       frame_read_pointer_gray <= gray3(frame_read_pointer_next - 3'(sof_waiting_next));
+    end
+  end
+
+  // A frame ends for the core only once its last word has moved on the port, or when it is
+  // dropped after a rejected OPEN, because a core reset can still cut a frame whose last
+  // word is in the FIFO or the output stages. The count waits one more link cycle, so that
+  // a last word moving at the first edge of a link reset, which the link layer drops, is
+  // cleared by the link half's own reset before it is counted.
+  logic       last_word_held;
+  logic       last_word_moved;
+  logic       frame_end;
+  logic [2:0] frames_ended;
+
+  assign frame_end = last_word_moved || start_drop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_word_held <= 1'b0;
+      last_word_moved <= 1'b0;
+    end else begin
+      last_word_held <= tx_valid && tx_eof && !tx_abort;
+      last_word_moved <= last_word_held && ready_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush_done) begin
+      frames_ended <= 3'd0;
+      frame_end_pointer_gray <= 3'd0;
+    end else if (frame_end) begin
+      frames_ended <= frames_ended + 3'd1;
+      frame_end_pointer_gray <= gray3(frames_ended + 3'd1);
     end
   end
 

@@ -37,6 +37,7 @@ module wde_sched
   input  logic [NUM_PORTS-1:0]        link_open_ack,
   input  logic [NUM_PORTS-1:0]        link_open_rejected,
   input  logic [NUM_PORTS-1:0][7:0]   link_credit_gray,
+  input  logic [NUM_PORTS-1:0][2:0]   link_frame_end_gray,
   output logic [NUM_PORTS-1:0]        flush_request,
   output logic [NUM_PORTS-1:0]        open_request,
   output logic [NUM_PORTS-1:0]        close_request,
@@ -74,6 +75,10 @@ module wde_sched
     return value ^ (value >> 1);
   endfunction
 
+  function automatic logic [2:0] gray3(input logic [2:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
   logic [NUM_PORTS-1:0]       issue_request;
   logic [NUM_PORTS-1:0]       issue_grant;
   logic [NUM_PORTS-1:0][2:0]  work_slot;
@@ -83,9 +88,9 @@ module wde_sched
   logic [NUM_PORTS-1:0]       last_frame;
   logic [NUM_PORTS-1:0]       done_pending;
   logic [NUM_PORTS-1:0]       done_take;
-  logic [NUM_PORTS-1:0][3:0]  head_status;
-  logic [NUM_PORTS-1:0][7:0]  head_context;
-  logic [NUM_PORTS-1:0][15:0] head_transfer_tag;
+  logic [NUM_PORTS-1:0][3:0]  finished_status;
+  logic [NUM_PORTS-1:0][7:0]  finished_context;
+  logic [NUM_PORTS-1:0][15:0] finished_transfer_tag;
 
   // checks start once a reset has been applied, because reset can read low before its
   // synchronizer has filled, and the flag has two bits because all zeros or all ones must read as none
@@ -128,19 +133,28 @@ module wde_sched
     logic        last_pending;
     logic [2:0]  last_pointer;
     logic        done_flag;
+    logic        unsent;
+    logic [1:0]  finished_count;
+    logic        finished_write;
+    logic        finished_read;
+    logic [1:0]  finished_waiting;
+    logic [1:0][3:0]  status_stored;
+    logic [7:0]  context_stored [2];
+    logic [15:0] transfer_tag_stored [2];
     logic        dropping_frames;
     logic [7:0]  credit_held;
     logic [1:0]  closed_count;
     logic        connection_failed;
     logic        open_rejected;
 
-    logic [11:0] status_sync;
+    logic [14:0] status_sync;
     logic        flush_ack_view;
     logic        connected_view;
     logic        ack_view;
     logic        rejected_view;
     logic [7:0]  credit_gray_view;
     logic [7:0]  credit_received;
+    logic [2:0]  end_gray_view;
 
     logic        my_grant;
     logic        my_frame;
@@ -161,6 +175,8 @@ module wde_sched
     logic        empty_finish;
     logic        taken_finish;
     logic        reset_finish;
+    logic        retire;
+    logic        head_ended;
     logic [3:0]  discard_status;
     logic        open_allowed;
     logic        fast_open;
@@ -170,9 +186,10 @@ module wde_sched
     logic        frame_done_seen;
 
     // link half status
-    wde_sync #(.WIDTH(12)) status_crossing (
+    wde_sync #(.WIDTH(15)) status_crossing (
       .clk(clk),
-      .data_in({link_credit_gray[p], link_open_rejected[p], link_open_ack[p], link_connected[p], link_flush_ack[p]}),
+      .data_in({link_frame_end_gray[p], link_credit_gray[p], link_open_rejected[p], link_open_ack[p], link_connected[p],
+                link_flush_ack[p]}),
       .data_out(status_sync)
     );
 
@@ -181,6 +198,7 @@ module wde_sched
     assign ack_view = status_sync[2];
     assign rejected_view = status_sync[3];
     assign credit_gray_view = status_sync[11:4];
+    assign end_gray_view = status_sync[14:12];
 
     always_comb begin
       for (int i = 0; i < 8; i++) begin
@@ -414,12 +432,12 @@ module wde_sched
         entry_empty <= '0;
         grant_retire[p] <= 1'b0;
       end else begin
-        grant_retire[p] <= done_take[p];
-        grant_count <= grant_count + 2'(my_grant) - 2'(done_take[p]);
-        if (done_take[p]) begin
+        grant_retire[p] <= retire;
+        grant_count <= grant_count + 2'(my_grant) - 2'(retire);
+        if (retire) begin
           head_entry <= !head_entry;
         end
-        if (done_take[p] || (my_grant && !head_valid)) begin
+        if (retire || (my_grant && !head_valid)) begin
           head_settle <= 2'd3;
         end else if (head_settle != 2'd0) begin
           head_settle <= head_settle - 2'd1;
@@ -490,7 +508,7 @@ module wde_sched
       assign status_rejected = open_rejected && (head_entry == 1'(e));
       assign status_link_reset = link_reset_seen
                                  && ((grant_count == 2'd2) || (head_valid && (head_entry == 1'(e))))
-                                 && !(done_flag && (head_entry == 1'(e)))
+                                 && !(done_flag && !unsent && (head_entry == 1'(e)))
                                  && (entry_status[e] != STATUS_OPEN_REJECTED) && (entry_status[e] != STATUS_LINK_RESET);
 
       // no gate here either, because the discard term comes through the look-up of the current slot too late
@@ -585,6 +603,7 @@ module wde_sched
         frames_issued <= 3'd0;
         last_pending <= 1'b0;
         done_flag <= 1'b0;
+        unsent <= 1'b0;
         slot_release[p] <= 1'b0;
       end else begin
         slot_release[p] <= discard || slot_done_seen || (leave_run && slot_held);
@@ -621,19 +640,101 @@ module wde_sched
 
         if ((discard && slot_last[current_slot]) || empty_finish || taken_finish || reset_finish) begin
           done_flag <= 1'b1;
-        end else if (done_take[p]) begin
+        end else if (retire) begin
           done_flag <= 1'b0;
+        end
+
+        if (taken_finish) begin
+          unsent <= 1'b1;
+        end else if (retire || link_reset_seen || head_ended) begin
+          unsent <= 1'b0;
         end
       end
     end
 
-    assign done_pending[p] = done_flag;
     for (genvar e = 0; e < GRANTS_PER_PORT; e++) begin : failed
       assign grant_failed[p][e] = entry_status[e] != STATUS_OK;
     end
-    assign head_status[p] = entry_status[head_entry];
-    assign head_context[p] = entry_context[head_entry];
-    assign head_transfer_tag[p] = entry_transfer_tag[head_entry];
+
+    // A finished grant leaves the grant queue for one of the port's two finished entries, so
+    // the next grants' frames never wait for its done entry. A link reset marks a grant whose
+    // last frame has not ended, at the head or, once the port has left the run state, in its
+    // entry, because the end count restarts with the flush.
+    assign retire = done_flag && (finished_count != 2'd2);
+    assign head_ended = unsent && (link_state == LINK_RUN) && (end_gray_view == gray3(last_pointer));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        finished_count <= 2'd0;
+        finished_write <= 1'b0;
+        finished_read <= 1'b0;
+      end else begin
+        finished_count <= finished_count + 2'(retire) - 2'(done_take[p]);
+        if (retire) begin
+          finished_write <= !finished_write;
+        end
+        if (done_take[p]) begin
+          finished_read <= !finished_read;
+        end
+      end
+    end
+
+    for (genvar f = 0; f < 2; f++) begin : finished_entry
+      logic       load;
+      logic       last_ended;
+      logic       link_lost;
+      logic [2:0] end_gray;
+      logic [7:0] context_index;
+      logic [15:0] transfer_tag;
+      logic [1:0] load_clk;
+
+      assign load = retire && (finished_write == 1'(f));
+      assign last_ended = finished_waiting[f] && (link_state == LINK_RUN) && (end_gray_view == end_gray);
+      assign link_lost = finished_waiting[f] && (link_state != LINK_RUN);
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          finished_waiting[f] <= 1'b0;
+        end else if (load) begin
+          finished_waiting[f] <= unsent;
+        end else if (last_ended || link_lost) begin
+          finished_waiting[f] <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (load) begin
+          status_stored[f] <= entry_status[head_entry];
+        end else if (link_lost && (status_stored[f] != STATUS_OPEN_REJECTED) && (status_stored[f] != STATUS_LINK_RESET)) begin
+          status_stored[f] <= STATUS_LINK_RESET;
+        end
+      end
+
+      wde_clock_gate #(.COPIES(2)) gate (
+        .clk(clk),
+        .enable(load),
+        .test_enable(test_mode),
+        .gated_clk(load_clk)
+      );
+
+      always_ff @(posedge load_clk[0]) begin
+        context_index <= entry_context[head_entry];
+        end_gray <= gray3(last_pointer);
+      end
+
+      always_ff @(posedge load_clk[1]) begin
+        transfer_tag <= entry_transfer_tag[head_entry];
+      end
+
+      assign context_stored[f] = context_index;
+      assign transfer_tag_stored[f] = transfer_tag;
+    end
+
+    assign finished_status[p] = status_stored[finished_read];
+    assign finished_context[p] = context_stored[finished_read];
+    assign finished_transfer_tag[p] = transfer_tag_stored[finished_read];
+
+    assign done_pending[p] = (finished_count != 2'd0) && !finished_waiting[finished_read];
 
     // the walker's head must agree with the mirror once it has settled
     assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (reset_applied !== 2'b01)) !head_fresh || (queue_head_valid[p] == head_valid));
@@ -727,10 +828,10 @@ module wde_sched
     end
   end
 
-  assign done_next.status = head_status[done_chosen_port];
+  assign done_next.status = finished_status[done_chosen_port];
   assign done_next.port = done_chosen_port;
-  assign done_next.context_index = head_context[done_chosen_port];
-  assign done_next.transfer_tag = head_transfer_tag[done_chosen_port];
+  assign done_next.context_index = finished_context[done_chosen_port];
+  assign done_next.transfer_tag = finished_transfer_tag[done_chosen_port];
 
   wde_clock_gate #(.COPIES(DONE_SLICES)) done_gate (
     .clk(clk),
