@@ -101,7 +101,7 @@ reason = "the synchronized link reset enters a second two-register synchronizer 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["port[*].builder.frame_pointer_gray", "port[*].builder.write_pointer_gray", "port[*].link.read_pointer_gray", "port[*].link.frame_read_pointer_gray", "port[*].link.credit_gray"]
+from = ["port[*].builder.frame_pointer_gray", "port[*].builder.write_pointer_gray", "port[*].link.read_pointer_gray", "port[*].link.frame_read_pointer_gray", "port[*].link.frame_end_pointer_gray", "port[*].link.credit_gray"]
 reason = "Gray-coded FIFO pointers and credit counts, one bit changing at a time, except the link read pointer, which moves two words on when a frame's first word reaches the output register. Its bits arrive within one core period, so a mixed value allows one write, into a word already read"
 
 [[crossing]]
