@@ -31,15 +31,16 @@ A grant moves through the block in these steps:
    port's grant queue. A failed check changes nothing in the context and
    posts a done entry with its status.
 #. The walker plans one frame at a time, taking the ports round robin among
-   those with a queued grant, a free buffer slot and a free tag. It maps the
-   frame onto the SGL and splits it into host reads of at most 1,024 bytes
-   that cross no 4 KB host boundary, SGE boundary or frame boundary.
-#. The prefetcher gives the frame one tag and one slot of its port buffer
-   and issues its reads on AXI ID equal to the port number.
+   those with a queued grant and a free buffer slot. It maps the frame onto
+   the SGL and splits it into host reads of at most 1,024 bytes that cross
+   no 4 KB host boundary, SGE boundary or frame boundary.
+#. The prefetcher gives the frame one slot of its port buffer and issues its
+   reads on AXI ID equal to the port number. The frame's first read waits for
+   a free tag, which the frame holds until its last beat has arrived.
 #. The alignment and merge path rotates each read beat into buffer
    alignment, merges it with the port's residue word and writes whole
    256-bit words into the port buffer. It reports the frame buffered after
-   its last word is written, and the tag is then free.
+   its last word is written.
 #. The scheduler opens a connection for the port, counts its RRDY credits
    and issues a frame when the payload is buffered, the connection is open
    and the port has credit.
@@ -187,13 +188,13 @@ The walker keeps ``GRANTS_PER_PORT`` = 2 grants for each port. A grant is
 written at edge 3 and stays at the head of its queue until the scheduler
 retires it. One planning engine serves every port. It takes the ports round
 robin, starting after the last port served, among those that can make
-progress. A port about to start a frame needs a grant not yet fully planned,
-a free slot and a free tag, and a port inside a frame needs room in its burst
-queue. The engine stays with a port until it hands the frame over, until the
-port's burst queue is full (the port is taken up again on a later turn), or
-until it hands over a frame of length 0. It never waits on another port's
-resources, so a port that is blocked or slow holds only its own grant queue
-and slots, and the other ports keep their turns.
+progress. A port about to start a frame needs a grant not yet fully planned
+and a free slot, and a port inside a frame needs room for its next read (see
+Prefetcher). The engine stays with a port until it hands the frame over,
+until the port has no room for its next read (the port is taken up again on
+a later turn), or until it hands over a frame of length 0. It never waits on
+a tag or on another port's resources, so a port that is blocked or slow holds
+only its own grant queue and slots, and the other ports keep their turns.
 
 The engine plans at most one read every five cycles, and one frame of a
 single read every eight cycles. At full rate the eight ports together need a
@@ -230,16 +231,16 @@ HOST_ERROR (see Errors and completion). The engine reads the mark each time it
 takes up the port, and it plans no further frame of a failed grant. A frame
 that it is already planning is planned to its end. The engine then ends the
 grant with a frame of length 0, which takes no slot or tag and issues no read.
-It starts that frame only when the port holds no slot and a tag is free, so
-every frame planned before it has left its slot by then. A grant whose last
-frame was planned before the failure needs no such frame, and the discard of
-that last frame ends it. A grant that fails while the engine seeks its first
-byte has no planned frame, so the engine leaves the seek and hands over the
-frame of length 0 at once. The position of a
-grant that ended early is never used. It is kept at the end of the grant's
-last planned frame, or at the grant offset when no frame was planned, and so
-lies before the context's next offset, at which the next grant of the context
-starts. That grant therefore seeks from the SGL's first entry.
+It starts that frame only when the port holds no slot, so every frame planned
+before it has left its slot by then. A grant whose last frame was planned
+before the failure needs no such frame, and the discard of that last frame
+ends it. A grant that fails while the engine seeks its first byte has no
+planned frame, so the engine leaves the seek and hands over the frame of
+length 0 at once. The position of a grant that ended early is never used. It
+is kept at the end of the grant's last planned frame, or at the grant offset
+when no frame was planned, and so lies before the context's next offset, at
+which the next grant of the context starts. That grant therefore seeks from
+the SGL's first entry.
 
 The SGE store has two banks, with entry *i* in bank *i*\ [0] at row
 *i*\ [8:1]. A window access to the store is taken in any cycle in which the
@@ -249,12 +250,16 @@ write as for a read, which returns the 128-bit entry.
 Prefetcher
 ~~~~~~~~~~
 
-A tag is a count of frames in flight, from 0 to ``NUM_TAGS``, and holds no
-other state, since each frame travels with its reads in its port's burst
-queue. A frame takes a tag when the engine starts to plan it and returns it
-at its buffered report. Slots are taken in ring order in each port, from slot
-0 after reset, when the frame is handed over, and are freed by the
-scheduler's slot release. A frame of length 0 takes neither.
+A tag is a count of frames whose reads are at the host, from 0 to
+``NUM_TAGS``, and holds no other state, since each frame travels with its
+reads in its port's burst queue. A frame takes a tag when its first read is
+loaded into the AR output register, which is one cycle ahead of its AR
+handshake while ``axi_arready`` is high. It returns the tag when the
+alignment path takes the last beat of its last read from the R skid buffer,
+one cycle after that beat's handshake when the path does not hold. Slots are
+taken in ring order in each port, from slot 0 after reset, when the frame is
+handed over, and are freed by the scheduler's slot release. A frame of length
+0 takes neither.
 
 A planned read enters its port's burst queue and the port's address register
 one cycle after it is planned. The burst queue holds 8 reads a port, each
@@ -263,7 +268,10 @@ channel. The AR output register takes the next waiting address, round robin
 over the ports starting after the last port issued, and reloads only when it
 is empty, so ``axi_arready`` drives nothing but the valid flag. This limits
 the AR channel to one address every two cycles, far above the rate that
-1 KB reads need.
+1 KB reads need. A waiting read that is the first of its frame takes part in
+the round robin only while a tag is free, and the other reads always do.
+While such a read waits, its port has no room for a further read, so the
+walker passes the port over rather than wait for a tag.
 
 Alignment and merge path
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,10 +310,10 @@ against the 57% that full rate needs.
 ``merge_valid`` of its last word, the partial one included, when that word
 has passed the pins of every buffer on the chain. The report carries the
 port, the slot and an error flag, which is set when any beat of the frame
-had a response other than OKAY. The prefetcher then frees the frame's tag.
-Every frame but one of length 0 gets exactly one such report, in slot order
-for each port, and a slot is never released before its frame has been
-reported, so a late report cannot name the slot's next frame.
+had a response other than OKAY. Every frame but one of length 0 gets exactly
+one such report, in slot order for each port, and a slot is never released
+before its frame has been reported, so a late report cannot name the slot's
+next frame.
 
 
 Write-data chain and port buffer access
@@ -456,7 +464,8 @@ Queues and tables
      - the check stage holds a failing descriptor
    * - Read tags
      - ``NUM_TAGS`` = 32, one a frame
-     - the walker plans no frame
+     - a frame's first read waits in its port's address register, and the
+       walker passes the port over
    * - Buffer slots
      - 8 a port, 1 KB each
      - the walker passes the port over
@@ -901,9 +910,12 @@ carries 32 B x 1.0625 GHz = 34 GB/s, and the payload needs 55.2% of the
 cycles. An unaligned 1,024-byte read takes 33 beats instead of 32, which
 brings the share of cycles with a beat near 57%.
 
-The host round trip is counted from the AR handshake to the last beat. A tag
-is held from the frame's planning until it is reported buffered, which is the
-round trip plus a few cycles, so the tags hold ``NUM_TAGS`` KB in flight:
+The host round trip is counted from the AR handshake to the handshake of the
+last beat, so it includes the cycles in which ``axi_rready`` is low. A tag is
+held from one cycle before the AR handshake of the frame's first read until
+one cycle after the handshake of its last beat, and can be taken again in the
+next cycle. Each use of a tag therefore lasts the round trip plus about three
+cycles (2.8 ns), and the tags hold ``NUM_TAGS`` KB in flight:
 
 .. list-table::
    :header-rows: 1
@@ -913,19 +925,24 @@ round trip plus a few cycles, so the tags hold ``NUM_TAGS`` KB in flight:
      - Round trip covered at 18.76 GB/s
    * - 32
      - 32 KB
-     - 1.746 us
+     - 1.744 us
    * - 24
      - 24 KB
-     - 1.31 us
+     - 1.307 us
 
 Each port needs 2.4 GB/s on its link, so about four frames of a port are in
 flight at a 1.7 us round trip. Eight slots hold those four, the frame in
 transmission and three more that are buffered or planned. Frames that split
 into several reads need no more tags, only room in the burst queue.
 
-The full-rate round-trip run uses a round trip of 1.3 us + 50 ns x
-(``NUM_TAGS`` - 24), that is 1.7 us at 32 tags and 1.3 us at 24, with
-1 KB-aligned buffers and SGEs of 4 KB or more.
+The full-rate round-trip run sets the host to send the last beat of each read
+1.3 us + 50 ns x (``NUM_TAGS`` - 24) after its AR handshake, that is 1.7 us
+at 32 tags and 1.3 us at 24, with 1 KB-aligned buffers and SGEs of 4 KB or
+more. Its host sends the beats of one read back to back, and the alignment
+path takes the beats of one port on three cycles in four, because every
+fourth cycle is that port's buffer read phase. Each read's last beat is
+therefore handshaken about 10 cycles late, and at 24 tags the round trip of
+the run is 1.310 us (see Known weaknesses).
 
 Trial synthesis and tag count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1932,9 +1949,12 @@ Known weaknesses
   port whose OPENs are rejected, whose grants retire as their data arrive,
   and beside a port without credit that has a single grant. A port without
   credit and with three descriptors is not covered.
-* The frame of length 0 that ends a failed grant waits until the port holds
-  no slot and a tag is free. With every tag in use on other ports, the
-  failed grant's done entry waits for a tag.
+* The full-rate run gives 19.147 GB/s at 24 tags and 19.167 GB/s at 25,
+  against 19.2 GB/s, and passes from 26 to 32 tags. At 24 tags the run's
+  round trip, which the alignment path stretches, is longer than 24 tags
+  cover (see Throughput and tag sizing). At 25 tags the reads return as one
+  train, and the AR round robin gives each port the 25th tag only once in
+  eight round trips, so ports run short within the run.
 * A reject or link reset that comes between a bad beat and the done entry
   gives either HOST_ERROR or the status of the reject or reset, and the
   ports do not show which one will be reported.

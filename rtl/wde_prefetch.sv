@@ -63,6 +63,10 @@ module wde_prefetch
   localparam int BURST_WIDTH = $bits(burst_t);
 
   logic [TAG_BITS-1:0] tags_used;
+  logic [TAG_BITS-1:0] tags_next;
+  logic            tag_taken;
+  logic            tag_return;
+  logic            tag_free;
   logic [7:0][3:0] slots_used;
   logic [7:0][2:0] slot_next;
   logic            frame_allocated;
@@ -84,20 +88,32 @@ module wde_prefetch
   logic [7:0]      address_valid;
   logic [7:0][63:0] address_pending;
   logic [7:0][5:0] length_pending;
+  logic [7:0]      address_first;
+  logic            staged_first;
+  logic [7:0]      issue_ready;
   logic [2:0]      issue_last;
   logic [2:0]      issue_port;
   logic            issue_found;
 
-  // tags: one per frame from planning until its last word is buffered
+  // tags: one per frame from the issue of its first read to its last beat
+  assign tag_return = |(burst_pop & burst_head_last);
+  assign tags_next = tags_used + TAG_BITS'(tag_taken) - TAG_BITS'(tag_return);
+
+  // A take is counted one cycle after the AR register loads, which keeps the count off the
+  // issue path. The register loads at most every second cycle, so no load sees a stale count.
   always_ff @(posedge clk) begin
     if (reset) begin
+      tag_taken <= 1'b0;
       tags_used <= '0;
+      tag_free <= 1'b1;
     end else begin
-      tags_used <= tags_used + TAG_BITS'(plan_frame_start) - TAG_BITS'(buffered_valid);
+      tag_taken <= ~axi_arvalid & issue_found & address_first[issue_port];
+      tags_used <= tags_next;
+      tag_free <= tags_next < TAG_BITS'(NUM_TAGS);
     end
   end
 
-  assign tag_available = tags_used < TAG_BITS'(NUM_TAGS);
+  assign tag_available = tag_free;
 
   // slots: ring order per port
   assign frame_allocated = plan_frame_valid & (plan_frame.length != 11'd0);
@@ -195,6 +211,7 @@ module wde_prefetch
     staged_entry[BURST_WIDTH-1:24] <= incoming[BURST_WIDTH-1:24];
     staged_port <= plan_read_port;
     staged_length <= read_end[10:5];
+    staged_first <= plan_read_position == 10'd0;
   end
 
   always_comb begin
@@ -283,7 +300,10 @@ module wde_prefetch
       burst_head_position[port] = burst_entry[port][0].position;
       burst_head_last[port] = burst_entry[port][0].last;
       burst_head_slot[port] = burst_entry[port][0].slot;
-      burst_space[port] = ~burst_filled[port][BURST_DEPTH-1] & ~(burst_push[port] & burst_filled[port][BURST_DEPTH-2]);
+      // A frame's first read can wait for a tag in the address register. The port has no room
+      // for its next read until that read has issued, so the walker never waits there for a tag.
+      burst_space[port] = ~burst_filled[port][BURST_DEPTH-1] & ~(burst_push[port] & burst_filled[port][BURST_DEPTH-2])
+                          & ~(address_valid[port] & address_first[port]) & ~(burst_push[port] & staged_first);
       address_free[port] = ~address_valid[port] & ~burst_push[port];
     end
   end
@@ -336,6 +356,14 @@ module wde_prefetch
 
     always_ff @(posedge length_clk) begin
       length_pending[p] <= staged_length;
+      address_first[p] <= staged_first;
+    end
+  end
+
+  // a frame's first read issues only with a free tag
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      issue_ready[port] = address_valid[port] & (~address_first[port] | tag_free);
     end
   end
 
@@ -344,7 +372,7 @@ module wde_prefetch
     issue_found = 1'b0;
     issue_port = issue_last;
     for (int step = 1; step <= 8; step++) begin
-      if (~issue_found & address_valid[issue_last + 3'(step)]) begin
+      if (~issue_found & issue_ready[issue_last + 3'(step)]) begin
         issue_found = 1'b1;
         issue_port = issue_last + 3'(step);
       end
@@ -397,6 +425,9 @@ module wde_prefetch
       end
       if (frame_allocated) begin
         assert (~slots_used[plan_frame.port][3]);
+      end
+      if (tag_return) begin
+        assert (tags_used != '0);
       end
     end
   end

@@ -261,7 +261,7 @@ module wde_sge_walk
       if (phase[port] == PHASE_READ) begin
         eligible[port] = grant_waiting[port] & burst_space[port];
       end else begin
-        eligible[port] = grant_waiting[port] & slot_available[port] & tag_available;
+        eligible[port] = grant_waiting[port] & slot_available[port];
       end
     end
     pick_found = 1'b0;
