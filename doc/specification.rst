@@ -2048,7 +2048,7 @@ Known weaknesses
   index matters only in cycles where the index register's gate is closed
   (equivalent), and the link half's RRDY count in the closing state is
   never read, since both credit counts restart at the next open. The two
-  scheduler mutants below are release 1.1's. The extra bench's other four
+  scheduler mutants below are release 1.1's. The extra bench's other five
   runs hold rules at the ports:
 
   * ``window_hold`` needs a context read through the window to end its data
@@ -2062,6 +2062,9 @@ Known weaknesses
     window write of its context, over 40 points, and the context must then
     hold the window's next offset whether the descriptor ended OK or
     OFFSET_MISMATCH.
+  * ``link_late`` resets the link during and just after the last frame of a
+    3,000-byte grant, with the done queue free and full, and needs
+    LINK_RESET where that frame was cut and OK where its last word had moved.
 * The project's hold record names the domain pair of a hold cell by the
   functional mode's worst path through it, so the 1,016 cells on shift-mode
   paths that the functional mode does not time for hold count there as on

@@ -1245,6 +1245,146 @@ module wde_tb_extra;
     end
   endtask
 
+  // a link reset meets the last frame of a 3,000-byte grant on port 4, whose frames
+  // carry 1,024, 1,024 and 952 bytes, the last in 122 words. A point up to 122 is the
+  // count of that frame's words moved before the first edge of the reset, and a
+  // higher point adds link cycles after the frame's last word.
+  localparam int LATE_PORT = 4;
+  localparam int LATE_CONTEXT = 160;
+  localparam int LATE_BYTES = 3000;
+  localparam int LATE_WORDS = 3 + (LATE_BYTES - 2 * FRAME_BYTES) / 8;
+  localparam int LATE_RESET_CYCLES = 10;
+  localparam int LATE_FREE_POINTS [16] = '{1, 2, 3, 32, 64, 96, 118, 119, 120, 121, 122, 123, 124, 125, 127, 130};
+  localparam int LATE_FULL_POINTS [6] = '{1, 61, 120, 121, 123, 126};
+
+  task automatic wait_link_flush(input string what);
+    realtime deadline;
+    bit [31:0] value;
+
+    while (link_reset_request > 0) begin
+      @(posedge link_clk);
+    end
+    deadline = $realtime + 5000.0;
+    value = 32'hFFFF_FFFF;
+    while (value[15:8] != 8'h0 && $realtime < deadline) begin
+      ahb_read(REG_STATUS, value);
+    end
+    if (value[15:8] != 8'h0) begin
+      check_failed($sformatf("%s: STATUS 0x%08h long after the link reset", what, value));
+    end
+  endtask
+
+  // the reset is requested at a falling link edge, so link_rst_n falls at the next
+  // rising edge, where the word offered still moves, and the link layer drops the
+  // word of the edge after that
+  task automatic request_late_reset(input int g, input int point, input string what, output bit ended);
+    realtime deadline;
+    int moved;
+    bit placed;
+
+    deadline = $realtime + 10000.0;
+    if (point <= LATE_WORDS) begin
+      placed = 1'b0;
+      while (!placed && $realtime < deadline) begin
+        @(negedge link_clk);
+        placed = grants[g].frames_seen == grants[g].frames - 1 && port_tx_valid[LATE_PORT] === 1'b1 &&
+                 port_tx_ready[LATE_PORT] === 1'b1 &&
+                 (port_busy[LATE_PORT] ? frame_words[LATE_PORT].size() : 0) == point - 1;
+      end
+    end else begin
+      while (grants[g].frames_seen < grants[g].frames && $realtime < deadline) begin
+        @(negedge link_clk);
+      end
+      placed = grants[g].frames_seen == grants[g].frames;
+      wait_link(point - LATE_WORDS - 1);
+    end
+    if (!placed) begin
+      check_failed($sformatf("%s: transfer tag 0x%0h never reached the point, %0d of %0d frames sent", what,
+                             grants[g].transfer_tag, grants[g].frames_seen, grants[g].frames), LATE_PORT);
+    end
+
+    link_reset_request = LATE_RESET_CYCLES;
+    wait_link(1);
+    ended = grants[g].frames_seen == grants[g].frames;
+    moved = port_busy[LATE_PORT] ? frame_words[LATE_PORT].size() : (ended ? LATE_WORDS : 0);
+    if (placed && moved != ((point < LATE_WORDS) ? point : LATE_WORDS)) begin
+      check_failed($sformatf("%s: %0d words of the last frame moved before the reset", what, moved), LATE_PORT);
+    end
+  endtask
+
+  // fifteen BAD_KIND entries and one completion fill the done queue, and two more
+  // completions fill the port's finished entries, so the grant waits at the head of
+  // its grant queue until DONE is read
+  task automatic link_late_point(input bit queue_full, input int point);
+    int g;
+    bit ended;
+    int expected;
+    bit [31:0] value;
+    realtime deadline;
+    string what;
+
+    what = queue_full ? "link late, done queue full" : "link late, done queue free";
+    if (point <= LATE_WORDS) begin
+      what = $sformatf("%s, reset after %0d of %0d words", what, point, LATE_WORDS);
+    end else if (point == LATE_WORDS + 1) begin
+      what = $sformatf("%s, reset 1 link cycle after the last word", what);
+    end else begin
+      what = $sformatf("%s, reset %0d link cycles after the last word", what, point - LATE_WORDS);
+    end
+
+    if (queue_full) begin
+      pause_polling();
+      for (int i = 0; i < 15; i++) begin
+        void'(queue_descriptor(2'd2, LATE_CONTEXT, context_next_offset(LATE_CONTEXT), 64));
+      end
+      wait_accepted();
+      wait_done_count(15, what);
+      for (int i = 0; i < 3; i++) begin
+        void'(send(LATE_CONTEXT, 64));
+      end
+    end
+    g = send(LATE_CONTEXT, LATE_BYTES);
+    allow_status(g, STATUS_LINK_RESET);
+
+    request_late_reset(g, point, what, ended);
+    wait_link_flush(what);
+    if (queue_full) begin
+      ahb_read(REG_STATUS, value);
+      if (value[20:16] != 5'd16) begin
+        check_failed($sformatf("%s: STATUS 0x%08h after the reset, expected a full done queue", what, value));
+      end
+      poll_enable = 1'b1;
+    end
+
+    deadline = $realtime + 5000.0;
+    while (!grants[g].done_seen && $realtime < deadline) begin
+      repeat (16) @(posedge core_clk);
+    end
+    if (!grants[g].done_seen) begin
+      check_failed($sformatf("%s: no done entry for transfer tag 0x%0h", what, grants[g].transfer_tag), LATE_PORT);
+      return;
+    end
+    expected = ended ? STATUS_OK : STATUS_LINK_RESET;
+    $display("%s: %s, %0d of %0d frames sent", what, status_name(grants[g].done_status), grants[g].frames_seen,
+             grants[g].frames);
+    if (grants[g].done_status != expected) begin
+      check_failed($sformatf("%s: transfer tag 0x%0h ended %s with %0d of %0d frames sent, expected %s", what,
+                             grants[g].transfer_tag, status_name(grants[g].done_status), grants[g].frames_seen,
+                             grants[g].frames, status_name(expected)), LATE_PORT);
+    end
+    grants[g].frames_closed = 1'b1;
+  endtask
+
+  task automatic run_link_late();
+    setup_context(LATE_CONTEXT, LATE_PORT, 460, buffer_of(LATE_CONTEXT), 32'h0100_0000);
+    foreach (LATE_FREE_POINTS[i]) begin
+      link_late_point(1'b0, LATE_FREE_POINTS[i]);
+    end
+    foreach (LATE_FULL_POINTS[i]) begin
+      link_late_point(1'b1, LATE_FULL_POINTS[i]);
+    end
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1260,6 +1400,7 @@ module wde_tb_extra;
       "window_hold": watchdog_ns = 60000.0;
       "port_stall": watchdog_ns = 60000.0;
       "core_reset_ok": watchdog_ns = 150000.0;
+      "link_late": watchdog_ns = 100000.0;
       default: watchdog_ns = 40000.0;
     endcase
 
@@ -1272,6 +1413,7 @@ module wde_tb_extra;
       "port_stall": run_port_stall();
       "core_reset_ok": run_core_reset_ok();
       "window_order": run_window_order();
+      "link_late": run_link_late();
       default: check_failed($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
