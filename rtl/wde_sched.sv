@@ -508,7 +508,7 @@ module wde_sched
       assign status_rejected = open_rejected && (head_entry == 1'(e));
       assign status_link_reset = link_reset_seen
                                  && ((grant_count == 2'd2) || (head_valid && (head_entry == 1'(e))))
-                                 && !(done_flag && !unsent && (head_entry == 1'(e)))
+                                 && !(done_flag && (!unsent || head_ended) && (head_entry == 1'(e)))
                                  && (entry_status[e] != STATUS_OPEN_REJECTED) && (entry_status[e] != STATUS_LINK_RESET);
 
       // no gate here either, because the discard term comes through the look-up of the current slot too late

@@ -1255,7 +1255,7 @@ module wde_tb_extra;
   localparam int LATE_WORDS = 3 + (LATE_BYTES - 2 * FRAME_BYTES) / 8;
   localparam int LATE_RESET_CYCLES = 10;
   localparam int LATE_FREE_POINTS [16] = '{1, 2, 3, 32, 64, 96, 118, 119, 120, 121, 122, 123, 124, 125, 127, 130};
-  localparam int LATE_FULL_POINTS [6] = '{1, 61, 120, 121, 123, 126};
+  localparam int LATE_FULL_POINTS [7] = '{1, 61, 120, 121, 122, 123, 126};
 
   task automatic wait_link_flush(input string what);
     realtime deadline;
