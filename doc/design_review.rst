@@ -514,3 +514,71 @@ was 0.81% against 2%.
        only, with the existing crossing registers named as gated. The
        crossing bound is unchanged.
      - the sign-off crossing check
+
+Faults of release 2.0 at the ports
+----------------------------------
+
+Four faults of release 2.0 were shown by cases run at the block's ports
+after its release. Each is mended in release 2.1 and has a run of the extra
+bench that fails on release 2.0's RTL and passes on 2.1's, or, for H4, the
+locked full-rate run at a built tag count of 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The done queue is full and a descriptor of context 1 waits at the
+       check stage for grant space. A WINDOW_COMMAND read of context 3
+       never ends its data phase, DONE cannot be read behind it, and the
+       register bus hangs. Without the done queue, a port without credit
+       holds a window read for as long as it has none.
+     - serious
+     - Window read data return through a register of their own, and the
+       check is decided in the descriptor's first cycle in the check stage,
+       so a context's lock ends with the decision. A window access waits at
+       most three core cycles for a lock.
+     - ``test=window_hold`` (both cases, and a read of the held context);
+       ``test=window_order``, a window write against a descriptor for the
+       same context at 40 points
+   * - H2
+     - Port 0 accepts the OPEN and never gives credit, and has three 4 KB
+       grants. Ports 1 to 7, with three grants each behind them, send no
+       frame in 28 us (review case S2).
+     - serious
+     - Each port has a one-grant park after the check, so a port holds up
+       to three grants past the check and descriptors for the other ports
+       go on. A fourth descriptor for a port whose three grants all wait
+       still holds the check stage (a known weakness).
+     - ``test=port_stall``
+   * - H3
+     - The DONE entry of a 3,000-byte grant reads OK while its third frame
+       goes out, and a core reset 20 to 120 cycles later cuts that frame
+       with an abort word. A link reset during the last frame did the same.
+     - serious
+     - A grant leaves the grant queue when its last frame starts, as before,
+       into one of two finished entries of its port, and its OK entry is
+       posted only once the link half reports the frame's last word moved
+       on the port. A core reset before that loses the entry, and a link
+       reset gives LINK_RESET.
+     - ``test=core_reset_ok`` (swept and random core resets);
+       ``test=link_late`` (link resets over the last frame, also with the
+       done queue full)
+   * - H4
+     - Built with 24 tags, eight ports at a 1.3 us round trip reach
+       19.110 GB/s, because a tag was held from the frame's planning to its
+       buffered report, about 10 ns beyond what 24 KB covers.
+     - moderate
+     - A frame takes its tag when its first read is issued and returns it
+       at its last beat. The full-rate run still gives 19.147 GB/s at 24
+       tags, since its host sends a read's beats back to back and the
+       alignment path takes one port's beats on three cycles in four. Eight
+       buffer read phases gave 19.202 GB/s but broke the locked bench's
+       credit-to-first-word check, and were not kept (pending).
+     - ``make round-trip-tags`` (the locked full-rate run at 24 and 32
+       tags)

@@ -602,9 +602,9 @@ register. A core reset loses the entries of the grants in flight.
      - Meaning
    * - 0
      - OK
-     - Every frame but the last sent, and the last started on the port. A
-       link reset after the entry is posted leaves it OK, although the link
-       layer drops the frame that it holds.
+     - Every frame sent, the last word of the last frame taken on the
+       port. A link reset after the entry is posted leaves it OK, although
+       the link layer drops what it still holds of the frame.
    * - 1
      - CONTEXT_INVALID
      - Context not valid
