@@ -314,9 +314,9 @@ cycle when its write would reach the buffer pins in the port's read phase. A
 hold stops the skid buffer, and the registered ``axi_rready``, which is low
 during reset, falls in the cycle after both of its entries are full.
 
-With the ports' writes spread over the eight phases, about one write in
-eight waits a cycle, so the path can take a beat on about eight cycles in
-nine, against the 57% that full rate needs.
+With the ports' writes spread over the four phases, about one write in four
+waits a cycle, so the path can take a beat on about four cycles in five,
+against the 57% that full rate needs.
 
 ``wde_align`` reports the frame buffered three cycles after the
 ``merge_valid`` of its last word, the partial one included, when that word
@@ -357,10 +357,10 @@ word.
      - 3
 
 Each port buffer is a single-port macro with no write mask. A free-running
-three-bit counter, ``buffer_phase``, reset to 0 by the core reset, gives
-every port one read cycle in eight. The builder of port *p* reads only when
-``buffer_phase`` equals *p*, so it reads at most one 256-bit word every
-eight cycles, 4.25 GB/s against the 2.4 GB/s of its link. A write for port *p*
+two-bit counter, ``buffer_phase``, reset to 0 by the core reset, gives every
+port one read cycle in four. The builder of port *p* reads only when
+``buffer_phase`` equals *p* mod 4, so it reads one 256-bit word every four
+cycles, which is one 64-bit word a cycle into the FIFO. A write for port *p*
 never reaches the buffer pins in a read cycle of *p*, so the read always
 wins, and an assertion in ``wde_port_buf`` checks it.
 
@@ -392,11 +392,10 @@ in the FIFO, and its clock gate is enabled only while it has work.
 The link half starts a frame when its record is visible, at least four of its
 words are in the FIFO (every frame has at least four), the connection is open
 and it has a credit of its own count. Four words are enough because the
-builder writes the four words of a buffer read in four core cycles, with a
-read at least every eight cycles while the FIFO has room, and the link half
-takes one every 3.54 core cycles, so word *j* after the start has been
-written long before it is needed, even after the wait of up to eight cycles
-for the first payload word behind the header.
+builder writes a word every core cycle from the first payload word while the
+FIFO has room, and the link half takes one every 3.54 core cycles, so word
+*j* after the start has been written long before it is needed, even after
+the wait of up to four cycles for the first payload word behind the header.
 A builder stalled on a full FIFO leaves about 60 words for the link half,
 far more than the three link cycles that it needs to resume.
 
@@ -992,10 +991,10 @@ The full-rate round-trip run sets the host to send the last beat of each read
 1.3 us + 50 ns x (``NUM_TAGS`` - 24) after its AR handshake, that is 1.7 us
 at 32 tags and 1.3 us at 24, with 1 KB-aligned buffers and SGEs of 4 KB or
 more. Its host sends the beats of one read back to back, and the alignment
-path takes the beats of one port on seven cycles in eight, because every
-eighth cycle is that port's buffer read phase, so each read's last beat is
-handshaken a few cycles late. The run holds 19.202 GB/s at 24 tags and
-from 26 to 32 (see Known weaknesses for 25).
+path takes the beats of one port on three cycles in four, because every
+fourth cycle is that port's buffer read phase. Each read's last beat is
+therefore handshaken about 10 cycles late, and at 24 tags the round trip of
+the run is 1.310 us (see Known weaknesses).
 
 Trial synthesis and tag count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2001,8 +2000,10 @@ Known weaknesses
   port is known only from its context, so some such bound remains.
   ``test=port_stall`` of the extra bench runs three descriptors a port
   beside a port without credit.
-* The full-rate run gives 19.165 GB/s at 25 tags against 19.2 GB/s, and
-  passes at 24 and from 26 to 32 tags. At 25 tags the reads return as one
+* The full-rate run gives 19.147 GB/s at 24 tags and 19.167 GB/s at 25,
+  against 19.2 GB/s, and passes from 26 to 32 tags. At 24 tags the run's
+  round trip, which the alignment path stretches, is longer than 24 tags
+  cover (see Throughput and tag sizing). At 25 tags the reads return as one
   train, and the AR round robin gives each port the 25th tag only once in
   eight round trips, so ports run short within the run.
 * A reject or link reset that comes between a bad beat and the done entry

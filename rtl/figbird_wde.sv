@@ -105,13 +105,13 @@ module figbird_wde
   assign link_reset_seen = !link_reset_n_seen;
 
   // port buffer read phase
-  logic [2:0] buffer_phase;
+  logic [1:0] buffer_phase;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      buffer_phase <= 3'd0;
+      buffer_phase <= 2'd0;
     end else begin
-      buffer_phase <= buffer_phase + 3'd1;
+      buffer_phase <= buffer_phase + 2'd1;
     end
   end
 

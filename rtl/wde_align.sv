@@ -21,7 +21,7 @@ module wde_align
   input  logic [7:0][2:0] burst_head_slot,
   output logic [7:0]      burst_pop,
 
-  input  logic [2:0]      buffer_phase,
+  input  logic [1:0]      buffer_phase,
 
   output logic            merge_valid,
   output logic [2:0]      merge_port,
@@ -95,7 +95,7 @@ module wde_align
   logic [255:0]   merged;
   logic [255:0]   tail_keep;
   logic [255:0]   write_data;
-  logic [2:0]     write_phase;
+  logic [1:0]     write_phase;
   logic           phase_ok;
   logic           needs_write;
   logic           write_now;
@@ -108,7 +108,7 @@ module wde_align
   logic           next_spill;
   logic           next_final;
   logic           next_second;
-  logic [2:0]     next_phase;
+  logic [1:0]     next_phase;
 
   logic [REPORT_DELAY-1:0] report_valid;
   logic [REPORT_DELAY-1:0][2:0] report_port;
@@ -299,7 +299,7 @@ module wde_align
 
   // a write lands on the buffer pins buffer_write_latency cycles after merge_valid and must
   // miss the frame builder's read phase, so the stage waits a cycle when it would collide
-  assign write_phase = buffer_phase + 3'd1 + 3'(buffer_write_latency(int'(stage_port)));
+  assign write_phase = buffer_phase + 2'd1 + 2'(buffer_write_latency(int'(stage_port)));
   assign phase_ok = write_phase != buffer_read_phase(int'(stage_port));
   assign needs_write = stage_second | stage_complete | stage_final;
   assign write_now = stage_valid & needs_write & phase_ok;
@@ -315,7 +315,7 @@ module wde_align
   assign next_spill = hold ? stage_spill : fill[5] & (fill[4:0] != 5'd0);
   assign next_final = hold ? stage_final : beat_last & burst_head_last[beat_port];
   assign next_second = write_now ? stage_final & stage_spill & ~stage_second : stage_second;
-  assign next_phase = buffer_phase + 3'd2 + 3'(buffer_write_latency(int'(next_port)));
+  assign next_phase = buffer_phase + 2'd2 + 2'(buffer_write_latency(int'(next_port)));
 
   always_ff @(posedge clk) begin
     if (reset) begin

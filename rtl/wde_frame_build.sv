@@ -6,7 +6,7 @@ module wde_frame_build
   input  logic            clk,
   input  logic            reset,
   input  logic            test_mode,
-  input  logic [2:0]      buffer_phase,
+  input  logic [1:0]      buffer_phase,
   input  logic [23:0]     source_hash,
 
   input  logic            hold,
@@ -45,7 +45,7 @@ module wde_frame_build
   output logic [3:0][8:0] frame_records
 );
 
-  localparam logic [2:0] REQUEST_PHASE = buffer_read_phase(PORT) - 3'd1;
+  localparam logic [1:0] REQUEST_PHASE = buffer_read_phase(PORT) - 2'd1;
 
   // register slices behind the builder's gate
   localparam int SLICE_BITS = 24;

@@ -33,9 +33,9 @@ package wde_pkg;
     return 3;
   endfunction
 
-  // port buffer read phase: builder p reads only when buffer_phase == p
-  function automatic logic [2:0] buffer_read_phase(input int port);
-    return 3'(port);
+  // port buffer read phase: builder p reads only when buffer_phase == p[1:0]
+  function automatic logic [1:0] buffer_read_phase(input int port);
+    return port[1:0];
   endfunction
 
   typedef struct packed {
