@@ -1,4 +1,4 @@
-# figbird_wde constraints of the func mode, copied by flow/views.mk from constraints/func.sdc of commit 421520f943b4
+# figbird_wde constraints of the func mode, copied by flow/views.mk from constraints/func.sdc of commit a441f11e5f73
 # (the procedures that it sources come with the sign-off command)
 source /opt/signoff/sdc.tcl
 
