@@ -1245,17 +1245,22 @@ module wde_tb_extra;
     end
   endtask
 
-  // a link reset meets the last frame of a 3,000-byte grant on port 4, whose frames
-  // carry 1,024, 1,024 and 952 bytes, the last in 122 words. A point up to 122 is the
-  // count of that frame's words moved before the first edge of the reset, and a
-  // higher point adds link cycles after the frame's last word.
+  // a link reset meets the last frame of a 3,000-byte grant, whose frames carry 1,024,
+  // 1,024 and 952 bytes, the last in 122 words. A point up to 122 is the count of that
+  // frame's words moved before the first edge of the reset, and a higher point adds
+  // link cycles after the frame's last word.
   localparam int LATE_PORT = 4;
   localparam int LATE_CONTEXT = 160;
+  localparam int LATE_ENTRY_PORT = 0;
+  localparam int LATE_ENTRY_CONTEXT = 161;
   localparam int LATE_BYTES = 3000;
   localparam int LATE_WORDS = 3 + (LATE_BYTES - 2 * FRAME_BYTES) / 8;
   localparam int LATE_RESET_CYCLES = 10;
   localparam int LATE_FREE_POINTS [16] = '{1, 2, 3, 32, 64, 96, 118, 119, 120, 121, 122, 123, 124, 125, 127, 130};
   localparam int LATE_FULL_POINTS [7] = '{1, 61, 120, 121, 122, 123, 126};
+
+  // grants of each port since the run's core reset, whose parity gives the next entry
+  int late_grants [PORTS] = '{default: 0};
 
   task automatic wait_link_flush(input string what);
     realtime deadline;
@@ -1279,17 +1284,18 @@ module wde_tb_extra;
   // word of the edge after that
   task automatic request_late_reset(input int g, input int point, input string what, output bit ended);
     realtime deadline;
+    int port;
     int moved;
     bit placed;
 
+    port = grants[g].port;
     deadline = $realtime + 10000.0;
     if (point <= LATE_WORDS) begin
       placed = 1'b0;
       while (!placed && $realtime < deadline) begin
         @(negedge link_clk);
-        placed = grants[g].frames_seen == grants[g].frames - 1 && port_tx_valid[LATE_PORT] === 1'b1 &&
-                 port_tx_ready[LATE_PORT] === 1'b1 &&
-                 (port_busy[LATE_PORT] ? frame_words[LATE_PORT].size() : 0) == point - 1;
+        placed = grants[g].frames_seen == grants[g].frames - 1 && port_tx_valid[port] === 1'b1 &&
+                 port_tx_ready[port] === 1'b1 && (port_busy[port] ? frame_words[port].size() : 0) == point - 1;
       end
     end else begin
       while (grants[g].frames_seen < grants[g].frames && $realtime < deadline) begin
@@ -1300,30 +1306,42 @@ module wde_tb_extra;
     end
     if (!placed) begin
       check_failed($sformatf("%s: transfer tag 0x%0h never reached the point, %0d of %0d frames sent", what,
-                             grants[g].transfer_tag, grants[g].frames_seen, grants[g].frames), LATE_PORT);
+                             grants[g].transfer_tag, grants[g].frames_seen, grants[g].frames), port);
     end
 
     link_reset_request = LATE_RESET_CYCLES;
     wait_link(1);
     ended = grants[g].frames_seen == grants[g].frames;
-    moved = port_busy[LATE_PORT] ? frame_words[LATE_PORT].size() : (ended ? LATE_WORDS : 0);
+    moved = port_busy[port] ? frame_words[port].size() : (ended ? LATE_WORDS : 0);
     if (placed && moved != ((point < LATE_WORDS) ? point : LATE_WORDS)) begin
-      check_failed($sformatf("%s: %0d words of the last frame moved before the reset", what, moved), LATE_PORT);
+      check_failed($sformatf("%s: %0d words of the last frame moved before the reset", what, moved), port);
     end
   endtask
 
   // fifteen BAD_KIND entries and one completion fill the done queue, and two more
   // completions fill the port's finished entries, so the grant waits at the head of
-  // its grant queue until DONE is read
-  task automatic link_late_point(input bit queue_full, input int point);
+  // its grant queue until DONE is read. Where an entry is asked for, a 64-byte grant
+  // goes first if the grant under test would otherwise land in the other entry,
+  // because a port's grants take its two entries by turns.
+  task automatic link_late_point(input int port, input int index, input bit queue_full, input int point,
+                                 input int entry = -1);
     int g;
+    int fillers;
     bit ended;
     int expected;
     bit [31:0] value;
     realtime deadline;
     string what;
 
-    what = queue_full ? "link late, done queue full" : "link late, done queue free";
+    fillers = queue_full ? 3 : 0;
+    if (entry >= 0 && (late_grants[port] + fillers) % 2 != entry) begin
+      g = send(index, 64);
+      late_grants[port]++;
+      wait_grant(g, 5000.0, $sformatf("link late, port %0d, grant ahead of entry %0d", port, entry));
+    end
+
+    what = $sformatf("link late, port %0d, grant entry %0d, done queue %s", port, (late_grants[port] + fillers) % 2,
+                     queue_full ? "full" : "free");
     if (point <= LATE_WORDS) begin
       what = $sformatf("%s, reset after %0d of %0d words", what, point, LATE_WORDS);
     end else if (point == LATE_WORDS + 1) begin
@@ -1335,15 +1353,17 @@ module wde_tb_extra;
     if (queue_full) begin
       pause_polling();
       for (int i = 0; i < 15; i++) begin
-        void'(queue_descriptor(2'd2, LATE_CONTEXT, context_next_offset(LATE_CONTEXT), 64));
+        void'(queue_descriptor(2'd2, index, context_next_offset(index), 64));
       end
       wait_accepted();
       wait_done_count(15, what);
-      for (int i = 0; i < 3; i++) begin
-        void'(send(LATE_CONTEXT, 64));
+      for (int i = 0; i < fillers; i++) begin
+        void'(send(index, 64));
       end
+      late_grants[port] += fillers;
     end
-    g = send(LATE_CONTEXT, LATE_BYTES);
+    g = send(index, LATE_BYTES);
+    late_grants[port]++;
     allow_status(g, STATUS_LINK_RESET);
 
     request_late_reset(g, point, what, ended);
@@ -1361,7 +1381,7 @@ module wde_tb_extra;
       repeat (16) @(posedge core_clk);
     end
     if (!grants[g].done_seen) begin
-      check_failed($sformatf("%s: no done entry for transfer tag 0x%0h", what, grants[g].transfer_tag), LATE_PORT);
+      check_failed($sformatf("%s: no done entry for transfer tag 0x%0h", what, grants[g].transfer_tag), port);
       return;
     end
     expected = ended ? STATUS_OK : STATUS_LINK_RESET;
@@ -1370,18 +1390,26 @@ module wde_tb_extra;
     if (grants[g].done_status != expected) begin
       check_failed($sformatf("%s: transfer tag 0x%0h ended %s with %0d of %0d frames sent, expected %s", what,
                              grants[g].transfer_tag, status_name(grants[g].done_status), grants[g].frames_seen,
-                             grants[g].frames, status_name(expected)), LATE_PORT);
+                             grants[g].frames, status_name(expected)), port);
     end
     grants[g].frames_closed = 1'b1;
   endtask
 
+  // port 0 repeats the full-queue sweep with the grant under test in entries 0 and 1
+  // by turns, because the scheduler marks a link reset per port and grant entry
   task automatic run_link_late();
     setup_context(LATE_CONTEXT, LATE_PORT, 460, buffer_of(LATE_CONTEXT), 32'h0100_0000);
+    setup_context(LATE_ENTRY_CONTEXT, LATE_ENTRY_PORT, 461, buffer_of(LATE_ENTRY_CONTEXT), 32'h0100_0000);
+
     foreach (LATE_FREE_POINTS[i]) begin
-      link_late_point(1'b0, LATE_FREE_POINTS[i]);
+      link_late_point(LATE_PORT, LATE_CONTEXT, 1'b0, LATE_FREE_POINTS[i]);
     end
     foreach (LATE_FULL_POINTS[i]) begin
-      link_late_point(1'b1, LATE_FULL_POINTS[i]);
+      link_late_point(LATE_PORT, LATE_CONTEXT, 1'b1, LATE_FULL_POINTS[i]);
+    end
+
+    foreach (LATE_FULL_POINTS[i]) begin
+      link_late_point(LATE_ENTRY_PORT, LATE_ENTRY_CONTEXT, 1'b1, LATE_FULL_POINTS[i], i % 2);
     end
   endtask
 
