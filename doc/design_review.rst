@@ -123,7 +123,7 @@ why it has none.
      - Grants wait in per-port queues of two after the context check, and a
        third waits in its port's park, so descriptors for other ports go on.
        The walker takes one frame at a time, round robin over the ports that
-       have a free slot and tag. A fourth descriptor for a port whose three
+       have a free slot and room for a read. A fourth descriptor for a port whose three
        grants all wait still holds the check stage (a known weakness).
      - ``test=errors``, which holds the seven other ports to 98% of their
        full rate beside a port whose OPENs are rejected and beside a port

@@ -11,8 +11,8 @@ document. The figures in these notes come from release_1, the release run
 of ``make signoff`` on release 1.0 (layout route_9), and each names the
 check or make target that gives it. Release 1.1 changes one behaviour by an
 ECO on that layout, and the section Release 1.1 below says what changed for
-the adapter. Release 2.0, which is closed but not yet released, has a
-section of its own with figures from its layout pass_4.
+the adapter. Release 2.0 (released, layout pass_4) and release 2.1 (four
+mends at the ports, layout pass_5) have sections of their own.
 
 
 Pin map
@@ -443,10 +443,10 @@ Release 2.0 keeps release 1.1's function at every port. Inside, 1,204 clock
 gates take the place of most enable multiplexers, every memory clock pin is
 gated by its memory's enable, and the scan chains follow the clock tree's
 leaves. The block is laid out again on a smaller outline. Release 2.0 is
-closed but not yet released. The figures in this section come from pass_4,
+released (release_7, the release run of bd2430a). The figures in this section come from pass_4,
 its closed layout (commit a1066f3, sign-off run with ``SIGNOFF PASS``), and
-from the views that ``make views`` builds from its database, which are
-committed in ``views/``. The pins are where pass_2 put them.
+from the views that ``make views`` builds from its database, committed in
+``views/`` at bd2430a. The pins are where pass_2 put them.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -663,6 +663,42 @@ Changes for the adapter
        (0.75% and 0.81%).
 
 
+Release 2.1
+-----------
+
+Release 2.1 mends four faults of release 2.0 that cases at the ports showed
+(design review, H1 to H4), on the same outline and pins. The block is laid
+out again as pass_5, so its clock latencies and views are new, and the
+views in ``views/`` are pass_5's. What changes for the adapter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change against release 2.0
+   * - Window accesses
+     - A context read through WINDOW_COMMAND waits at most three core
+       cycles for a lock and never for a grant queue, the done queue or a
+       port's credit, so DONE can always be read and the register bus is
+       never held by the block's queues.
+   * - Grants a port
+     - A port holds up to three grants past the check, two queued and one
+       in its park, before a further descriptor for it holds back the
+       others (two in release 2.0).
+   * - Done entries
+     - A successful grant's entry is posted once the last word of its last
+       frame has moved on ``port_tx_*``, about 230 ns later than in release
+       2.0 for a 1 KB last frame and longer while ``port_tx_ready`` is low
+       on that word. A core reset before then loses the entry, and a link
+       reset before then gives LINK_RESET, so an OK entry always means every
+       frame was sent to its end.
+   * - Read tags
+     - A frame takes its tag when its first read is issued on AR and
+       returns it at its last beat, so with 24 tags the eight ports keep
+       full rate up to a round trip of about 1.30 us when the host
+       interleaves the beats of different IDs (see Known weaknesses).
+
 Known weaknesses
 ----------------
 
@@ -675,22 +711,30 @@ means for the adapter:
 
    * - Weakness
      - What it means for the adapter
-   * - Review case S2 is fixed only in part. A third descriptor for a port
-       whose two grants are both still queued holds back every descriptor
-       until that port retires a grant.
+   * - A port holds at most three grants past the check (release 2.1; two
+       before). A fourth descriptor for a port whose three grants all wait
+       holds back every descriptor until that port retires a grant.
      - A port without credit or connection can stall the other seven once
-       the receive transport block sends it a third XFER_RDY, and they run
-       dry when their queued grants are sent. The adapter avoids it if no
-       more than two grants are outstanding for a port that waits for its
-       OPEN or for credit.
+       the receive transport block sends it a fourth XFER_RDY (a third
+       before release 2.1), and they run dry when their queued grants are
+       sent. The adapter avoids it if no more than three grants are
+       outstanding for a port that waits for its OPEN or for credit.
    * - A failed grant still has the reads of its frames planned before the
        failure issued, up to 8,192 bytes after the cause (release 1.1; in
        release 1.0 every read of the grant).
      - Some host memory bandwidth is spent on data that reach no link.
    * - The frame of length 0 that ends a failed grant waits until the port
-       holds no slot and a tag is free.
-     - With every read tag in use by other ports, the failed grant's done
-       entry comes later. It does not hold up the other ports.
+       holds no slot (and, before release 2.1, a free tag).
+     - The failed grant's done entry comes once the port's planned frames
+       have left their slots. It does not hold up the other ports.
+   * - Built with 24 tags, the full-rate run gives 19.147 GB/s at a 1.3 us
+       round trip (25 tags: 19.167 GB/s at 1.35 us), where its host sends
+       each read's beats back to back.
+     - The alignment path takes one port's beats on three cycles in four,
+       so a host that returns one read's beats back to back stretches the
+       round trip by about 10 ns. An adapter that builds 24 tags should
+       interleave beats of different IDs or keep the round trip under about
+       1.29 us; 26 to 32 tags hold full rate in the run.
    * - A frame whose bytes are all in the SGL is discarded as the short
        frame when the SGL ends exactly at its end before the grant ends.
      - The grant reports an SGL error that a longer SGL would not have

@@ -1015,7 +1015,8 @@ Conflicts and ordering
        alignment path, and ``axi_rready`` falls only if the skid buffer
        fills.
    * - Tags all in use
-     - No frame is planned until a tag is freed. No read is lost.
+     - A frame's first read waits in its port's address register until a
+       tag is freed, and the walker passes the port over. No read is lost.
    * - Slots of a port all in use
      - The walker passes the port over, and the other ports keep their
        turns.

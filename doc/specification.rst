@@ -47,7 +47,7 @@ A grant moves through the block in these steps:
 #. The frame builder writes the three header words and the payload into the
    port's two-clock FIFO, and the link half sends them on ``port_tx_*`` in
    link_clk.
-#. When the link half has taken the grant's last frame out of the FIFO, the
+#. When the last word of the grant's last frame has moved on the port, the
    scheduler posts the grant's done entry, which software reads from the
    DONE register.
 
@@ -1683,6 +1683,14 @@ gates are port 0's destination gate (91.6 ps), port 1's other two (98.2 and
 does not choose since every memory clock pin has one, keep 105.4 ps and
 more (port 4's FIFO write gate, 88.5 ps on pass_2).
 
+Release 2.1 has 1,316 gates. On pass_5 the destination gates keep 94.6 to
+221.9 ps, and two walker head gates fall under the rule instead:
+``walker.grant_store[3].head_gate`` copy 6 (86.3 ps, from
+``contexts.park_valid[7]``) and ``walker.grant_store[6].head_gate`` copy 6
+(86.8 ps, from ``walker.grant_count``). A grant into a port's queue now comes
+either from the check stage or from a park, and the park's round robin adds
+a few gates ahead of the head gates' enables. Both are stated exceptions.
+
 Timing is flat
 --------------
 
@@ -2015,9 +2023,10 @@ Known weaknesses
   long.
 * A frame whose bytes are all in the SGL is discarded as the short frame when
   the SGL ends exactly at its end before the grant ends.
-* The core skew of 77.3 ps and the latest core register at 346.9 ps leave
-  2.7 and 3.1 ps to their limits, and the tree moves by 10 to 30 ps with any
-  change of the placement (see Clock plan).
+* On pass_5 the core skew is 73.6 ps (limit 80, aim 70) and the latest
+  core register lies at 339.4 ps (limit 350, aim 335), hold at FF is
+  +3.1 ps and shift-mode hold at TT +2.5 ps, and the tree moves by 10 to
+  30 ps with any change of the placement (see Clock plan).
 * The enables of the clock gates are not testable by scan. ``test_mode``
   holds every gate open in test, so a stuck enable changes no captured bit
   (review G7). The project has no capture mode or fault coverage target.
@@ -2031,6 +2040,12 @@ Known weaknesses
   inversions, and lists any other load of the tree. On pass_4 all 1,204
   gates pass, through 7 to 13 buffers, and the tree has no other load
   (pass_2: 10 to 13).
+* On release 2.1's RTL the sign-off mutant check (pass_5) caught 28 of 30
+  and 18 of 20 with both benches. Its surviving draw of the scheduler's
+  link-reset mark in port 0's grant entry 0 is killed by ``link_late``'s
+  sweep on port 0, added after that run; the same mark in the other ports'
+  entries is reached by no run but port 4's entry 1. The rest of this item
+  describes release 2.0's draw.
 * The locked bench lets 7 of the 50 mutants that the sign-off check draws
   through on the frozen RTL (27 of 30 and 16 of 20 caught, within the bars).
   A second testbench, ``wde_tb_extra`` (``[[extra_bench]]``), kills three

@@ -46,3 +46,7 @@ ci_17,detailed placement,67.9,0,,,,,,closure_2_0.rst
 pass_4,GDS,44.2,0,FF +7.3 (sign-off),0,0,15348,54.4,closure_2_0.rst
 ci_18,detailed placement,67.9,0,,,,,,closure_2_0.rst
 release_7,GDS,44.2,0,FF +7.3 (sign-off),0,0,15348,54.4,release_7.rst
+ci_19,detailed placement,,,,,,,,faults_2_1.rst
+trial_1,GDS,39.5,0,FF +1.0 (sign-off),,,,55,faults_2_1.rst
+trial_2,GDS,36.0,0,FF +3.7 (sign-off),,,,56,faults_2_1.rst
+pass_5,GDS,50.1,0,FF +3.1 (sign-off),0,0,16375,56,faults_2_1.rst

@@ -24,7 +24,70 @@ and 2.0 are rebuilt from their commits, are in
 [doc/release.rst](doc/release.rst), and the notes for the adapter's team in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of release 2.0, pass_4, signal and clock wiring (make final-picture)](runs/pass_4_layout.png)
+The main line carries release 2.1: release 2.0 with four faults at the ports
+mended (design review H1 to H4, `runs/faults_2_1.rst`), laid out again on the
+same outline as pass_5. `make signoff SIGNOFF_FLAGS=--record` in the working
+checkout at 43b2a11 ended `SIGNOFF PASS figbird_wde: 29 passed; not
+applicable: frozen, antenna, levels, faults, record` and renewed
+`runs/signoff.csv`, and every project check passed on pass_5 once the gate
+checks counted 1,316 clock gates (019cd71). Its release run from a clean
+checkout is still to be made. The table below gives its figures, with one
+target pending.
+
+![Routed layout of release 2.1, pass_5, signal and clock wiring (make final-picture)](runs/pass_5_layout.png)
+
+## Release 2.1: targets and measured results
+
+Every figure comes from pass_5 (sign-off command and the project's checks on
+the same layout, 43b2a11 with 019cd71's gate count) unless its row says
+otherwise.
+
+| Target | Required | Measured | Run |
+| --- | --- | --- | --- |
+| Throughput on the eight links | at least 19.2 GB/s | 19.202 GB/s | bench `test=workload`, pass_5 |
+| XFER_RDY to OPEN request | at most 6 core cycles | 5 (4 in release 2.0; the core-side path is 4 cycles on every port) | bench `test=latency`, pass_5 |
+| Payload bytes of a failed grant read after the cause | at most 8,192 | 2,048 | bench `test=errors`, pass_5 |
+| Full rate at 32 tags, 1.7 us round trip | 19.2 GB/s | 19.202 GB/s | `make round-trip-tags` (the locked `test=round_trip`), a441f11 |
+| Full rate at 24 tags, 1.3 us round trip | 19.2 GB/s | **pending**: 19.147 GB/s (19.167 at 25 tags, 19.202 from 26 to 32); see below | `make round-trip-tags`, a441f11 |
+| Window access with a held check stage | 5 fab cycles, no hang | 5 fab cycles with port 0 without credit and with the done queue full | extra bench `test=window_hold`, pass_5 |
+| Seven ports beside a port without credit | full rate | 12 frames each within 6.5 us, at 98% of the link rate or more | extra bench `test=port_stall`, pass_5 |
+| A grant reported OK sends every frame to its end | always | no cut frame after an OK entry over core resets swept 20 to 120 cycles and at random, and link resets over the last frame | extra bench `test=core_reset_ok`, `test=link_late` (ports 0 and 4 since 7dc42e4, ci_20) |
+| Memories | 23 macros, at least 29,000 um2 | 23 macros, 29,132 um2 | macros check, pass_5 |
+| Placed standard cells | at most 16,500 um2 | 16,374.7 um2 | goals, pass_5 |
+| Power at the workload (TT) | at most 170 mW | 106.2 mW (clock 8.2, sequential 9.6, combinational 8.8, memories 79.6) | power check, pass_5 |
+| Die | 82,600 to 84,300 um2 | 353.268 x 236.25 um, 83,460 um2 | goals, pass_5 |
+| Setup, func mode, SS / TT / FF | met | +61.3 ps, +182.5 ps, +237.3 ps | slack check, pass_5 |
+| Hold, func mode, SS / TT / FF | met | +20.3 ps, +13.0 ps, +3.1 ps | slack check, pass_5 |
+| Setup, shift mode, SS / TT / FF | met | +4305.2 ps, +4408.1 ps, +4462.6 ps | slack check, pass_5 |
+| Hold, shift mode, SS / TT / FF | met | +3.6 ps, +2.5 ps, +3.1 ps | slack check, pass_5 |
+| Hold at every mode, corner and clock pair | met, hold cells under 10% of the cell area | 144 of 144 rows; 7,698 cells, 540.3 um2, 3.42% | `make hold-table`, pass_5 |
+| Static IR drop | within 2% per rail | 0.87% (6.1 mV) | ir check, pass_5 |
+| Slew, capacitance, fanout; constraints, clocks, crossings | pass | electrical 13 of 13, sdc, constrained, exceptions, clocks, crossings 9 of 9 | pass_5 |
+| DRC, LVS, routing | clean | pass | drc, lvs and routing checks, pass_5 |
+| Equivalence, gate-level simulation | pass | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | pass_5 |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | coverage check, pass_5 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% with both benches | mutants check, pass_5 |
+| Committed views equal the rebuilt ones | LEF, Liberty and SDC | 6 of 6 | rebuilt check, pass_5 |
+| Clock skew with the memory pins | at most 80 ps in each domain | core 73.6, fab 29.3, link 61.6 ps | `make clock-report`, pass_5 |
+| Clock insertion, latest sink | at most 350 ps (aim 335) | core 339.4, fab 340.7, link 263.0 ps | `make clock-report`, pass_5 |
+| fab tree against the core tree | within 20 ps | +12.9 ps | `make clock-report`, pass_5 |
+| Clock gates | every `SE` on `test_mode`; enable setup met at SS | 1,316 of 1,316; worst 86.3 ps, two walker head gates under the 90 ps rule (stated exceptions) | `make gate-test-pins`, `make gate-enables`, pass_5 |
+| SLVT share | at most 28% of cells | 2.42% | `make cell-mix`, pass_5 |
+| Liberty views against the flat netlist; LEF abstract | within 2 ps; pins and channels | 60 of 60 within 2 ps; lef-check passes, the bad copies fail as they must | `make handoff`, pass_5 |
+| Scan shift; no control output unknown after reset | pass | 16 chains; 4,860 samples, none unknown | `make scan-shift`, `make reset-x`, pass_5 |
+
+The 24-tag figure is pending. A frame now holds its tag from its first AR
+to its last beat, which meets the case with interleaved beats that found the
+fault, but the locked full-rate run sends each read's beats back to back,
+and the alignment path takes one port's beats on three cycles in four
+(every fourth cycle is that port's buffer read phase). Its round trip is
+then 1.310 us, all that 24 KB covers. Eight read phases passed the run
+(19.202 GB/s) but broke the locked bench's close-race latency check and
+were reverted; a deeper R skid buffer would not fit the area goal
+(`runs/faults_2_1.rst`). Other items still open are in the specification's
+known weaknesses: a fourth descriptor for a port whose three grants all
+wait still holds the check stage, and the 25-tag figure.
+
 
 ## Release 1.1: targets and measured results
 
@@ -223,7 +286,7 @@ Closed: the placed cell area, 15,348.1 um2 against 16,500, from three
 attempts each read from pass_2's reports (`runs/closure_2_0.rst`); the input
 buffer of `link_rst_n`, which the router's setup repair after the tree took
 out and now keeps (electrical 13 of 13); release 2.0's views, committed in
-`views/` and equal to the rebuilt ones (rebuilt 6 of 6), with a channel
+`views/` at bd2430a and equal to the rebuilt ones (rebuilt 6 of 6), with a channel
 around every signal pin in the abstract (`make lef-check`, 2,324 channels,
 none blocked); `runs/signoff.csv`, renewed by pass_4's run; LVS, DRC, static
 drop on the grid, equivalence, gate-level simulation, crossings, coverage
@@ -252,8 +315,10 @@ two scheduler mutants (specification, Known weaknesses).
 Release 2.0's RTL is frozen at commit 2c54bb5, and its outline, 353.268 x
 236.25 um, is 52% of the synthesis of that RTL. An RTL change after it needs
 a reason from a report, a review finding or a failing test, recorded in
-`runs/`. Release 1.0's RTL was frozen at 6acf341, with one later change to
-the link half (`runs/close_race.rst`), and release 1.1 changed it by an ECO.
+`runs/`. Release 2.1 changed it for the four faults at the ports that
+the extra bench's runs show (`runs/faults_2_1.rst`), on the same outline.
+Release 1.0's RTL was frozen at 6acf341, with one later change to the link
+half (`runs/close_race.rst`), and release 1.1 changed it by an ECO.
 
 ## Using the repository
 
@@ -336,5 +401,6 @@ versions are listed in [tools/README.rst](tools/README.rst).
 | `scripts/` | floorplan check, measurement, report and view-check scripts, scan chain trace, netlist fault copies |
 | `tools/` | tool-specific scripts and settings |
 | `signoff/` | sign-off configuration and limits |
-| `views/` | the hand-off views of release 2.0: LEF abstract with pin channels, Liberty at SS, TT and FF, SDC of both modes, written by `make views` from pass_4 (421520f) |
+| `views/` | the hand-off views of release 2.1: LEF abstract with pin channels, Liberty at SS, TT and FF, SDC of both modes, written by `make views` from pass_5 (a441f11) |
+| `eco/release_1_1/` | release 1.1's ECO patches, design file, make include, routed-database script and sign-off configuration, outside the build and CI; they run from a checkout of 8eea267 |
 | `runs/` | run table and records |
