@@ -693,6 +693,12 @@ views in ``views/`` are pass_5's. What changes for the adapter:
        on that word. A core reset before then loses the entry, and a link
        reset before then gives LINK_RESET, so an OK entry always means every
        frame was sent to its end.
+   * - Clock latency
+     - The means of pass_5 (``make port-latency``) are 281.0, 218.5 and
+       185.3 ps on core_clk at SS, TT and FF, 293.7, 226.1 and 190.0 ps on
+       fab_clk, and 234.5, 187.0 and 162.1 ps on link_clk, and every
+       interface register lies within 16.1 ps of its clock's mean. The
+       adapter's trees must be balanced to these means.
    * - Read tags
      - A frame takes its tag when its first read is issued on AR and
        returns it at its last beat, so with 24 tags the eight ports keep
