@@ -208,3 +208,9 @@ ci_19 is ``.ci/run`` on a clean clone of 43b2a11 with an empty HOME,
 beside pass_5's sign-off run: passed in 621 s (function 616 s, placement
 129 s, placed equivalence 22 s, early constraint check 230 s, Python tests
 9 s).
+
+ci_20 is ``.ci/run`` on a clean clone of 16254ef (link_late on port 0
+added) with an empty HOME: passed in 665 s. Its mutant check, on the same
+RTL and draw as pass_5, no longer lets the port 0 link-reset mark through;
+the survivors are the port buffer's read enable (power only) and release
+1.1's two scheduler mutants, 29 of 30 and 18 of 20 caught.

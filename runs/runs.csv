@@ -50,3 +50,4 @@ ci_19,detailed placement,,,,,,,,faults_2_1.rst
 trial_1,GDS,39.5,0,FF +1.0 (sign-off),,,,55,faults_2_1.rst
 trial_2,GDS,36.0,0,FF +3.7 (sign-off),,,,56,faults_2_1.rst
 pass_5,GDS,50.1,0,FF +3.1 (sign-off),0,0,16375,56,faults_2_1.rst
+ci_20,detailed placement,,,,,,,,faults_2_1.rst

@@ -66,7 +66,7 @@ otherwise.
 | DRC, LVS, routing | clean | pass | drc, lvs and routing checks, pass_5 |
 | Equivalence, gate-level simulation | pass | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | pass_5 |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | coverage check, pass_5 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% with both benches | mutants check, pass_5 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% with both benches (96.7% and 90.0% in ci_20, once link_late ran on port 0) | mutants check, pass_5; ci_20 on 16254ef |
 | Committed views equal the rebuilt ones | LEF, Liberty and SDC | 6 of 6 | rebuilt check, pass_5 |
 | Clock skew with the memory pins | at most 80 ps in each domain | core 73.6, fab 29.3, link 61.6 ps | `make clock-report`, pass_5 |
 | Clock insertion, latest sink | at most 350 ps (aim 335) | core 339.4, fab 340.7, link 263.0 ps | `make clock-report`, pass_5 |
