@@ -342,9 +342,11 @@ DEF, GDS and netlist land in `build/flow/final`, and the hand-off views (LEF
 abstract, Liberty and SPEF of each corner, the final netlist and both modes'
 SDC) in `build/views`, where the LEF, Liberty and SDC must equal the
 committed copies in `views/`. The sign-off command then runs in both modes
-at SS, TT and FF, and the project's own checks after it. The flow takes
-about 15 minutes and the views a few, with four to eight threads, and the
-sign-off command's full run 85 to 150 minutes with four jobs. The target
+at SS, TT and FF, and the project's own checks after it. The flow takes 4
+to 15 minutes and the views a few, with four to eight threads, and the
+sign-off command's full run 71 to 150 minutes with four jobs, depending on
+the machine (71 for release_7 and pass_5 on this one). `make ci` took 621
+and 665 s (ci_19, ci_20). The target
 fails if any of them fails. The ECO stage (`flow/eco.mk`) is kept for the
 next change on a released layout: it takes the change's name, its patches,
 its design file and sign-off configuration and the layout it starts from as
