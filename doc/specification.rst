@@ -310,13 +310,16 @@ complete or when it holds the frame's last byte, and in a frame's last word
 the bytes past the end of the frame are 0, which gives the fill bytes. Only a
 frame's last beat can complete two words. The second is then written in the
 next cycle, and the stage holds for that cycle. The stage also holds for one
-cycle when its write would reach the buffer pins in the port's read phase. A
-hold stops the skid buffer, and the registered ``axi_rready``, which is low
-during reset, falls in the cycle after both of its entries are full.
+cycle when its write would reach the buffer pins in the port's read phase
+while the port's builder claims that phase (see Write-data chain and port
+buffer access). A hold stops the skid buffer, and the registered
+``axi_rready``, which is low during reset, falls in the cycle after both of
+its entries are full.
 
-With the ports' writes spread over the four phases, about one write in four
-waits a cycle, so the path can take a beat on about four cycles in five,
-against the 57% that full rate needs.
+A builder claims its phase only while its FIFO is low, so most writes go
+straight through, and a read's beats that come back to back are taken one a
+cycle. Where every builder claimed, one port's beats would be taken on three
+cycles in four; full rate needs 57% of the cycles.
 
 ``wde_align`` reports the frame buffered three cycles after the
 ``merge_valid`` of its last word, the partial one included, when that word
@@ -360,9 +363,22 @@ Each port buffer is a single-port macro with no write mask. A free-running
 two-bit counter, ``buffer_phase``, reset to 0 by the core reset, gives every
 port one read cycle in four. The builder of port *p* reads only when
 ``buffer_phase`` equals *p* mod 4, so it reads one 256-bit word every four
-cycles, which is one 64-bit word a cycle into the FIFO. A write for port *p*
-never reaches the buffer pins in a read cycle of *p*, so the read always
-wins, and an assertion in ``wde_port_buf`` checks it.
+cycles, which is one 64-bit word a cycle into the FIFO.
+
+A read cycle goes to the read or to a write, never both, and an assertion in
+``wde_port_buf`` checks it. The builder *claims* its read cycles (a register,
+``read_claim``) while it has words left to read and its FIFO holds fewer
+than 16 words. The alignment path sees the claims through two registers and
+keeps its writes out of a claimed read cycle. When a write reaches the
+buffer pins in an unclaimed read cycle, the builder, which sees that write
+one register up the chain in its request cycle, makes no read and tries
+again four cycles later. A read can therefore lose its cycle only to a write
+decided while the claim was clear, at most seven cycles earlier, when the
+FIFO held at least 16 words (14 in fact, as the builder sees the read
+pointer about two words late). The link half takes a word every 3.54 core
+cycles, so the reads that the claim brings back refill the FIFO long before
+it runs dry. With no write for the port in flight, the builder reads as if
+every cycle were claimed.
 
 Buffer byte *b* of slot *s* is in word 32\ *s* + *b* / 32, at bits
 8(*b* mod 32)+7:8(*b* mod 32).
@@ -396,6 +412,8 @@ builder writes a word every core cycle from the first payload word while the
 FIFO has room, and the link half takes one every 3.54 core cycles, so word
 *j* after the start has been written long before it is needed, even after
 the wait of up to four cycles for the first payload word behind the header.
+A read gives way to a write only while the FIFO holds at least 14 words, so
+the words ahead of the link half cover the lost cycles.
 A builder stalled on a full FIFO leaves about 60 words for the link half,
 far more than the three link cycles that it needs to resume.
 
@@ -991,10 +1009,9 @@ The full-rate round-trip run sets the host to send the last beat of each read
 1.3 us + 50 ns x (``NUM_TAGS`` - 24) after its AR handshake, that is 1.7 us
 at 32 tags and 1.3 us at 24, with 1 KB-aligned buffers and SGEs of 4 KB or
 more. Its host sends the beats of one read back to back, and the alignment
-path takes the beats of one port on three cycles in four, because every
-fourth cycle is that port's buffer read phase. Each read's last beat is
-therefore handshaken about 10 cycles late, and at 24 tags the round trip of
-the run is 1.310 us (see Known weaknesses).
+path takes them one a cycle while the port's builder leaves its read phase
+unclaimed (see Write-data chain and port buffer access), which is so
+whenever its FIFO holds 16 words or more.
 
 Trial synthesis and tag count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

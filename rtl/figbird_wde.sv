@@ -350,6 +350,7 @@ module figbird_wde
 
   logic          merge_valid;
   logic [2:0]    merge_port;
+  logic [7:0]    read_claim;
   logic [7:0]    merge_address;
   logic [255:0]  merge_data;
 
@@ -372,6 +373,7 @@ module figbird_wde
     .burst_head_slot(burst_head_slot),
     .burst_pop(burst_pop),
     .buffer_phase(buffer_phase),
+    .read_claim(read_claim),
     .merge_valid(merge_valid),
     .merge_port(merge_port),
     .merge_address(merge_address),
@@ -578,17 +580,23 @@ module figbird_wde
     logic [2:0]   frame_read_pointer_gray;
     logic [3:0][8:0] frame_records;
 
+    // the write that reaches the buffer pins in the next cycle, one register up the chain
+    logic         write_next;
+
     if (buffer_write_latency(p) == 1) begin : channel_a
+      assign write_next = merge_valid && (merge_port == 3'(p));
       assign write_valid = copy_a_valid;
       assign write_port = copy_a_port;
       assign write_address = copy_a_address;
       assign write_data = copy_a_data;
     end else if (buffer_write_latency(p) == 2) begin : channel_b
+      assign write_next = copy_a_valid && (copy_a_port == 3'(p));
       assign write_valid = copy_b_valid;
       assign write_port = copy_b_port;
       assign write_address = copy_b_address;
       assign write_data = copy_b_data;
     end else begin : channel_c
+      assign write_next = copy_b_valid && (copy_b_port == 3'(p));
       assign write_valid = copy_c_valid;
       assign write_port = copy_c_port;
       assign write_address = copy_c_address;
@@ -638,6 +646,8 @@ module figbird_wde
       .buffer_read_enable(buffer_read_enable),
       .buffer_read_address(buffer_read_address),
       .buffer_read_data(buffer_read_data),
+      .buffer_write_next(write_next),
+      .read_claim(read_claim[p]),
       .fifo_write_enable(fifo_write_enable),
       .fifo_write_address(fifo_write_address),
       .fifo_write_data(fifo_write_data),

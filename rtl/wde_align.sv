@@ -22,6 +22,7 @@ module wde_align
   output logic [7:0]      burst_pop,
 
   input  logic [1:0]      buffer_phase,
+  input  logic [7:0]      read_claim,
 
   output logic            merge_valid,
   output logic [2:0]      merge_port,
@@ -109,6 +110,8 @@ module wde_align
   logic           next_final;
   logic           next_second;
   logic [1:0]     next_phase;
+  logic [7:0]     claim_seen;
+  logic [7:0]     claim_used;
 
   logic [REPORT_DELAY-1:0] report_valid;
   logic [REPORT_DELAY-1:0][2:0] report_port;
@@ -298,9 +301,21 @@ module wde_align
   end
 
   // a write lands on the buffer pins buffer_write_latency cycles after merge_valid and must
-  // miss the frame builder's read phase, so the stage waits a cycle when it would collide
+  // miss the frame builder's read phase while the builder claims it, so the stage waits a
+  // cycle when it would collide with a claimed phase. The claims pass two registers, the
+  // first for the hold worked out a cycle ahead and the second for the stage itself.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      claim_seen <= 8'hff;
+      claim_used <= 8'hff;
+    end else begin
+      claim_seen <= read_claim;
+      claim_used <= claim_seen;
+    end
+  end
+
   assign write_phase = buffer_phase + 2'd1 + 2'(buffer_write_latency(int'(stage_port)));
-  assign phase_ok = write_phase != buffer_read_phase(int'(stage_port));
+  assign phase_ok = (write_phase != buffer_read_phase(int'(stage_port))) || !claim_used[stage_port];
   assign needs_write = stage_second | stage_complete | stage_final;
   assign write_now = stage_valid & needs_write & phase_ok;
   assign act = stage_valid & ~stage_second & (~needs_write | phase_ok);
@@ -321,7 +336,8 @@ module wde_align
     if (reset) begin
       hold <= 1'b0;
     end else begin
-      hold <= next_valid & (((next_second | next_complete | next_final) & (next_phase == buffer_read_phase(int'(next_port))))
+      hold <= next_valid & (((next_second | next_complete | next_final) & (next_phase == buffer_read_phase(int'(next_port)))
+                             & claim_seen[next_port])
                             | (next_final & next_spill & ~next_second));
     end
   end

@@ -33,6 +33,8 @@ module wde_frame_build
   output logic            buffer_read_enable,
   output logic [7:0]      buffer_read_address,
   input  logic [255:0]    buffer_read_data,
+  input  logic            buffer_write_next,
+  output logic            read_claim,
 
   output logic            fifo_write_enable,
   output logic [5:0]      fifo_write_address,
@@ -46,6 +48,8 @@ module wde_frame_build
 );
 
   localparam logic [1:0] REQUEST_PHASE = buffer_read_phase(PORT) - 2'd1;
+  // below this many words in the FIFO the builder claims its read phase
+  localparam logic [6:0] CLAIM_WORDS = 7'd16;
 
   // register slices behind the builder's gate
   localparam int SLICE_BITS = 24;
@@ -233,10 +237,23 @@ module wde_frame_build
   assign last_word = (lanes_left == 3'd1) && (words_to_read == 8'd0) && !buffer_read_enable && !read_capture;
   assign read_lanes = (words_to_read > 8'd4) ? 3'd4 : words_to_read[2:0];
 
-  // a read lands two edges after its request, so the lanes still waiting must fit in the fifo by then
+  // a read lands two edges after its request, so the lanes still waiting must fit in the fifo by then;
+  // a write that reaches the buffer pins in the read cycle takes it, and the read waits four cycles
   assign read_request = busy && (buffer_phase == REQUEST_PHASE) && (words_to_read != 8'd0)
-                        && !buffer_read_enable && !read_capture
+                        && !buffer_read_enable && !read_capture && !buffer_write_next
                         && ((lanes_left == 3'd0) || ((lanes_left != 3'd4) && (words_used < 7'd62)));
+
+  // The read phase is claimed while the builder has reads to make and the FIFO holds fewer
+  // than CLAIM_WORDS words. The alignment path keeps its writes out of a claimed read phase,
+  // so a read can lose its cycle only to a write decided while the FIFO held at least that
+  // many words, a few cycles before.
+  always_ff @(posedge clk) begin
+    if (reset || hold) begin
+      read_claim <= 1'b0;
+    end else begin
+      read_claim <= busy && (words_to_read != 8'd0) && (words_used < CLAIM_WORDS);
+    end
+  end
 
   // offset advance, decoded a cycle ahead
   // offset_advance[e] must equal load_word && header_count == 2 && entry == e in every cycle.
