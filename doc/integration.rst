@@ -702,8 +702,9 @@ views in ``views/`` are pass_5's. What changes for the adapter:
    * - Read tags
      - A frame takes its tag when its first read is issued on AR and
        returns it at its last beat, so with 24 tags the eight ports keep
-       full rate up to a round trip of about 1.30 us when the host
-       interleaves the beats of different IDs (see Known weaknesses).
+       full rate up to a round trip of 1.30 us, whether the host
+       interleaves the beats of different IDs or sends each read's beats
+       back to back (see Known weaknesses for 25 tags).
 
 Known weaknesses
 ----------------
@@ -733,14 +734,12 @@ means for the adapter:
        holds no slot (and, before release 2.1, a free tag).
      - The failed grant's done entry comes once the port's planned frames
        have left their slots. It does not hold up the other ports.
-   * - Built with 24 tags, the full-rate run gives 19.147 GB/s at a 1.3 us
-       round trip (25 tags: 19.167 GB/s at 1.35 us), where its host sends
-       each read's beats back to back.
-     - The alignment path takes one port's beats on three cycles in four,
-       so a host that returns one read's beats back to back stretches the
-       round trip by about 10 ns. An adapter that builds 24 tags should
-       interleave beats of different IDs or keep the round trip under about
-       1.29 us; 26 to 32 tags hold full rate in the run.
+   * - Built with 25 tags, the full-rate run gives 19.166 GB/s at a
+       1.35 us round trip. It passes at 24 tags and from 26 to 32.
+     - The 25th tag passes from port to port, one port a round trip, and
+       three reads a port fall about 3% short at 1.35 us, so after a start
+       or a pause the ports reach full rate one round trip apart. An
+       adapter should build 24 tags, or 26 to 32.
    * - A frame whose bytes are all in the SGL is discarded as the short
        frame when the SGL ends exactly at its end before the grant ends.
      - The grant reports an SGL error that a longer SGL would not have

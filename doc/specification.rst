@@ -2025,12 +2025,13 @@ Known weaknesses
   port is known only from its context, so some such bound remains.
   ``test=port_stall`` of the extra bench runs three descriptors a port
   beside a port without credit.
-* The full-rate run gives 19.147 GB/s at 24 tags and 19.167 GB/s at 25,
-  against 19.2 GB/s, and passes from 26 to 32 tags. At 24 tags the run's
-  round trip, which the alignment path stretches, is longer than 24 tags
-  cover (see Throughput and tag sizing). At 25 tags the reads return as one
-  train, and the AR round robin gives each port the 25th tag only once in
-  eight round trips, so ports run short within the run.
+* The full-rate run gives 19.166 GB/s at 25 tags against 19.2 GB/s, and
+  passes at 24 and from 26 to 32 tags. At 25 tags each port has three reads
+  in flight and one port in turn a fourth, as the AR round robin passes the
+  25th tag on by one port each round trip. Three reads cover about 97% of a
+  port's rate at the run's 1.35 us, so a port runs short until its first
+  round with a fourth read has filled a slot ahead, and in the run the last
+  ports get theirs inside the measured window.
 * A reject or link reset that comes between a bad beat and the done entry
   gives either HOST_ERROR or the status of the reject or reset, and the
   ports do not show which one will be reported.
