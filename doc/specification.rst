@@ -2081,7 +2081,7 @@ Known weaknesses
   index matters only in cycles where the index register's gate is closed
   (equivalent), and the link half's RRDY count in the closing state is
   never read, since both credit counts restart at the next open. The two
-  scheduler mutants below are release 1.1's. The extra bench's other five
+  scheduler mutants below are release 1.1's. The extra bench's other six
   runs hold rules at the ports:
 
   * ``window_hold`` needs a context read through the window to end its data
@@ -2098,6 +2098,11 @@ Known weaknesses
   * ``link_late`` resets the link during and just after the last frame of a
     3,000-byte grant, with the done queue free and full, and needs
     LINK_RESET where that frame was cut and OK where its last word had moved.
+  * ``read_yield`` needs ``axi_rready`` high for every beat of four 1 KB
+    reads sent back to back while the port's FIFO is full, on every port,
+    and every frame whole when such a stream meets the start of a frame on
+    ports 1, 4 and 7, from about 30 core cycles before its first word to 40
+    after it.
 * The project's hold record names the domain pair of a hold cell by the
   functional mode's worst path through it, so the 1,016 cells on shift-mode
   paths that the functional mode does not time for hold count there as on

@@ -50,7 +50,7 @@ model = ["models/fakeregfile_64x64.v"]
 top = "wde_tb_extra"
 files = ["tb/wde_tb_pkg.sv", "tb/wde_host_axi.sv", "tb/wde_link_model.sv", "tb/wde_ahb_master.sv", "tb/wde_desc_source.sv", "tb/wde_tb_extra.sv"]
 timescale = "1ns/100fs"
-plusargs = ["+test=header", "+test=resume", "+test=credit", "+test=window_hold", "+test=port_stall", "+test=core_reset_ok", "+test=window_order", "+test=link_late"]
+plusargs = ["+test=header", "+test=resume", "+test=credit", "+test=window_hold", "+test=port_stall", "+test=core_reset_ok", "+test=window_order", "+test=link_late", "+test=read_yield"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1413,6 +1413,294 @@ module wde_tb_extra;
     end
   endtask
 
+  // A port's builder stalls on a full FIFO inside a frame of 131 words while
+  // port_tx_ready is low, and the four 1 KB reads of the port's next grant come
+  // back to back. The builder leaves its read phase unclaimed, so axi_rready must
+  // be high in every core cycle that offers one of their beats. Buffers are 1 KB
+  // aligned, so no beat completes two words. A hold of the alignment stage lowers
+  // axi_rready only when a beat arrives behind the held one, so a hold on the
+  // last beat of the stream is not seen.
+  localparam int YIELD_CONTEXT = 170;
+  localparam int YIELD_SGE = 470;
+  localparam int YIELD_STREAM_BYTES = 4 * FRAME_BYTES;
+  localparam int YIELD_STREAM_BEATS = YIELD_STREAM_BYTES / 32;
+  localparam int YIELD_FIRST_LATENCY = 40;
+  localparam int YIELD_FULL_LATENCY = 200;
+  localparam int YIELD_FULL_CYCLES = 100;
+
+  // The same stream then meets the start of a frame on a port that is ready and
+  // has credit. Its host latency is swept so that its first beat comes from
+  // before the frame's first word to well after it, while the FIFO is still low.
+  // Ports 1, 4 and 7 use write channels A, B and C and read phases 1, 0 and 3.
+  // Each takes every sixth latency, so the three together take every second one.
+  localparam int YIELD_SWEEP_PORTS [3] = '{1, 4, 7};
+  localparam int YIELD_LATENCY_FIRST = 56;
+  localparam int YIELD_LATENCY_LAST = 124;
+  localparam int YIELD_LATE_CYCLES = 24;
+
+  // beats of one port at the read data port, and the first word it moves
+  longint core_cycle = 0;
+  int     watched_port = -1;
+  int     beats_skipped;
+  int     beats_taken;
+  int     refused_cycles;
+  longint first_beat_cycle;
+  longint last_beat_cycle;
+  longint first_refused_cycle;
+  longint first_word_core_cycle;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (watched_port >= 0 && axi_rvalid === 1'b1 && axi_rid === 3'(watched_port)) begin
+      if (axi_rready === 1'b1 && beats_skipped > 0) begin
+        beats_skipped--;
+      end else if (axi_rready === 1'b1) begin
+        if (beats_taken == 0) begin
+          first_beat_cycle = core_cycle;
+        end
+        last_beat_cycle = core_cycle;
+        beats_taken++;
+      end else if (beats_skipped == 0) begin
+        if (refused_cycles == 0) begin
+          first_refused_cycle = core_cycle;
+        end
+        refused_cycles++;
+      end
+    end
+  end
+
+  always @(posedge link_clk) begin
+    if (watched_port >= 0 && first_word_core_cycle < 0 && port_tx_valid[watched_port] === 1'b1 &&
+        port_tx_ready[watched_port] === 1'b1) begin
+      first_word_core_cycle = core_cycle;
+    end
+  end
+
+  function automatic void watch_port(input int port, input int skip);
+    beats_skipped = skip;
+    beats_taken = 0;
+    refused_cycles = 0;
+    first_beat_cycle = -1;
+    last_beat_cycle = -1;
+    first_refused_cycle = -1;
+    first_word_core_cycle = -1;
+    watched_port = port;
+  endfunction
+
+  function automatic void set_host_latency(input int cycles);
+    host_latency_min = cycles;
+    host_latency_max = cycles;
+  endfunction
+
+  task automatic wait_reads_issued(input int g, input string what);
+    realtime deadline;
+    deadline = $realtime + 5000.0;
+    while (grants[g].reads_seen < grants[g].reads_planned && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (grants[g].reads_seen < grants[g].reads_planned) begin
+      check_failed($sformatf("%s: %0d of %0d reads of transfer tag 0x%0h issued", what, grants[g].reads_seen,
+                             grants[g].reads_planned, grants[g].transfer_tag), grants[g].port);
+    end
+  endtask
+
+  task automatic wait_port_idle(input int port, input string what);
+    realtime deadline;
+    deadline = $realtime + 5000.0;
+    while ((port_connected[port] || port_busy[port]) && $realtime < deadline) begin
+      @(negedge link_clk);
+    end
+    if (port_connected[port] || port_busy[port]) begin
+      check_failed($sformatf("%s: port %0d still connected 5,000 ns after its last grant", what, port), port);
+    end
+    wait_link(8);
+  endtask
+
+  function automatic void expect_whole(input int g, input string what);
+    if (grants[g].done_seen && (grants[g].done_status != STATUS_OK || grants[g].frames_seen != grants[g].frames)) begin
+      check_failed($sformatf("%s: transfer tag 0x%0h ended %s with %0d of %0d frames sent", what,
+                             grants[g].transfer_tag, status_name(grants[g].done_status), grants[g].frames_seen,
+                             grants[g].frames), grants[g].port);
+    end
+  endfunction
+
+  // the port's frames are left to drain while the next port runs
+  task automatic yield_full_fifo(input int port, output int first, output int stream);
+    int index;
+    longint offered_cycle;
+    longint words;
+    bit blocked;
+    realtime deadline;
+    string what;
+
+    what = $sformatf("read yield, port %0d with its FIFO full", port);
+    index = YIELD_CONTEXT + port;
+    link_ready_percent[port] = 0;
+    set_host_latency(YIELD_FIRST_LATENCY);
+    first = send(index, FRAME_BYTES);
+
+    deadline = $realtime + 5000.0;
+    while (port_tx_valid[port] !== 1'b1 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (port_tx_valid[port] !== 1'b1) begin
+      check_failed($sformatf("%s: the first frame never reached the port", what), port);
+      link_ready_percent[port] = 100;
+      stream = send(index, YIELD_STREAM_BYTES);
+      return;
+    end
+    offered_cycle = core_cycle;
+    words = tx_words[port];
+
+    // stream behind the stalled frame
+    set_host_latency(YIELD_FULL_LATENCY);
+    watch_port(port, 0);
+    stream = send(index, YIELD_STREAM_BYTES);
+    wait_reads_issued(stream, what);
+    blocked = 1'b1;
+    deadline = $realtime + 5000.0;
+    while (host_outstanding_id[port] > 0 && $realtime < deadline) begin
+      @(posedge core_clk);
+      blocked &= port_tx_valid[port] === 1'b1;
+    end
+    watched_port = -1;
+
+    $display("%s: %0d beats taken in %0d core cycles, the first %0d cycles after the first word was offered, %0d cycles with a beat refused",
+             what, beats_taken, last_beat_cycle - first_beat_cycle + 1, first_beat_cycle - offered_cycle, refused_cycles);
+    if (beats_taken != YIELD_STREAM_BEATS) begin
+      check_failed($sformatf("%s: %0d beats taken, expected %0d", what, beats_taken, YIELD_STREAM_BEATS), port);
+    end
+    if (refused_cycles > 0) begin
+      check_failed($sformatf("%s: axi_rready low with a beat offered in %0d cycles, the first %0d cycles after the first beat",
+                             what, refused_cycles, first_refused_cycle - first_beat_cycle), port);
+    end
+    if (first_beat_cycle - offered_cycle < YIELD_FULL_CYCLES) begin
+      check_failed($sformatf("%s: the stream began %0d cycles after the first word was offered, before the FIFO could fill",
+                             what, first_beat_cycle - offered_cycle), port);
+    end
+    if (!blocked || tx_words[port] != words) begin
+      check_failed($sformatf("%s: the port moved words or dropped port_tx_valid during the stream", what), port);
+    end
+
+    link_ready_percent[port] = 100;
+  endtask
+
+  // the stream's first beat, in core cycles after the frame's first word, and the cycles it took
+  task automatic yield_frame_start(input int port, input int latency, output longint onset, output longint span);
+    int index;
+    int first;
+    int stream;
+    int aborted;
+    string what;
+
+    what = $sformatf("read yield, port %0d, stream latency %0d", port, latency);
+    index = YIELD_CONTEXT + port;
+    aborted = frames_aborted[port];
+    set_host_latency(YIELD_FIRST_LATENCY);
+    first = send(index, FRAME_BYTES);
+    wait_reads_issued(first, what);
+
+    // the beats of the first frame come first on the port's ID
+    set_host_latency(latency);
+    watch_port(port, FRAME_BYTES / 32);
+    stream = send(index, YIELD_STREAM_BYTES);
+    wait_grant(first, 10000.0, what);
+    wait_grant(stream, 10000.0, what);
+    watched_port = -1;
+    onset = first_beat_cycle - first_word_core_cycle;
+    span = last_beat_cycle - first_beat_cycle + 1;
+
+    expect_whole(first, what);
+    expect_whole(stream, what);
+    if (frames_aborted[port] != aborted) begin
+      check_failed($sformatf("%s: %0d frames aborted, the stream beginning %0d cycles after the first frame's first word",
+                             what, frames_aborted[port] - aborted, onset), port);
+    end
+    if (beats_taken != YIELD_STREAM_BEATS) begin
+      check_failed($sformatf("%s: %0d beats of the stream seen, expected %0d", what, beats_taken, YIELD_STREAM_BEATS), port);
+    end
+    wait_port_idle(port, what);
+  endtask
+
+  // a cut frame leaves its grant unsettled, so the sweep stops at the first point that fails
+  task automatic yield_sweep(input int port, input int first_latency, output bit failed);
+    longint onset;
+    longint span;
+    longint earliest;
+    longint latest;
+    longint shortest;
+    longint longest;
+    int errors_before;
+
+    earliest = 0;
+    latest = 0;
+    shortest = 0;
+    longest = 0;
+    errors_before = errors;
+    failed = 1'b0;
+    for (int latency = first_latency; latency <= YIELD_LATENCY_LAST; latency += 6) begin
+      yield_frame_start(port, latency, onset, span);
+      if (errors != errors_before) begin
+        $display("read yield, port %0d: the sweep stops at stream latency %0d, whose stream began %0d cycles after the first frame's first word",
+                 port, latency, onset);
+        failed = 1'b1;
+        return;
+      end
+      if (latency == first_latency || onset < earliest) begin
+        earliest = onset;
+      end
+      if (latency == first_latency || onset > latest) begin
+        latest = onset;
+      end
+      if (latency == first_latency || span < shortest) begin
+        shortest = span;
+      end
+      if (latency == first_latency || span > longest) begin
+        longest = span;
+      end
+    end
+
+    $display("read yield, port %0d: stream latencies %0d to %0d in steps of 6, the first beat from %0d to %0d cycles after the first frame's first word, %0d beats taken in %0d to %0d cycles, every frame whole",
+             port, first_latency, YIELD_LATENCY_LAST, earliest, latest, YIELD_STREAM_BEATS, shortest, longest);
+    if (earliest >= 0 || latest < YIELD_LATE_CYCLES) begin
+      check_failed($sformatf("read yield, port %0d: the sweep must start the stream before the first frame's first word and up to %0d cycles after it",
+                             port, YIELD_LATE_CYCLES), port);
+    end
+  endtask
+
+  task automatic run_read_yield();
+    int first [PORTS];
+    int stream [PORTS];
+    bit failed;
+
+    for (int p = 0; p < PORTS; p++) begin
+      setup_context(YIELD_CONTEXT + p, p, YIELD_SGE + p, buffer_of(YIELD_CONTEXT + p), 32'h0100_0000);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      yield_full_fifo(p, first[p], stream[p]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      string what;
+      what = $sformatf("read yield, port %0d with its FIFO full", p);
+      wait_grant(first[p], 10000.0, what);
+      wait_grant(stream[p], 10000.0, what);
+      expect_whole(first[p], what);
+      expect_whole(stream[p], what);
+      wait_port_idle(p, what);
+    end
+
+    // fixed OPEN and credit delays, so that the stream moves with its latency alone
+    link_open_delay_min = 4;
+    link_open_delay_max = 4;
+    link_credit_gap_max = 0;
+    failed = 1'b0;
+    foreach (YIELD_SWEEP_PORTS[i]) begin
+      if (!failed) begin
+        yield_sweep(YIELD_SWEEP_PORTS[i], YIELD_LATENCY_FIRST + 2 * i, failed);
+      end
+    end
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1429,6 +1717,7 @@ module wde_tb_extra;
       "port_stall": watchdog_ns = 60000.0;
       "core_reset_ok": watchdog_ns = 150000.0;
       "link_late": watchdog_ns = 100000.0;
+      "read_yield": watchdog_ns = 150000.0;
       default: watchdog_ns = 40000.0;
     endcase
 
@@ -1442,6 +1731,7 @@ module wde_tb_extra;
       "core_reset_ok": run_core_reset_ok();
       "window_order": run_window_order();
       "link_late": run_link_late();
+      "read_yield": run_read_yield();
       default: check_failed($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
