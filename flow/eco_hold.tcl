@@ -42,7 +42,9 @@ if {$side eq "slew"} {
   }
 }
 
-set margin 3
+# Sign-off timed a memory data pin's hold 3.4 ps worse than this session on
+# one routed layout, so the repair keeps 6 ps in hand.
+set margin 6
 if {$side ne "slew"} {
   set check [expr {$side eq "min" ? "hold" : "setup"}]
   set worst [worst_slack -$side]
