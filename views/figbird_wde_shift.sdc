@@ -1,4 +1,4 @@
-# figbird_wde constraints of the shift mode, copied by flow/views.mk from constraints/shift.sdc of commit dbe481cd8546
+# figbird_wde constraints of the shift mode, copied by flow/views.mk from constraints/shift.sdc of commit edc09be4bc34
 # (the procedures that it sources come with the sign-off command)
 source /opt/signoff/sdc.tcl
 
