@@ -575,10 +575,10 @@ locked full-rate run at a built tag count of 24.
        buffered report, about 10 ns beyond what 24 KB covers.
      - moderate
      - A frame takes its tag when its first read is issued and returns it
-       at its last beat. The full-rate run still gives 19.147 GB/s at 24
-       tags, since its host sends a read's beats back to back and the
-       alignment path takes one port's beats on three cycles in four. Eight
-       buffer read phases gave 19.202 GB/s but broke the locked bench's
-       credit-to-first-word check, and were not kept (pending).
+       at its last beat. A builder claims its buffer read phase only while
+       its FIFO is low, and the alignment path writes through the other
+       read phases, so a read's back-to-back beats are taken one a cycle.
+       The full-rate run gives 19.202 GB/s at 24 and at 32 tags (25 tags:
+       19.166 GB/s, a known weakness).
      - ``make round-trip-tags`` (the locked full-rate run at 24 and 32
-       tags)
+       tags); the extra bench's ``test=read_yield``

@@ -74,20 +74,24 @@ count, ``make round-trip-tags``):
 
    * - Tags
      - Release 2.0
-     - Release 2.1
+     - Tags at AR (pass_5)
      - Eight read phases (not kept)
+     - Read claims (pass_6)
    * - 24
      - 18.938 GB/s
      - 19.147 GB/s
+     - 19.202 GB/s
      - 19.202 GB/s
    * - 25
      - 19.003 GB/s
      - 19.167 GB/s
      - 19.165 GB/s
+     - 19.166 GB/s
    * - 26 to 32
      - 19.097 to 19.202 GB/s
      - 19.202 GB/s
      - 19.202 GB/s
+     - 19.201 to 19.202 GB/s
 
 At 24 tags the run's host sends a read's beats back to back, and the
 alignment path takes one port's beats on three cycles in four, since every
@@ -101,8 +105,33 @@ eight, passed at 24 tags but let the builder's first payload read wait up to
 eight cycles, and the locked bench's close-race cases, which require the same
 credit-to-first-word latency for two frames of a port, failed (8, 9 and 10
 link cycles). They were reverted (a441f11). A deeper R skid buffer (about 6
-beats, 1,700 registers) would not fit the area goal. The 24-tag figure stays
-pending.
+beats, 1,700 registers) would not fit the area goal.
+
+The third attempt keeps four read phases and lets writes use the ones that
+no read needs (dbe481c). A builder claims its read phase only while it has
+words to read and its FIFO holds fewer than 16 words; the alignment path
+holds a write out of a claimed phase only, and a builder whose read cycle
+meets a write makes no read and tries four cycles later. A read is then
+lost only to a write decided while the FIFO held at least 14 words, which
+last the link half about 50 core cycles. With no write of the port in
+flight the builder reads as before, so the close-race latencies are
+unchanged. The full-rate run passes at 24 tags (19.202 GB/s), and the locked
+bench passes as a whole. The extra bench's read_yield (559f652) fails where
+every phase is reserved (41 or 42 beats refused in 170 cycles on each port)
+and where the claim is never made or is made only with the FIFO empty (a
+frame aborted when a stream of the same port meets its start).
+
+25 tags stay at 19.166 GB/s. Each port has three reads in flight and one
+port in turn a fourth, as the AR round robin passes the 25th tag on by one
+port each round trip (the run's trace: 25 ARs every 1,354 ns, each read's
+last beat 1,352 ns after its AR). Three reads cover about 97% of a port's
+rate at 1.35 us, so each port runs short until its round with a fourth read
+has put a frame ahead; the last ports get theirs inside the measured window.
+Ordering the AR by the fewest slots in use did not change the figure
+(19.166 GB/s, not kept), since every waiting port holds the same count. One
+extra read a round trip reaches the eight ports in eight round trips
+whatever the order, so the shortfall comes from the start of the run and
+not from the order.
 
 Layout runs
 -----------
