@@ -12,7 +12,7 @@ of ``make signoff`` on release 1.0 (layout route_9), and each names the
 check or make target that gives it. Release 1.1 changes one behaviour by an
 ECO on that layout, and the section Release 1.1 below says what changed for
 the adapter. Release 2.0 (released, layout pass_4) and release 2.1 (four
-mends at the ports, layout pass_5) have sections of their own.
+mends at the ports, layout pass_6) have sections of their own.
 
 
 Pin map
@@ -668,8 +668,8 @@ Release 2.1
 
 Release 2.1 mends four faults of release 2.0 that cases at the ports showed
 (design review, H1 to H4), on the same outline and pins. The block is laid
-out again as pass_5, so its clock latencies and views are new, and the
-views in ``views/`` are pass_5's. What changes for the adapter:
+out again as pass_6, so its clock latencies and views are new, and the
+views in ``views/`` are pass_6's. What changes for the adapter:
 
 .. list-table::
    :header-rows: 1
@@ -694,11 +694,16 @@ views in ``views/`` are pass_5's. What changes for the adapter:
        reset before then gives LINK_RESET, so an OK entry always means every
        frame was sent to its end.
    * - Clock latency
-     - The means of pass_5 (``make port-latency``) are 281.0, 218.5 and
-       185.3 ps on core_clk at SS, TT and FF, 293.7, 226.1 and 190.0 ps on
-       fab_clk, and 234.5, 187.0 and 162.1 ps on link_clk, and every
-       interface register lies within 16.1 ps of its clock's mean. The
+     - The means of pass_6 (``make port-latency``) are 273.1, 214.1 and
+       182.8 ps on core_clk at SS, TT and FF, 277.7, 213.1 and 178.5 ps on
+       fab_clk, and 239.2, 189.9 and 164.0 ps on link_clk, and every
+       interface register lies within 17.9 ps of its clock's mean. The
        adapter's trees must be balanced to these means.
+   * - Read data
+     - ``axi_rready`` now stays high through a read's back-to-back beats
+       while the port's FIFO holds 16 words or more. Below that, as in
+       release 2.0, a beat whose buffer write would meet the port's read
+       cycle waits one cycle.
    * - Read tags
      - A frame takes its tag when its first read is issued on AR and
        returns it at its last beat, so with 24 tags the eight ports keep

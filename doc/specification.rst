@@ -1700,13 +1700,19 @@ gates are port 0's destination gate (91.6 ps), port 1's other two (98.2 and
 does not choose since every memory clock pin has one, keep 105.4 ps and
 more (port 4's FIFO write gate, 88.5 ps on pass_2).
 
-Release 2.1 has 1,316 gates. On pass_5 the destination gates keep 94.6 to
-221.9 ps, and two walker head gates fall under the rule instead:
-``walker.grant_store[3].head_gate`` copy 6 (86.3 ps, from
-``contexts.park_valid[7]``) and ``walker.grant_store[6].head_gate`` copy 6
-(86.8 ps, from ``walker.grant_count``). A grant into a port's queue now comes
-either from the check stage or from a park, and the park's round robin adds
-a few gates ahead of the head gates' enables. Both are stated exceptions.
+Release 2.1 has 1,316 gates. A grant into a port's queue comes either from
+the check stage, which decides in the descriptor's first check cycle, or
+from a park, whose round robin adds a few gates, so the enables of the
+scheduler's destination gates, the walker's head gates and the parks' gates
+start further back than in release 2.0, and their slack moves by 30 to 40 ps
+with the placement. On pass_6 every gate meets setup, and 15 are under the
+rule: 11 destination gates of ports 1, 3, 4, 5 and 7 (56.9 to 86.8 ps, most
+from ``contexts.check_offset[19]``), two head gates of
+``walker.grant_store[6]`` (81.8 and 86.5 ps), a gate of
+``contexts.park[1]`` (85.4 ps) and a gate of the intake's skid register
+(88.7 ps). On pass_5 the destination gates kept 94.6 ps and more, and two
+head gates were under the rule (86.3 and 86.8 ps). All are stated
+exceptions.
 
 Timing is flat
 --------------
