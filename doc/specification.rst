@@ -2047,10 +2047,11 @@ Known weaknesses
   long.
 * A frame whose bytes are all in the SGL is discarded as the short frame when
   the SGL ends exactly at its end before the grant ends.
-* On pass_5 the core skew is 73.6 ps (limit 80, aim 70) and the latest
-  core register lies at 339.4 ps (limit 350, aim 335), hold at FF is
-  +3.1 ps and shift-mode hold at TT +2.5 ps, and the tree moves by 10 to
-  30 ps with any change of the placement (see Clock plan).
+* On pass_6 the core skew is 73.1 ps (limit 80, aim 70) and the latest
+  core register lies at 335.4 ps (limit 350, aim 335), hold at FF is
+  +2.3 ps in both modes (a context memory data pin, which sign-off times
+  about 4 ps worse than the flow), and the tree moves by 10 to 30 ps with
+  any change of the placement (see Clock plan).
 * The enables of the clock gates are not testable by scan. ``test_mode``
   holds every gate open in test, so a stuck enable changes no captured bit
   (review G7). The project has no capture mode or fault coverage target.
@@ -2064,12 +2065,13 @@ Known weaknesses
   inversions, and lists any other load of the tree. On pass_4 all 1,204
   gates pass, through 7 to 13 buffers, and the tree has no other load
   (pass_2: 10 to 13).
-* On release 2.1's RTL the sign-off mutant check (pass_5) caught 28 of 30
-  and 18 of 20 with both benches. Its surviving draw of the scheduler's
-  link-reset mark in port 0's grant entry 0 is killed by ``link_late``'s
-  sweep on port 0, added after that run; the same mark in the other ports'
-  entries is reached by no run but port 4's entry 1. The rest of this item
-  describes release 2.0's draw.
+* On release 2.1's RTL the sign-off mutant check (pass_6) caught 29 of 30
+  and 18 of 20 with both benches. The survivors are the port buffer's read
+  enable stuck at 1 in its memory enable (power only) and release 1.1's two
+  scheduler mutants below. On pass_5's draw the scheduler's link-reset mark
+  in port 0's grant entry 0 survived, which ``link_late``'s sweep on port 0
+  now kills; the same mark in the other ports' entries is reached by no run
+  but port 4's entry 1. The rest of this item describes release 2.0's draw.
 * The locked bench lets 7 of the 50 mutants that the sign-off check draws
   through on the frozen RTL (27 of 30 and 16 of 20 caught, within the bars).
   A second testbench, ``wde_tb_extra`` (``[[extra_bench]]``), kills three

@@ -162,6 +162,16 @@ outline and floorplan scripts, with nothing in the flow changed.
      - 73,629
      - +50.1 ps
      - +61.3 ps, +3.1 ps
+   * - trial_3
+     - the read claims (dbe481c)
+     - 74,259
+     - +20.9 ps
+     - +33.2 ps, -0.003 ps (register to context RAM)
+   * - pass_6
+     - the same, hold repair with 6 ps in hand (edc09be)
+     - 74,259
+     - +20.9 ps
+     - +33.2 ps, +2.3 ps
 
 pass_5 is ``make signoff SIGNOFF_FLAGS=--record`` at 43b2a11, the views of
 a441f11 committed (71 minutes in the sign-off command, four jobs)::
@@ -243,3 +253,91 @@ added) with an empty HOME: passed in 665 s. Its mutant check, on the same
 RTL and draw as pass_5, no longer lets the port 0 link-reset mark through;
 the survivors are the port buffer's read enable (power only) and release
 1.1's two scheduler mutants, 29 of 30 and 18 of 20 caught.
+
+The read claims: trial_3 and pass_6
+-----------------------------------
+
+The RTL of the read claims (dbe481c) was laid out on the same outline with
+nothing in the flow changed (trial_3). Its sign-off run with --record
+failed only the slack check, on one endpoint in each mode at FF::
+
+   FAIL  slack        34 of 36 items passed, 1101 s
+           fail hold/func/FF: -3e-06 ns (at least 0), contexts.write_back_word[29]$_DFF_P_/QN
+           to contexts.store[2].context_ram.macro/wd_in[29]; 1 of 57019 endpoints miss
+
+The flow's hold repair on the routed database had left that path at
++3.35 ps against its margin of 3 ps, with its own extraction. The margin is
+now 6 ps (edc09be), which reran the routed-database stage only: 43 cells new
+or resized in the functional session and 24 in the shift session, and the
+flow's FF hold 6.25 ps. trial_3's run was stopped after the routing check,
+with every check it had reached passing but slack. pass_6 is
+``make signoff SIGNOFF_FLAGS=--record`` at 0611995 (66 minutes in the
+sign-off command, four jobs)::
+
+   PASS  slack        36 of 36 items passed, 1201 s
+   PASS  bench        17 of 17 items passed, 1097 s
+   PASS  drc          3 of 3 items passed, 3871 s
+   PASS  mutants      2 of 2 items passed, 3943 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS figbird_wde: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   figures: bench_tx_gbytes_per_s=19.202 bench_open_latency_cycles=4 bench_failed_read_bytes=2560
+   synth_cells=74259 cell_area_um2=16343 power_mw=105.99 setup_slack_ns=0.033187 hold_slack_ns=0.002327
+
+The lock is not applicable there because the run was made in a checkout
+that has no locked limits beside it; the release run compares them. The
+FF hold is +2.3 ps on the same kind of path (``wd_in[32]``), which sign-off
+times about 4 ps worse than the flow. The main line's build of edc09be gave
+the same final DEF (equal checksums), and the project's checks there all
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass_5
+     - pass_6
+   * - Placed standard cells
+     - 16,375 um2
+     - 16,343 um2
+   * - Setup, func, SS / TT / FF
+     - +61.3 / +182.5 / +237.3 ps
+     - +33.2 / +186.6 / +236.6 ps
+   * - Hold, func, SS / TT / FF
+     - +20.3 / +13.0 / +3.1 ps
+     - +27.6 / +16.8 / +2.3 ps
+   * - Hold, shift, SS / TT / FF
+     - +3.6 / +2.5 / +3.1 ps
+     - +22.8 / +16.5 / +2.3 ps
+   * - Power at the workload, TT
+     - 106.2 mW
+     - 106.0 mW
+   * - Static IR drop
+     - 0.87%
+     - 0.76%
+   * - Core skew, latest core sink
+     - 73.6, 339.4 ps
+     - 73.1, 335.4 ps
+   * - Hold cells
+     - 7,698, 540.3 um2, 3.42%
+     - 7,523, 540.6 um2, 3.43%
+   * - Clock gates, worst enable slack, under 90 ps
+     - 86.3 ps, 2
+     - 56.9 ps, 15
+   * - Bench latency, failed-grant bytes
+     - 5 cycles, 2,048
+     - 4 cycles, 2,560
+   * - Mutants, both benches
+     - 28 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+The destination gates of the scheduler lost 30 to 40 ps of enable slack
+with the new placement (worst 56.9 ps from ``contexts.check_offset[19]``,
+94.6 ps on pass_5); every gate meets setup, and those under 90 ps are listed
+in the specification. Failed-grant bytes rose to 2,560 because the beats of
+a failing grant's reads are now taken one a cycle, so more of them land
+before the failure is seen; the bound is 8,192.
+
+ci_21 is ``.ci/run`` on a clean clone of 0c42c89 with an empty HOME, beside
+pass_6's sign-off run: passed in 662 s (function 659 s, placement 127 s,
+placed equivalence 24 s, early constraint check 237 s, Python tests 7 s),
+its mutant check 29 of 30 and 18 of 20.

@@ -51,3 +51,6 @@ trial_1,GDS,39.5,0,FF +1.0 (sign-off),,,,55,faults_2_1.rst
 trial_2,GDS,36.0,0,FF +3.7 (sign-off),,,,56,faults_2_1.rst
 pass_5,GDS,50.1,0,FF +3.1 (sign-off),0,0,16375,56,faults_2_1.rst
 ci_20,detailed placement,,,,,,,,faults_2_1.rst
+trial_3,GDS,20.9,0,FF -0.003 (sign-off),0,0,16341,56,faults_2_1.rst
+pass_6,GDS,20.9,0,FF +2.3 (sign-off),0,0,16343,56,faults_2_1.rst
+ci_21,detailed placement,,,,,,,,faults_2_1.rst

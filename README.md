@@ -26,67 +26,63 @@ and 2.0 are rebuilt from their commits, are in
 
 The main line carries release 2.1: release 2.0 with four faults at the ports
 mended (design review H1 to H4, `runs/faults_2_1.rst`), laid out again on the
-same outline as pass_5. `make signoff SIGNOFF_FLAGS=--record` in the working
-checkout at 43b2a11 ended `SIGNOFF PASS figbird_wde: 29 passed; not
-applicable: frozen, antenna, levels, faults, record` and renewed
-`runs/signoff.csv`, and every project check passed on pass_5 once the gate
-checks counted 1,316 clock gates (019cd71). Its release run from a clean
-checkout is still to be made. The table below gives its figures, with one
-target pending.
+same outline as pass_6. `make signoff SIGNOFF_FLAGS=--record` at 0611995
+ended `SIGNOFF PASS figbird_wde: 28 passed; not applicable: lock, frozen,
+antenna, levels, faults, record` (the lock is compared in the release run,
+from a checkout beside the locked limits) and renewed `runs/signoff.csv`
+(4f00cca), and every project check passed on pass_6. Its release run from a
+clean checkout is still to be made. The table below gives its figures.
 
-![Routed layout of release 2.1, pass_5, signal and clock wiring (make final-picture)](runs/pass_5_layout.png)
+![Routed layout of release 2.1, pass_6, signal and clock wiring (make final-picture)](runs/pass_6_layout.png)
 
 ## Release 2.1: targets and measured results
 
-Every figure comes from pass_5 (sign-off command and the project's checks on
-the same layout, 43b2a11 with 019cd71's gate count) unless its row says
-otherwise.
+Every figure comes from pass_6 (sign-off command and the project's checks on
+the same layout, at 0611995) unless its row says otherwise.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput on the eight links | at least 19.2 GB/s | 19.202 GB/s | bench `test=workload`, pass_5 |
-| XFER_RDY to OPEN request | at most 6 core cycles | 5 (4 in release 2.0; the core-side path is 4 cycles on every port) | bench `test=latency`, pass_5 |
-| Payload bytes of a failed grant read after the cause | at most 8,192 | 2,048 | bench `test=errors`, pass_5 |
-| Full rate at 32 tags, 1.7 us round trip | 19.2 GB/s | 19.202 GB/s | `make round-trip-tags` (the locked `test=round_trip`), a441f11 |
-| Full rate at 24 tags, 1.3 us round trip | 19.2 GB/s | **pending**: 19.147 GB/s (19.167 at 25 tags, 19.202 from 26 to 32); see below | `make round-trip-tags`, a441f11 |
-| Window access with a held check stage | 5 fab cycles, no hang | 5 fab cycles with port 0 without credit and with the done queue full | extra bench `test=window_hold`, pass_5 |
-| Seven ports beside a port without credit | full rate | 12 frames each within 6.5 us, at 98% of the link rate or more | extra bench `test=port_stall`, pass_5 |
-| A grant reported OK sends every frame to its end | always | no cut frame after an OK entry over core resets swept 20 to 120 cycles and at random, and link resets over the last frame | extra bench `test=core_reset_ok`, `test=link_late` (ports 0 and 4 since 7dc42e4, ci_20) |
-| Memories | 23 macros, at least 29,000 um2 | 23 macros, 29,132 um2 | macros check, pass_5 |
-| Placed standard cells | at most 16,500 um2 | 16,374.7 um2 | goals, pass_5 |
-| Power at the workload (TT) | at most 170 mW | 106.2 mW (clock 8.2, sequential 9.6, combinational 8.8, memories 79.6) | power check, pass_5 |
-| Die | 82,600 to 84,300 um2 | 353.268 x 236.25 um, 83,460 um2 | goals, pass_5 |
-| Setup, func mode, SS / TT / FF | met | +61.3 ps, +182.5 ps, +237.3 ps | slack check, pass_5 |
-| Hold, func mode, SS / TT / FF | met | +20.3 ps, +13.0 ps, +3.1 ps | slack check, pass_5 |
-| Setup, shift mode, SS / TT / FF | met | +4305.2 ps, +4408.1 ps, +4462.6 ps | slack check, pass_5 |
-| Hold, shift mode, SS / TT / FF | met | +3.6 ps, +2.5 ps, +3.1 ps | slack check, pass_5 |
-| Hold at every mode, corner and clock pair | met, hold cells under 10% of the cell area | 144 of 144 rows; 7,698 cells, 540.3 um2, 3.42% | `make hold-table`, pass_5 |
-| Static IR drop | within 2% per rail | 0.87% (6.1 mV) | ir check, pass_5 |
-| Slew, capacitance, fanout; constraints, clocks, crossings | pass | electrical 13 of 13, sdc, constrained, exceptions, clocks, crossings 9 of 9 | pass_5 |
-| DRC, LVS, routing | clean | pass | drc, lvs and routing checks, pass_5 |
-| Equivalence, gate-level simulation | pass | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | pass_5 |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | coverage check, pass_5 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% with both benches (96.7% and 90.0% in ci_20, once link_late ran on port 0) | mutants check, pass_5; ci_20 on 16254ef |
-| Committed views equal the rebuilt ones | LEF, Liberty and SDC | 6 of 6 | rebuilt check, pass_5 |
-| Clock skew with the memory pins | at most 80 ps in each domain | core 73.6, fab 29.3, link 61.6 ps | `make clock-report`, pass_5 |
-| Clock insertion, latest sink | at most 350 ps (aim 335) | core 339.4, fab 340.7, link 263.0 ps | `make clock-report`, pass_5 |
-| fab tree against the core tree | within 20 ps | +12.9 ps | `make clock-report`, pass_5 |
-| Clock gates | every `SE` on `test_mode`; enable setup met at SS | 1,316 of 1,316; worst 86.3 ps, two walker head gates under the 90 ps rule (stated exceptions) | `make gate-test-pins`, `make gate-enables`, pass_5 |
-| SLVT share | at most 28% of cells | 2.42% | `make cell-mix`, pass_5 |
-| Liberty views against the flat netlist; LEF abstract | within 2 ps; pins and channels | 60 of 60 within 2 ps; lef-check passes, the bad copies fail as they must | `make handoff`, pass_5 |
-| Scan shift; no control output unknown after reset | pass | 16 chains; 4,860 samples, none unknown | `make scan-shift`, `make reset-x`, pass_5 |
+| Throughput on the eight links | at least 19.2 GB/s | 19.202 GB/s | bench `test=workload`, pass_6 |
+| XFER_RDY to OPEN request | at most 6 core cycles | 4 (5 on pass_5; the core-side path is 4 cycles on every port, and the bench's samples fall differently against the link clock) | bench `test=latency`, pass_6 |
+| Payload bytes of a failed grant read after the cause | at most 8,192 | 2,560 | bench `test=errors`, pass_6 |
+| Full rate at the built tag count | 19.2 GB/s with 1.7 us round trip (NUM_TAGS 32) | passes (`test=round_trip`) | bench, pass_6 |
+| Full rate at 24 tags, 1.3 us round trip | 19.2 GB/s | 19.202 GB/s (32 tags: 19.202; 26 to 31: 19.201 to 19.202; 25 tags: 19.166, a known weakness) | `make round-trip-tags`, 0c42c89 |
+| Window access with a held check stage | 5 fab cycles, no hang | 5 fab cycles with port 0 without credit and with the done queue full | extra bench `test=window_hold`, pass_6 |
+| Seven ports beside a port without credit | full rate | 12 frames each within 6.5 us, at 98% of the link rate or more | extra bench `test=port_stall`, pass_6 |
+| A grant reported OK is sent whole | through core and link resets | passes (resets swept 20 to 120 cycles after the OK read, random resets, link resets over the last frame) | extra bench `test=core_reset_ok`, `test=link_late`, pass_6 |
+| Back-to-back beats while a port's FIFO is full; no frame cut by the writes | every beat taken; every frame whole | 128 beats in 128 cycles on each port; every frame whole over the sweep | extra bench `test=read_yield`, pass_6 |
+| Memories | 23 macros, at least 29,000 um2 | 23 macros, 29,132 um2 | macros check, pass_6 |
+| Placed standard cells | at most 16,500 um2 | 16,343.3 um2 | goals, pass_6 |
+| Power at the workload (TT) | at most 170 mW | 106.0 mW (clock 7.8, sequential 9.7, combinational 8.9, memories 79.6) | power check, pass_6 |
+| Die | 82,600 to 84,300 um2 | 353.268 x 236.25 um, 83,460 um2 | goals, pass_6 |
+| Setup, func mode, SS / TT / FF | met | +33.2 ps, +186.6 ps, +236.6 ps | slack check, pass_6 |
+| Hold, func mode, SS / TT / FF | met | +27.6 ps, +16.8 ps, +2.3 ps | slack check, pass_6 |
+| Setup, shift mode, SS / TT / FF | met | +4416.7 ps, +4484.3 ps, +4524.7 ps | slack check, pass_6 |
+| Hold, shift mode, SS / TT / FF | met | +22.8 ps, +16.5 ps, +2.3 ps | slack check, pass_6 |
+| Hold at every mode, corner and clock pair | met, hold cells under 10% of the cell area | 144 of 144 rows; 7,523 cells, 540.6 um2, 3.43% | `make hold-table`, pass_6 |
+| Static IR drop | within 2% per rail | 0.76% VDD (5.3 mV), 0.62% VSS | ir check, pass_6 |
+| Slew, capacitance, fanout; constraints, clocks, crossings | pass | electrical 13 of 13, sdc, constrained, exceptions, clocks, crossings 9 of 9 | pass_6 |
+| DRC, LVS, routing | clean | pass | drc, lvs and routing checks, pass_6 |
+| Equivalence, gate-level simulation | pass | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | pass_6 |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | coverage check, pass_6 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0% with both benches (90.0% and 85.0% with the locked bench alone) | mutants check, pass_6 |
+| Committed views equal the rebuilt ones | LEF, Liberty and SDC | 6 of 6 | rebuilt check, pass_6 |
+| Clock skew with the memory pins | at most 80 ps in each domain | core 73.1, fab 28.4, link 54.2 ps | `make clock-report`, pass_6 |
+| Clock insertion, latest sink | at most 350 ps (aim 335) | core 335.4, fab 321.6, link 276.4 ps | `make clock-report`, pass_6 |
+| fab tree against the core tree | within 20 ps | +3.5 ps | `make clock-report`, pass_6 |
+| Clock gates | every `SE` on `test_mode`; enable setup met at SS | 1,316 of 1,316; worst 56.9 ps, 15 gates under the 90 ps rule (stated exceptions, specification, Gated clocks) | `make gate-test-pins`, `make gate-enables`, pass_6 |
+| SLVT share | at most 28% of cells | 2.20% | `make cell-mix`, pass_6 |
+| Liberty views against the flat netlist; LEF abstract | within 2 ps; pins and channels | 60 of 60 within 2 ps; lef-check passes, the bad copies fail as they must | `make handoff`, pass_6 |
+| Scan shift; no control output unknown after reset | pass | 16 chains; 4,860 samples, none unknown | `make scan-shift`, `make reset-x`, pass_6 |
 
-The 24-tag figure is pending. A frame now holds its tag from its first AR
-to its last beat, which meets the case with interleaved beats that found the
-fault, but the locked full-rate run sends each read's beats back to back,
-and the alignment path takes one port's beats on three cycles in four
-(every fourth cycle is that port's buffer read phase). Its round trip is
-then 1.310 us, all that 24 KB covers. Eight read phases passed the run
-(19.202 GB/s) but broke the locked bench's close-race latency check and
-were reverted; a deeper R skid buffer would not fit the area goal
-(`runs/faults_2_1.rst`). Other items still open are in the specification's
-known weaknesses: a fourth descriptor for a port whose three grants all
-wait still holds the check stage, and the 25-tag figure.
+The first layout of this RTL (trial_3, dbe481c) missed hold at FF by
+0.003 ps on a context memory data pin, which the flow's own session had
+timed 3.4 ps better; the routed-database hold repair now keeps 6 ps in hand
+(edc09be), and pass_6 is that layout with the repair. Items still open are
+in the specification's known weaknesses: a fourth descriptor for a port
+whose three grants all wait still holds the check stage, the 25-tag figure
+of the full-rate run (the 25th tag reaches each port once in eight round
+trips), and the clock gates under the 90 ps rule.
 
 
 ## Release 1.1: targets and measured results
@@ -345,8 +341,8 @@ committed copies in `views/`. The sign-off command then runs in both modes
 at SS, TT and FF, and the project's own checks after it. The flow takes 4
 to 15 minutes and the views a few, with four to eight threads, and the
 sign-off command's full run 71 to 150 minutes with four jobs, depending on
-the machine (71 for release_7 and pass_5 on this one). `make ci` took 621
-and 665 s (ci_19, ci_20). The target
+the machine (71 for release_7 and pass_5, 66 for pass_6 on this one). `make ci` took 621,
+665 and 662 s (ci_19, ci_20, ci_21). The target
 fails if any of them fails. The ECO stage (`flow/eco.mk`) is kept for the
 next change on a released layout: it takes the change's name, its patches,
 its design file and sign-off configuration and the layout it starts from as
@@ -403,6 +399,6 @@ versions are listed in [tools/README.rst](tools/README.rst).
 | `scripts/` | floorplan check, measurement, report and view-check scripts, scan chain trace, netlist fault copies |
 | `tools/` | tool-specific scripts and settings |
 | `signoff/` | sign-off configuration and limits |
-| `views/` | the hand-off views of release 2.1: LEF abstract with pin channels, Liberty at SS, TT and FF, SDC of both modes, written by `make views` from pass_5 (a441f11) |
+| `views/` | the hand-off views of release 2.1: LEF abstract with pin channels, Liberty at SS, TT and FF, SDC of both modes, written by `make views` from pass_6 (edc09be) |
 | `eco/release_1_1/` | release 1.1's ECO patches, design file, make include, routed-database script and sign-off configuration, outside the build and CI; they run from a checkout of 8eea267 |
 | `runs/` | run table and records |
