@@ -333,9 +333,9 @@ passed.
 The destination gates of the scheduler lost 30 to 40 ps of enable slack
 with the new placement (worst 56.9 ps from ``contexts.check_offset[19]``,
 94.6 ps on pass_5); every gate meets setup, and those under 90 ps are listed
-in the specification. Failed-grant bytes rose to 2,560 because the beats of
-a failing grant's reads are now taken one a cycle, so more of them land
-before the failure is seen; the bound is 8,192.
+in the specification. Failed-grant bytes rose to 2,560 (bound 8,192). The
+beats are now taken sooner, so reads and tags fall at other times against
+the failure; the cause was not traced further.
 
 ci_21 is ``.ci/run`` on a clean clone of 0c42c89 with an empty HOME, beside
 pass_6's sign-off run: passed in 662 s (function 659 s, placement 127 s,
