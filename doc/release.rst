@@ -1,39 +1,46 @@
 Figbird-WDE releases
 ====================
 
-Each release is described as it stands at its own commit. Release 2.0 is
-the current release. The main line carries release 2.1, which is signed off
-in the working checkout but has had no release run yet.
+Each release is described as it stands at its own commit. Release 2.1 is
+the current release.
 
-Release 2.1 (signed off, not yet released)
-------------------------------------------
+Release 2.1
+-----------
 
-Release 2.1 is release 2.0 with four faults mended that cases at the ports
-showed (design review, H1 to H4; runs/faults_2_1.rst): a window access no
-longer waits behind a held check stage, so the register bus cannot hang
-with the done queue full; each port has a one-grant park after the check,
-so a port without credit no longer stops the other seven (review case S2,
-up to three grants a port); a successful grant's entry is posted only once
-its last word has moved on the port, so a core or link reset can no longer
-cut a frame of a grant reported OK; and a read tag is held from the first
-read's issue to its last beat. Each has a run in the extra bench that fails
-on release 2.0 and passes on 2.1. The RTL was laid out again on release
-2.0's outline as pass_5, and ``make signoff SIGNOFF_FLAGS=--record`` in the
-working checkout at 43b2a11 ended::
+Release 2.1 of ``figbird_wde`` is commit e5e4d51. It is release 2.0 with
+four faults mended that cases at the ports showed (design review, H1 to H4;
+runs/faults_2_1.rst): a window access no longer waits behind a held check
+stage, so the register bus cannot hang with the done queue full; each port
+has a one-grant park after the check, so a port without credit no longer
+stops the other seven (review case S2, up to three grants a port); a
+successful grant's entry is posted only once its last word has moved on the
+port, so a core or link reset can no longer cut a frame of a grant reported
+OK; and a read tag is held from the first read's issue to its last beat,
+while a frame builder claims its buffer read cycles only with its FIFO low,
+so that a read's back-to-back beats are taken one a cycle. Each has a run
+in the extra bench, or for the tags the locked full-rate run built at 24
+tags, that fails on release 2.0 and passes on 2.1. The RTL was laid out
+again on release 2.0's outline as pass_6, signed off by ``make signoff
+SIGNOFF_FLAGS=--record`` at 0611995, which renewed ``runs/signoff.csv``
+(4f00cca). The views in ``views/`` are pass_6's (b7b96dc).
 
-   SIGNOFF PASS figbird_wde: 29 passed; not applicable: frozen, antenna, levels, faults, record
+The release run, release_8 (runs/release_8.rst), is ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of e5e4d51 beside the
+locked limits, with an empty HOME and an empty build folder. It rebuilt
+pass_6's layout and views, equal to the committed ones, in 81 minutes
+and ended::
 
-and renewed ``runs/signoff.csv``. Every project check passed on pass_5 once make gate-test-pins and
-make gate-enables counted release 2.1's 1,316 clock gates (019cd71). The
-views in ``views/`` are pass_5's (43b2a11).
+   SIGNOFF PASS figbird_wde: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The full-rate run at 24 tags stays pending at 19.147 GB/s against 19.2
-(19.167 at 25 tags, and 19.202 from 26 to 32), because its host sends a
-read's beats back to back and the alignment path takes one port's beats on
-three cycles in four; eight buffer read phases passed it but broke the
-locked bench's close-race latency check and were not kept.
+with ``release: true``, no check unrun, the record check 18 of 18 against
+pass_6, and every project check passing on the layout. To rebuild, check
+out e5e4d51 and run ``make signoff``.
 
-.. list-table:: Release 2.1 (pass_5) against release 2.0 (release_7)
+The full-rate run passes at 24 and 32 tags (19.202 GB/s) and from 26 to 31;
+at 25 tags it gives 19.166 GB/s, a known weakness (the 25th tag reaches each
+port once in eight round trips).
+
+.. list-table:: Release 2.1 (release_8) against release 2.0 (release_7)
    :header-rows: 1
 
    * - Figure
@@ -41,40 +48,43 @@ locked bench's close-race latency check and were not kept.
      - Release 2.1
    * - Placed standard cells (goal at most 16,500 um2)
      - 15,348.1 um2
-     - 16,374.7 um2
+     - 16,343.3 um2
    * - Synthesized cells
      - 71,824
-     - 73,629
+     - 74,259
    * - Power at the workload, TT (goal at most 170 mW)
      - 105.7 mW
-     - 106.2 mW
+     - 106.0 mW
    * - Setup, func, SS / TT / FF
      - +44.2 / +169.3 / +227.5 ps
-     - +61.3 / +182.5 / +237.3 ps
+     - +33.2 / +186.6 / +236.6 ps
    * - Hold, func, SS / TT / FF
      - +17.1 / +10.4 / +7.3 ps
-     - +20.3 / +13.0 / +3.1 ps
+     - +27.6 / +16.8 / +2.3 ps
    * - Hold, shift, SS / TT / FF
      - +5.3 / +4.4 / +5.4 ps
-     - +3.6 / +2.5 / +3.1 ps
+     - +22.8 / +16.5 / +2.3 ps
    * - Hold cells, share of the cell area
      - 3.42%
-     - 3.42%
+     - 3.43%
    * - Core skew, latest core sink
      - 64.0, 339.3 ps
-     - 73.6, 339.4 ps
+     - 73.1, 335.4 ps
+   * - Clock gates, worst enable slack, under 90 ps
+     - 1,204, 78.5 ps, 1
+     - 1,316, 56.9 ps, 15
    * - Static IR drop
      - 0.74%
-     - 0.87%
+     - 0.76%
    * - Bench: throughput, OPEN latency, failed-grant bytes
      - 19.202 GB/s, 4, 1,024
-     - 19.202 GB/s, 5, 2,048
+     - 19.202 GB/s, 4, 2,560
    * - Full-rate run at 24 and 32 tags
      - 18.938 GB/s, 19.202 GB/s
-     - 19.147 GB/s (pending), 19.202 GB/s
-   * - Mutants, both benches
-     - 93.3%, 85.0%
-     - 93.3%, 90.0%
+     - 19.202 GB/s, 19.202 GB/s
+   * - Mutants, locked bench alone (release bars)
+     - 90.0%, 80.0%
+     - 90.0%, 85.0%
 
 Release 2.0
 -----------

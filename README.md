@@ -9,36 +9,33 @@ phy. It also carries the host bridge's 288-bit completion bus through two
 register stages. The block is closed flat in ASAP7 as the single level
 `figbird_wde`, at 1.0625 GHz, with 23 SRAM macros.
 
-The current release is release 2.0, commit bd2430a. It keeps release 1.1's
-function at every port, replaces most enable multiplexers by clock gates,
-gates every memory clock by its enable, orders the scan chains by clock
-leaf, and is laid out again on a smaller outline. Its RTL is frozen at
-2c54bb5. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-that commit, beside the locked limits, with an empty HOME and an empty build
-folder, rebuilt its layout pass_4 and ended `SIGNOFF PASS figbird_wde: 30
-passed; not applicable: frozen, antenna, levels, faults`, with every project
-check passing (release_7, 77 minutes, `runs/release_7.rst`). Its figures
-are in Release 2.0 below; the table that follows is release 1.1's, kept as
-the record of that release. The release notes, with how releases 1.0, 1.1
-and 2.0 are rebuilt from their commits, are in
+The current release is release 2.1, commit e5e4d51. It is release 2.0
+with four faults at the ports mended (design review H1 to H4,
+`runs/faults_2_1.rst`): window accesses no longer wait behind the check
+stage, a port without credit no longer stops the other seven, a grant
+reported OK is always sent whole through core and link resets, and 24 read
+tags hold full rate at a 1.3 us round trip. It is laid out again on release
+2.0's outline as pass_6. `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit, beside the locked limits, with an empty HOME and an
+empty build folder, rebuilt pass_6's layout and views and ended `SIGNOFF
+PASS figbird_wde: 30 passed; not applicable: frozen, antenna, levels,
+faults`, with every project check passing (release_8, 81 minutes,
+`runs/release_8.rst`). Its figures, equal to pass_6's, are in the table
+below, which names pass_6, the record run at 0611995 that renewed
+`runs/signoff.csv` (4f00cca). Release 2.0 (commit bd2430a, release_7) and
+release 1.1 keep their sections as the record of those releases. The
+release notes, with how each release is rebuilt from its commit, are in
 [doc/release.rst](doc/release.rst), and the notes for the adapter's team in
 [doc/integration.rst](doc/integration.rst).
-
-The main line carries release 2.1: release 2.0 with four faults at the ports
-mended (design review H1 to H4, `runs/faults_2_1.rst`), laid out again on the
-same outline as pass_6. `make signoff SIGNOFF_FLAGS=--record` at 0611995
-ended `SIGNOFF PASS figbird_wde: 28 passed; not applicable: lock, frozen,
-antenna, levels, faults, record` (the lock is compared in the release run,
-from a checkout beside the locked limits) and renewed `runs/signoff.csv`
-(4f00cca), and every project check passed on pass_6. Its release run from a
-clean checkout is still to be made. The table below gives its figures.
 
 ![Routed layout of release 2.1, pass_6, signal and clock wiring (make final-picture)](runs/pass_6_layout.png)
 
 ## Release 2.1: targets and measured results
 
 Every figure comes from pass_6 (sign-off command and the project's checks on
-the same layout, at 0611995) unless its row says otherwise.
+the same layout, at 0611995) unless its row says otherwise. release_8, the
+release run from a clean checkout of e5e4d51, gave every sign-off figure
+again (record 18 of 18) and passed every project check.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
