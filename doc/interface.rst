@@ -686,9 +686,10 @@ looks for its first byte in the SGL, which takes about three core cycles
 for each entry before it, issues no read.
 
 ``axi_rready`` may be low in any cycle. The alignment path holds for a cycle
-when a beat completes two buffer words or when its write would meet the
-port's read phase, and ``axi_rready`` falls when the two-beat skid buffer in
-front of it is full. It is low during a core reset.
+when a beat completes two buffer words or when its write would meet a read
+phase that the port's frame builder claims, which it does only while its
+FIFO holds fewer than 16 words, and ``axi_rready`` falls when the two-beat
+skid buffer in front of it is full. It is low during a core reset.
 
 The host round trip of a read is the time from its AR handshake to the
 handshake of its last beat.
