@@ -75,3 +75,8 @@ the 90 ps rule, the stated exceptions), views-compare (60 within 2 ps),
 views-compare-bad (fails as it must), lef-check, lef-check-bad,
 port-latency (30 rows), pin-map (56 buses), scan-shift (16 chains) and
 reset-x (4,860 samples, none unknown).
+
+ci_22 is ``.ci/run`` on a clean clone of 6d70e64, the commit that records
+this run, with an empty HOME: passed in 627 s (function 624 s, placement
+124 s, placed equivalence 18 s, early constraint check 205 s, Python tests
+8 s).
