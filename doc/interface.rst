@@ -632,14 +632,15 @@ register. A core reset loses the entries of the grants in flight.
 
 A successful grant's entry is posted after the last word of its last frame
 has moved on the port. Until then the grant is in flight, and a core reset
-loses its entry. A grant that fails after the check is posted when all
-its planned frames have been sent or discarded. The frames that were not yet
-planned when it failed are never planned, so they are neither read (see AXI
-read rules) nor sent. Its status is OPEN_REJECTED or LINK_RESET, whichever
-came first, if either reached the grant before all its planned frames had
-been sent or discarded, otherwise the status of its first discarded frame in
-frame order, and otherwise OK. A short frame that also has a bad beat gives
-HOST_ERROR.
+loses its entry. A grant that fails after the check is posted once the
+last frame that it sends is written into the port's FIFO and its other
+planned frames are discarded, so a core reset can still drop that frame or
+end it with an abort word. The frames that were not yet planned when it
+failed are never planned, so they are neither read (see AXI read rules) nor
+sent. Its status is OPEN_REJECTED or LINK_RESET, whichever came first, if
+either reached the grant before that point, otherwise the status of its
+first discarded frame in frame order, and otherwise OK. A short frame that
+also has a bad beat gives HOST_ERROR.
 
 A reject or link reset can therefore replace an earlier HOST_ERROR or
 SGL_SHORT. The grant's planned frames are discarded inside the block, and
@@ -1012,9 +1013,11 @@ Conflicts and ordering
        their port. A descriptor that fails its check does not wait for
        grant queue space.
    * - Port buffer read and write
-     - The frame builder's read wins. The write waits one cycle in the
-       alignment path, and ``axi_rready`` falls only if the skid buffer
-       fills.
+     - The frame builder's read wins in a read cycle that it claims (its
+       FIFO holds fewer than 16 words), and the write waits one cycle in the
+       alignment path, with ``axi_rready`` falling only if the skid buffer
+       fills. In an unclaimed read cycle the write wins and the read waits
+       four cycles.
    * - Tags all in use
      - A frame's first read waits in its port's address register until a
        tag is freed, and the walker passes the port over. No read is lost.
