@@ -2027,10 +2027,17 @@ Known weaknesses
 * A port holds at most three grants past the check, two in its queue and
   one in its park. A fourth descriptor for a port whose three grants all
   wait holds the check stage, and every later descriptor with it, until that
-  port retires a grant. The descriptor stream is in order and a descriptor's
-  port is known only from its context, so some such bound remains.
-  ``test=port_stall`` of the extra bench runs three descriptors a port
-  beside a port without credit.
+  port retires a grant. The descriptor stream is in order, so every
+  descriptor that a blocked port cannot move must be stored before later
+  ones can pass it. SAS lets a target keep one XFER_RDY in flight for each
+  write command, so a port can be sent one a context, up to 256. Storing
+  them needs a table of 256 grants of at least 48 bits (transfer tag,
+  length and a link, with the offset from the context). Every word of the
+  block's memories is already assigned, and in registers the table would
+  take about 3,600 um2 (12,288 bits at 0.2916 um2, the area of a register
+  in release_8's synthesis) against the 157 um2 that pass_6 leaves under the
+  cell-area goal. ``test=port_stall`` of the extra bench runs three
+  descriptors a port beside a port without credit.
 * The full-rate run gives 19.166 GB/s at 25 tags against 19.2 GB/s, and
   passes at 24 and from 26 to 32 tags. At 25 tags each port has three reads
   in flight and one port in turn a fourth, as the AR round robin passes the

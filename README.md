@@ -10,11 +10,12 @@ register stages. The block is closed flat in ASAP7 as the single level
 `figbird_wde`, at 1.0625 GHz, with 23 SRAM macros.
 
 The current release is release 2.1, commit e5e4d51. It is release 2.0
-with four faults at the ports mended (design review H1 to H4,
-`runs/faults_2_1.rst`): window accesses no longer wait behind the check
-stage, a port without credit no longer stops the other seven, a grant
-reported OK is always sent whole through core and link resets, and 24 read
-tags hold full rate at a 1.3 us round trip. It is laid out again on release
+with four faults at the ports mended, the second in part (design review H1
+to H4, `runs/faults_2_1.rst`): window accesses no longer wait behind the
+check stage, a port without credit no longer stops the other seven while
+it holds three grants or fewer, a grant reported OK is always sent whole
+through core and link resets, and 24 read tags hold full rate at a 1.3 us
+round trip. It is laid out again on release
 2.0's outline as pass_6. `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of that commit, beside the locked limits, with an empty HOME and an
 empty build folder, rebuilt pass_6's layout and views and ended `SIGNOFF
