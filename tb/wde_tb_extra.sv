@@ -1009,6 +1009,154 @@ module wde_tb_extra;
     wait_settled(30000.0, "port stall");
   endtask
 
+  // The same check with any number of grants for port 0, spread round robin over
+  // its contexts 0 and 8 upwards, ahead of the descriptors for the other ports.
+  // A descriptor enters the context pipeline at most every second core cycle, so
+  // the bound of test=port_stall grows by two core cycles for each grant of port 0.
+  localparam int DEEP_CONTEXTS_MAX = 249;
+  localparam int DEEP_CREDIT_WINDOW = 40;
+  localparam int DEEP_CONTEXT_BYTES = 32'h0100_0000;
+
+  int deep_grants = 4;
+  int deep_bytes = 4096;
+  int deep_contexts = 1;
+
+  function automatic void read_deep_options();
+    void'($value$plusargs("stall_grants=%d", deep_grants));
+    void'($value$plusargs("stall_bytes=%d", deep_bytes));
+    void'($value$plusargs("stall_contexts=%d", deep_contexts));
+  endfunction
+
+  function automatic int deep_context(input int k);
+    return (k == 0) ? 0 : PORTS + k - 1;
+  endfunction
+
+  // link time of every frame of port 0, at 131 words a frame
+  function automatic real deep_drain_ns();
+    longint frames;
+    frames = longint'(deep_grants) * ((longint'(deep_bytes) + FRAME_BYTES - 1) / FRAME_BYTES);
+    return real'(frames) * 131.0 * link_period;
+  endfunction
+
+  task automatic run_port_stall_deep();
+    int per_context;
+    int first_other;
+    int taken_port0;
+    int taken_other;
+    realtime start;
+    realtime bound;
+    realtime last;
+    realtime released;
+    realtime began [PORTS];
+    realtime finished [PORTS];
+    realtime span;
+    int left;
+    string counts;
+    string what;
+
+    what = $sformatf("port stall deep, %0d grant%s of %0d bytes on %0d context%s of port 0", deep_grants,
+                     (deep_grants == 1) ? "" : "s", deep_bytes, deep_contexts, (deep_contexts == 1) ? "" : "s");
+    per_context = (deep_grants + deep_contexts - 1) / deep_contexts;
+    if (deep_grants < 1 || deep_grants > MAX_GRANTS - 3 * (PORTS - 1) || deep_contexts < 1 ||
+        deep_contexts > DEEP_CONTEXTS_MAX || deep_bytes < 1 || deep_bytes > 16777215 ||
+        longint'(per_context) * longint'(deep_bytes) > longint'(DEEP_CONTEXT_BYTES)) begin
+      check_failed($sformatf("%s: the case does not fit port 0, which has at most %0d contexts of %0d bytes", what,
+                             DEEP_CONTEXTS_MAX, DEEP_CONTEXT_BYTES));
+      return;
+    end
+
+    for (int p = 1; p < PORTS; p++) begin
+      setup_context(p, p, p, buffer_of(p), DEEP_CONTEXT_BYTES);
+      link_credit_window[p] = DEEP_CREDIT_WINDOW;
+    end
+    for (int k = 0; k < deep_contexts; k++) begin
+      setup_context(deep_context(k), 0, deep_context(k), buffer_of(deep_context(k)), DEEP_CONTEXT_BYTES);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      began[p] = -1.0;
+      finished[p] = -1.0;
+    end
+    credit_hold[0] = 1'b1;
+
+    start = $realtime;
+    for (int i = 0; i < deep_grants; i++) begin
+      void'(send(deep_context(i % deep_contexts), deep_bytes));
+    end
+    first_other = grant_count;
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 1; p < PORTS; p++) begin
+        void'(send(p, 4096));
+      end
+    end
+
+    bound = STALL_BOUND_NS + real'(2 * deep_grants) * core_period;
+    last = start;
+    left = PORTS - 1;
+    while (left > 0 && $realtime < start + bound) begin
+      @(negedge link_clk);
+      for (int p = 1; p < PORTS; p++) begin
+        if (began[p] < 0.0 && tx_words[p] > 0) begin
+          began[p] = $realtime - link_period / 2.0;
+        end
+        if (finished[p] < 0.0 && frames_sent[p] >= STALL_FRAMES) begin
+          finished[p] = $realtime;
+          last = $realtime;
+          left--;
+        end
+      end
+    end
+    if (left > 0) begin
+      last = $realtime;
+    end
+
+    for (int p = 1; p < PORTS; p++) begin
+      if (finished[p] < 0.0) begin
+        check_failed($sformatf("%s: port %0d sent %0d of %0d frames in %0.1f ns while port 0 had no credit", what, p,
+                               frames_sent[p], STALL_FRAMES, bound), p);
+        continue;
+      end
+      span = finished[p] - began[p];
+      $display("port stall deep: port %0d sent %0d frames by %0.1f ns, %0.1f ns from its first word (%0.1f%% of the link rate)",
+               p, STALL_FRAMES, finished[p] - start, span, 100.0 * real'(STALL_WORDS) * link_period / span);
+      if (real'(STALL_WORDS) * link_period < 0.98 * span) begin
+        check_failed($sformatf("%s: port %0d took %0.1f ns for %0d words, under 98%% of the link rate", what, p, span,
+                               STALL_WORDS), p);
+      end
+    end
+    if (frames_sent[0] != 0) begin
+      check_failed($sformatf("%s: port 0 sent %0d frames without credit", what, frames_sent[0]), 0);
+    end
+
+    // descriptors taken at desc_ready by the end of the check
+    taken_port0 = 0;
+    taken_other = 0;
+    for (int g = 0; g < grant_count; g++) begin
+      if (grants[g].accepted && g < first_other) begin
+        taken_port0++;
+      end else if (grants[g].accepted) begin
+        taken_other++;
+      end
+    end
+    counts = "";
+    for (int p = 0; p < PORTS; p++) begin
+      counts = $sformatf("%s%s%0d", counts, (p == 0) ? "" : " ", frames_sent[p]);
+    end
+    $display("%s: frames sent on ports 0 to 7 by %0.1f ns (bound %0.1f ns): %s, descriptors taken %0d of %0d for port 0 and %0d of %0d for ports 1 to 7",
+             what, last - start, bound, counts, taken_port0, first_other, taken_other, grant_count - first_other);
+    if (taken_other < grant_count - first_other) begin
+      check_failed($sformatf("%s: %0d of %0d descriptors for ports 1 to 7 still untaken %0.1f ns after the first descriptor",
+                             what, grant_count - first_other - taken_other, grant_count - first_other, last - start));
+    end
+
+    released = $realtime;
+    credit_hold[0] = 1'b0;
+    wait_settled(30000.0 + 2.0 * deep_drain_ns(), what);
+    if (grants_unsettled() == 0) begin
+      $display("%s: port 0 got credit at %0.1f ns, and every grant had settled %0.1f ns later, with %0d frames on port 0",
+               what, released - start, $realtime - released, frames_sent[0]);
+    end
+  endtask
+
   // core reset of a few cycles with polling stopped. Grants not yet reported are
   // dropped at the first edge that samples the reset.
   task automatic pulse_core_reset(input int cycles);
@@ -1715,6 +1863,10 @@ module wde_tb_extra;
     case (test_name)
       "window_hold": watchdog_ns = 60000.0;
       "port_stall": watchdog_ns = 60000.0;
+      "port_stall_deep": begin
+        read_deep_options();
+        watchdog_ns = 100000.0 + 200.0 * real'(deep_contexts + PORTS) + 3.0 * deep_drain_ns();
+      end
       "core_reset_ok": watchdog_ns = 150000.0;
       "link_late": watchdog_ns = 100000.0;
       "read_yield": watchdog_ns = 150000.0;
@@ -1728,6 +1880,7 @@ module wde_tb_extra;
       "credit": run_credit();
       "window_hold": run_window_hold();
       "port_stall": run_port_stall();
+      "port_stall_deep": run_port_stall_deep();
       "core_reset_ok": run_core_reset_ok();
       "window_order": run_window_order();
       "link_late": run_link_late();
