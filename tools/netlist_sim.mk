@@ -117,6 +117,48 @@ round-trip-tags: $(NETLIST_SIM_CELLS)
 	done; \
 	exit $$status
 
+# test=port_stall_deep of the extra bench on the rtl for each case of
+# PORT_STALL_CASES, given as grants:contexts:bytes of port 0. The bench's top,
+# files and timescale are those of the sign-off configuration. Every case is
+# run, and the target fails if any case fails.
+PORT_STALL_CASES ?= 4:1:4096 16:8:4096 64:1:1024 249:249:1024
+PORT_STALL_DIR := $(BUILD_DIR)/port_stall_deep
+EXTRA_BENCH = $(shell python3 -c "import tomllib; value = tomllib.load(open('signoff/$(TOP).toml', 'rb'))['extra_bench'][0]['$(1)']; \
+	print(' '.join(value) if isinstance(value, list) else value)")
+EXTRA_BENCH_SOURCES = $(addprefix $(CURDIR)/,$(RTL_FILES) $(call EXTRA_BENCH,files))
+
+port-stall-deep: $(NETLIST_SIM_CELLS)
+	@status=0; \
+	for case in $(PORT_STALL_CASES); do \
+	  if ! echo $$case | grep -qx '[0-9]\+:[0-9]\+:[0-9]\+'; then \
+	    echo "port stall deep $$case: FAILED, the case is not grants:contexts:bytes"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  grants=$$(echo $$case | cut -d: -f1); \
+	  contexts=$$(echo $$case | cut -d: -f2); \
+	  bytes=$$(echo $$case | cut -d: -f3); \
+	  folder=$(PORT_STALL_DIR)/case_$${grants}_$${contexts}_$${bytes}; \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder; \
+	  $(call bench_memories,$$folder); \
+	  start=$$(date +%s); \
+	  (cd $$folder && timeout $(NETLIST_SIM_TIMEOUT) $(POPPY) sim $(EXTRA_BENCH_SOURCES) \
+	    fakeram_256x64.v fakeram7_256x256.v $(CURDIR)/models/fakeregfile_64x64.v -v $(NETLIST_SIM_CELLS) \
+	    --top $(call EXTRA_BENCH,top) --timescale $(call EXTRA_BENCH,timescale) -nospecify --threads 4 \
+	    --seed $(NETLIST_SIM_SEED) +test=port_stall_deep +stall_grants=$$grants +stall_contexts=$$contexts \
+	    +stall_bytes=$$bytes +seed=$(NETLIST_SIM_SEED) +period_ns=$(BENCH_PERIOD) > sim.log 2>&1); \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  grep '^port stall deep\|^ERROR\|^BENCH' $$folder/sim.log; \
+	  if grep -q '^BENCH PASS' $$folder/sim.log && ! grep -q '^BENCH FAIL' $$folder/sim.log; then \
+	    echo "port stall deep $$case: passed in $$seconds s, log in $$folder/sim.log"; \
+	  else \
+	    echo "port stall deep $$case: FAILED in $$seconds s, log in $$folder/sim.log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # netlist of a copy of the placed database, for use before routing
 placed-netlist-sim:
 	mkdir -p $(NETLIST_SIM_DIR)
@@ -124,4 +166,5 @@ placed-netlist-sim:
 	PLACED_DB=$(NETLIST_SIM_DIR)/3_place.odb PLACED_NETLIST=$(NETLIST_SIM_DIR)/$(TOP)_placed.v \
 	  $(LAYPNR) -exit -no_init -threads 4 tools/placed_netlist.tcl
 
-.PHONY: scan-shift reset-x scan-shift-broken reset-x-broken placed-netlist-sim bench-four-state round-trip-tags
+.PHONY: scan-shift reset-x scan-shift-broken reset-x-broken placed-netlist-sim bench-four-state round-trip-tags \
+	port-stall-deep
