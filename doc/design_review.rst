@@ -224,7 +224,8 @@ checkout of the release commit), and the project's reports in the same run.
      - Passes for up to three grants a port: ``test=port_stall`` and
        ``test=errors``. A fourth descriptor for a port whose three grants all
        wait still holds the check stage, as listed in the specification's
-       known weaknesses.
+       known weaknesses, and ``make port-stall-deep`` fails from four
+       descriptors (a listed miss).
    * - S3
      - Passes: ``test=core_reset``, release_1.
    * - S4
@@ -555,7 +556,8 @@ locked full-rate run at a built tag count of 24.
        to three grants past the check and descriptors for the other ports
        go on. A fourth descriptor for a port whose three grants all wait
        still holds the check stage (a known weakness).
-     - ``test=port_stall``
+     - ``test=port_stall``; ``make port-stall-deep``, which fails from four
+       descriptors (a listed miss)
    * - H3
      - The DONE entry of a 3,000-byte grant reads OK while its third frame
        goes out, and a core reset 20 to 120 cycles later cuts that frame

@@ -2037,7 +2037,12 @@ Known weaknesses
   take about 3,600 um2 (12,288 bits at 0.2916 um2, the area of a register
   in release_8's synthesis) against the 157 um2 that pass_6 leaves under the
   cell-area goal. ``test=port_stall`` of the extra bench runs three
-  descriptors a port beside a port without credit.
+  descriptors a port beside a port without credit and passes.
+  ``make port-stall-deep`` runs the extra bench's ``test=port_stall_deep``
+  with 4 descriptors on one context, 16 on eight contexts, 64 on one
+  context and 249 on 249 contexts for the port without credit, and fails in
+  each case, with no frame sent on ports 1 to 7 and at most two of their
+  21 descriptors taken (a listed miss).
 * The full-rate run gives 19.166 GB/s at 25 tags against 19.2 GB/s, and
   passes at 24 and from 26 to 32 tags. At 25 tags each port has three reads
   in flight and one port in turn a fourth, as the AR round robin passes the

@@ -46,7 +46,7 @@ again (record 18 of 18) and passed every project check.
 | Full rate at the built tag count | 19.2 GB/s with 1.7 us round trip (NUM_TAGS 32) | passes (`test=round_trip`) | bench, pass_6 |
 | Full rate at 24 tags, 1.3 us round trip | 19.2 GB/s | 19.202 GB/s (32 tags: 19.202; 26 to 31: 19.201 to 19.202; 25 tags: 19.166, a known weakness) | `make round-trip-tags`, 0c42c89 |
 | Window access with a held check stage | 5 fab cycles, no hang | 5 fab cycles with port 0 without credit and with the done queue full | extra bench `test=window_hold`, pass_6 |
-| Seven ports beside a port without credit | full rate | 12 frames each within 6.5 us, at 98% of the link rate or more | extra bench `test=port_stall`, pass_6 |
+| Seven ports beside a port without credit | full rate | with three descriptors for that port, 12 frames each within 6.5 us, at 98% of the link rate or more; with 4 on one context, 16 on eight, 64 on one or 249 on 249, none sent (a listed miss, known weakness) | extra bench `test=port_stall`, pass_6; `make port-stall-deep`, 772d910 |
 | A grant reported OK is sent whole | through core and link resets | passes (resets swept 20 to 120 cycles after the OK read, random resets, link resets over the last frame) | extra bench `test=core_reset_ok`, `test=link_late`, pass_6 |
 | Back-to-back beats while a port's FIFO is full; no frame cut by the writes | every beat taken; every frame whole | 128 beats in 128 cycles on each port; every frame whole over the sweep | extra bench `test=read_yield`, pass_6 |
 | Memories | 23 macros, at least 29,000 um2 | 23 macros, 29,132 um2 | macros check, pass_6 |
@@ -78,7 +78,8 @@ The first layout of this RTL (trial_3, dbe481c) missed hold at FF by
 timed 3.4 ps better; the routed-database hold repair now keeps 6 ps in hand
 (edc09be), and pass_6 is that layout with the repair. Items still open are
 in the specification's known weaknesses: a fourth descriptor for a port
-whose three grants all wait still holds the check stage, the 25-tag figure
+whose three grants all wait still holds the check stage (`make
+port-stall-deep` fails, a listed miss), the 25-tag figure
 of the full-rate run (the 25th tag reaches each port once in eight round
 trips), and the clock gates under the 90 ps rule.
 
