@@ -56,3 +56,5 @@ pass_6,GDS,20.9,0,FF +2.3 (sign-off),0,0,16343,56,faults_2_1.rst
 ci_21,detailed placement,,,,,,,,faults_2_1.rst
 release_8,GDS,20.9,0,FF +2.3 (sign-off),0,0,16343,56,release_8.rst
 ci_22,detailed placement,,,,,,,,release_8.rst
+ci_23,detailed placement,,,,,,,,port_stall_deep.rst
+ci_24,detailed placement,,,,,,,,port_stall_deep.rst
