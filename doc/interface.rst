@@ -447,6 +447,30 @@ A descriptor that passes writes next offset = offset + length back to the
 context and becomes a grant. A descriptor that fails changes nothing in the
 context, and its done entry is posted.
 
+Descriptor stream
+~~~~~~~~~~~~~~~~~
+
+A write command has at most one XFER_RDY in flight, because a target may
+send the next XFER_RDY for a command only once it has received the write
+data that the previous one asked for (SAS Protocol Layer - 4 (SPL-4), SSP
+transport layer, XFER_RDY frame). One context is one command, and a
+descriptor is in flight from its handshake on ``desc_*`` until the last
+frame of its grant has started on its port. The receive transport block
+passes descriptors on in the order of their frames, so a stream from
+targets that keep the rule has at most one descriptor in flight for each
+context, and a port without credit then never holds back descriptors for
+other ports, whatever the number of contexts waiting on it.
+
+A stream beyond the rule is still processed in order and completely, but a
+port without credit can then hold back the others. A context has at most
+one grant in the pending store (specification, Pending grants), and a
+grant goes there only when two grants of its port are queued and one is
+parked. A further passing descriptor for a context that has a grant in the
+store holds the check stage until that grant has moved on to the park, and
+every later descriptor waits with it, whatever its port. Four descriptors
+for one context on a port without other grants are therefore taken without
+a hold.
+
 
 Context
 -------
@@ -994,24 +1018,36 @@ Conflicts and ordering
    * - Window write of a context with queued or parked grants
      - Those grants keep the values read at their check, and the write
        applies to descriptors checked after it.
+   * - Window write of a context with a grant in the pending store
+     - The stored grant takes words 0 and 1 of the context as they are when
+       it leaves the store, and its offset is the context's next offset at
+       that time less its length. A write that changes the next offset, the
+       port, the destination or the SGL of a command with a grant waiting
+       therefore changes that grant, and software must not make one. The
+       grant stays on the port of its check.
    * - Write-back and a read of the same context
      - The write-back has the RAM. A descriptor that read the context
        before the write-back landed takes the written value by forwarding,
        so every descriptor sees the next offset of the one before it.
    * - Two descriptors for one context
      - Processed in order of acceptance. The second is checked against the
-       next offset written by the first.
+       next offset written by the first. A stream keeps one descriptor in
+       flight for each context (Descriptor stream). A second passing
+       descriptor while the first waits in the pending store holds the check
+       stage until the first has moved on to the park.
    * - Two descriptors for one port
      - Their grants are sent in order of acceptance. When the destinations
        differ, the first grant's frames are all sent before the connection
        is closed and the second opens.
    * - Grant queue full (2 grants a port)
-     - A passing descriptor for that port moves to the port's park, which
-       holds one grant, and descriptors for other ports go on. The check
-       stage holds a passing descriptor only while its port's grant queue
-       and park are both full, and descriptors behind it then wait, whatever
-       their port. A descriptor that fails its check does not wait for
-       grant queue space.
+     - A passing descriptor for that port waits in the port's park, which
+       holds one grant, and then in the pending store, which holds one grant
+       for each context, in order of acceptance, and descriptors for other
+       ports go on. The check stage holds a passing descriptor only while
+       its context already has a grant in the store, which a stream that
+       keeps the Descriptor stream rule never gives, and descriptors behind
+       it then wait, whatever their port. A descriptor that fails its check
+       does not wait for grant queue space.
    * - Port buffer read and write
      - The frame builder's read wins in a read cycle that it claims (its
        FIFO holds fewer than 16 words), and the write waits one cycle in the

@@ -134,8 +134,8 @@ Context pipeline
      - ``desc_valid`` and ``desc_ready`` are high at edge 0, and the descriptor
        is registered in the intake.
    * - 1
-     - The arbiter chooses among a write-back, a window access and a
-       descriptor, in that order of priority. The winner's context index is
+     - The arbiter chooses among a write-back, a window access, a refill
+       of the pending store and a descriptor, in that order of priority. The winner's context index is
        on the three RAMs' address pins at edge 1.
    * - 2
      - Address stage. The three 64-bit words come out of the RAMs, a
@@ -146,9 +146,9 @@ Context pipeline
        a passing descriptor is written to the port's grant queue as a
        grant, ``grant_valid`` reaches the scheduler, and the port's
        core-side OPEN request flag is set when the fast path applies (see
-       Connections). When the queue is full, the grant goes to the port's
-       park instead. A failing descriptor loads the error register for the
-       done queue.
+       Connections). When the port cannot take it there, the grant waits
+       in the port's park or in the pending store (see Pending grants). A
+       failing descriptor loads the error register for the done queue.
    * - 4
      - The write-back of a passing descriptor has the arbiter and writes
        word 2 (next offset) at edge 4.
@@ -174,12 +174,7 @@ comes after a descriptor sees that descriptor's next offset. While a window
 access waits, no descriptor enters the pipeline, so no descriptor passes an
 earlier window access and a stream of descriptors cannot lock it out.
 
-A passing descriptor whose port's grant queue is full goes to the port's
-park, a one-grant register that passes it to the queue when the port has
-space, so descriptors for other ports go on. Parks pass their grants round
-robin and ahead of the check stage. A passing descriptor holds the check
-stage only while its port's queue and park are both full, and its
-next offset is written back at once. A failing descriptor goes to a one-entry error register, and holds the
+A failing descriptor goes to a one-entry error register, and holds the
 check stage only while that register is occupied and the done queue does not
 take its entry. The intake then fills, and ``desc_ready`` falls. The error
 register passes its entry to the done queue at once, so a failed check can
@@ -188,10 +183,59 @@ pass earlier grants of its port.
 A descriptor for a port whose link half is in reset, or has not finished its
 flush after a link reset, passes the other checks first and then fails with
 LINK_RESET. Like every failed check it changes nothing in the context, so
-its offset is still the context's next offset when the port is back. A
-grant that waits in a park, or in the check stage for a full park, while its
-port's link half is in reset enters the grant queue with status LINK_RESET,
-as the grants already queued get it.
+its offset is still the context's next offset when the port is back.
+
+Pending grants
+~~~~~~~~~~~~~~
+
+A passing descriptor goes straight into its port's grant queue (edge 3) when
+the queue has space and no grant of that port is waiting. Otherwise the grant
+waits, in order of acceptance, first in the port's park and then in the
+pending store, so that descriptors for other ports go on.
+
+- The park is a register of one whole grant for each port. Parks pass their
+  grants to the queues round robin and ahead of the check stage. A grant
+  enters the park when the park is free and nothing of its port waits in the
+  store.
+- The pending store holds one grant for each context, in registers: its
+  transfer tag, length and the index of the next context in its port's list,
+  48 bits, with a valid bit. Each port keeps the head and tail of its list. A
+  grant that cannot enter the queue or the park joins the tail of its port's
+  list.
+- When a port's park is free and its list is not empty, the store moves the
+  list's head into the park by a read of the context RAM (refill). In cycle
+  F0 the head is chosen round robin among those ports. In F1 the refill has
+  the RAM, below a write-back and a window access and ahead of a descriptor,
+  which waits that cycle, and the head leaves the list. In F2 the three
+  words are registered, and at edge F3 the park takes the grant with the
+  destination, initiator tag, hashed destination and SGL from words 0 and 1,
+  and the offset equal to the context's next offset less the grant's
+  length. One refill is in flight at a time, and the port's park is held
+  for it from F0.
+
+The refill's offset is right because a context has at most one grant in the
+store, and no later passing descriptor of that context can enter the queue
+or the park while its port's list holds that grant, so none has written a
+next offset beyond it. The exception is a passing descriptor that waits in
+the check stage because its context already has a grant in the store. It
+has written its next offset back, and its own offset is the stored grant's
+end, so a refill for that context in F2 takes the offset from the check
+stage instead. A stream that keeps SAS's rule of one XFER_RDY in flight for
+each write command never has two grants of one context waiting (see the
+interface, Descriptor stream). A passing descriptor whose context already
+has a grant in the store holds the check stage until the refill has taken
+that grant, and every later descriptor waits with it. A port can therefore
+take four descriptors for one context, two queued, one parked and one
+stored, before the check stage holds.
+
+A passing grant that waits in the check stage, a park, the store or the
+refill while its port's link half is in reset enters the grant queue with
+status LINK_RESET, as the grants already queued get it. For the store, each
+port marks the tail of its list when it sees the link reset, and every grant
+up to the marked one leaves the store with the flag. A core reset empties
+the parks, the lists and the refill. A window write of a context whose grant
+waits in the store applies to that grant (see the interface, Conflicts and
+ordering).
 
 Walker
 ~~~~~~
@@ -492,7 +536,12 @@ Queues and tables
      - the grant waits in the port's park
    * - Parks
      - 1 grant a port
-     - the check stage holds, and later descriptors wait
+     - the grant joins its port's list in the pending store
+   * - Pending store
+     - 1 grant a context, in one list a port
+     - cannot be full for a stream that keeps one XFER_RDY in flight for
+       each command; a passing descriptor whose context already has a
+       stored grant holds the check stage, and later descriptors wait
    * - Check error register
      - 1 entry
      - the check stage holds a failing descriptor
