@@ -1038,20 +1038,109 @@ module wde_tb_extra;
     return real'(frames) * 131.0 * link_period;
   endfunction
 
+  // Ports 1 to 7 must each send the given number of 1 KB frames of the grants
+  // from first_other up to end_other within the bound, at 98% of the link rate
+  // from their first word, while port 0 has no credit. Port 0's descriptors are
+  // those from first_port0 up to first_other.
+  task automatic measure_stall(input string what, input string label, input realtime start, input realtime bound,
+                               input int first_port0, input int first_other, input int end_other, input int frames);
+    realtime began [PORTS];
+    realtime finished [PORTS];
+    int sent_before [PORTS];
+    longint words_before [PORTS];
+    realtime last;
+    realtime span;
+    int words;
+    int left;
+    int taken_port0;
+    int taken_other;
+    string counts;
+
+    words = frames * 131;
+    for (int p = 0; p < PORTS; p++) begin
+      began[p] = -1.0;
+      finished[p] = -1.0;
+      sent_before[p] = frames_sent[p];
+      words_before[p] = tx_words[p];
+    end
+
+    last = start;
+    left = PORTS - 1;
+    while (left > 0 && $realtime < start + bound) begin
+      @(negedge link_clk);
+      for (int p = 1; p < PORTS; p++) begin
+        if (began[p] < 0.0 && tx_words[p] > words_before[p]) begin
+          began[p] = $realtime - link_period / 2.0;
+        end
+        if (finished[p] < 0.0 && frames_sent[p] - sent_before[p] >= frames) begin
+          finished[p] = $realtime;
+          last = $realtime;
+          left--;
+        end
+      end
+    end
+    if (left > 0) begin
+      last = $realtime;
+    end
+
+    for (int p = 1; p < PORTS; p++) begin
+      if (finished[p] < 0.0) begin
+        check_failed($sformatf("%s: port %0d sent %0d of %0d frames in %0.1f ns while port 0 had no credit", what, p,
+                               frames_sent[p] - sent_before[p], frames, bound), p);
+        continue;
+      end
+      span = finished[p] - began[p];
+      $display("%s: port %0d sent %0d frames by %0.1f ns, %0.1f ns from its first word (%0.1f%% of the link rate)",
+               label, p, frames, finished[p] - start, span, 100.0 * real'(words) * link_period / span);
+      if (real'(words) * link_period < 0.98 * span) begin
+        check_failed($sformatf("%s: port %0d took %0.1f ns for %0d words, under 98%% of the link rate", what, p, span,
+                               words), p);
+      end
+    end
+    if (frames_sent[0] != sent_before[0]) begin
+      check_failed($sformatf("%s: port 0 sent %0d frames without credit", what, frames_sent[0] - sent_before[0]), 0);
+    end
+
+    // descriptors taken at desc_ready by the end of the check
+    taken_port0 = 0;
+    taken_other = 0;
+    for (int g = first_port0; g < end_other; g++) begin
+      if (grants[g].accepted && g < first_other) begin
+        taken_port0++;
+      end else if (grants[g].accepted) begin
+        taken_other++;
+      end
+    end
+    counts = "";
+    for (int p = 0; p < PORTS; p++) begin
+      counts = $sformatf("%s%s%0d", counts, (p == 0) ? "" : " ", frames_sent[p] - sent_before[p]);
+    end
+    $display("%s: frames sent on ports 0 to 7 by %0.1f ns (bound %0.1f ns): %s, descriptors taken %0d of %0d for port 0 and %0d of %0d for ports 1 to 7",
+             what, last - start, bound, counts, taken_port0, first_other - first_port0, taken_other,
+             end_other - first_other);
+    if (taken_other < end_other - first_other) begin
+      check_failed($sformatf("%s: %0d of %0d descriptors for ports 1 to 7 still untaken %0.1f ns after the first descriptor",
+                             what, end_other - first_other - taken_other, end_other - first_other, last - start));
+    end
+  endtask
+
+  task automatic release_port0(input string what, input realtime start, input realtime limit_ns);
+    realtime released;
+
+    released = $realtime;
+    credit_hold[0] = 1'b0;
+    wait_settled(limit_ns, what);
+    if (grants_unsettled() == 0) begin
+      $display("%s: port 0 got credit at %0.1f ns, and every grant had settled %0.1f ns later, with %0d frames on port 0",
+               what, released - start, $realtime - released, frames_sent[0]);
+    end
+  endtask
+
   task automatic run_port_stall_deep();
     int per_context;
     int first_other;
-    int taken_port0;
-    int taken_other;
     realtime start;
     realtime bound;
-    realtime last;
-    realtime released;
-    realtime began [PORTS];
-    realtime finished [PORTS];
-    realtime span;
-    int left;
-    string counts;
     string what;
 
     what = $sformatf("port stall deep, %0d grant%s of %0d bytes on %0d context%s of port 0", deep_grants,
@@ -1072,10 +1161,6 @@ module wde_tb_extra;
     for (int k = 0; k < deep_contexts; k++) begin
       setup_context(deep_context(k), 0, deep_context(k), buffer_of(deep_context(k)), DEEP_CONTEXT_BYTES);
     end
-    for (int p = 0; p < PORTS; p++) begin
-      began[p] = -1.0;
-      finished[p] = -1.0;
-    end
     credit_hold[0] = 1'b1;
 
     start = $realtime;
@@ -1090,71 +1175,59 @@ module wde_tb_extra;
     end
 
     bound = STALL_BOUND_NS + real'(2 * deep_grants) * core_period;
-    last = start;
-    left = PORTS - 1;
-    while (left > 0 && $realtime < start + bound) begin
-      @(negedge link_clk);
-      for (int p = 1; p < PORTS; p++) begin
-        if (began[p] < 0.0 && tx_words[p] > 0) begin
-          began[p] = $realtime - link_period / 2.0;
-        end
-        if (finished[p] < 0.0 && frames_sent[p] >= STALL_FRAMES) begin
-          finished[p] = $realtime;
-          last = $realtime;
-          left--;
-        end
-      end
-    end
-    if (left > 0) begin
-      last = $realtime;
+    measure_stall(what, "port stall deep", start, bound, 0, first_other, grant_count, STALL_FRAMES);
+    release_port0(what, start, 30000.0 + 2.0 * deep_drain_ns());
+  endtask
+
+  // The second form of the stall. Contexts 0 to 7 serve ports 0 to 7 from one
+  // 16 MB entry each, and port 0 has one 512-byte grant on each of its contexts
+  // from 8 upwards, whose single entry holds exactly the grant. The bound is
+  // 7,000 core cycles and four more for each grant of port 0.
+  localparam int SPREAD_BYTES = 512;
+  localparam int SPREAD_BOUND_CYCLES = 7000;
+  localparam int SPREAD_CYCLES_PER_GRANT = 4;
+
+  function automatic realtime spread_bound(input int grants);
+    return real'(SPREAD_BOUND_CYCLES + SPREAD_CYCLES_PER_GRANT * grants) * core_period;
+  endfunction
+
+  task automatic run_port_stall_spread();
+    int first_other;
+    realtime start;
+    string what;
+
+    what = $sformatf("port stall spread, %0d grant%s of %0d bytes on contexts %0d to %0d of port 0", deep_grants,
+                     (deep_grants == 1) ? "" : "s", SPREAD_BYTES, PORTS, PORTS + deep_grants - 1);
+    if (deep_grants < 1 || PORTS + deep_grants > 256) begin
+      check_failed($sformatf("%s: the case does not fit, port 0 has contexts %0d to 255", what, PORTS));
+      return;
     end
 
-    for (int p = 1; p < PORTS; p++) begin
-      if (finished[p] < 0.0) begin
-        check_failed($sformatf("%s: port %0d sent %0d of %0d frames in %0.1f ns while port 0 had no credit", what, p,
-                               frames_sent[p], STALL_FRAMES, bound), p);
-        continue;
-      end
-      span = finished[p] - began[p];
-      $display("port stall deep: port %0d sent %0d frames by %0.1f ns, %0.1f ns from its first word (%0.1f%% of the link rate)",
-               p, STALL_FRAMES, finished[p] - start, span, 100.0 * real'(STALL_WORDS) * link_period / span);
-      if (real'(STALL_WORDS) * link_period < 0.98 * span) begin
-        check_failed($sformatf("%s: port %0d took %0.1f ns for %0d words, under 98%% of the link rate", what, p, span,
-                               STALL_WORDS), p);
-      end
-    end
-    if (frames_sent[0] != 0) begin
-      check_failed($sformatf("%s: port 0 sent %0d frames without credit", what, frames_sent[0]), 0);
-    end
-
-    // descriptors taken at desc_ready by the end of the check
-    taken_port0 = 0;
-    taken_other = 0;
-    for (int g = 0; g < grant_count; g++) begin
-      if (grants[g].accepted && g < first_other) begin
-        taken_port0++;
-      end else if (grants[g].accepted) begin
-        taken_other++;
-      end
-    end
-    counts = "";
     for (int p = 0; p < PORTS; p++) begin
-      counts = $sformatf("%s%s%0d", counts, (p == 0) ? "" : " ", frames_sent[p]);
+      setup_context(p, p, p, buffer_of(p), DEEP_CONTEXT_BYTES);
     end
-    $display("%s: frames sent on ports 0 to 7 by %0.1f ns (bound %0.1f ns): %s, descriptors taken %0d of %0d for port 0 and %0d of %0d for ports 1 to 7",
-             what, last - start, bound, counts, taken_port0, first_other, taken_other, grant_count - first_other);
-    if (taken_other < grant_count - first_other) begin
-      check_failed($sformatf("%s: %0d of %0d descriptors for ports 1 to 7 still untaken %0.1f ns after the first descriptor",
-                             what, grant_count - first_other - taken_other, grant_count - first_other, last - start));
+    for (int p = 1; p < PORTS; p++) begin
+      link_credit_window[p] = DEEP_CREDIT_WINDOW;
+    end
+    for (int k = 0; k < deep_grants; k++) begin
+      setup_context(PORTS + k, 0, PORTS + k, buffer_of(PORTS + k), SPREAD_BYTES);
+    end
+    credit_hold[0] = 1'b1;
+
+    start = $realtime;
+    for (int k = 0; k < deep_grants; k++) begin
+      void'(send(PORTS + k, SPREAD_BYTES));
+    end
+    first_other = grant_count;
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 1; p < PORTS; p++) begin
+        void'(send(p, 4096));
+      end
     end
 
-    released = $realtime;
-    credit_hold[0] = 1'b0;
-    wait_settled(30000.0 + 2.0 * deep_drain_ns(), what);
-    if (grants_unsettled() == 0) begin
-      $display("%s: port 0 got credit at %0.1f ns, and every grant had settled %0.1f ns later, with %0d frames on port 0",
-               what, released - start, $realtime - released, frames_sent[0]);
-    end
+    measure_stall(what, "port stall spread", start, spread_bound(deep_grants), 0, first_other, grant_count,
+                  STALL_FRAMES);
+    release_port0(what, start, 30000.0 + 2.0 * deep_drain_ns());
   endtask
 
   // core reset of a few cycles with polling stopped. Grants not yet reported are
@@ -1867,6 +1940,13 @@ module wde_tb_extra;
         read_deep_options();
         watchdog_ns = 100000.0 + 200.0 * real'(deep_contexts + PORTS) + 3.0 * deep_drain_ns();
       end
+      "port_stall_spread": begin
+        deep_grants = 8;
+        read_deep_options();
+        deep_bytes = SPREAD_BYTES;
+        deep_contexts = deep_grants;
+        watchdog_ns = 100000.0 + 200.0 * real'(deep_contexts + PORTS) + 3.0 * deep_drain_ns();
+      end
       "core_reset_ok": watchdog_ns = 150000.0;
       "link_late": watchdog_ns = 100000.0;
       "read_yield": watchdog_ns = 150000.0;
@@ -1881,6 +1961,7 @@ module wde_tb_extra;
       "window_hold": run_window_hold();
       "port_stall": run_port_stall();
       "port_stall_deep": run_port_stall_deep();
+      "port_stall_spread": run_port_stall_spread();
       "core_reset_ok": run_core_reset_ok();
       "window_order": run_window_order();
       "link_late": run_link_late();
