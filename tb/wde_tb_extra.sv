@@ -1230,6 +1230,375 @@ module wde_tb_extra;
     release_port0(what, start, 30000.0 + 2.0 * deep_drain_ns());
   endtask
 
+  // Grants that wait for port 0 without credit. Port 0 has one grant on each of
+  // its contexts from 8 upwards, and each context starts at a next offset of its
+  // own with a grant length of its own, so the offset that a grant gets back from
+  // its context differs from grant to grant. The first two grants are queued and
+  // the third parked, and the rest wait in the pending store.
+  localparam int PENDING_FIRST_CONTEXT = PORTS;
+  localparam int PENDING_CONTEXT_BYTES = 32'h0010_0000;
+  localparam int QUEUED_AND_PARKED = 3;
+  localparam int PENDING_RESET_CYCLES = 10;
+  localparam realtime PENDING_HOLD_NS = 3000.0;
+
+  int pending_grants = 12;
+
+  function automatic bit [31:0] pending_offset(input int k);
+    return 32'(4096 + 1000 * k);
+  endfunction
+
+  function automatic int pending_length(input int k);
+    return 1000 + 300 * (k % 8);
+  endfunction
+
+  task automatic setup_pending(input int contexts);
+    for (int p = 1; p < PORTS; p++) begin
+      setup_context(p, p, p, buffer_of(p), DEEP_CONTEXT_BYTES);
+      link_credit_window[p] = DEEP_CREDIT_WINDOW;
+    end
+    for (int k = 0; k < contexts; k++) begin
+      int index;
+      index = PENDING_FIRST_CONTEXT + k;
+      write_sge(index, buffer_of(index), PENDING_CONTEXT_BYTES);
+      write_context(index, make_context(destination_of(0), 16'h4000 + 16'(index), 0, 1'b1, 1'b0, index, 1,
+                                        hash_of(destination_of(0)), PENDING_CONTEXT_BYTES, pending_offset(k)));
+    end
+  endtask
+
+  // port 0's grants, then three 4 KB grants on each of ports 1 to 7, which must
+  // go on as in test=port_stall_spread
+  task automatic pending_fill(input string what, input string label, output int first, output int first_other,
+                              output realtime start);
+    credit_hold[0] = 1'b1;
+    start = $realtime;
+    first = grant_count;
+    for (int k = 0; k < pending_grants; k++) begin
+      void'(send(PENDING_FIRST_CONTEXT + k, pending_length(k)));
+    end
+    first_other = grant_count;
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 1; p < PORTS; p++) begin
+        void'(send(p, 4096));
+      end
+    end
+    measure_stall(what, label, start, spread_bound(pending_grants), first, first_other, grant_count, STALL_FRAMES);
+  endtask
+
+  task automatic wait_range_settled(input int first, input int last, input realtime limit_ns, input string what);
+    realtime deadline;
+    int open;
+
+    deadline = $realtime + limit_ns;
+    open = 1;
+    while (open > 0 && $realtime < deadline) begin
+      repeat (32) @(posedge core_clk);
+      open = 0;
+      for (int g = first; g < last; g++) begin
+        open += !grant_settled(g);
+      end
+    end
+    if (open > 0) begin
+      check_failed($sformatf("%s: %0d of the %0d grants from transfer tag 0x%0h unsettled after %0.0f ns", what, open,
+                             last - first, grants[first].transfer_tag, limit_ns));
+      report_unsettled();
+    end
+  endtask
+
+  // ports 1 to 7 are left idle, so that a reset of the link or the core meets port 0 alone
+  task automatic settle_other_ports(input int first_other, input int end_other, input string what);
+    wait_range_settled(first_other, end_other, 10000.0, what);
+    for (int p = 1; p < PORTS; p++) begin
+      wait_port_idle(p, what);
+    end
+  endtask
+
+  function automatic void expect_only(input int g, input int status);
+    grants[g].allowed = 16'h0;
+    grants[g].planned_status = status;
+    allow_status(g, status);
+  endfunction
+
+  // done entries of port 0's grants in the order of their descriptors
+  function automatic void expect_done_order(input int list [$], input string what);
+    int previous;
+    previous = -1;
+    foreach (list[i]) begin
+      int g;
+      g = list[i];
+      if (!grants[g].done_seen) begin
+        continue;
+      end
+      if (grants[g].done_order < previous) begin
+        check_failed($sformatf("%s: transfer tag 0x%0h of port 0 done after a later one", what, grants[g].transfer_tag),
+                     0);
+      end
+      previous = grants[g].done_order;
+    end
+  endfunction
+
+  function automatic void expect_none_done(input int first, input int last, input string what);
+    for (int g = first; g < last; g++) begin
+      if (grants[g].done_seen || grants[g].frames_seen > 0) begin
+        check_failed($sformatf("%s: transfer tag 0x%0h of port 0 has %0d frames sent and %s without credit", what,
+                               grants[g].transfer_tag, grants[g].frames_seen,
+                               grants[g].done_seen ? status_name(grants[g].done_status) : "no done entry"), 0);
+      end
+    end
+  endfunction
+
+  function automatic string pending_what(input string name);
+    return $sformatf("pending %s, %0d grants of port 0 on contexts %0d to %0d", name, pending_grants,
+                     PENDING_FIRST_CONTEXT, PENDING_FIRST_CONTEXT + pending_grants - 1);
+  endfunction
+
+  function automatic bit pending_fits(input string what);
+    if (pending_grants < 1 || PENDING_FIRST_CONTEXT + pending_grants > 256) begin
+      check_failed($sformatf("%s: the case does not fit, port 0 has contexts %0d to 255", what, PENDING_FIRST_CONTEXT));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A link reset while port 0's grants wait. Each one has passed its check and
+  // written back its next offset, and each ends LINK_RESET, in order. Fifteen
+  // BAD_KIND entries leave one place in the done queue, which the first of them
+  // takes, so the grants behind it are still in the store when the flush ends.
+  // A new grant on the last context then starts at that context's next offset,
+  // past the grant that failed.
+  task automatic run_pending_link_reset();
+    int first;
+    int first_other;
+    int later;
+    int after [PORTS];
+    int order [$];
+    int reset_count;
+    bit [31:0] value;
+    realtime start;
+    string what;
+
+    what = pending_what("link reset");
+    if (!pending_fits(what)) begin
+      return;
+    end
+    setup_pending(pending_grants);
+    pending_fill(what, "pending link reset", first, first_other, start);
+    settle_other_ports(first_other, grant_count, what);
+    expect_none_done(first, first_other, what);
+
+    for (int g = first; g < first_other; g++) begin
+      expect_only(g, STATUS_LINK_RESET);
+      order.push_back(g);
+    end
+    for (int g = first_other; g < grant_count; g++) begin
+      if (!grants[g].done_seen) begin
+        allow_status(g, STATUS_LINK_RESET);
+      end
+    end
+    pause_polling();
+    for (int i = 0; i < 15; i++) begin
+      void'(queue_descriptor(2'd2, 1, context_next_offset(1), 64));
+    end
+    wait_done_count(15, what);
+    link_reset_request = PENDING_RESET_CYCLES;
+    wait_link_flush(what);
+    ahb_read(REG_STATUS, value);
+    $display("%s: STATUS 0x%08h after the flush", what, value);
+    poll_enable = 1'b1;
+    credit_hold[0] = 1'b0;
+    wait_range_settled(first, first_other, 10000.0, what);
+    expect_done_order(order, what);
+    reset_count = 0;
+    for (int g = first; g < first_other; g++) begin
+      reset_count += grants[g].done_seen && grants[g].done_status == STATUS_LINK_RESET;
+    end
+    $display("%s: %0d of %0d grants of port 0 ended LINK_RESET after the link reset, %0d frames sent on port 0", what,
+             reset_count, pending_grants, frames_sent[0]);
+
+    later = send(PENDING_FIRST_CONTEXT + pending_grants - 1, 3000);
+    for (int p = 1; p < PORTS; p++) begin
+      after[p] = send(p, 2048);
+    end
+    wait_settled(20000.0, what);
+    expect_whole(later, what);
+    for (int p = 1; p < PORTS; p++) begin
+      expect_whole(after[p], what);
+    end
+    $display("%s: the next grant of context %0d, at offset 0x%0h past the failed one at 0x%0h, ended %s with %0d of %0d frames",
+             what, grants[later].context_index, grants[later].offset, grants[first_other - 1].offset,
+             grants[later].done_seen ? status_name(grants[later].done_status) : "without a done entry",
+             grants[later].frames_seen, grants[later].frames);
+  endtask
+
+  // A core reset while port 0's grants wait. Fresh grants on the same contexts,
+  // so many that the store is used again, and on ports 1 to 7 must then run as
+  // at the start, and no grant from before the reset may send a frame or a done
+  // entry.
+  task automatic run_pending_core_reset();
+    int first;
+    int first_other;
+    int fresh;
+    int fresh_other;
+    int lost;
+    int whole;
+    int order [$];
+    realtime start;
+    string what;
+
+    what = pending_what("core reset");
+    if (!pending_fits(what)) begin
+      return;
+    end
+    setup_pending(pending_grants);
+    pending_fill(what, "pending core reset", first, first_other, start);
+    settle_other_ports(first_other, grant_count, what);
+    expect_none_done(first, first_other, what);
+
+    pulse_core_reset(4);
+    recover_core_reset(what);
+    lost = 0;
+    for (int g = first; g < first_other; g++) begin
+      lost += grants[g].stale;
+    end
+    setup_pending(pending_grants);
+
+    pending_fill({what, ", after the core reset"}, "pending core reset", fresh, fresh_other, start);
+    release_port0(what, start, 30000.0);
+    for (int g = fresh; g < grant_count; g++) begin
+      expect_whole(g, what);
+    end
+    for (int g = fresh; g < fresh_other; g++) begin
+      order.push_back(g);
+    end
+    expect_done_order(order, what);
+    whole = 0;
+    for (int g = fresh; g < grant_count; g++) begin
+      whole += grants[g].done_seen && grants[g].done_status == STATUS_OK && grants[g].frames_seen == grants[g].frames;
+    end
+    $display("%s: %0d grants lost to the core reset, then %0d of the %0d fresh grants of port 0 and ports 1 to 7 sent whole and ended OK",
+             what, lost, whole, grant_count - fresh);
+  endtask
+
+  // Window reads of port 0's contexts while their grants wait. Each read must
+  // end its data phase within 5 fab cycles and show the context's next offset
+  // past its grant.
+  task automatic run_pending_window();
+    int first;
+    int first_other;
+    int errors_before;
+    int longest;
+    realtime start;
+    bit hung;
+    string what;
+
+    what = pending_what("window");
+    if (!pending_fits(what)) begin
+      return;
+    end
+    setup_pending(pending_grants);
+    pending_fill(what, "pending window", first, first_other, start);
+
+    errors_before = errors;
+    longest = 0;
+    for (int k = 0; k < pending_grants; k++) begin
+      timed_context_read(PENDING_FIRST_CONTEXT + k, what, hung);
+      if (hung) begin
+        end_hung_run($sformatf("%s: window read of context %0d still in its data phase after %0d fab cycles", what,
+                               PENDING_FIRST_CONTEXT + k, WINDOW_HUNG_CYCLES));
+      end
+      if (command_cycles > longest) begin
+        longest = command_cycles;
+      end
+    end
+    $display("%s: %0d window reads, %0d of them of contexts whose grant is in the store, the longest data phase %0d fab cycles, %0d errors",
+             what, pending_grants, (pending_grants > QUEUED_AND_PARKED) ? pending_grants - QUEUED_AND_PARKED : 0, longest,
+             errors - errors_before);
+    release_port0(what, start, 30000.0);
+  endtask
+
+  // Four grants on one context of port 0 pass, two queued, one parked and one
+  // in the store, and a 4 KB grant on each of ports 1 to 7 behind them must go
+  // on. One more grant on that context then holds the check stage while the
+  // store holds the context's grant, and two 4 KB grants on each of ports 1 to 7
+  // wait behind it, of which the intake takes two. With credit every grant must
+  // end whole and in order.
+  localparam int HOLD_GRANTS_MAX = 64;
+
+  task automatic run_pending_hold();
+    int first;
+    int first_other;
+    int held;
+    int second;
+    int taken;
+    int sent_before [PORTS];
+    int order [$];
+    realtime start;
+    string what;
+
+    what = $sformatf("pending hold, %0d grants of port 0 on context %0d and one more", pending_grants,
+                     PENDING_FIRST_CONTEXT);
+    if (pending_grants < 1 || pending_grants > HOLD_GRANTS_MAX) begin
+      check_failed($sformatf("%s: the case does not fit, at most %0d grants", what, HOLD_GRANTS_MAX));
+      return;
+    end
+    setup_pending(1);
+    for (int p = 0; p < PORTS; p++) begin
+      sent_before[p] = frames_sent[p];
+    end
+    credit_hold[0] = 1'b1;
+
+    start = $realtime;
+    first = grant_count;
+    for (int i = 0; i < pending_grants; i++) begin
+      order.push_back(send(PENDING_FIRST_CONTEXT, pending_length(i)));
+    end
+    first_other = grant_count;
+    for (int p = 1; p < PORTS; p++) begin
+      void'(send(p, 4096));
+    end
+    held = send(PENDING_FIRST_CONTEXT, pending_length(pending_grants));
+    order.push_back(held);
+    second = grant_count;
+    for (int i = 0; i < 2; i++) begin
+      for (int p = 1; p < PORTS; p++) begin
+        void'(send(p, 4096));
+      end
+    end
+
+    measure_stall(what, "pending hold", start, spread_bound(pending_grants), first, first_other, held, 4);
+    #(PENDING_HOLD_NS);
+    taken = 0;
+    for (int g = second; g < grant_count; g++) begin
+      taken += grants[g].accepted;
+    end
+    $display("%s: %0.1f ns after the first descriptor the last grant of port 0 is %s, and %0d of the %0d descriptors behind it are taken, with frames sent on ports 1 to 7: %0d %0d %0d %0d %0d %0d %0d",
+             what, $realtime - start, grants[held].accepted ? "taken" : "not taken", taken, grant_count - second,
+             frames_sent[1] - sent_before[1], frames_sent[2] - sent_before[2], frames_sent[3] - sent_before[3],
+             frames_sent[4] - sent_before[4], frames_sent[5] - sent_before[5], frames_sent[6] - sent_before[6],
+             frames_sent[7] - sent_before[7]);
+    if (!grants[held].accepted) begin
+      check_failed($sformatf("%s: transfer tag 0x%0h was not taken", what, grants[held].transfer_tag), 0);
+    end
+    if (taken > 2) begin
+      check_failed($sformatf("%s: %0d descriptors taken behind transfer tag 0x%0h, which should hold the check stage",
+                             what, taken, grants[held].transfer_tag));
+    end
+    for (int p = 1; p < PORTS; p++) begin
+      if (frames_sent[p] - sent_before[p] != 4) begin
+        check_failed($sformatf("%s: port %0d sent %0d frames while transfer tag 0x%0h held the check stage, expected 4",
+                               what, p, frames_sent[p] - sent_before[p], grants[held].transfer_tag), p);
+      end
+    end
+    if (frames_sent[0] != sent_before[0]) begin
+      check_failed($sformatf("%s: port 0 sent %0d frames without credit", what, frames_sent[0] - sent_before[0]), 0);
+    end
+
+    release_port0(what, start, 30000.0);
+    for (int g = first; g < grant_count; g++) begin
+      expect_whole(g, what);
+    end
+    expect_done_order(order, what);
+  endtask
+
   // core reset of a few cycles with polling stopped. Grants not yet reported are
   // dropped at the first edge that samples the reset.
   task automatic pulse_core_reset(input int cycles);
@@ -1947,6 +2316,15 @@ module wde_tb_extra;
         deep_contexts = deep_grants;
         watchdog_ns = 100000.0 + 200.0 * real'(deep_contexts + PORTS) + 3.0 * deep_drain_ns();
       end
+      "pending_link_reset", "pending_core_reset", "pending_window": begin
+        void'($value$plusargs("stall_grants=%d", pending_grants));
+        watchdog_ns = 150000.0 + 1000.0 * real'(pending_grants);
+      end
+      "pending_hold": begin
+        pending_grants = 4;
+        void'($value$plusargs("stall_grants=%d", pending_grants));
+        watchdog_ns = 150000.0;
+      end
       "core_reset_ok": watchdog_ns = 150000.0;
       "link_late": watchdog_ns = 100000.0;
       "read_yield": watchdog_ns = 150000.0;
@@ -1962,6 +2340,10 @@ module wde_tb_extra;
       "port_stall": run_port_stall();
       "port_stall_deep": run_port_stall_deep();
       "port_stall_spread": run_port_stall_spread();
+      "pending_link_reset": run_pending_link_reset();
+      "pending_core_reset": run_pending_core_reset();
+      "pending_window": run_pending_window();
+      "pending_hold": run_pending_hold();
       "core_reset_ok": run_core_reset_ok();
       "window_order": run_window_order();
       "link_late": run_link_late();
