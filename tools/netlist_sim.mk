@@ -189,6 +189,40 @@ port-stall-deep: $(NETLIST_SIM_CELLS)
 port-stall-beyond: $(NETLIST_SIM_CELLS)
 	@$(call port_stall_runs,$(PORT_STALL_BEYOND))
 
+# The extra bench's runs of grants that wait for a port without credit, named
+# in PENDING_GRANT_RUNS without their pending_ prefix, or as name:grants to set
+# +stall_grants. Every run is run, and the target fails if any run fails or
+# does not parse.
+PENDING_GRANT_RUNS ?= link_reset core_reset window hold
+PENDING_GRANT_DIR := $(BUILD_DIR)/pending_grants
+
+pending-grants: $(NETLIST_SIM_CELLS)
+	@status=0; \
+	for run in $(PENDING_GRANT_RUNS); do \
+	  name=$${run%%:*}; \
+	  if ! echo $$run | grep -qx '\(link_reset\|core_reset\|window\|hold\)\(:[0-9]\+\)\?'; then \
+	    echo "pending $$run: FAILED, the run is not link_reset, core_reset, window or hold, with :grants or without"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  plusargs="+test=pending_$$name"; \
+	  if [ "$$name" != "$$run" ]; then \
+	    plusargs="$$plusargs +stall_grants=$${run##*:}"; \
+	  fi; \
+	  folder=$(PENDING_GRANT_DIR)/$$(echo $$run | tr : _); \
+	  start=$$(date +%s); \
+	  $(call extra_bench_run,$$folder,$$plusargs); \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  grep '^pending \|^ERROR\|^BENCH' $$folder/sim.log; \
+	  if $(call extra_bench_passed,$$folder); then \
+	    echo "pending $$run: passed in $$seconds s, log in $$folder/sim.log"; \
+	  else \
+	    echo "pending $$run: FAILED in $$seconds s, log in $$folder/sim.log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # netlist of a copy of the placed database, for use before routing
 placed-netlist-sim:
 	mkdir -p $(NETLIST_SIM_DIR)
@@ -197,4 +231,4 @@ placed-netlist-sim:
 	  $(LAYPNR) -exit -no_init -threads 4 tools/placed_netlist.tcl
 
 .PHONY: scan-shift reset-x scan-shift-broken reset-x-broken placed-netlist-sim bench-four-state round-trip-tags \
-	port-stall-deep port-stall-beyond
+	port-stall-deep port-stall-beyond pending-grants
