@@ -13,6 +13,7 @@
     "rtl/wde_fifo_ram_64x64.sv",
     "rtl/wde_frame_build.sv",
     "rtl/wde_pass_stage.sv",
+    "rtl/wde_pending_store.sv",
     "rtl/wde_port_buf.sv",
     "rtl/wde_port_link.sv",
     "rtl/wde_prefetch.sv",

@@ -93,7 +93,10 @@ module wde_ctx_pipe
   logic                 post_error;
   logic                 check_direct;
   logic                 check_park;
+  logic                 check_store;
   logic                 check_leave;
+  logic                 check_entry_busy;
+  logic                 park_open;
   logic                 address_descriptor;
 
   // parked grants, one a port
@@ -104,6 +107,30 @@ module wde_ctx_pipe
   logic                 park_any;
   logic [2:0]           park_port;
   logic [2:0]           park_turn;
+  logic [7:0]           park_load;
+
+  // pending store and its refill into the parks
+  logic [7:0]           list_valid;
+  logic [7:0][7:0]      list_head;
+  logic [255:0]         entry_valid;
+  logic [15:0]          take_transfer_tag;
+  logic [23:0]          take_length;
+  logic                 take_link_reset;
+  logic [1:0]           refill_state;
+  logic [2:0]           refill_port;
+  logic [7:0]           refill_context;
+  logic [2:0]           refill_turn;
+  logic [7:0]           refill_hold;
+  logic                 refill_read;
+  logic                 refill_load;
+  logic                 take_refill;
+  logic                 refill_link_reset;
+  logic [7:0]           waiting;
+
+  localparam logic [1:0] REFILL_IDLE = 2'd0;
+  localparam logic [1:0] REFILL_READ = 2'd1;
+  localparam logic [1:0] REFILL_DATA = 2'd2;
+  localparam logic [1:0] REFILL_LOAD = 2'd3;
 
   // a descriptor locks its context until its check has been decided, since the write-back
   // follows at once and has the arbiter ahead of any window access
@@ -113,10 +140,12 @@ module wde_ctx_pipe
   // a descriptor may start only when it can move into the check stage at the next edge
   assign pipe_free = ~address_valid & ~check_may_stall;
 
-  // write-back first, then a window access, then a descriptor, and a waiting window access
-  // holds descriptors back so that a stream for its context cannot lock it out
+  // write-back first, then a window access, a refill and a descriptor, and a waiting window
+  // access holds descriptors back so that a stream for its context cannot lock it out
+  assign refill_read = refill_state == REFILL_READ;
   assign take_window = ~write_back_valid & window_context_valid & ~locked & (window_context_write | ~address_valid);
-  assign take_descriptor = ~write_back_valid & ~window_context_valid & descriptor_valid & pipe_free;
+  assign take_refill = ~write_back_valid & ~window_context_valid & refill_read;
+  assign take_descriptor = ~write_back_valid & ~window_context_valid & ~refill_read & descriptor_valid & pipe_free;
   assign window_context_ready = take_window;
   assign descriptor_ready = take_descriptor;
 
@@ -125,14 +154,16 @@ module wde_ctx_pipe
       ram_address = write_back_context;
     end else if (window_context_valid) begin
       ram_address = window_context_index;
+    end else if (refill_read) begin
+      ram_address = refill_context;
     end else begin
       ram_address = descriptor_context;
     end
   end
 
-  assign ram_enable[0] = take_window | take_descriptor;
-  assign ram_enable[1] = take_window | take_descriptor;
-  assign ram_enable[2] = write_back_valid | take_window | take_descriptor;
+  assign ram_enable[0] = take_window | take_refill | take_descriptor;
+  assign ram_enable[1] = take_window | take_refill | take_descriptor;
+  assign ram_enable[2] = write_back_valid | take_window | take_refill | take_descriptor;
   assign ram_write = write_back_valid | (take_window & window_context_write);
   assign ram_write_data[0] = window_context_write_data[63:0];
   assign ram_write_data[1] = window_context_write_data[127:64];
@@ -322,15 +353,29 @@ module wde_ctx_pipe
     end
   end
 
-  // a passing descriptor goes to the grant queue, or to its port's park while the queue is
-  // full or the park still holds an older grant, and holds the check stage only while the
-  // park is full
+  // a passing descriptor goes to the grant queue, or waits behind the older grants of its
+  // port in the park and then in the pending store, and holds the check stage only while
+  // its context already has a stored grant
+  assign waiting = park_valid | refill_hold | list_valid;
+  assign park_open = ~refill_hold[check_port] & ~list_valid[check_port] & (~park_valid[check_port] | park_deliver[check_port]);
   assign error_free = ~error_valid | error_ready;
-  assign check_direct = check_first & check_ok & ~park_valid[check_port] & grant_space[check_port] & ~park_any;
-  assign check_park = check_valid & check_ok & ~check_direct & (~park_valid[check_port] | park_deliver[check_port]);
+  assign check_direct = check_first & check_ok & ~waiting[check_port] & grant_space[check_port] & ~park_any;
+  assign check_park = check_valid & check_ok & ~check_direct & park_open & ~refill_load;
+  assign check_store = check_valid & check_ok & ~check_direct & ~park_open & ~check_entry_busy;
   assign post_error = check_valid & ~check_ok & error_free;
-  assign check_leave = check_direct | check_park | post_error;
+  assign check_leave = check_direct | check_park | check_store | post_error;
   assign check_may_stall = check_valid & ~check_leave;
+
+  // whether the descriptor in the check stage has its context's entry taken, kept from the
+  // address stage on
+  logic [7:0] busy_context;
+
+  assign busy_context = address_descriptor ? address_context : check_context;
+
+  always_ff @(posedge clk) begin
+    check_entry_busy <= (entry_valid[busy_context] & ~(take_refill & (refill_context == busy_context)))
+                      | (check_store & (check_context == busy_context));
+  end
 
   // grant fields as the walker takes them
   typedef struct packed {
@@ -349,6 +394,8 @@ module wde_ctx_pipe
   localparam int PARK_SLICES = (PARK_WIDTH + 23) / 24;
 
   parked_t            check_grant;
+  parked_t            refill_grant;
+  parked_t            park_input;
   parked_t [7:0]      park_grant;
   parked_t            grant_out;
 
@@ -382,7 +429,7 @@ module wde_ctx_pipe
       park_turn <= 3'd0;
     end else begin
       for (int port = 0; port < 8; port++) begin
-        park_valid[port] <= (park_valid[port] & ~park_deliver[port]) | (check_park & (check_port == 3'(port)));
+        park_valid[port] <= (park_valid[port] & ~park_deliver[port]) | park_load[port];
       end
       if (park_any) begin
         park_turn <= park_port + 3'd1;
@@ -390,14 +437,20 @@ module wde_ctx_pipe
     end
   end
 
+  // a refill loads its park in a cycle of its own, so the parks share one input
+  assign park_input = refill_load ? refill_grant : check_grant;
+
   for (genvar port = 0; port < 8; port++) begin : park
     logic                   load;
     logic [PARK_SLICES-1:0] park_clk;
 
-    assign load = check_park & (check_port == 3'(port));
+    assign park_load[port] = (check_park & (check_port == 3'(port))) | (refill_load & (refill_port == 3'(port)));
+    assign load = park_load[port];
 
     always_ff @(posedge clk) begin
-      if (load) begin
+      if (refill_load & (refill_port == 3'(port))) begin
+        park_link_reset[port] <= refill_link_reset | link_reset_active[port];
+      end else if (load) begin
         park_link_reset[port] <= (check_decided & check_link_reset) | link_reset_active[port];
       end else begin
         park_link_reset[port] <= park_link_reset[port] | link_reset_active[port];
@@ -416,10 +469,192 @@ module wde_ctx_pipe
       localparam int WIDTH = (LOW + 24 > PARK_WIDTH) ? PARK_WIDTH - LOW : 24;
 
       always_ff @(posedge park_clk[slice]) begin
-        park_grant[port][LOW +: WIDTH] <= check_grant[LOW +: WIDTH];
+        park_grant[port][LOW +: WIDTH] <= park_input[LOW +: WIDTH];
       end
     end
   end
+
+  // pending store
+  wde_pending_store pending (
+    .clk(clk),
+    .reset(reset),
+    .test_mode(test_mode),
+    .append(check_store),
+    .append_port(check_port),
+    .append_context(check_context),
+    .append_transfer_tag(check_transfer_tag),
+    .append_length(check_length),
+    .append_link_reset((check_decided & check_link_reset) | link_reset_active[check_port]),
+    .take(take_refill),
+    .take_port(refill_port),
+    .take_context(refill_context),
+    .take_transfer_tag(take_transfer_tag),
+    .take_length(take_length),
+    .take_link_reset(take_link_reset),
+    .link_reset_active(link_reset_active),
+    .list_valid(list_valid),
+    .list_head(list_head),
+    .entry_valid(entry_valid)
+  );
+
+  // refill: choose a port whose park is free and whose list is not empty, read the head's
+  // context, then load the park
+  logic [7:0] refill_ready;
+  logic [2:0] refill_choice;
+
+  assign refill_ready = list_valid & ~park_valid;
+  assign refill_load = refill_state == REFILL_LOAD;
+
+  always_comb begin
+    refill_choice = 3'd0;
+    for (int step = 7; step >= 0; step--) begin
+      if (refill_ready[3'(refill_turn + 3'(step))]) begin
+        refill_choice = 3'(refill_turn + 3'(step));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refill_state <= REFILL_IDLE;
+      refill_turn <= 3'd0;
+    end else begin
+      case (refill_state)
+        REFILL_IDLE: begin
+          if (|refill_ready) begin
+            refill_state <= REFILL_READ;
+            refill_turn <= refill_choice + 3'd1;
+          end
+        end
+        REFILL_READ: begin
+          if (take_refill) begin
+            refill_state <= REFILL_DATA;
+          end
+        end
+        REFILL_DATA: begin
+          refill_state <= REFILL_LOAD;
+        end
+        default: begin
+          refill_state <= REFILL_IDLE;
+        end
+      endcase
+    end
+  end
+
+  for (genvar port = 0; port < 8; port++) begin : hold
+    assign refill_hold[port] = (refill_state != REFILL_IDLE) & (refill_port == 3'(port));
+  end
+
+  logic [1:0] refill_choose_clk;
+
+  wde_clock_gate #(.COPIES(2)) refill_choose_gate (
+    .clk(clk),
+    .enable((refill_state == REFILL_IDLE) & (|refill_ready)),
+    .test_enable(test_mode),
+    .gated_clk(refill_choose_clk)
+  );
+
+  always_ff @(posedge refill_choose_clk[0]) begin
+    refill_port <= refill_choice;
+  end
+
+  always_ff @(posedge refill_choose_clk[1]) begin
+    refill_context <= list_head[refill_choice];
+  end
+
+  // tag, length and link-reset flag from the store as the head leaves its list
+  logic [15:0] refill_transfer_tag;
+  logic [23:0] refill_length;
+  logic [1:0]  refill_take_clk;
+
+  wde_clock_gate #(.COPIES(2)) refill_take_gate (
+    .clk(clk),
+    .enable(take_refill),
+    .test_enable(test_mode),
+    .gated_clk(refill_take_clk)
+  );
+
+  always_ff @(posedge refill_take_clk[0]) begin
+    refill_transfer_tag <= take_transfer_tag;
+  end
+
+  always_ff @(posedge refill_take_clk[1]) begin
+    refill_length <= take_length;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_refill) begin
+      refill_link_reset <= take_link_reset;
+    end else begin
+      refill_link_reset <= refill_link_reset | link_reset_active[refill_port];
+    end
+  end
+
+  // the context words, and the grant's end: the next offset, or the offset of a passing
+  // descriptor of the same context that waits in the check stage, since that one has
+  // already written its own end back
+  logic [63:0] refill_destination;
+  logic [15:0] refill_initiator_tag;
+  logic [23:0] refill_hashed_destination;
+  logic [8:0]  refill_first_sge;
+  logic [9:0]  refill_sge_count;
+  logic [31:0] refill_end;
+  logic [31:0] refill_end_next;
+  logic        held_same;
+  logic [7:0]  refill_data_clk;
+
+  assign held_same = check_valid & check_decided & (check_status_held == STATUS_OK) & (check_context == refill_context);
+  assign refill_end_next = held_same ? check_offset : ram_read_data[2][63:32];
+
+  wde_clock_gate #(.COPIES(8)) refill_data_gate (
+    .clk(clk),
+    .enable(refill_state == REFILL_DATA),
+    .test_enable(test_mode),
+    .gated_clk(refill_data_clk)
+  );
+
+  always_ff @(posedge refill_data_clk[0]) begin
+    refill_destination[23:0] <= ram_read_data[0][23:0];
+  end
+
+  always_ff @(posedge refill_data_clk[1]) begin
+    refill_destination[47:24] <= ram_read_data[0][47:24];
+  end
+
+  always_ff @(posedge refill_data_clk[2]) begin
+    refill_destination[63:48] <= ram_read_data[0][63:48];
+  end
+
+  always_ff @(posedge refill_data_clk[3]) begin
+    refill_initiator_tag <= ram_read_data[1][15:0];
+  end
+
+  always_ff @(posedge refill_data_clk[4]) begin
+    refill_first_sge <= ram_read_data[1][29:21];
+    refill_sge_count <= ram_read_data[1][39:30];
+  end
+
+  always_ff @(posedge refill_data_clk[5]) begin
+    refill_hashed_destination <= ram_read_data[1][63:40];
+  end
+
+  always_ff @(posedge refill_data_clk[6]) begin
+    refill_end[15:0] <= refill_end_next[15:0];
+  end
+
+  always_ff @(posedge refill_data_clk[7]) begin
+    refill_end[31:16] <= refill_end_next[31:16];
+  end
+
+  assign refill_grant.context_index = refill_context;
+  assign refill_grant.transfer_tag = refill_transfer_tag;
+  assign refill_grant.offset = refill_end - {8'd0, refill_length};
+  assign refill_grant.length = refill_length;
+  assign refill_grant.destination = refill_destination;
+  assign refill_grant.initiator_tag = refill_initiator_tag;
+  assign refill_grant.hashed_destination = refill_hashed_destination;
+  assign refill_grant.first_sge = refill_first_sge;
+  assign refill_grant.sge_count = refill_sge_count;
 
   assign grant_out = park_any ? park_grant[park_port] : check_grant;
   assign grant_valid = park_any | check_direct;

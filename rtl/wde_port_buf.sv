@@ -27,7 +27,8 @@ module wde_port_buf #(
     end
   end
 
-  // the builder reads only in its own buffer phase and the writer avoids it
+  // the alignment path holds a write out of a read phase that the builder has claimed, and the
+  // builder makes no read in a phase that meets a write it has not claimed
   assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (reset_applied !== 2'b01)) !(write_hit && read_enable));
 
   wde_sram_256x256 memory (
