@@ -23,8 +23,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # outline, derived in the floorplan record
-export DIE_AREA  = 0 0 353.268 236.250
-export CORE_AREA = 1.080 1.080 352.188 235.170
+export DIE_AREA  = 0 0 379.836 252.720
+export CORE_AREA = 1.080 1.080 378.756 251.640
 
 # floorplan
 export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/floorplan.tcl

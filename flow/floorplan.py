@@ -24,6 +24,9 @@ CONTEXT_RAM_Y = 20.0
 
 HALO = 2.0
 
+# pass-through stages stay near their edge when the strips are deep
+PASS_DEPTH = 22.0
+
 # back-to-back memories keep their obstructions apart by four sites
 BACK_TO_BACK_GAP = 0.216
 
@@ -199,6 +202,8 @@ class Floorplan:
         if self.sge_end + self.halo > third:
             sys.exit("the SGE RAMs reach %.2f um, into the middle third from %.2f um"
                      % (self.sge_end, third))
+        north_strip = max(north_strip, self.height - PASS_DEPTH)
+        south_strip = min(south_strip, PASS_DEPTH)
         self.regions["pass_north"] = (third, north_strip, 2 * third, self.height)
         self.regions["pass_south"] = (third, 0.0, 2 * third, south_strip)
 

@@ -108,7 +108,7 @@ path-groups:
 	done; exit $$status
 
 # every clock gate's SE on test_mode in the final netlist
-CLOCK_GATE_COUNT ?= 1316
+CLOCK_GATE_COUNT ?= 1840
 GATE_NETLIST ?= $(FLOW_FINAL)/$(TOP).v
 
 .PHONY: gate-test-pins
