@@ -723,14 +723,16 @@ means for the adapter:
 
    * - Weakness
      - What it means for the adapter
-   * - A port holds at most three grants past the check (release 2.1; two
-       before). A fourth descriptor for a port whose three grants all wait
-       holds back every descriptor until that port retires a grant.
-     - A port without credit or connection can stall the other seven once
-       the receive transport block sends it a fourth XFER_RDY (a third
-       before release 2.1), and they run dry when their queued grants are
-       sent. The adapter avoids it if no more than three grants are
-       outstanding for a port that waits for its OPEN or for credit.
+   * - A port without credit holds back descriptors for other ports only
+       when two descriptors of one context wait for it beyond its grant
+       queue and park (release 2.2; before it, from the fourth descriptor
+       for that port in release 2.1 and the third before).
+     - A stream from targets that keep one XFER_RDY in flight for each
+       write command never does it, whatever the number of commands
+       waiting on a port (interface, Descriptor stream). A receive
+       transport block that passes a second XFER_RDY of one command before
+       the data of the first have been sent can stall the other seven
+       ports while that port waits for credit.
    * - A failed grant still has the reads of its frames planned before the
        failure issued, up to 8,192 bytes after the cause (release 1.1; in
        release 1.0 every read of the grant).

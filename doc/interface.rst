@@ -461,15 +461,20 @@ targets that keep the rule has at most one descriptor in flight for each
 context, and a port without credit then never holds back descriptors for
 other ports, whatever the number of contexts waiting on it.
 
+A first-burst descriptor and an XFER_RDY descriptor of one command count as
+two descriptors of that context, so a target that sends the XFER_RDY for
+the rest of a command before it has received the first burst goes beyond
+the rule.
+
 A stream beyond the rule is still processed in order and completely, but a
-port without credit can then hold back the others. A context has at most
-one grant in the pending store (specification, Pending grants), and a
-grant goes there only when two grants of its port are queued and one is
-parked. A further passing descriptor for a context that has a grant in the
-store holds the check stage until that grant has moved on to the park, and
-every later descriptor waits with it, whatever its port. Four descriptors
-for one context on a port without other grants are therefore taken without
-a hold.
+port without credit can then hold back the others. A grant waits in the
+pending store when its port's queue is full or an older grant of the port
+waits in its park, list or refill, and a context has at most one grant
+there (specification, Pending grants). A further passing descriptor for a
+context that has a grant in the store holds the check stage until that
+grant has left the store for the park, and every later descriptor waits
+with it, whatever its port. Four descriptors for one context on a port
+without other grants are therefore taken without a hold.
 
 
 Context
@@ -1021,10 +1026,16 @@ Conflicts and ordering
    * - Window write of a context with a grant in the pending store
      - The stored grant takes words 0 and 1 of the context as they are when
        it leaves the store, and its offset is the context's next offset at
-       that time less its length. A write that changes the next offset, the
-       port, the destination or the SGL of a command with a grant waiting
-       therefore changes that grant, and software must not make one. The
-       grant stays on the port of its check.
+       that time less its length. A grant stays on the port of its check.
+       Software cannot see whether a grant is queued, parked or stored, so
+       a window write of a context between the handshake of a passing
+       descriptor and its done entry gives that grant either the old or the
+       new destination, SGL and offset, and software must not make one
+       (release 2.1 kept the old values for every waiting grant).
+   * - Refill and window access on the same context
+     - The window access goes first at the arbiter. A window write before
+       the refill's RAM read applies to the grant, and one after it does
+       not.
    * - Write-back and a read of the same context
      - The write-back has the RAM. A descriptor that read the context
        before the write-back landed takes the written value by forwarding,

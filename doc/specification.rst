@@ -68,9 +68,15 @@ when all of its payload is in the buffer.
      -
    * - Context pipeline
      - ``wde_ctx_pipe``
-     - Arbitration of write-backs, window accesses and descriptors for the
-       context RAM, context check, write-back, per-context lock
+     - Arbitration of write-backs, window accesses, refills and
+       descriptors for the context RAM, context check, write-back,
+       per-context lock, parks and refill
      - 3 x 256x64
+   * - Pending store
+     - ``wde_pending_store``
+     - One waiting grant a context, in one list a port, with link-reset
+       marks
+     -
    * - Walker
      - ``wde_sge_walk``
      - Per-port grant queues, frame and read planning over the SGL
@@ -157,8 +163,9 @@ A descriptor enters the pipeline only when the address stage is empty and
 the check stage will not hold, so a descriptor can enter at most every
 second cycle. The write-back of one descriptor then falls in
 the address stage of the next, where it is forwarded, and each descriptor
-sees the next offset of the one before. While the check stage holds, no read
-enters, so no write-back can be missed.
+sees the next offset of the one before. While the check stage holds, no
+descriptor enters, so no write-back can be missed. A refill of the pending
+store and a window access still take the RAM then.
 
 A window write is written into the three RAMs in the cycle in which it wins
 the arbiter, and ``window_context_done`` is high in the next cycle. A window
@@ -189,53 +196,69 @@ Pending grants
 ~~~~~~~~~~~~~~
 
 A passing descriptor goes straight into its port's grant queue (edge 3) when
-the queue has space and no grant of that port is waiting. Otherwise the grant
-waits, in order of acceptance, first in the port's park and then in the
-pending store, so that descriptors for other ports go on.
+the queue has space and the port has no grant in its park, in its list in
+the pending store or in a refill. Otherwise the grant waits, in order of
+acceptance, first in the port's park and then in the pending store, so that
+descriptors for other ports go on.
 
 - The park is a register of one whole grant for each port. Parks pass their
   grants to the queues round robin and ahead of the check stage. A grant
   enters the park when the park is free and nothing of its port waits in the
-  store.
+  store or in a refill.
 - The pending store holds one grant for each context, in registers: its
   transfer tag, length and the index of the next context in its port's list,
   48 bits, with a valid bit. Each port keeps the head and tail of its list. A
   grant that cannot enter the queue or the park joins the tail of its port's
-  list.
+  list at edge 3, where the list and the context's valid bit change. The
+  entry itself is written at edge 4 from an append register, so that the
+  entries' clock gates take their enables from registers.
 - When a port's park is free and its list is not empty, the store moves the
   list's head into the park by a read of the context RAM (refill). In cycle
-  F0 the head is chosen round robin among those ports. In F1 the refill has
-  the RAM, below a write-back and a window access and ahead of a descriptor,
-  which waits that cycle, and the head leaves the list. In F2 the three
-  words are registered, and at edge F3 the park takes the grant with the
-  destination, initiator tag, hashed destination and SGL from words 0 and 1,
-  and the offset equal to the context's next offset less the grant's
-  length. One refill is in flight at a time, and the port's park is held
-  for it from F0.
+  F0 the head is chosen round robin among those ports, and the park is held
+  for it from then on. In F1 the refill has the RAM, below a write-back and a
+  window access and ahead of a descriptor, which waits that cycle, and it
+  copies the head's tag, length and link into its own registers. The entry
+  is free from edge F1, and the list's head moves on at edge F2. In F2 the
+  refill's registers take the destination, initiator tag, hashed destination
+  and SGL from words 0 and 1 and the grant's end, and at edge F3 the park
+  takes the grant with the offset equal to that end less the grant's length.
+  One refill is in flight at a time.
 
-The refill's offset is right because a context has at most one grant in the
-store, and no later passing descriptor of that context can enter the queue
-or the park while its port's list holds that grant, so none has written a
-next offset beyond it. The exception is a passing descriptor that waits in
+When the refill takes the only grant of a list in the cycle in which another
+grant of that port joins it, the new grant becomes the head. The refill needs
+nothing from the check stage, so it runs while the check stage holds.
+
+The grant's end is the context's next offset, read in F1. It is right because
+a context has at most one grant in the store, and no later passing
+descriptor of that context can enter the queue or the park while its port's
+list or refill holds that grant, so none has written a next offset beyond
+it. The exception is a passing descriptor of the same context that waits in
 the check stage because its context already has a grant in the store. It
 has written its next offset back, and its own offset is the stored grant's
-end, so a refill for that context in F2 takes the offset from the check
-stage instead. A stream that keeps SAS's rule of one XFER_RDY in flight for
-each write command never has two grants of one context waiting (see the
-interface, Descriptor stream). A passing descriptor whose context already
-has a grant in the store holds the check stage until the refill has taken
-that grant, and every later descriptor waits with it. A port can therefore
-take four descriptors for one context, two queued, one parked and one
-stored, before the check stage holds.
+end, so a refill for that context whose check stage holds such a descriptor
+in F2 takes the end from that descriptor's offset instead. The held
+descriptor can leave the check stage at edge F2 at the earliest, so it is
+still there in F2.
+
+A stream that keeps SAS's rule of one XFER_RDY in flight for each write
+command never has two grants of one context waiting (see the interface,
+Descriptor stream). A passing descriptor whose context already has a grant
+in the store holds the check stage until the refill has taken that grant,
+and every later descriptor waits with it. A port without other grants can
+therefore take four descriptors for one context, two queued, one parked and
+one stored, before the check stage holds.
 
 A passing grant that waits in the check stage, a park, the store or the
 refill while its port's link half is in reset enters the grant queue with
-status LINK_RESET, as the grants already queued get it. For the store, each
-port marks the tail of its list when it sees the link reset, and every grant
-up to the marked one leaves the store with the flag. A core reset empties
-the parks, the lists and the refill. A window write of a context whose grant
-waits in the store applies to that grant (see the interface, Conflicts and
-ordering).
+status LINK_RESET, as the grants already queued get it. For the store, a
+port that sees the link reset marks the tail of its list as the list stands
+after that cycle's append and refill, and sets no mark when the list is then
+empty. A grant that joins the list with the flag, one that waited in the
+check stage through the reset, moves the mark to itself. Every grant up to
+the marked one leaves the store with the flag, and the mark ends when the
+marked grant leaves. A core reset empties the parks, the lists, the valid
+bits and the refill. A window write of a context whose grant waits in the
+store applies to that grant (see the interface, Conflicts and ordering).
 
 Walker
 ~~~~~~
@@ -916,8 +939,9 @@ Each domain alone
      - Behaviour when asserted alone
    * - ``core_rst_n``
      - Synchronized by two core_clk registers. It clears all core state:
-       locks, grant queues, tags, slots, burst queues, the R skid buffer,
-       credits, connection copies, the done queue and the frame builders.
+       locks, parks, the pending store's lists and valid bits, the refill,
+       grant queues, tags, slots, burst queues, the R skid buffer, credits,
+       connection copies, the done queue and the frame builders.
        ``desc_ready``, ``axi_arvalid`` and ``axi_rready`` are low from the
        first edge at which the synchronized reset is seen until the first
        edge after it is released. It is also the AXI ARESETn and the reset of
@@ -948,7 +972,8 @@ Each domain alone
        halves. It is also the reset of the link layer behind ``port_*``,
        which drops its connections, OPENs and frames with it. The core sees
        it through a further synchronizer, takes every connection as closed
-       with its credit at zero, ends each queued grant with LINK_RESET and
+       with its credit at zero, ends each queued, parked or stored grant with
+       LINK_RESET (the store by its mark, see Pending grants) and
        discards the frames not yet sent, whose reads in flight complete and
        are dropped. A grant whose last frame was issued but has not ended on
        the port also ends with LINK_RESET. STATUS shows the ports in reset
@@ -2073,25 +2098,14 @@ progress at a close by the link layer, SGE window writes during a grant
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* A port holds at most three grants past the check, two in its queue and
-  one in its park. A fourth descriptor for a port whose three grants all
-  wait holds the check stage, and every later descriptor with it, until that
-  port retires a grant. The descriptor stream is in order, so every
-  descriptor that a blocked port cannot move must be stored before later
-  ones can pass it. SAS lets a target keep one XFER_RDY in flight for each
-  write command, so a port can be sent one a context, up to 256. Storing
-  them needs a table of 256 grants of at least 48 bits (transfer tag,
-  length and a link, with the offset from the context). Every word of the
-  block's memories is already assigned, and in registers the table would
-  take about 3,600 um2 (12,288 bits at 0.2916 um2, the area of a register
-  in release_8's synthesis) against the 157 um2 that pass_6 leaves under the
-  cell-area goal. ``test=port_stall`` of the extra bench runs three
-  descriptors a port beside a port without credit and passes.
+* A port without credit holds back descriptors for the other ports only
+  for a descriptor stream beyond the interface's Descriptor stream rule:
+  a passing descriptor whose context already has a grant in the pending
+  store holds the check stage until that grant has moved on to the park.
   ``make port-stall-deep`` runs the extra bench's ``test=port_stall_deep``
-  with 4 descriptors on one context, 16 on eight contexts, 64 on one
-  context and 249 on 249 contexts for the port without credit, and fails in
-  each case, with no frame sent on ports 1 to 7 and at most two of their
-  21 descriptors taken (a listed miss).
+  for streams within the rule and passes. ``make port-stall-beyond`` runs it
+  with two descriptors a context on eight contexts and with 64 on one
+  context, both beyond the rule, and fails as the rule says (a listed miss).
 * The full-rate run gives 19.166 GB/s at 25 tags against 19.2 GB/s, and
   passes at 24 and from 26 to 32 tags. At 25 tags each port has three reads
   in flight and one port in turn a fourth, as the AR round robin passes the
@@ -2104,8 +2118,7 @@ Known weaknesses
   ports do not show which one will be reported.
 * A failed grant's done entry waits until the reads of its planned frames
   have returned and the frames are discarded, about one host round trip
-  after the failure, and a fourth descriptor held for its port waits as
-  long.
+  after the failure.
 * A frame whose bytes are all in the SGL is discarded as the short frame when
   the SGL ends exactly at its end before the grant ends.
 * On pass_6 the core skew is 73.1 ps (limit 80, aim 70) and the latest
@@ -2151,8 +2164,8 @@ Known weaknesses
   index matters only in cycles where the index register's gate is closed
   (equivalent), and the link half's RRDY count in the closing state is
   never read, since both credit counts restart at the next open. The two
-  scheduler mutants below are release 1.1's. The extra bench's other six
-  runs hold rules at the ports:
+  scheduler mutants below are release 1.1's. The extra bench's other runs
+  hold rules at the ports:
 
   * ``window_hold`` needs a context read through the window to end its data
     phase within 5 fab cycles while port 0 has no credit and while the done
@@ -2173,6 +2186,27 @@ Known weaknesses
     and every frame whole when such a stream meets the start of a frame on
     ports 1, 4 and 7, from about 30 core cycles before its first word to 40
     after it.
+  * ``port_stall_deep`` gives port 0, without credit, any number of 4 KB
+    or 1 KB grants spread round robin over its contexts, ahead of three
+    4 KB grants for each of contexts 1 to 7, and needs ports 1 to 7 to send
+    their 12 frames at 98% of the link rate within 6,500 ns and two core
+    cycles for each grant of port 0. ``port_stall_spread`` does the same
+    with one 512-byte grant on each of N contexts of port 0, all to one
+    destination, with DONE read as it goes, within 7,000 core cycles and
+    four for each grant of port 0. The sign-off runs four grants on one
+    context, 249 on 249 contexts and 240 spread, and ``make
+    port-stall-deep`` runs 4:1, 249:249 and 8, 16, 64 and 240 spread.
+  * ``pending_link_reset``, ``pending_core_reset``, ``pending_window`` and
+    ``pending_hold`` hold 12 grants of port 0 (4 for the hold) in the
+    pending store, each context with its own next offset and length. A
+    link reset must end every one with LINK_RESET in order and leave the
+    next grant of the last context OK at the next offset past its failed
+    grant. After a core reset fresh grants must run with no stale grant
+    seen. A window read of each waiting context must end within 5 fab
+    cycles with its next offset past its grant. A fifth grant on one
+    context must hold back later descriptors, as the interface's
+    Descriptor stream rule says, until port 0 gets credit, and every
+    grant must then end whole and in order.
 * The project's hold record names the domain pair of a hold cell by the
   functional mode's worst path through it, so the 1,016 cells on shift-mode
   paths that the functional mode does not time for hold count there as on
