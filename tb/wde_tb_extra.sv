@@ -1599,6 +1599,549 @@ module wde_tb_extra;
     expect_done_order(order, what);
   endtask
 
+  // Port 0 without credit holds grants on contexts 8 to 11, two queued, one
+  // parked and the fourth alone in the pending store. Its credit then frees the
+  // park, and the refill takes the store's only grant of port 0. Each grant
+  // carries one to two frames (pending_length), so a point lasts a few
+  // microseconds.
+  localparam int REFILL_WAITING = 4;
+  localparam int REFILL_PARKED = 2;
+  localparam int REFILL_SETTLE_CYCLES = 400;
+  localparam int REFILL_APPEND_SPAN = 11;
+  localparam int REFILL_APPEND_NEEDED = 7;
+  localparam int REFILL_RESET_FIRST = -20;
+  localparam int REFILL_RESET_LAST = 8;
+  localparam int REFILL_TRAFFIC = 5;
+
+  // address handshakes on the read master, by address
+  realtime read_issued_at [bit [63:0]];
+
+  always @(posedge core_clk) begin
+    if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+      read_issued_at[axi_araddr] = $realtime;
+    end
+  end
+
+  function automatic int cycles_between(input realtime from, input realtime to);
+    return int'((to - from) / core_period);
+  endfunction
+
+  function automatic bit [63:0] first_read_address(input int g);
+    return segment_address[grants[g].segment_first];
+  endfunction
+
+  function automatic realtime first_read_at(input int g, input string what);
+    if (!read_issued_at.exists(first_read_address(g))) begin
+      check_failed($sformatf("%s: no read at 0x%0h for transfer tag 0x%0h", what, first_read_address(g),
+                             grants[g].transfer_tag), grants[g].port);
+      return 0.0;
+    end
+    return read_issued_at[first_read_address(g)];
+  endfunction
+
+  // Cycles from the handshake of a descriptor that goes straight into the empty
+  // grant queue of port 0 (edge 3) to the handshake of its first read. A grant
+  // that a park passes to the queue at edge Q makes its first read at edge
+  // Q + cycles - 3, with the same walk.
+  task automatic measure_first_read(input int index, input int length, input string what, output int cycles);
+    int g;
+
+    g = send(index, length);
+    wait_grant(g, 10000.0, what);
+    expect_whole(g, what);
+    cycles = cycles_between(grants[g].accepted_at, first_read_at(g, what));
+    $display("%s: a grant of context %0d straight into the empty queue of port 0 reads the host %0d cycles after its descriptor",
+             what, index, cycles);
+    wait_port_idle(0, what);
+  endtask
+
+  task automatic refill_fill(input string what, output int first);
+    realtime deadline;
+
+    credit_hold[0] = 1'b1;
+    first = grant_count;
+    for (int k = 0; k < REFILL_WAITING; k++) begin
+      void'(send(PENDING_FIRST_CONTEXT + k, pending_length(k)));
+    end
+    wait_accepted();
+    deadline = $realtime + 5000.0;
+    while (!port_connected[0] && $realtime < deadline) begin
+      @(negedge link_clk);
+    end
+    if (!port_connected[0]) begin
+      check_failed($sformatf("%s: port 0 did not open for its grants", what), 0);
+    end
+    repeat (REFILL_SETTLE_CYCLES) @(posedge core_clk);
+    expect_none_done(first, grant_count, what);
+  endtask
+
+  // Credit for port 0, timed from the link edge that raises its first RRDY
+  // pulse. The credit is released after a link edge that lies within 0.5% of a
+  // core cycle of the given phase and in one cycle of the builders' four-cycle
+  // buffer read turn. The crossings and the builder then take the same cycles
+  // from the RRDY to the refill at every point, so a sweep moves by whole core
+  // cycles alone.
+  localparam real REFILL_PHASE_WIDTH = 0.005;
+
+  longint core_edges = 0;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+  end
+
+  task automatic refill_release(input string what, input real phase, output realtime anchor);
+    realtime deadline;
+    real distance;
+
+    do begin
+      @(posedge link_clk);
+      distance = $realtime / core_period - 0.5 - phase;
+      distance -= $floor(distance);
+    end while (distance >= REFILL_PHASE_WIDTH || core_edges % 4 != 0);
+    credit_hold[0] = 1'b0;
+    deadline = $realtime + 5000.0;
+    while (port_rrdy[0] !== 1'b1 && $realtime < deadline) begin
+      @(negedge link_clk);
+    end
+    if (port_rrdy[0] !== 1'b1) begin
+      check_failed($sformatf("%s: port 0 got no RRDY", what), 0);
+    end
+    anchor = $realtime - link_period / 2.0;
+  endtask
+
+  function automatic void expect_port0_whole(input int first, input int last, input string what);
+    int order [$];
+    for (int g = first; g < last; g++) begin
+      expect_whole(g, what);
+      if (grants[g].port == 0) begin
+        order.push_back(g);
+      end
+    end
+    expect_done_order(order, what);
+  endfunction
+
+  // A point without a new descriptor, for the cycles from port 0's first RRDY
+  // to the edge at which the parked grant enters the queue.
+  task automatic refill_calibrate(input string what, input int first_read, input real phase, output int queue_cycles);
+    int first;
+    longint words;
+    realtime anchor;
+    realtime moved;
+
+    refill_fill(what, first);
+    words = tx_words[0];
+    refill_release(what, phase, anchor);
+    while (tx_words[0] == words) begin
+      @(negedge link_clk);
+    end
+    moved = $realtime - link_period / 2.0;
+    wait_range_settled(first, grant_count, 20000.0, what);
+    expect_port0_whole(first, grant_count, what);
+    queue_cycles = cycles_between(anchor, first_read_at(first + REFILL_PARKED, what)) - (first_read - 3);
+    $display("%s: after port 0's first RRDY its first word moves %0d cycles later and the parked grant enters the queue %0d cycles later",
+             what, cycles_between(anchor, moved), queue_cycles);
+    wait_port_idle(0, what);
+  endtask
+
+  task automatic wait_until(input realtime target);
+    while ($realtime < target) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // The new descriptor is taken delay core cycles after port 0's first RRDY.
+  // By the specification's timing the park is free from edge Q, the refill
+  // chooses in F0 = cycle Q + 1 and reads the RAM in F1 = Q + 2, and a
+  // descriptor taken at edge Q - 1 is checked in cycle Q + 2. Its check
+  // therefore falls first_read - 2 cycles plus its handshake less the parked
+  // grant's first read from the refill's read. At an offset of -1 the
+  // descriptor's write-back takes F1 and the read moves on by one cycle, and
+  // at 2 the descriptor meets the refill at the arbiter and waits one cycle.
+  task automatic refill_append_point(input string name, input int index, input int delay, input real phase,
+                                     input int first_read, output int offset);
+    int first;
+    int added;
+    int errors_before;
+    realtime anchor;
+    string what;
+
+    what = $sformatf("%s, descriptor %0d cycles after the first RRDY", name, delay);
+    refill_fill(what, first);
+    refill_release(what, phase, anchor);
+    wait_until(anchor + real'(delay) * core_period);
+    errors_before = errors;
+    added = send(index, pending_length(REFILL_WAITING));
+    wait_range_settled(first, grant_count, 20000.0, what);
+    expect_port0_whole(first, grant_count, what);
+    offset = cycles_between(first_read_at(first + REFILL_PARKED, what), grants[added].accepted_at) + first_read - 2;
+    $display("%s: its check %0d cycles %s the refill's read, %0d of %0d grants ended OK and whole, %0d errors", what,
+             (offset < 0) ? -offset : offset, (offset < 0) ? "before" : "after", count_whole(first, grant_count),
+             grant_count - first, errors - errors_before);
+    wait_port_idle(0, what);
+    wait_port_idle(grants[added].port, what);
+  endtask
+
+  function automatic int count_whole(input int first, input int last);
+    int whole;
+    whole = 0;
+    for (int g = first; g < last; g++) begin
+      whole += grants[g].done_seen && grants[g].done_status == STATUS_OK && grants[g].frames_seen == grants[g].frames;
+    end
+    return whole;
+  endfunction
+
+  // The descriptor on context 12 moves one core cycle at a time over a window
+  // that the calibration centres on the refill's read, and every offset from 7
+  // cycles before the read to 7 after it must be met.
+  task automatic run_pending_refill_append();
+    int first_read;
+    int queue_cycles;
+    int centre;
+    int offset;
+    int earliest;
+    int latest;
+    bit covered [2 * REFILL_APPEND_NEEDED + 1];
+    string pattern;
+    string what;
+
+    what = "pending refill append";
+    setup_pending(REFILL_WAITING + 1);
+    measure_first_read(PENDING_FIRST_CONTEXT + REFILL_PARKED, pending_length(REFILL_PARKED), what, first_read);
+    refill_calibrate(what, first_read, 0.0, queue_cycles);
+
+    covered = '{default: 0};
+    centre = queue_cycles - 3;
+    for (int delay = centre - REFILL_APPEND_SPAN; delay <= centre + REFILL_APPEND_SPAN; delay++) begin
+      refill_append_point(what, PENDING_FIRST_CONTEXT + REFILL_WAITING, delay, 0.0, first_read, offset);
+      if (delay == centre - REFILL_APPEND_SPAN || offset < earliest) begin
+        earliest = offset;
+      end
+      if (delay == centre - REFILL_APPEND_SPAN || offset > latest) begin
+        latest = offset;
+      end
+      if (offset >= -REFILL_APPEND_NEEDED && offset <= REFILL_APPEND_NEEDED) begin
+        covered[offset + REFILL_APPEND_NEEDED] = 1'b1;
+      end
+    end
+
+    pattern = "";
+    foreach (covered[i]) begin
+      pattern = {pattern, covered[i] ? "x" : "-"};
+    end
+    $display("%s: %0d points, checks from %0d cycles before the refill's read to %0d after it, offsets -%0d to %0d met: %s",
+             what, 2 * REFILL_APPEND_SPAN + 1, -earliest, latest, REFILL_APPEND_NEEDED, REFILL_APPEND_NEEDED, pattern);
+    foreach (covered[i]) begin
+      if (!covered[i]) begin
+        check_failed($sformatf("%s: no point had its check %0d cycles from the refill's read", what,
+                               i - REFILL_APPEND_NEEDED));
+      end
+    end
+  endtask
+
+  // after the flush port 0 again has no credit while it takes five grants, so
+  // that two of them pass through the store, and each other port takes one
+  task automatic refill_traffic(input string what);
+    int first;
+    int order [$];
+
+    credit_hold[0] = 1'b1;
+    first = grant_count;
+    for (int k = 0; k < REFILL_TRAFFIC; k++) begin
+      void'(send(PENDING_FIRST_CONTEXT + k, pending_length(k)));
+    end
+    for (int p = 1; p < PORTS; p++) begin
+      void'(send(p, 2048));
+    end
+    wait_accepted();
+    repeat (REFILL_SETTLE_CYCLES) @(posedge core_clk);
+    expect_none_done(first, first + REFILL_TRAFFIC, what);
+    credit_hold[0] = 1'b0;
+    wait_range_settled(first, grant_count, 20000.0, what);
+    expect_port0_whole(first, grant_count, what);
+    if (count_whole(first, grant_count) != grant_count - first) begin
+      check_failed($sformatf("%s: %0d of the %0d grants after the flush ended OK and whole", what,
+                             count_whole(first, grant_count), grant_count - first));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_idle(p, what);
+    end
+  endtask
+
+  // link_rst_n falls at a core edge, fall cycles after the edge at which the
+  // parked grant entered the queue in the calibration. The core records the
+  // reset about 14 cycles after the fall, and the refill runs in cycles Q + 1 to
+  // Q + 4, so falls from -20 to 8 reach the core from before the refill to well
+  // after it. The first grant's frame starts on the port a few cycles before Q,
+  // and may have moved its last word or not, so it ends OK or LINK_RESET. The
+  // three behind it waited through the reset. Where push_delay is not
+  // negative, a descriptor for port 5 is taken that many cycles after the
+  // first RRDY, so that its write-back takes the refill's cycle F1 and moves
+  // the read on by one cycle, unless it failed its check in the reset.
+  task automatic refill_reset_point(input int fall, input real phase, input int queue_cycles, input int push_delay,
+                                    output longint moved);
+    int first;
+    int added;
+    int order [$];
+    int reset_count;
+    longint words;
+    realtime anchor;
+    string what;
+
+    what = $sformatf("pending refill reset, link phase %0.2f, %slink_rst_n %0d cycles %s the parked grant's move", phase,
+                     (push_delay < 0) ? "" : "write-back in F1, ", (fall < 0) ? -fall : fall, (fall < 0) ? "before" : "after");
+    refill_fill(what, first);
+    allow_status(first, STATUS_LINK_RESET);
+    order.push_back(first);
+    for (int g = first + 1; g < grant_count; g++) begin
+      expect_only(g, STATUS_LINK_RESET);
+      order.push_back(g);
+    end
+    added = -1;
+    words = tx_words[0];
+    refill_release(what, phase, anchor);
+    fork
+      begin
+        wait_until(anchor + real'(queue_cycles + fall) * core_period);
+        link_reset_request = PENDING_RESET_CYCLES;
+        link_rst_n <= 1'b0;
+      end
+      begin
+        if (push_delay >= 0) begin
+          wait_until(anchor + real'(push_delay) * core_period);
+          added = send(REFILL_PUSH_CONTEXT, pending_length(REFILL_WAITING));
+          allow_status(added, STATUS_LINK_RESET);
+        end
+      end
+    join
+
+    wait_link_flush(what);
+    wait_range_settled(first, grant_count, 10000.0, what);
+    if (added >= 0 && grants[added].done_seen && grants[added].done_status == STATUS_LINK_RESET) begin
+      follower_context(added, what);
+    end
+    expect_done_order(order, what);
+    reset_count = 0;
+    foreach (order[i]) begin
+      reset_count += grants[order[i]].done_seen && grants[order[i]].done_status == STATUS_LINK_RESET;
+    end
+    moved = tx_words[0] - words;
+    $display("%s: %0d words moved on port 0 before the reset, %0d of %0d grants ended LINK_RESET, the first %s with %0d of %0d frames",
+             what, moved, reset_count, order.size(),
+             grants[first].done_seen ? status_name(grants[first].done_status) : "without a done entry",
+             grants[first].frames_seen, grants[first].frames);
+    refill_traffic(what);
+  endtask
+
+  // A link edge samples the fall, and a link edge also starts the refill, so
+  // one sweep sees the reset reach the core in steps of three to four cycles
+  // at fixed places against the refill. The sweep therefore runs at two phases
+  // of link_clk against core_clk, a quarter of a core cycle apart, and again
+  // with the descriptor for port 5 whose write-back moves the refill's read by
+  // one cycle. That descriptor's delay is found as in test=pending_refill_append.
+  localparam real REFILL_RESET_PHASES [2] = '{0.0, 0.25};
+  localparam int REFILL_RESET_AIM = -1;
+  localparam int REFILL_PUSH_CONTEXT = 5;
+
+  task automatic run_pending_refill_reset();
+    int first_read;
+    int queue_cycles;
+    int push_delay;
+    int offset;
+    longint moved;
+    longint first_moved;
+    string counts;
+    string what;
+
+    what = "pending refill reset";
+    setup_pending(REFILL_TRAFFIC);
+    measure_first_read(PENDING_FIRST_CONTEXT + REFILL_PARKED, pending_length(REFILL_PARKED), what, first_read);
+
+    foreach (REFILL_RESET_PHASES[i]) begin
+      for (int series = 0; series < 2; series++) begin
+        string label;
+        label = $sformatf("%s, link phase %0.2f%s", what, REFILL_RESET_PHASES[i],
+                          (series == 0) ? "" : ", write-back in F1");
+        refill_calibrate(label, first_read, REFILL_RESET_PHASES[i], queue_cycles);
+        push_delay = -1;
+        if (series == 1) begin
+          push_delay = queue_cycles - 3 + REFILL_RESET_AIM;
+          for (int try = 0; try < 3; try++) begin
+            refill_append_point(label, REFILL_PUSH_CONTEXT, push_delay, REFILL_RESET_PHASES[i], first_read, offset);
+            if (offset == REFILL_RESET_AIM) begin
+              break;
+            end
+            push_delay += REFILL_RESET_AIM - offset;
+          end
+          if (offset != REFILL_RESET_AIM) begin
+            check_failed($sformatf("%s: no delay put the descriptor's check %0d cycles from the refill's read", label,
+                                   REFILL_RESET_AIM));
+          end
+        end
+
+        counts = "";
+        for (int fall = REFILL_RESET_FIRST; fall <= REFILL_RESET_LAST; fall++) begin
+          refill_reset_point(fall, REFILL_RESET_PHASES[i], queue_cycles, push_delay, moved);
+          if (fall == REFILL_RESET_FIRST) begin
+            first_moved = moved;
+          end
+          counts = $sformatf("%s%s%0d", counts, (fall == REFILL_RESET_FIRST) ? "" : " ", moved);
+        end
+        $display("%s: link_rst_n from %0d to %0d cycles after the parked grant's move, words moved on port 0 before it: %s",
+                 label, REFILL_RESET_FIRST, REFILL_RESET_LAST, counts);
+        if (first_moved != 0 || moved == 0) begin
+          check_failed($sformatf("%s: the sweep must start before the first word of port 0 and end after it", label));
+        end
+      end
+    end
+  endtask
+
+  // Five grants on one context of port 0 without credit: two queued, one parked,
+  // one stored, and the fifth holds the check stage, with a descriptor for port 1
+  // waiting behind it. A link reset then comes. With the done queue full, and
+  // two finished grants of port 0 waiting for it, nothing of port 0 can move until
+  // DONE is read after the flush, so the fifth joins the store only then.
+  localparam int HELD_FILLERS = 15;
+  localparam int HELD_FINISHED = 3;
+
+  task automatic held_reset_phase(input bit queue_full);
+    int order [$];
+    int held;
+    int follower;
+    int later;
+    int after [PORTS];
+    int sent_before [PORTS];
+    int reset_count;
+    bit [31:0] value;
+    realtime deadline;
+    string what;
+
+    what = $sformatf("pending held reset, done queue %s", queue_full ? "full" : "free");
+    if (queue_full) begin
+      pause_polling();
+      for (int i = 0; i < HELD_FILLERS; i++) begin
+        void'(queue_descriptor(2'd2, PENDING_FIRST_CONTEXT, context_next_offset(PENDING_FIRST_CONTEXT), 64));
+      end
+      wait_accepted();
+      wait_done_count(HELD_FILLERS, what);
+      sent_before[0] = frames_sent[0];
+      for (int i = 0; i < HELD_FINISHED; i++) begin
+        void'(send(PENDING_FIRST_CONTEXT, 64));
+      end
+      deadline = $realtime + 5000.0;
+      while (frames_sent[0] < sent_before[0] + HELD_FINISHED && $realtime < deadline) begin
+        @(negedge link_clk);
+      end
+      wait_port_idle(0, what);
+      wait_done_count(16, what);
+    end
+
+    credit_hold[0] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      sent_before[p] = frames_sent[p];
+    end
+    for (int i = 0; i <= REFILL_WAITING; i++) begin
+      order.push_back(send(PENDING_FIRST_CONTEXT, pending_length(i)));
+      expect_only(order[i], STATUS_LINK_RESET);
+    end
+    held = order[REFILL_WAITING];
+    follower = send(1, 4096);
+    if (!queue_full) begin
+      allow_status(follower, STATUS_LINK_RESET);
+    end
+
+    deadline = $realtime + 5000.0;
+    while (!grants[follower].accepted && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    #(PENDING_HOLD_NS);
+    if (!grants[held].accepted || !grants[follower].accepted) begin
+      check_failed($sformatf("%s: transfer tags 0x%0h and 0x%0h were not both taken", what, grants[held].transfer_tag,
+                             grants[follower].transfer_tag));
+    end
+    if (frames_sent[1] != sent_before[1] || grants[follower].done_seen) begin
+      check_failed($sformatf("%s: port 1 sent %0d frames behind transfer tag 0x%0h, which should hold the check stage",
+                             what, frames_sent[1] - sent_before[1], grants[held].transfer_tag), 1);
+    end
+    if (frames_sent[0] != sent_before[0]) begin
+      check_failed($sformatf("%s: port 0 sent %0d frames without credit", what, frames_sent[0] - sent_before[0]), 0);
+    end
+
+    link_reset_request = PENDING_RESET_CYCLES;
+    wait_link_flush(what);
+    if (queue_full) begin
+      ahb_read(REG_STATUS, value);
+      if (value[20:16] != 5'd16) begin
+        check_failed($sformatf("%s: STATUS 0x%08h after the flush, expected a full done queue", what, value));
+      end
+      poll_enable = 1'b1;
+    end
+    credit_hold[0] = 1'b0;
+    wait_range_settled(order[0], grant_count, 10000.0, what);
+    expect_done_order(order, what);
+    reset_count = 0;
+    foreach (order[i]) begin
+      reset_count += grants[order[i]].done_seen && grants[order[i]].done_status == STATUS_LINK_RESET;
+    end
+    $display("%s: %0d of %0d grants of context %0d ended LINK_RESET, the descriptor for port 1 behind them %s", what,
+             reset_count, order.size(), PENDING_FIRST_CONTEXT,
+             grants[follower].done_seen ? status_name(grants[follower].done_status) : "without a done entry");
+    if (grants[follower].done_seen && grants[follower].done_status == STATUS_LINK_RESET) begin
+      follower_context(follower, what);
+    end
+
+    later = send(PENDING_FIRST_CONTEXT, 3000);
+    for (int p = 1; p < PORTS; p++) begin
+      after[p] = send(p, 2048);
+    end
+    wait_range_settled(later, grant_count, 20000.0, what);
+    expect_whole(later, what);
+    for (int p = 1; p < PORTS; p++) begin
+      expect_whole(after[p], what);
+    end
+    $display("%s: the next grant of context %0d, at offset 0x%0h past the held one at 0x%0h, ended %s with %0d of %0d frames",
+             what, PENDING_FIRST_CONTEXT, grants[later].offset, grants[held].offset,
+             grants[later].done_seen ? status_name(grants[later].done_status) : "without a done entry",
+             grants[later].frames_seen, grants[later].frames);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_idle(p, what);
+    end
+  endtask
+
+  // A descriptor that ends LINK_RESET failed its check and left its context's
+  // next offset, or passed before the reset was seen and moved it. The done
+  // entry does not tell which, so the context is read through the window.
+  task automatic follower_context(input int g, input string what);
+    bit [191:0] value;
+    bit [31:0] passed;
+    int index;
+
+    index = grants[g].context_index;
+    passed = grants[g].offset + 32'(grants[g].length);
+    pause_polling();
+    read_context(index, value);
+    poll_enable = 1'b1;
+    if (value[191:160] == grants[g].offset) begin
+      context_image[index][191:160] = grants[g].offset;
+      for (int i = expected_reads[grants[g].port].size() - 1; i >= 0; i--) begin
+        if (expected_reads[grants[g].port][i].grant == g) begin
+          expected_reads[grants[g].port].delete(i);
+        end
+      end
+    end else if (value[191:160] != passed) begin
+      check_failed($sformatf("%s: context %0d reads a next offset of 0x%0h after transfer tag 0x%0h ended LINK_RESET, expected 0x%0h or 0x%0h",
+                             what, index, value[191:160], grants[g].transfer_tag, grants[g].offset, passed));
+      context_image[index][191:160] = value[191:160];
+    end
+    $display("%s: context %0d reads a next offset of 0x%0h, so transfer tag 0x%0h %s", what, index, value[191:160],
+             grants[g].transfer_tag, (value[191:160] == grants[g].offset) ? "failed its check" : "passed its check");
+  endtask
+
+  task automatic run_pending_held_reset();
+    setup_pending(1);
+    held_reset_phase(1'b0);
+    held_reset_phase(1'b1);
+  endtask
+
   // core reset of a few cycles with polling stopped. Grants not yet reported are
   // dropped at the first edge that samples the reset.
   task automatic pulse_core_reset(input int cycles);
@@ -2325,6 +2868,9 @@ module wde_tb_extra;
         void'($value$plusargs("stall_grants=%d", pending_grants));
         watchdog_ns = 150000.0;
       end
+      "pending_refill_append": watchdog_ns = 400000.0;
+      "pending_refill_reset": watchdog_ns = 2000000.0;
+      "pending_held_reset": watchdog_ns = 150000.0;
       "core_reset_ok": watchdog_ns = 150000.0;
       "link_late": watchdog_ns = 100000.0;
       "read_yield": watchdog_ns = 150000.0;
@@ -2344,6 +2890,9 @@ module wde_tb_extra;
       "pending_core_reset": run_pending_core_reset();
       "pending_window": run_pending_window();
       "pending_hold": run_pending_hold();
+      "pending_refill_append": run_pending_refill_append();
+      "pending_refill_reset": run_pending_refill_reset();
+      "pending_held_reset": run_pending_held_reset();
       "core_reset_ok": run_core_reset_ok();
       "window_order": run_window_order();
       "link_late": run_link_late();
