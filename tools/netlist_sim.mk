@@ -193,15 +193,15 @@ port-stall-beyond: $(NETLIST_SIM_CELLS)
 # in PENDING_GRANT_RUNS without their pending_ prefix, or as name:grants to set
 # +stall_grants. Every run is run, and the target fails if any run fails or
 # does not parse.
-PENDING_GRANT_RUNS ?= link_reset core_reset window hold
+PENDING_GRANT_RUNS ?= link_reset core_reset window hold refill_append refill_reset held_reset
 PENDING_GRANT_DIR := $(BUILD_DIR)/pending_grants
 
 pending-grants: $(NETLIST_SIM_CELLS)
 	@status=0; \
 	for run in $(PENDING_GRANT_RUNS); do \
 	  name=$${run%%:*}; \
-	  if ! echo $$run | grep -qx '\(link_reset\|core_reset\|window\|hold\)\(:[0-9]\+\)\?'; then \
-	    echo "pending $$run: FAILED, the run is not link_reset, core_reset, window or hold, with :grants or without"; \
+	  if ! echo $$run | grep -qx '\(link_reset\|core_reset\|window\|hold\|refill_append\|refill_reset\|held_reset\)\(:[0-9]\+\)\?'; then \
+	    echo "pending $$run: FAILED, the run is not link_reset, core_reset, window, hold, refill_append, refill_reset or held_reset, with :grants or without"; \
 	    status=1; \
 	    continue; \
 	  fi; \
