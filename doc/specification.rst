@@ -2207,6 +2207,16 @@ Known weaknesses
     context must hold back later descriptors, as the interface's
     Descriptor stream rule says, until port 0 gets credit, and every
     grant must then end whole and in order.
+  * ``pending_refill_append`` moves a descriptor of port 0 one core cycle
+    at a time over 23 points around the refill of the port's only stored
+    grant, and ``pending_refill_reset`` moves a link reset over 29 points
+    across that refill in four series, with normal traffic after the flush.
+    ``pending_held_reset`` resets the link while a fifth descriptor of one
+    context is held, with the done queue free and full, and needs all five
+    to end LINK_RESET in order. ``pending_refill_reset`` runs about 40 s in
+    the simulator and is left out of the sign-off's list, which the
+    sign-off command asks to keep short, so ``make pending-grants`` runs it
+    with the other six.
 * The project's hold record names the domain pair of a hold cell by the
   functional mode's worst path through it, so the 1,016 cells on shift-mode
   paths that the functional mode does not time for hold count there as on

@@ -51,7 +51,7 @@ model = ["models/fakeregfile_64x64.v"]
 top = "wde_tb_extra"
 files = ["tb/wde_tb_pkg.sv", "tb/wde_host_axi.sv", "tb/wde_link_model.sv", "tb/wde_ahb_master.sv", "tb/wde_desc_source.sv", "tb/wde_tb_extra.sv"]
 timescale = "1ns/100fs"
-plusargs = ["+test=header", "+test=resume", "+test=credit", "+test=window_hold", "+test=port_stall", "+test=core_reset_ok", "+test=window_order", "+test=link_late", "+test=read_yield", "+test=port_stall_deep +stall_grants=4 +stall_contexts=1 +stall_bytes=4096", "+test=port_stall_deep +stall_grants=249 +stall_contexts=249 +stall_bytes=1024", "+test=port_stall_spread +stall_grants=240", "+test=pending_link_reset", "+test=pending_core_reset", "+test=pending_window", "+test=pending_hold"]
+plusargs = ["+test=header", "+test=resume", "+test=credit", "+test=window_hold", "+test=port_stall", "+test=core_reset_ok", "+test=window_order", "+test=link_late", "+test=read_yield", "+test=port_stall_deep +stall_grants=4 +stall_contexts=1 +stall_bytes=4096", "+test=port_stall_deep +stall_grants=249 +stall_contexts=249 +stall_bytes=1024", "+test=port_stall_spread +stall_grants=240", "+test=pending_link_reset", "+test=pending_core_reset", "+test=pending_window", "+test=pending_hold", "+test=pending_refill_append", "+test=pending_held_reset"]
 
 [[inserted]]
 hold = { scan_en = 0 }
