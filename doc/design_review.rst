@@ -7,8 +7,7 @@ the plan and reported only faults that they could show. A second review later
 added five cases (S1 to S5). W1 is a fault of the link half that the
 specification listed as a known weakness after the RTL freeze, and it is
 kept here with the findings since it changed the design. The specification
-carries the fix of each finding, S2 up to three grants a port, and R12 gives the reason
-why it has none.
+carries the fix of each finding, and R12 gives the reason why it has none.
 
 .. list-table::
    :header-rows: 1
@@ -120,11 +119,14 @@ why it has none.
        other seven ports run dry. A port that transmits normally also
        limits the walker to one port's rate.
      - serious
-     - Grants wait in per-port queues of two after the context check, and a
-       third waits in its port's park, so descriptors for other ports go on.
-       The walker takes one frame at a time, round robin over the ports that
-       have a free slot and room for a read. A fourth descriptor for a port whose three
-       grants all wait still holds the check stage (a known weakness).
+     - Grants wait in per-port queues of two after the context check, then
+       in the port's park and then in the pending store of one grant a
+       context, so descriptors for other ports go on (release 2.2, Q1 to
+       Q14). The walker takes one frame at a time, round robin over the
+       ports that have a free slot and room for a read. A second passing
+       descriptor of a context whose grant waits in the store holds the
+       check stage, which a stream within the interface's Descriptor stream
+       rule never gives.
      - ``test=errors``, which holds the seven other ports to 98% of their
        full rate beside a port whose OPENs are rejected and beside a port
        without credit; ``test=port_stall`` of the extra bench, three
@@ -221,11 +223,11 @@ checkout of the release commit), and the project's reports in the same run.
    * - S1
      - Passes: ``test=ahb_reset``, release_1.
    * - S2
-     - Passes for up to three grants a port: ``test=port_stall`` and
-       ``test=errors``. A fourth descriptor for a port whose three grants all
-       wait still holds the check stage, as listed in the specification's
-       known weaknesses, and ``make port-stall-deep`` fails from four
-       descriptors (a listed miss).
+     - Passes for up to three grants a port in release 2.1
+       (``test=port_stall`` and ``test=errors``), and for any stream within
+       the Descriptor stream rule from release 2.2 (``make port-stall-deep``,
+       ``make pending-grants``). ``make port-stall-beyond`` runs two streams
+       beyond the rule and fails, as the rule says (a listed miss).
    * - S3
      - Passes: ``test=core_reset``, release_1.
    * - S4
@@ -554,10 +556,10 @@ locked full-rate run at a built tag count of 24.
      - serious
      - Each port has a one-grant park after the check, so a port holds up
        to three grants past the check and descriptors for the other ports
-       go on. A fourth descriptor for a port whose three grants all wait
-       still holds the check stage (a known weakness).
-     - ``test=port_stall``; ``make port-stall-deep``, which fails from four
-       descriptors (a listed miss)
+       go on. In release 2.1 a fourth descriptor for a port whose three
+       grants all waited still held the check stage, which the pending
+       store of release 2.2 mends (Q1 to Q14).
+     - ``test=port_stall``; ``make port-stall-deep``
    * - H3
      - The DONE entry of a 3,000-byte grant reads OK while its third frame
        goes out, and a core reset 20 to 120 cycles later cuts that frame
@@ -584,3 +586,140 @@ locked full-rate run at a built tag count of 24.
        19.166 GB/s, a known weakness).
      - ``make round-trip-tags`` (the locked full-rate run at 24 and 32
        tags); the extra bench's ``test=read_yield``
+
+
+Pending grant store
+-------------------
+
+Release 2.2 adds the pending store (specification, Pending grants), which
+the plan gave before its RTL was written. The review worked the plan against
+the requirements, the kit's Liberty and the run records, recomputed the
+store's area, and worked cases cycle by cycle. It found fourteen faults, and
+the plan was fixed before the RTL. The cases that held include the refill's
+offset against every kind of later descriptor, write-back and window write
+of the same context, order within a port, link resets before, during and
+after a grant joins the list and two in a row, a core reset with grants
+stored, window accesses against refills, the XFER_RDY-to-OPEN latency, the
+249-context and four-on-one-context streams, and the stream rule against
+SAS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - Costed at the scan flop that the layout places (``SDFHx1``,
+       0.3645 um2) rather than the register of synthesis, the store takes
+       6,700 to 7,700 um2 placed by estimate, against 6,657 um2 left under
+       the 23,000 um2 goal, and the die lands near its 96,000 um2 limit.
+     - serious
+     - None in the plan, since the goal is locked. The store's entries take
+       one clock gate for tag and length, and the refill keeps only what the
+       park needs. The layout measured 22,791 um2 of cells on a die of
+       95,992 um2, within both limits but with 209 um2 of margin.
+     - goals check and ``make outline``, on the layout of the release
+   * - Q2
+     - A port's list holds one grant, and its refill takes it in the cycle
+       in which a passing descriptor of that port joins the list. Without a
+       bypass the new grant is lost or the head points at an unwritten
+       link.
+     - serious
+     - The new grant becomes the head when the refill takes the only grant
+       of its list in the same cycle.
+     - extra bench ``test=pending_refill_append``, swept across the
+       refill's RAM cycle
+   * - Q3
+     - A link reset is first seen in the cycle in which the only stored
+       grant of a port leaves. The mark names a grant that has gone, and
+       every later stored grant of that port ends LINK_RESET on a healthy
+       link.
+     - serious
+     - The mark is taken from the list after that cycle's append and
+       refill, none is set when the list is then empty, and it ends when
+       the marked grant leaves.
+     - extra bench ``test=pending_refill_reset``, a link reset swept across
+       the refill of a one-entry list
+   * - Q4
+     - Writing the store at edge 3 puts 768 clock-gate enables behind the
+       check decision, whose nearest gates kept 85.4 ps on pass_6, so the
+       store's gates would miss their enable setup by 140 to 200 ps.
+     - moderate
+     - The entry is written at edge 4 from an append register, and the
+       list and valid bits change at edge 3.
+     - ``make gate-enables`` on the layout
+   * - Q5
+     - The plan said that no read enters while the check stage holds, so
+       the refill that a held descriptor waits for could never run.
+     - moderate
+     - The rule covers descriptors only. The refill has registers of its
+       own and runs while the check stage holds.
+     - extra bench ``test=pending_hold``
+   * - Q6
+     - The exception depended on the cycle in which the held descriptor is
+       released, and took its offset from any descriptor in the check
+       stage, a failing one too.
+     - moderate
+     - Only a passing descriptor of the same context that waits counts, and
+       it leaves the check stage at edge F2 at the earliest, after the
+       refill has taken its offset in F2.
+     - extra bench ``test=pending_hold``
+   * - Q7
+     - A descriptor released in F2 rewrites the entry that the refill has
+       just left, so tag and length read in F3 would be the new grant's.
+       The 256-to-1 read of 48 bits only fits a cycle of its own.
+     - moderate
+     - The refill copies tag, length and link in F1, and the head moves on
+       at edge F2 from the copied link.
+     - extra bench ``test=pending_hold``; the slack check
+   * - Q8
+     - A held grant that saw a link reset joins the list after the mark and
+       leaves without LINK_RESET.
+     - moderate
+     - A grant that joins the list with the flag moves the mark to itself.
+     - extra bench ``test=pending_held_reset``
+   * - Q9
+     - The pipeline's Murphi model had no park, store, refill or link reset.
+     - moderate
+     - The model follows the new tables (specification, Verification).
+     - ``make model``
+   * - Q10
+     - A grant that passes while its port's park is held for a refill and
+       its list is empty would enter the queue ahead of the refilled grant.
+     - minor
+     - A refill in flight counts as a waiting grant of its port.
+     - ``make port-stall-deep``, ``make pending-grants``
+   * - Q11
+     - Software cannot see whether a grant is queued, parked or stored, so
+       the window-write rule for stored grants could not be followed.
+     - minor
+     - The interface states the rule between a passing descriptor's
+       handshake and its done entry, and the release notes name the change.
+     - interface, Conflicts and ordering
+   * - Q12
+     - A first burst and the XFER_RDY of the same command can be in flight
+       together if the target asks for the rest before it has the first
+       burst.
+     - minor
+     - The interface counts them as two descriptors of one context, beyond
+       the rule.
+     - interface, Descriptor stream
+   * - Q13
+     - The interface said that a grant is stored only when two grants of its
+       port are queued and one is parked, which is false while a refill
+       holds the park.
+     - minor
+     - Restated from the specification's rule.
+     - interface, Descriptor stream
+   * - Q14
+     - Known weaknesses, the units table, the reset rows and the conflict
+       rows did not name the store, and the expected outcome of ``make
+       port-stall-deep`` was not stated.
+     - minor
+     - Restated. Streams beyond the rule moved to ``make
+       port-stall-beyond``.
+     - specification and interface

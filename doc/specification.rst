@@ -250,10 +250,10 @@ one stored, before the check stage holds.
 
 A passing grant that waits in the check stage, a park, the store or the
 refill while its port's link half is in reset enters the grant queue with
-status LINK_RESET, as the grants already queued get it. For the store, a
-port that sees the link reset marks the tail of its list as the list stands
-after that cycle's append and refill, and sets no mark when the list is then
-empty. A grant that joins the list with the flag, one that waited in the
+status LINK_RESET, as the grants already queued get it. For the store, in
+every cycle in which its link half is in reset or has not finished its
+flush, a port marks the tail of its list as the list stands after that
+cycle's append and refill, and sets no mark when the list is then empty. A grant that joins the list with the flag, one that waited in the
 check stage through the reset, moves the mark to itself. Every grant up to
 the marked one leaves the store with the flag, and the mark ends when the
 marked grant leaves. A core reset empties the parks, the lists, the valid
