@@ -23,6 +23,13 @@ STDCELL_LIBS := $(foreach vt,LVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 MACRO_LIBS := $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x64.lib fakeram7_256x256.lib fakeregfile_64x64.lib)
 
+# placement repair may also take the RVT flavour of a logic cell
+PLACED_LIBS := $(STDCELL_LIBS) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
+
 # synthesis
 SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -61,7 +68,7 @@ equiv-placed:
 	  --remove-port scan_out --findings $(EQUIV_PLACED_DIR)/in/ref.findings -o $(EQUIV_PLACED_DIR)/in/ref.v $(RTL_FILES)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACED_DIR)/in/
 	python3 tools/equiv_job.py --design design.json --folder $(EQUIV_PLACED_DIR) --netlist $(TOP)_placed.v \
-	  $(addprefix --lib ,$(STDCELL_LIBS) $(MACRO_LIBS)) --constant scan_en=0 --remove-port scan_out --budget 600 --threads 4
+	  $(addprefix --lib ,$(PLACED_LIBS) $(MACRO_LIBS)) --constant scan_en=0 --remove-port scan_out --budget 600 --threads 4
 	cd -P $(EQUIV_PLACED_DIR) && $(EQCHECK) --config job.yaml
 
 # Equivalence of the synthesized netlist with an earlier release's RTL, each
