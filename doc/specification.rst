@@ -2018,8 +2018,9 @@ Verilator.
 Two Murphi models, run by ``make model`` outside CI, check ownership, data,
 order and deadlock at the smallest sizes at which requests collide. Their
 last runs found no error and proved every liveness property, the port model
-over 8.0 million states in 51 s and the pipeline model over 3.7 million
-states in 41 s. Each counterexample that they gave on the way is a case in
+over 8.0 million states in 32 s and the pipeline model over 9.6 million
+states in 205 s, with a second size of the pipeline model over 4.9 million
+states in 107 s. Each counterexample that they gave on the way is a case in
 the runs above.
 
 .. list-table::
@@ -2037,11 +2038,16 @@ the runs above.
      - Frame data and timing. The flush is reduced to a level and an idle
        event, and the crossings to bounded queues.
    * - Context pipeline
-     - Two contexts on two ports, next offsets modulo 4, grant queues of
-       two, four descriptors, two window accesses and one AHB reset, one
-       rule per core cycle
-     - The SGE window, the done queue and the link reset. Every check but
-       the offset is a free choice.
+     - Three contexts on two ports (two on port 0), next offsets modulo 3,
+       lengths of 1 or 2, grant queues of one, a park a port, the pending
+       store with its lists, marks and refill F0 to F3, four descriptors,
+       one window access and one link reset, one rule per core cycle; or
+       five descriptors and no window access. A port without credit is one
+       whose retirement never fires.
+     - The SGE window, the done queue, the AHB staging and its reset (held
+       by ``test=ahb_reset`` alone since release 2.2), a second window
+       access, core resets and a second link reset. Failed checks other
+       than LINK_RESET are off.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -2090,6 +2096,12 @@ the runs above.
      - An AHB reset clears the staging registers of a waiting window
        write.
      - ``test=ahb_reset``
+   * - C6
+     - A fourth descriptor of one context holds the check stage while the
+       third is refilled, the link reset is seen only in F3 with the list
+       empty, and the held grant joins the store without a mark and ends
+       OK (found on the plan before its review; the same as Q8).
+     - extra bench ``test=pending_held_reset``
 
 The models leave out the eight-way issue and the shared walker, frames in
 progress at a close by the link layer, SGE window writes during a grant

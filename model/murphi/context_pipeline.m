@@ -14,7 +14,7 @@ const
 
   -- when true, a grant that joins a list with the link reset flag of the check stage
   -- moves its port's mark to itself
-  MARK_JOINING_GRANT: false;
+  MARK_JOINING_GRANT: true;
 
 type
   context_id: 0..CONTEXT_COUNT-1;
@@ -361,8 +361,7 @@ begin
   if refill.phase = REFILL_IDLE then
     for step: 0..PORT_COUNT-1 do
       p := (refill_turn + step) % PORT_COUNT;
-      if !refill_start & list[p].filled & !park[p].reserved
-         & (!park[p].valid | (delivering & deliver_port = p)) then
+      if !refill_start & list[p].filled & !park[p].reserved & !park[p].valid then
         refill_start := true;
         refill_port := p;
       end;
@@ -409,8 +408,7 @@ begin
       grant.length := check_stage.length;
       grant.link_reset := (check_stage.decided & check_stage.link_reset) | link_reset[p];
 
-      if store[c].valid
-         | ((refill.phase = REFILL_READ | refill.phase = REFILL_LOAD) & refill.context = c) then
+      if store[c].valid then
         holds := true;
       elsif !park[p].valid & !park[p].reserved & !list[p].filled
             & grants[p] < QUEUE_DEPTH & !delivering then
