@@ -18,6 +18,7 @@ set_propagated_clock [all_clocks]
 
 set touched {}
 set added {}
+set touched_cells {}
 global_route -start_incremental
 
 # A chain's last flop also drives scan_out. The first stage of a
@@ -91,6 +92,59 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $head disconnect
   $head connect $inst_out
   utl::info FLW 962 "chain $chain: [$inst getName] moved to the end, behind [llength $tail] flop(s) that launch crossings"
+}
+
+# A few gated branches of the tree come out later than the insertion limit,
+# where a gate stands far from its registers and a small buffer drives the
+# long wire to them. Each buffer between such a register and its gate is
+# taken one size up, and this is repeated until every register of the clock
+# is within the aim or no buffer is left to size. The hold repair after this
+# covers the earlier arrivals.
+set insertion_aim $::env(ECO_INSERTION_AIM)
+set buffer_sizes {BUFx8 BUFx12f BUFx16f BUFx24}
+for {set round 0} {$round < 4} {incr round} {
+  set resized 0
+  foreach clock {core_clk fab_clk link_clk} {
+    foreach pin [all_registers -clock_pins -clock $clock -edge_triggered] {
+      if {[get_property $pin arrival_max_rise] <= $insertion_aim} {
+        continue
+      }
+      set load $pin
+      for {set depth 0} {$depth < 6} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+          break
+        }
+        set inst [get_property $driver instance]
+        set master [get_property $inst ref_name]
+        if {![regexp {^(BUFx\w+?)_(ASAP7_75t_\w+)$} $master -> size flavor]} {
+          break
+        }
+        set index [lsearch -exact $buffer_sizes $size]
+        if {$index >= 0 && $index < [llength $buffer_sizes] - 1 && ![dict exists $touched_cells [get_full_name $inst] $round]} {
+          replace_cell $inst [lindex $buffer_sizes [expr {$index + 1}]]_$flavor
+          dict set touched_cells [get_full_name $inst] $round 1
+          lappend added $inst
+          foreach net [get_nets -of_objects [get_pins -of_objects $inst]] {
+            dict set touched [get_full_name $net] [$block findNet [get_full_name $net]]
+          }
+          incr resized
+        }
+        set load [get_pins -of_objects $inst -filter "direction == input"]
+      }
+    }
+  }
+  utl::info FLW 985 "late clock leaves, round $round: $resized buffer(s) sized up"
+  if {!$resized} {
+    break
+  }
+}
+foreach clock {core_clk fab_clk link_clk} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins -clock $clock -edge_triggered] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  utl::info FLW 986 "$clock: latest register [format %.1f $latest] ps against the aim of $insertion_aim ps"
 }
 
 # The memory clock pins are clocked ahead of their registers by a clock tree

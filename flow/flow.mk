@@ -154,7 +154,7 @@ eco_session = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/p
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sum
 	rm -rf $(ECO_WORK) $@ $(FLOW_RESULTS)/5_4_eco_*.odb $(ECO_LOGS)/5_4_eco_*.log
 	mkdir -p $(ECO_WORK)
-	$(call eco_session,ECO_LIBS="$(call report_libs,SS)" ECO_SDC=$(FLOW_SDC) ECO_SKEW_AIM=70 \
+	$(call eco_session,ECO_LIBS="$(call report_libs,SS)" ECO_SDC=$(FLOW_SDC) ECO_SKEW_AIM=70 ECO_INSERTION_AIM=344 \
 		ECO_DB=$< ECO_OUT=$(FLOW_RESULTS)/5_4_eco_fix.odb,5_4_eco_fix,eco_fix)
 	$(call eco_session,ECO_LIBS="$(call report_libs,FF)" ECO_SDC=$(FLOW_SDC) ECO_MODE=func ECO_SIDE=min \
 		ECO_DB=$(FLOW_RESULTS)/5_4_eco_fix.odb ECO_OUT=$(FLOW_RESULTS)/5_4_eco_func.odb,5_4_eco_func)
