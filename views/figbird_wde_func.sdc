@@ -1,4 +1,4 @@
-# figbird_wde constraints of the func mode, copied by flow/views.mk from constraints/func.sdc of commit cec26f0d616b
+# figbird_wde constraints of the func mode, copied by flow/views.mk from constraints/func.sdc of commit d0febaed356a
 # (the procedures that it sources come with the sign-off command)
 source /opt/signoff/sdc.tcl
 
