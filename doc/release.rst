@@ -4,6 +4,24 @@ Figbird-WDE releases
 Each release is described as it stands at its own commit. Release 2.1 is
 the current release.
 
+After release 2.1
+-----------------
+
+Main after release 2.1 adds the pending store (specification, Pending
+grants), so that a port without credit no longer stops the descriptors of
+the other ports for any stream within the interface's Descriptor stream
+rule. The RTL is frozen again at 26eeda4 and laid out from synthesis on a
+new outline, 379.836 x 252.72 um, as pass_7, which ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout signs off
+(runs/pending_store.rst). It is not a release yet: no release run has been
+made of it. Two rules change for the adapter's software and its receive
+transport block. A window write of a context between the handshake of a
+passing descriptor and its done entry now gives that grant either the old
+or the new destination, SGL and offset (release 2.1 kept the old values),
+and a second descriptor of a context whose grant waits in the pending store
+holds back the descriptor stream (interface, Descriptor stream and
+Conflicts and ordering).
+
 Release 2.1
 -----------
 

@@ -1171,9 +1171,19 @@ grid.
      - 82,196 um2
      - 867 rows by 6,502 sites, 351.108 x 234.09 um, 82,191 um2, ratio
        1.500
+   * - Pending store, frozen RTL (pass_7)
+     - 20,772.9 um2
+     - 49,905.2 um2
+     - 95,971 um2
+     - 928 rows by 6,994 sites, 377.676 x 250.56 um, 94,631 um2, ratio
+       1.507, at 52.7%
 
-Release 2.0's die is 353.268 x 236.25 um (83,459 um2, ratio 1.495), from the
-synthesis of its frozen RTL with the clock gates. The macros keep their
+With the pending store the die is 379.836 x 252.72 um (95,992 um2, ratio
+1.503). A core at 52% of that synthesis would need a die of about 97,300 um2,
+over the limit of 96,000 um2, so the core is the largest at about 3:2 that
+the limit allows, and its starting utilization is 52.7%. Release 2.0's die
+is 353.268 x 236.25 um (83,459 um2, ratio 1.495), from the synthesis of its
+frozen RTL with the clock gates. The macros keep their
 arrangement, placed by the floorplan script from the smaller outline.
 Release 1.0's die is 357.048 x 238.95 um. Both cores are inset by 1.08 um on
 every side. At release 1.0's floorplan (floorplan_1) the first full synthesis takes 14,699 um2 of
@@ -1224,8 +1234,8 @@ channel separates the rows. The strips along the north and south edges take
 the rest of the height. The sizes follow:
 
 * bank width: 4 x 33.25 + 3 x 20 = 193 um,
-* strips: (236.79 - 2 x 84 - 15) / 2 = 26.9 um each,
-* west region: 354.888 - 193 = 161.9 um.
+* strips: (250.56 - 2 x 84 - 15) / 2 = 33.8 um each,
+* west region: 377.676 - 193 = 184.7 um.
 
 The row channel carries one 256-bit write bus and its 12 address, port and
 valid wires on M4 and M6. It has 15 / 0.048 = 312 M4 tracks and
@@ -1246,9 +1256,10 @@ Pass-through
 ~~~~~~~~~~~~
 
 Stage 1 is placed in the north strip and stage 2 in the south strip, each in
-an exclusive region of its own in the middle third (x from 118.3 to
-236.6 um). Each region is about 25 um deep and ends 2 um from the buffers,
-and it must hold its 288 registers. The 288 wires between them run on M5 and M7
+an exclusive region of its own in the middle third (x from 125.9 to
+251.8 um). Each region is 22 um deep from its edge, so the stages stay near
+their pins in the deeper strips of the pending store's outline, and it must
+hold its 288 registers. The 288 wires between them run on M5 and M7
 over the bank, across the write data, which runs east on M4 and M6. Stage 1
 to stage 2 is a core_clk path of about 210 um, and each end has 398 ps (see
 Edge budgets).
@@ -1788,6 +1799,18 @@ from ``contexts.check_offset[19]``), two head gates of
 head gates were under the rule (86.3 and 86.8 ps). All are stated
 exceptions.
 
+With the pending store there are 1,840 gates. The store's 768 entry gates
+and the refill's 12 take their enables from registers, and none is under
+the rule. On pass_7 every gate meets setup, and 28 are under the rule, most
+behind the check decision (``contexts.check_offset`` and
+``contexts.check_word``), the parks' round robin or the walker's grant
+count: seven slices of parks 1, 4, 6 and 7 (53.8 to 86.9 ps), the three
+context RAM gates (55.0, 55.6 and 76.7 ps), whose enable now also waits for
+the check stage's decision to free the pipeline, six destination gates of
+ports 3 to 7 (71.2 to 89.0 ps), eleven head and tail gates of the walker's
+grant stores 3, 6 and 7 (76.2 to 89.5 ps) and port 4's FIFO write gate
+(89.6 ps). All are stated exceptions.
+
 Timing is flat
 --------------
 
@@ -1799,7 +1822,11 @@ block. No separate flat timing run across a hierarchy is needed.
 RTL freeze
 ----------
 
-Release 2.0's RTL is frozen at commit 2c54bb5. It is release 1.1's RTL with
+The RTL with the pending store is frozen at commit 26eeda4, and its outline
+is 379.836 x 252.72 um (see Size and outline). It is release 2.1's RTL with
+the pending store of Pending grants, added after the plan's review (design
+review, Q1 to Q14), and nothing else. Release 2.0's RTL is frozen at commit
+2c54bb5. It is release 1.1's RTL with
 the clock gates of the Gated clocks section, and the outline at 52% of its
 synthesis is 353.268 x 236.25 um (see Size and outline). An RTL change after
 it needs a reason from a report, a review finding or a failing test, and is

@@ -1,20 +1,20 @@
 name,figure,value
-figbird_wde,bench_failed_read_bytes,2560
+figbird_wde,bench_failed_read_bytes,2048
 figbird_wde,bench_open_latency_cycles,4
 figbird_wde,bench_tx_gbytes_per_s,19.202
-figbird_wde,cell_area_um2,16343.3
-figbird_wde,core_area_um2,82190.9
-figbird_wde,die_area_um2,83459.6
+figbird_wde,cell_area_um2,22791.8
+figbird_wde,core_area_um2,94630.5
+figbird_wde,die_area_um2,95992.2
 figbird_wde,excepted_endpoints,1806
 figbird_wde,exceptions,10
-figbird_wde,hold_slack_ns,0.002327
+figbird_wde,hold_slack_ns,0.004361
 figbird_wde,max_delays_ns,0.941
 figbird_wde,period_ns,0.941
-figbird_wde,power_mw,105.985
-figbird_wde,setup_slack_ns,0.033187
-figbird_wde,synth_cells,74259
-figbird_wde,timed_endpoints,118688
-figbird_wde,wire_length_um,1.37433e+06
+figbird_wde,power_mw,107.777
+figbird_wde,setup_slack_ns,0.03159
+figbird_wde,synth_cells,97184
+figbird_wde,timed_endpoints,171908
+figbird_wde,wire_length_um,1.68694e+06
 figbird_wde_eco1,bench_failed_read_bytes,1024
 figbird_wde_eco1,bench_open_latency_cycles,4
 figbird_wde_eco1,bench_tx_gbytes_per_s,19.202

@@ -9,80 +9,75 @@ phy. It also carries the host bridge's 288-bit completion bus through two
 register stages. The block is closed flat in ASAP7 as the single level
 `figbird_wde`, at 1.0625 GHz, with 23 SRAM macros.
 
-The current release is release 2.1, commit e5e4d51. It is release 2.0
-with four faults at the ports mended, the second in part (design review H1
-to H4, `runs/faults_2_1.rst`): window accesses no longer wait behind the
-check stage, a port without credit no longer stops the other seven while
-it holds three grants or fewer, a grant reported OK is always sent whole
-through core and link resets, and 24 read tags hold full rate at a 1.3 us
-round trip. It is laid out again on release
-2.0's outline as pass_6. `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit, beside the locked limits, with an empty HOME and an
-empty build folder, rebuilt pass_6's layout and views and ended `SIGNOFF
-PASS figbird_wde: 30 passed; not applicable: frozen, antenna, levels,
-faults`, with every project check passing (release_8, 81 minutes,
-`runs/release_8.rst`). Its figures, equal to pass_6's, are in the table
-below, which names pass_6, the record run at 0611995 that renewed
-`runs/signoff.csv` (4f00cca). Release 2.0 (commit bd2430a, release_7) and
-release 1.1 keep their sections as the record of those releases. The
-release notes, with how each release is rebuilt from its commit, are in
+Main holds release 2.1 with a pending-grant store added (design review Q1
+to Q14, `runs/pending_store.rst`): a port without credit no longer stops
+the descriptors of the other seven for any stream that keeps SAS's one
+XFER_RDY in flight for each write command (interface, Descriptor stream).
+The RTL, frozen again at 26eeda4, is laid out from synthesis on a new
+outline as pass_7. `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of 0c8e1ec beside the locked limits, with an empty HOME and an
+empty build folder, built pass_7's layout and views, equal to the committed
+ones, and ended `SIGNOFF PASS figbird_wde: 29 passed; not applicable:
+frozen, antenna, levels, faults, record`, with every project check passing.
+It renewed `runs/signoff.csv`. No release run (`--release`) has been made of
+it yet, so the current release is still release 2.1, commit e5e4d51
+(release_8, `runs/release_8.rst`), whose figures are in the release notes.
+The release notes, with how each release is rebuilt from its commit, are in
 [doc/release.rst](doc/release.rst), and the notes for the adapter's team in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of release 2.1, pass_6, signal and clock wiring (make final-picture)](runs/pass_6_layout.png)
+![Routed layout of pass_7, signal and clock wiring (make final-picture)](runs/pass_7_layout.png)
 
-## Release 2.1: targets and measured results
+## Pending store (pass_7): targets and measured results
 
-Every figure comes from pass_6 (sign-off command and the project's checks on
-the same layout, at 0611995) unless its row says otherwise. release_8, the
-release run from a clean checkout of e5e4d51, gave every sign-off figure
-again (record 18 of 18) and passed every project check.
+Every figure comes from pass_7, the sign-off command and the project's
+checks in the same `make signoff` run at 0c8e1ec, unless its row says
+otherwise.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput on the eight links | at least 19.2 GB/s | 19.202 GB/s | bench `test=workload`, pass_6 |
-| XFER_RDY to OPEN request | at most 6 core cycles | 4 (5 on pass_5; the core-side path is 4 cycles on every port, and the bench's samples fall differently against the link clock) | bench `test=latency`, pass_6 |
-| Payload bytes of a failed grant read after the cause | at most 8,192 | 2,560 | bench `test=errors`, pass_6 |
-| Full rate at the built tag count | 19.2 GB/s with 1.7 us round trip (NUM_TAGS 32) | passes (`test=round_trip`) | bench, pass_6 |
-| Full rate at 24 tags, 1.3 us round trip | 19.2 GB/s | 19.202 GB/s (32 tags: 19.202; 26 to 31: 19.201 to 19.202; 25 tags: 19.166, a known weakness) | `make round-trip-tags`, 0c42c89 |
-| Window access with a held check stage | 5 fab cycles, no hang | 5 fab cycles with port 0 without credit and with the done queue full | extra bench `test=window_hold`, pass_6 |
-| Seven ports beside a port without credit | full rate | with three descriptors for that port, 12 frames each within 6.5 us, at 98% of the link rate or more; with 4 on one context, 16 on eight, 64 on one or 249 on 249, none sent (a listed miss, known weakness) | extra bench `test=port_stall`, pass_6; `make port-stall-deep`, 772d910 |
-| A grant reported OK is sent whole | through core and link resets | passes (resets swept 20 to 120 cycles after the OK read, random resets, link resets over the last frame) | extra bench `test=core_reset_ok`, `test=link_late`, pass_6 |
-| Back-to-back beats while a port's FIFO is full; no frame cut by the writes | every beat taken; every frame whole | 128 beats in 128 cycles on each port; every frame whole over the sweep | extra bench `test=read_yield`, pass_6 |
-| Memories | 23 macros, at least 29,000 um2 | 23 macros, 29,132 um2 | macros check, pass_6 |
-| Placed standard cells | at most 16,500 um2 | 16,343.3 um2 | goals, pass_6 |
-| Power at the workload (TT) | at most 170 mW | 106.0 mW (clock 7.8, sequential 9.7, combinational 8.9, memories 79.6) | power check, pass_6 |
-| Die | 82,600 to 84,300 um2 | 353.268 x 236.25 um, 83,460 um2 | goals, pass_6 |
-| Setup, func mode, SS / TT / FF | met | +33.2 ps, +186.6 ps, +236.6 ps | slack check, pass_6 |
-| Hold, func mode, SS / TT / FF | met | +27.6 ps, +16.8 ps, +2.3 ps | slack check, pass_6 |
-| Setup, shift mode, SS / TT / FF | met | +4416.7 ps, +4484.3 ps, +4524.7 ps | slack check, pass_6 |
-| Hold, shift mode, SS / TT / FF | met | +22.8 ps, +16.5 ps, +2.3 ps | slack check, pass_6 |
-| Hold at every mode, corner and clock pair | met, hold cells under 10% of the cell area | 144 of 144 rows; 7,523 cells, 540.6 um2, 3.43% | `make hold-table`, pass_6 |
-| Static IR drop | within 2% per rail | 0.76% VDD (5.3 mV), 0.62% VSS | ir check, pass_6 |
-| Slew, capacitance, fanout; constraints, clocks, crossings | pass | electrical 13 of 13, sdc, constrained, exceptions, clocks, crossings 9 of 9 | pass_6 |
-| DRC, LVS, routing | clean | pass | drc, lvs and routing checks, pass_6 |
-| Equivalence, gate-level simulation | pass | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | pass_6 |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | coverage check, pass_6 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0% with both benches (90.0% and 85.0% with the locked bench alone) | mutants check, pass_6 |
-| Committed views equal the rebuilt ones | LEF, Liberty and SDC | 6 of 6 | rebuilt check, pass_6 |
-| Clock skew with the memory pins | at most 80 ps in each domain | core 73.1, fab 28.4, link 54.2 ps | `make clock-report`, pass_6 |
-| Clock insertion, latest sink | at most 350 ps (aim 335) | core 335.4, fab 321.6, link 276.4 ps | `make clock-report`, pass_6 |
-| fab tree against the core tree | within 20 ps | +3.5 ps | `make clock-report`, pass_6 |
-| Clock gates | every `SE` on `test_mode`; enable setup met at SS | 1,316 of 1,316; worst 56.9 ps, 15 gates under the 90 ps rule (stated exceptions, specification, Gated clocks) | `make gate-test-pins`, `make gate-enables`, pass_6 |
-| SLVT share | at most 28% of cells | 2.20% | `make cell-mix`, pass_6 |
-| Liberty views against the flat netlist; LEF abstract | within 2 ps; pins and channels | 60 of 60 within 2 ps; lef-check passes, the bad copies fail as they must | `make handoff`, pass_6 |
-| Scan shift; no control output unknown after reset | pass | 16 chains; 4,860 samples, none unknown | `make scan-shift`, `make reset-x`, pass_6 |
+| Seven ports beside a port without credit | full rate, any stream within the Descriptor stream rule | 12 frames each at 100.0% of the link rate with, for the port without credit, 4 descriptors on one context, 249 on 249 contexts, and 8, 16, 64 or 240 one-a-context 512-byte grants; with 16 on 8 contexts or 64 on one (beyond the rule) none sent, as the rule says (a listed miss) | `make port-stall-deep`, `make port-stall-beyond`, 2a844f8; extra bench `test=port_stall_deep`, `test=port_stall_spread`, pass_7 |
+| Grants waiting in the pending store | in order, LINK_RESET through a link reset, none after a core reset, window reads unhindered, the stated hold beyond the rule | all seven runs pass, the sweeps over 23 and 116 points | `make pending-grants`, 2a844f8; extra bench `test=pending_*`, pass_7 |
+| Throughput on the eight links | at least 19.2 GB/s | 19.202 GB/s | bench `test=workload`, pass_7 |
+| XFER_RDY to OPEN request | at most 6 core cycles | 4 | bench `test=latency`, pass_7 |
+| Payload bytes of a failed grant read after the cause | at most 8,192 | 2,048 | bench `test=errors`, pass_7 |
+| Full rate at the built tag count | 19.2 GB/s with 1.7 us round trip (NUM_TAGS 32) | passes (`test=round_trip`) | bench, pass_7 |
+| Full rate at 24 tags, 1.3 us round trip | 19.2 GB/s | 19.202 GB/s (32 and 26 tags: 19.202; 25 tags: 19.166, a known weakness) | `make round-trip-tags`, 2a844f8 |
+| Window access with a held check stage | 5 fab cycles, no hang | 5 fab cycles, also for contexts whose grants wait in the store | extra bench `test=window_hold`, `test=pending_window`, pass_7 |
+| A grant reported OK is sent whole | through core and link resets | passes | extra bench `test=core_reset_ok`, `test=link_late`, pass_7 |
+| Memories | 23 macros, at least 29,000 um2 | 23 macros, 29,132 um2 | macros check, pass_7 |
+| Placed standard cells | at most 23,000 um2 | 22,792 um2 | goals, pass_7 |
+| Power at the workload (TT) | at most 170 mW | 107.8 mW | power check, pass_7 |
+| Die | at most 96,000 um2, about 3:2 at 52% | 379.836 x 252.72 um, 95,992 um2, ratio 1.503, 52.7% (52% would need about 97,300 um2) | goals and `make outline`, pass_7 |
+| Setup, func mode, SS / TT / FF | met | +31.6 ps, +196.1 ps, +248.2 ps | slack check, pass_7 |
+| Hold, func mode, SS / TT / FF | met | +14.9 ps, +12.4 ps, +6.7 ps | slack check, pass_7 |
+| Setup, shift mode, SS / TT / FF | met | +4321.5 ps, +4422.9 ps, +4478.2 ps | slack check, pass_7 |
+| Hold, shift mode, SS / TT / FF | met | +11.9 ps, +9.7 ps, +4.4 ps | slack check, pass_7 |
+| Hold cells | under 10% of the cell area | 6,313 cells, 431.5 um2, 1.93% | `make hold-table`, pass_7 |
+| Static IR drop | within 2% per rail | 0.69% VDD (4.8 mV), 1.01% VSS (7.1 mV) | ir check, pass_7 |
+| Slew, capacitance, fanout; constraints, clocks, crossings | pass | electrical 13 of 13, sdc, constrained, exceptions, clocks, crossings 9 of 9 | pass_7 |
+| DRC, LVS, routing | clean | pass | drc, lvs and routing checks, pass_7 |
+| Equivalence, gate-level simulation | pass | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | pass_7 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | coverage check, pass_7 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0% with both benches (86.7% and 85.0% with the locked bench alone) | mutants check, pass_7 |
+| Committed views equal the rebuilt ones | LEF, Liberty and SDC | 6 of 6 | rebuilt check, pass_7 |
+| Clock skew with the memory pins | at most 80 ps in each domain | core 67.7, fab 26.3, link 53.1 ps | `make clock-report`, pass_7 |
+| Clock insertion, latest sink | at most 350 ps | core 346.5, fab 347.6, link 269.5 ps | `make clock-report`, pass_7 |
+| fab tree against the core tree | within 20 ps | +2.3 ps | `make clock-report`, pass_7 |
+| Clock gates | every `SE` on `test_mode`; enable setup met at SS | 1,840 of 1,840; worst 53.8 ps, 28 gates under the 90 ps rule (stated exceptions, specification, Gated clocks) | `make gate-test-pins`, `make gate-enables`, pass_7 |
+| SLVT share | at most 28% of cells | 6.70% | `make cell-mix`, pass_7 |
+| Liberty views against the flat netlist; LEF abstract | within 2 ps; pins and channels | 60 of 60 within 2 ps; lef-check passes, the bad copies fail as they must | `make handoff`, pass_7 |
+| Scan shift; no control output unknown after reset | pass | 16 chains; 4,860 samples, none unknown | `make scan-shift`, `make reset-x`, pass_7 |
 
-The first layout of this RTL (trial_3, dbe481c) missed hold at FF by
-0.003 ps on a context memory data pin, which the flow's own session had
-timed 3.4 ps better; the routed-database hold repair now keeps 6 ps in hand
-(edc09be), and pass_6 is that layout with the repair. Items still open are
-in the specification's known weaknesses: a fourth descriptor for a port
-whose three grants all wait still holds the check stage (`make
-port-stall-deep` fails, a listed miss), the 25-tag figure
-of the full-rate run (the 25th tag reaches each port once in eight round
-trips), and the clock gates under the 90 ps rule.
-
+The first layout of this RTL (trial_4, 54fba4f) passed the sign-off command
+and missed only the project's clock report, with the latest core register at
+353.7 ps against 350, on two gated branches whose gates stand far from their
+registers; the routed-database stage now sizes up the clock buffers of such
+branches (d0febae). The margins are thin: 208 um2 under the cell-area goal,
+a die 8 um2 under its limit, and the latest core and fab registers 3.5 and 2.4 ps under the 350 ps insertion limit. Items still open are in the
+specification's known weaknesses: descriptor streams beyond the Descriptor
+stream rule (`make port-stall-beyond` fails, a listed miss), the 25-tag
+figure of the full-rate run, and the clock gates under the 90 ps rule.
 
 ## Release 1.1: targets and measured results
 
