@@ -620,9 +620,9 @@ SAS.
      - serious
      - None in the plan, since the goal is locked. The store's entries take
        one clock gate for tag and length, and the refill keeps only what the
-       park needs. The layout measured 22,791 um2 of cells on a die of
-       95,992 um2, within both limits but with 209 um2 of margin.
-     - goals check and ``make outline``, on the layout of the release
+       park needs. pass_7 measured 22,792 um2 of cells on a die of
+       95,992 um2, within both limits but with 208 um2 of margin.
+     - goals check and ``make outline``, pass_7
    * - Q2
      - A port's list holds one grant, and its refill takes it in the cycle
        in which a passing descriptor of that port joins the list. Without a

@@ -11,8 +11,9 @@ document. The figures in these notes come from release_1, the release run
 of ``make signoff`` on release 1.0 (layout route_9), and each names the
 check or make target that gives it. Release 1.1 changes one behaviour by an
 ECO on that layout, and the section Release 1.1 below says what changed for
-the adapter. Release 2.0 (released, layout pass_4) and release 2.1 (four
-mends at the ports, layout pass_6) have sections of their own.
+the adapter. Release 2.0 (released, layout pass_4), release 2.1 (four
+mends at the ports, layout pass_6) and the pending store after it (layout
+pass_7, not yet released) have sections of their own.
 
 
 Pin map
@@ -710,6 +711,49 @@ views in ``views/`` are pass_6's. What changes for the adapter:
        full rate up to a round trip of 1.30 us, whether the host
        interleaves the beats of different IDs or sends each read's beats
        back to back (see Known weaknesses for 25 tags).
+
+Pending store (pass_7)
+----------------------
+
+Main after release 2.1 adds the pending store (specification, Pending
+grants) and is laid out again from synthesis as pass_7, on a larger outline,
+so its pins, clock latencies and views are new, and the views in ``views/``
+are pass_7's. It is signed off but not yet released. What changes for the
+adapter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change against release 2.1
+   * - Outline
+     - 379.836 x 252.72 um (95,992 um2), from 353.268 x 236.25 um. The
+       pins keep their edges, layers and order.
+   * - Pin positions
+     - Every band moved with the outline (``make pin-map``, pass_7). The
+       west band spans 93.2 to 203.6 um, the east bands 1.6 to 235.3 um
+       with ``link_clk`` at 123.5 um, ``pt_in`` and ``pt_out`` 134.8 to
+       245.0 um, and ``core_clk``, ``fab_clk`` and ``core_rst_n`` 122.0,
+       115.0 and 114.0 um on the south edge.
+   * - Clock latency
+     - The register means (``make port-latency``, pass_7) are 298.0, 234.3
+       and 200.7 ps on core_clk at SS, TT and FF, 301.5, 228.5 and
+       189.8 ps on fab_clk, and 231.4, 183.5 and 158.3 ps on link_clk, and
+       every interface register lies within 17.7 ps of its clock's mean.
+       The adapter's trees must be balanced to these means.
+   * - Descriptor stream
+     - A port without credit no longer holds back descriptors for other
+       ports while the stream keeps one descriptor in flight for each
+       context (interface, Descriptor stream). A second descriptor of a
+       context whose grant waits in the pending store holds the stream.
+   * - Window writes
+     - A window write of a context between the handshake of a passing
+       descriptor and its done entry gives that grant either the old or the
+       new destination, SGL and offset. Release 2.1 kept the old values.
+   * - Power
+     - 107.8 mW at the sign-off workload at TT (106.0 mW). The static drop
+       is 0.69% on VDD and 1.01% on VSS.
 
 Known weaknesses
 ----------------

@@ -2145,6 +2145,12 @@ Known weaknesses
   for streams within the rule and passes. ``make port-stall-beyond`` runs it
   with two descriptors a context on eight contexts and with 64 on one
   context, both beyond the rule, and fails as the rule says (a listed miss).
+* The pending store's layout (pass_7) has thin margins: 208 um2 of cells
+  under the goal of 23,000 um2, a die 8 um2 under its limit of 96,000 um2
+  at a starting utilization of 52.7% rather than 52%, and the latest core
+  and fab registers 3.5 and 2.4 ps under the 350 ps insertion limit, after
+  the routed-database stage sized up the clock buffers of two late gated
+  branches whose gates stand far from their registers.
 * The full-rate run gives 19.166 GB/s at 25 tags against 19.2 GB/s, and
   passes at 24 and from 26 to 32 tags. At 25 tags each port has three reads
   in flight and one port in turn a fourth, as the AR round robin passes the

@@ -109,4 +109,67 @@ cells.
 pass_7
 ------
 
-(filled in from the record run below)
+pass_7 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+0c8e1ec beside the locked limits, with an empty HOME and an empty build
+folder (91 minutes, 82 in the sign-off command with four jobs). It rebuilt
+the layout and views, equal to the committed ones, renewed
+``runs/signoff.csv``, and every project check passed::
+
+   SIGNOFF PASS figbird_wde: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: synth_cells=97184 die_area_um2=95992 cell_area_um2=22792 power_mw=107.78
+   setup_slack_ns=0.03159 hold_slack_ns=0.004361
+   core_clk    36770     36747     23  1525    278.8    320.9    346.5   67.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass_6 (release 2.1)
+     - trial_4
+     - pass_7
+   * - Placed standard cells (goal at most 23,000 um2; 16,500 before)
+     - 16,343 um2
+     - 22,791 um2
+     - 22,792 um2
+   * - Die (at most 96,000 um2)
+     - 83,460 um2
+     - 95,992 um2
+     - 95,992 um2
+   * - Setup, func, SS / TT / FF
+     - +33.2 / +186.6 / +236.6 ps
+     - +31.6 / +196.1 / +247.8 ps
+     - +31.6 / +196.1 / +248.2 ps
+   * - Hold, func, SS / TT / FF
+     - +27.6 / +16.8 / +2.3 ps
+     - +15.9 / +12.4 / +6.4 ps
+     - +14.9 / +12.4 / +6.7 ps
+   * - Hold, shift, FF
+     - +2.3 ps
+     - +3.3 ps
+     - +4.4 ps
+   * - Latest core sink, core skew
+     - 335.4, 73.1 ps
+     - 353.7, 67.9 ps (fails)
+     - 346.5, 67.7 ps
+   * - Power at the workload, TT
+     - 106.0 mW
+     - 107.8 mW
+     - 107.8 mW
+   * - Hold cells
+     - 540.6 um2, 3.43%
+     - 431.7 um2, 1.93%
+     - 431.5 um2, 1.93%
+   * - Clock gates, worst enable slack, under 90 ps
+     - 1,316, 56.9 ps, 15
+     - 1,840, 53.9 ps, 28
+     - 1,840, 53.8 ps, 28
+
+The mutant check caught 29 of 30 and 18 of 20 with both benches (86.7% and
+85.0% with the locked bench alone), the survivors being the three known
+ones. Two drawn mutants fell in the store (a stuck bit of an entry's transfer tag, caught by ``test=port_stall_spread``, and a stuck append term of the link register, caught by ``test=random_sgl``) and three in the context pipeline, all caught. Coverage was 99.8% of lines and
+99.4% of branches.
+
+Not done: no release run (``--release``) has been made of pass_7, so
+release 2.1 stays the current release. The cell area is 208 um2 under its
+goal, and the die 8 um2 under its limit, so any later change of this
+layout has little room.

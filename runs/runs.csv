@@ -58,3 +58,6 @@ release_8,GDS,20.9,0,FF +2.3 (sign-off),0,0,16343,56,release_8.rst
 ci_22,detailed placement,,,,,,,,release_8.rst
 ci_23,detailed placement,,,,,,,,port_stall_deep.rst
 ci_24,detailed placement,,,,,,,,port_stall_deep.rst
+trial_4,GDS,22.3,0,FF +3.3 (sign-off),,0,22791,55,pending_store.rst
+ci_25,detailed placement,,,,,,,,pending_store.rst
+pass_7,GDS,22.3,0,FF +4.4 (sign-off),,0,22792,55,pending_store.rst

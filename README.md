@@ -302,7 +302,10 @@ two scheduler mutants (specification, Known weaknesses).
 
 ## RTL freeze
 
-Release 2.0's RTL is frozen at commit 2c54bb5, and its outline, 353.268 x
+The RTL with the pending store is frozen at commit 26eeda4, and its outline,
+379.836 x 252.72 um, is the largest at about 3:2 within the die limit of
+96,000 um2 (52.7% starting utilization of its synthesis, since 52% would
+need about 97,300 um2). Release 2.0's RTL is frozen at commit 2c54bb5, and its outline, 353.268 x
 236.25 um, is 52% of the synthesis of that RTL. An RTL change after it needs
 a reason from a report, a review finding or a failing test, recorded in
 `runs/`. Release 2.1 changed it for the four faults at the ports that
@@ -335,7 +338,8 @@ committed copies in `views/`. The sign-off command then runs in both modes
 at SS, TT and FF, and the project's own checks after it. The flow takes 4
 to 15 minutes and the views a few, with four to eight threads, and the
 sign-off command's full run 71 to 150 minutes with four jobs, depending on
-the machine (71 for release_7 and pass_5, 66 for pass_6 on this one). `make ci` took 621,
+the machine (71 for release_7 and pass_5, 66 for pass_6, 82 for pass_7 on
+this one). `make ci` took 621,
 665, 662 and 627 s (ci_19 to ci_22). The target
 fails if any of them fails. The ECO stage (`flow/eco.mk`) is kept for the
 next change on a released layout: it takes the change's name, its patches,
@@ -369,6 +373,8 @@ make variables.
 | `make gate-enables` | the `ENA` setup slack of every clock gate at SS, the gates under the 90 ps rule listed, a negative slack failing |
 | `make static-nets` | the routed slew of `scan_en`, `test_mode` and the reset synchronizer outputs in both modes |
 | `make scan-shift`, `make reset-x` | a shift through every scan chain of the final netlist, and no control output unknown after reset in four states; `scan-shift-broken` and `reset-x-broken` must fail |
+| `make port-stall-deep`, `make port-stall-beyond` | the extra bench's port-stall runs for streams within the Descriptor stream rule (must pass) and for the two beyond it (fail, a listed miss) |
+| `make pending-grants` | the extra bench's seven runs of grants that wait in the pending store, sweeps included |
 | `make round-trip-tags` | the bench's `test=round_trip` in the simulator with the design built at each tag count of `ROUND_TRIP_TAGS` (24 and 32), failing if any count fails |
 | `make ir-breakdown`, `make ir-picture` | a sign-off run's static drop split by layer, and its map |
 | `make final-picture` | the layout picture |
@@ -393,6 +399,6 @@ versions are listed in [tools/README.rst](tools/README.rst).
 | `scripts/` | floorplan check, measurement, report and view-check scripts, scan chain trace, netlist fault copies |
 | `tools/` | tool-specific scripts and settings |
 | `signoff/` | sign-off configuration and limits |
-| `views/` | the hand-off views of release 2.1: LEF abstract with pin channels, Liberty at SS, TT and FF, SDC of both modes, written by `make views` from pass_6 (edc09be) |
+| `views/` | the hand-off views of pass_7: LEF abstract with pin channels, Liberty at SS, TT and FF, SDC of both modes, written by `make views` from the layout of d0febae |
 | `eco/release_1_1/` | release 1.1's ECO patches, design file, make include, routed-database script and sign-off configuration, outside the build and CI; they run from a checkout of 8eea267 |
 | `runs/` | run table and records |
