@@ -1,5 +1,5 @@
 Pending store: a port without credit no longer stops the other seven
-===================================================================
+====================================================================
 
 Release 2.1 held the check stage on the fourth passing descriptor of a port
 whose grant queue and park were full, and every later descriptor waited
