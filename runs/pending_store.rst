@@ -173,3 +173,14 @@ Not done: no release run (``--release``) has been made of pass_7, so
 release 2.1 stays the current release. The cell area is 208 um2 under its
 goal, and the die 8 um2 under its limit, so any later change of this
 layout has little room.
+
+CI
+--
+
+ci_25 is ``.ci/run`` on a clean clone of 2a844f8 with an empty HOME: every
+step passed but the placed-netlist equivalence, which rejected
+``INVxp33_ASAP7_75t_R`` as undefined, since placement repair now takes RVT
+logic cells and the check read only the LVT and SLVT libraries (mended in
+ffc49cc). ci_26, the same on 2803095 with pass_7's records, passed in
+1,228 s (function 1,226 s, placement 149 s, placed equivalence 28 s, early
+constraint check 322 s, Python tests 7 s).

@@ -61,3 +61,4 @@ ci_24,detailed placement,,,,,,,,port_stall_deep.rst
 trial_4,GDS,22.3,0,FF +3.3 (sign-off),,0,22791,55,pending_store.rst
 ci_25,detailed placement,,,,,,,,pending_store.rst
 pass_7,GDS,22.3,0,FF +4.4 (sign-off),,0,22792,55,pending_store.rst
+ci_26,detailed placement,,,,,,,,pending_store.rst

@@ -340,7 +340,8 @@ to 15 minutes and the views a few, with four to eight threads, and the
 sign-off command's full run 71 to 150 minutes with four jobs, depending on
 the machine (71 for release_7 and pass_5, 66 for pass_6, 82 for pass_7 on
 this one). `make ci` took 621,
-665, 662 and 627 s (ci_19 to ci_22). The target
+665, 662 and 627 s (ci_19 to ci_22), and 1,228 s with the pending store's
+runs in the extra bench (ci_26, on 2803095). The target
 fails if any of them fails. The ECO stage (`flow/eco.mk`) is kept for the
 next change on a released layout: it takes the change's name, its patches,
 its design file and sign-off configuration and the layout it starts from as
